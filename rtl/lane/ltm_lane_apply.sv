@@ -1,0 +1,115 @@
+// Blend of local and global gain, gain apply and output skid buffer of a stripe lane.
+module ltm_lane_apply
+  import ltm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  clk_pipe,
+  input  logic                  rst_n,
+
+  input  logic [8:0]            blend,
+  input  logic [8:0]            blend_comp,
+
+  // PIPELINE
+  input  logic [GAIN_BITS-1:0]  b8_global_gain,
+  input  logic [GAIN_BITS-1:0]  b8_local_gain,
+  input  logic [PIXEL_BITS-1:0] b10_rgb,
+  input  logic                  b11_valid,
+  input  logic                  b11_sof,
+  input  logic                  b11_eol,
+  output logic                  advance,
+
+  // PIXEL OUTPUT
+  output logic                  pix_out_valid,
+  input  logic                  pix_out_ready,
+  output logic [PIXEL_BITS-1:0] pix_out_data,
+  output logic                  pix_out_sof,
+  output logic                  pix_out_eol
+);
+
+  // BLEND
+  logic [GAIN_BITS-1:0] b10_gain;
+
+  ltm_lane_lerp u_lerp_blend (
+    .clk         (clk_pipe),
+    .low         (b8_global_gain),
+    .high        (b8_local_gain),
+    .weight_low  (blend_comp),
+    .weight_high (blend),
+    .result      (b10_gain)
+  );
+
+  // APPLY
+  logic [2:0][27:0]      b11_product;
+  logic [PIXEL_BITS-1:0] result;
+
+  always_ff @(posedge clk_pipe) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      b11_product[channel] <= b10_rgb[channel*12 +: 12] * b10_gain;
+    end
+  end
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      logic [16:0] scaled;
+      scaled = 17'(({1'b0, b11_product[channel]} + 29'd2048) >> 12);
+      result[channel*12 +: 12] = (scaled[16:12] != '0) ? 12'hfff : scaled[11:0];
+    end
+  end
+
+  // OUTPUT SKID BUFFER
+  // Advance comes from a flop, so two entries are needed to take the pixel already in flight.
+  logic                  push;
+  logic                  pop;
+  logic                  spare_valid;
+  logic [PIXEL_BITS-1:0] spare_data;
+  logic                  spare_sof;
+  logic                  spare_eol;
+  logic                  out_valid_next;
+  logic                  spare_valid_next;
+
+  assign push = advance & b11_valid;
+  assign pop = pix_out_valid & pix_out_ready;
+
+  always_comb begin
+    out_valid_next = pix_out_valid;
+    spare_valid_next = spare_valid;
+    if (pop) begin
+      out_valid_next = spare_valid | push;
+      spare_valid_next = spare_valid & push;
+    end else if (!pix_out_valid) begin
+      out_valid_next = push;
+    end else if (push) begin
+      spare_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pix_out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      advance <= 1'b0;
+    end else begin
+      pix_out_valid <= out_valid_next;
+      spare_valid <= spare_valid_next;
+      advance <= ~spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((pop | ~pix_out_valid) & spare_valid) begin
+      pix_out_data <= spare_data;
+      pix_out_sof <= spare_sof;
+      pix_out_eol <= spare_eol;
+    end else if ((pop | ~pix_out_valid) & push) begin
+      pix_out_data <= result;
+      pix_out_sof <= b11_sof;
+      pix_out_eol <= b11_eol;
+    end
+    if (push & ~((pop | ~pix_out_valid) & ~spare_valid)) begin
+      spare_data <= result;
+      spare_sof <= b11_sof;
+      spare_eol <= b11_eol;
+    end
+  end
+
+endmodule
