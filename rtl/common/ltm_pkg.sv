@@ -2,7 +2,7 @@
 package ltm_pkg;
 
   // GRID
-  localparam int LUMA_BINS = 16;                            // set from the first synthesis, 12 to 20
+  localparam int LUMA_BINS = 12;                            // nearest the planned sizes at first synthesis
   localparam int GRID_COLS = 17;
   localparam int GRID_ROWS = 10;
   localparam int GRID_WORDS = GRID_COLS * GRID_ROWS * LUMA_BINS;
