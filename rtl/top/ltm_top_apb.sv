@@ -83,7 +83,6 @@ module ltm_top_apb
 
   // DECODE
   logic [9:0] word;
-  logic       setup_phase;
   logic       is_id;
   logic       is_ctrl;
   logic       is_status;
@@ -96,7 +95,6 @@ module ltm_top_apb
   logic [5:0] curve_index;
 
   assign word = apb_paddr[11:2];
-  assign setup_phase = apb_psel && !apb_penable;
   assign is_id = word == 10'd0;
   assign is_ctrl = word == 10'd1;
   assign is_status = word == 10'd2;
@@ -167,8 +165,10 @@ module ltm_top_apb
 
   // RESPONSE
   // Data and error are taken in the setup phase and held for the access phase, so nothing reaches the
-  // outputs from the APB inputs in the same cycle.
+  // outputs from the APB inputs in the same cycle. An access that waits out the reset is taken again in
+  // each waiting cycle, so it completes with the values from after the reset.
   logic commit_bit;
+  logic capture;
   logic write_refused;
   logic transfer_error;
   logic write_ok;
@@ -176,13 +176,14 @@ module ltm_top_apb
   assign commit_bit = apb_pstrb[0] && apb_pwdata[0];
   assign write_refused = is_id || is_status || pending || (is_ctrl && commit_bit && (!check_ok || clk_in_reset));
   assign transfer_error = !mapped || (apb_pwrite && write_refused);
+  assign capture = apb_psel && (!apb_penable || !apb_pready);
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
       write_ok <= 1'b0;
-    end else if (setup_phase) begin
+    end else if (capture) begin
       apb_prdata <= apb_pwrite ? 32'd0 : read_value;
       apb_pslverr <= transfer_error;
       write_ok <= apb_pwrite && !transfer_error;
@@ -193,13 +194,14 @@ module ltm_top_apb
     end
   end
 
-  assign apb_pready = 1'b1;
+  // No transfer completes while either the request flop or the held registers are in reset.
+  assign apb_pready = apb_rst_n && register_rst_n;
 
   // WRITE STROBES
   logic       write_enable;
   logic [2:0] byte_write;
 
-  assign write_enable = apb_psel && apb_penable && write_ok;
+  assign write_enable = apb_psel && apb_penable && apb_pready && write_ok;
   assign byte_write = write_enable ? apb_pstrb[2:0] : 3'd0;
 
   // GEOMETRY REGISTERS

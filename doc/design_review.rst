@@ -1,0 +1,203 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and
+read only the requirements and the plan. Each finding below came with a concrete
+failing case. The plan now carries all fixes, and each finding names the testbench
+run (``+test=NAME`` of the top testbench) or script that covers it. Entries marked
+*planned* do not exist yet.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An eviction FIFO of B entries overflows. On the first line of a new vertex
+       row, 15 new bins at the end of region 0 and 16 at the start of region 1 give
+       31 evictions in 31 cycles against 4 drained, on all four lanes at once. The
+       line wrap gives 32 in 48 and the end-of-frame sweep reads 80 words into 16
+       entries.
+     - serious
+     - FIFO of 2 B entries, the sweep waits on a full FIFO, half a cell at least 8 B
+       pixels (commit check), grid words of a vertex column kept together so that the
+       lanes' columns fall in different macros. The plan proves a peak of at most
+       2 B - floor(B/4).
+     - ``+test=evict_burst`` (both bursts on all lanes, counts checked exactly
+       through the next frame's gains), ``python3 model/fifo_bound.py`` (peaks 21,
+       28 and 35 for 12, 16 and 20 bins), overflow assertion on the eviction
+       FIFO in ``ltm_lane_splat``
+   * - 2
+     - An in-place ``[1 2 1]/4`` blur rounds count and sum apart. Fifteen pixels at
+       luma 4,000 with empty neighbours end as count 1 and sum 7,500, a mean outside
+       the curve's 12-bit index. Seven pixels end with count 0, and the top bin's z
+       pass gives a mean of 5,054 that wraps to 958.
+     - serious
+     - Unnormalized ``[1 2 1]`` whose weight of 64 cancels in the divide, count 24
+       bits and sum 36 bits, mean clamped to 4,095, defined result for a zero count.
+     - ``+test=blur`` (isolated highlight vertex, top and bottom bins, full flat
+       cell, gain grid compared exactly), ``tests/test_model.py``
+   * - 3
+     - Lanes that only count to the programmed geometry never recover. A reset at
+       pixel (700, 1000), or one short line, shifts all later ``sof`` and ``eol`` flags
+       by 700 pixels and stalls all lanes in mid-frame.
+     - serious
+     - Lanes hunt for ``sof`` after reset, restart x on ``eol`` and x and y on
+       ``sof``, pad short lines and frames, drop excess, and record each case in
+       FLAGS. The output always has the programmed geometry.
+     - ``+test=stream`` (short and long lines and frames, ``sof`` in mid-line, on
+       one lane and on all), ``+test=resets`` (``rst_n`` in mid-frame with valid
+       held high)
+   * - 4
+     - Start-up deadlocks. With ``presetn`` released 10 us after ``rst_n``, the
+       ``clk`` side's commit request after reset is lost while the APB side is in
+       reset, and ``pix_in_ready`` waits for it forever. In the other order it waits
+       for a frame boundary that never comes.
+     - serious
+     - The active configuration resets to the register defaults, the start-up
+       waits for nothing in the ``pclk`` domain, and a commit with no frame in
+       progress is copied at once.
+     - ``+test=resets`` (both release orders with long gaps, each reset alone, a
+       transfer in the first cycle after each reset, resets at their minimum length)
+   * - 5
+     - Automatic clock gating in synthesis ties the ICG test pin low and skips
+       registers whose synchronous reset overrides the enable. In ``shift`` the
+       gated registers lose bits, and through ``rst_n`` they keep stale state.
+     - serious
+     - Clock gates only through ``ltm_clock_gate`` with ``ENA = enable | reset`` and
+       ``SE = scan_en``, and no automatic gating.
+     - scan shift simulation through each chain (*planned*), four-state reset
+       simulation (*planned*), ``+test=resets`` (reset under output backpressure)
+   * - 6
+     - The lane's west end cannot route. With four line buffers in a row in a 92 um
+       lane, about 312 nets must pass in 8 um of strips, 388 tracks at 80%.
+     - serious
+     - Line buffers as two back-to-back pairs facing their controllers, lane height
+       from the crossing-net count at no more than 60% of the strip tracks (100 um).
+     - lane global route without overflow and its congestion record (*planned*),
+       floorplan check script (*planned*)
+   * - 7
+     - "5 cycles" held for one vertex column only. A cell needs 4 columns, all four
+       lanes cross cells on the same cycle (16 columns, 12 cycles), and above 16
+       bins two columns cannot be read together.
+     - moderate
+     - A request is one vertex column, one per cycle per lane, and lane s starts 4 s
+       cycles after the cell edge, so refills never contend.
+     - refill latency script over all refills of a frame, against 6 cycles
+       (*planned*)
+   * - 8
+     - ``presetn`` alone during a commit clears the request and the held registers
+       on the same edge. A ``clk`` copy in that window takes a mix of bits (0x18F0
+       from 0x870 and 0x10E0).
+     - moderate
+     - Copy in one ``clk`` cycle, ``presetn`` drops the request one ``pclk`` cycle
+       before it resets the held registers, ``pclk`` at most a quarter of ``clk``.
+     - ``+test=commit`` (``presetn`` in each ``pclk`` cycle of a commit, each
+       register all old or all new)
+   * - 9
+     - Geometry checked one register at a time accepts a 480 x 547 cell, which wraps
+       the 18-bit count, and a cell height of 400, which puts lines past vertex row 9.
+     - moderate
+     - Cross-register check at COMMIT, refused with ``apb_pslverr``.
+     - ``+test=geometry`` (each illegal combination and the legal extremes)
+   * - 10
+     - A split of 250 + 300 ps against the mean leaves about 2 ps under 595 ps once
+       the latest sink and the 5% late derate are counted.
+     - moderate
+     - Budget the latest derated sink, at most 225 ps to each partition pin and 290
+       ps inside (541 ps derated).
+     - insertion and skew script on flat timing, both levels, SS and FF (*planned*)
+   * - 11
+     - Two percent of IR drop for the top is not enough. The macros alone draw 115.5
+       mW, and fed from one point per bump they take about 1.5%.
+     - moderate
+     - 2.5% for the top and 0.5% for each partition, top mesh fed along its straps
+       under each bump.
+     - ``signoff run`` IR check at each level with bump sources (*planned*),
+       workload power
+   * - 12
+     - A delayed top branch built from cells meets 550 ps at SS but gives about 308
+       ps at FF against 368 ps for partition sinks. The top launches 60 ps early and
+       the near lanes' refill, ``cfg`` and ``acc`` paths miss hold by about 30 ps.
+     - moderate
+     - Delayed branch of the same buffered wire as the trunks, balanced at SS and
+       FF, and a minimum input delay on the lane's refill and ``cfg`` inputs.
+     - flat hold timing at FF across both levels (*planned*), hold-buffer area
+       script (*planned*)
+
+Second review
+=============
+
+A second reading of the plan found six more cases. Each one held for the plan as it
+then stood. Cases 1, 2, 3, 5 and 6 are fixed as the reviewer suggested, and case 4
+is taken into the clock budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 1
+     - The grid's count and sum words are cleared only at the end of an update. After
+       power-up or a reset in mid-frame the first update divides stale sums by stale
+       counts, and the temporal filter carries the error into later frames.
+     - serious
+     - Fixed. The grid partition clears all words after ``rst_n`` (all macros in
+       parallel, 256 cycles) before it reports idle.
+     - ``+test=resets`` (reset in mid-frame, gains checked after the next frame),
+       gate-level runs from random memory contents
+   * - 2
+     - A reset between two lanes' ``sof`` transfers leaves one lane a frame behind
+       for good. The update then mixes two frames and no status shows it.
+     - serious
+     - Fixed. A frame starts only when the four ``sof`` transfers lie within 2,047
+       cycles, otherwise it is discarded on all lanes and FLAGS bit 16 is set.
+     - ``+test=sof_skew``, ``+test=resets``
+   * - 3
+     - A commit during the grid update is copied at once, so half the gain grid uses
+       the old local curve and FILTER_K and half the new. A copy before the flush
+       ends changes the global curve within the last line.
+     - moderate
+     - Fixed. A frame lasts from its start until the update and first-cell refill
+       end, and inside it a copy is made only after all lanes are swept and before
+       the update. A commit made during the update waits until the frame has ended.
+     - ``+test=commit``
+   * - 4
+     - With derates the skew window is 51 ps, not 100, and an SRAM clock 40 ps early
+       leaves 11 ps for all other spread. Each partition can meet a maximum-only
+       budget while the flat skew fails.
+     - serious
+     - Taken into the clock budget. Each tree part has a minimum and a maximum
+       nominal latency inside 464 to 515 ps, and a macro clock may be at most 15 ps
+       early, with the rest of its hold from data delay.
+     - insertion and skew script (*planned*), flat hold timing at FF (*planned*)
+   * - 5
+     - The commit check accepts cells of 544 x 480 in a 1,936 stripe. The last region
+       is then 16 pixels wide, the burst reaches about 46 evictions in 62 cycles, and
+       column 1919 lies at cell position 3.53 while 1920 lies on vertex 4.
+     - serious
+     - Fixed. The check requires WIDTH = 4 CELL_W + 16 exactly.
+     - ``+test=geometry``,
+       ``python3 model/fifo_bound.py --bins 16 --cell-w 544 --width 1936 --cell-h 480``
+       (peak 39 of 32, fails as expected)
+   * - 6
+     - The outcome of an APB write while a commit is pending is not defined, so RTL,
+       tests and firmware can differ, and a waiting write could block the bus for a
+       frame or more.
+     - moderate
+     - Fixed. Any write while a commit is pending completes at once with
+       ``apb_pslverr`` and changes nothing. Reads still work and STATUS bit 0 shows
+       the pending commit.
+     - ``+test=commit``

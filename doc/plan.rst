@@ -1,0 +1,869 @@
+=======================
+Albizia-LTM design plan
+=======================
+
+Albizia-LTM is the local tone mapping engine of the TV picture processor. The scaler
+delivers the 8K frame as four stripes of 1,936 pixels per line (1,920 owned columns
+and 16 of overlap), and each stripe enters its own lane at one pixel per cycle. A lane
+converts RGB to luma, smooths the luma with a 3x3 guide filter, counts each owned
+pixel into the nearest vertex of a bilateral grid, and multiplies the pixel by a gain.
+That gain is sliced from the previous frame's gain grid and blended with a global
+curve. Between frames the grid partition blurs the counted grid, divides it to local
+means, maps the means through a local curve and filters the result over time into
+the next gain grid.
+
+The block runs at 1.0625 GHz (941 ps) in ASAP7. Four lanes give 4.25 Gpixel/s, which
+covers the 4.01 Gpixel/s of 8K at 120 Hz with overlap.
+
+The ports, the stream protocol, the registers and the outcome of each collision are
+specified in the interface description. This document gives the design behind them.
+
+Levels
+======
+
+The block is built from three levels. The lane and the grid partition are hardened
+once and placed by the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - Stripe lane
+     - ``ltm_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 22,000 each
+     - 4 fakeram_256x128 (line buffers), 1 fakeregfile_128x64 (accumulator)
+   * - Grid partition
+     - ``ltm_grid``
+     - ``u_grid``
+     - 18,000
+     - ``GRID_MACROS`` fakeram_256x64 (8 at 12 bins)
+   * - Top
+     - ``ltm_top``
+     - (top)
+     - 12,000
+     - 8 fakeram7_128x64 (gain banks)
+
+In all we planned 118,000 cells and 39 macros at 16 bins. At the chosen 12 bins
+the grid partition holds 8 macros, 36 in all. Each macro is reached only through its
+wrapper in ``rtl/common`` (``ltm_sram_256x128``, ``ltm_rf_128x64``,
+``ltm_sram_256x64``, ``ltm_sram_128x64``), and so are clock gates
+(``ltm_clock_gate``) and synchronizers (``ltm_sync``, ``ltm_reset_sync``). A macro's
+read data is valid only in the cycle after its enable, so each read is captured in a
+flop in that cycle.
+
+Parameters
+----------
+
+All sizes come from ``ltm_pkg``. The three levels are instantiated without parameter
+overrides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``LUMA_BINS`` (B)
+     - 12, legal 12 to 20
+     - luma bins of the grid, set from the first synthesis
+   * - ``GRID_COLS``, ``GRID_ROWS``
+     - 17, 10
+     - vertex columns and rows of the whole frame
+   * - ``GAIN_WORDS`` (W\ :sub:`g`)
+     - ceil(B/4)
+     - 64-bit bank words per vertex column
+   * - ``GRID_MACROS`` (M)
+     - ceil(170 B / 256)
+     - grid macros (8 at 12 bins, 11 at 16, 14 at 20)
+   * - ``COUNT_BITS``, ``SUM_BITS``
+     - 18, 30
+     - lane accumulator word
+   * - ``GRID_COUNT_BITS``, ``GRID_SUM_BITS``
+     - 24, 36
+     - grid word
+   * - ``LANE_CHAINS``, ``GRID_CHAINS``, ``TOP_CHAINS``
+     - 6, 6, 8
+     - scan chains of each level
+
+The design is written for any B from 12 to 20. B moves the grid macro count, the
+refill width (16 B bits) and the vertex registers of the lane, and nothing else.
+
+Data flow
+=========
+
+A frame passes through these steps:
+
+#. The four lanes lock to their streams' ``sof`` and start together (frame start).
+#. Each lane streams its stripe, slices gains from the gain banks and sends
+   evicted accumulator words to the grid partition, which adds them up.
+#. After the last line each lane generates one replicated line to flush its
+   prefilter, sweeps its accumulator and drains its eviction FIFO.
+#. When all four lanes are swept, a pending configuration commit is copied and the
+   curves are broadcast.
+#. The grid partition runs the blanking update and writes the new gain grid.
+#. Each lane refills its first two cells and raises ``pix_in_ready`` for the next
+   frame.
+
+Steps 3 to 6 take at most about 35,600 cycles (flush 1,960, sweep and drain about 800 at
+12 bins, broadcast 64, update at most 32,768, refill about 15). At 8K and 120 Hz the
+vertical blanking is 490,000 cycles long (8.854 million cycles per frame less 4,320
+lines of 1,936). A frame that starts sooner waits with its first pixel held at the
+input.
+
+Stripe lane
+===========
+
+Stripe s carries global columns 1920 s - 8 to 1920 s + 1927. Its eight columns at
+each side are overlap. They are filtered, sliced and sent out like the others but
+are not counted into the grid, so each frame pixel is counted once. The
+lane pipeline is, in order:
+
+#. Input skid buffer. ``pix_in_ready`` comes from a flop and all inputs are
+   registered at the pin. The flag locking of the interface description sits here.
+#. Luma of each pixel.
+#. Line buffers. Each pixel stores its RGB (36 bits) and the luma of the two lines
+   above (24 bits). Two pixels share one 128-bit word, so a line of 1,936 pixels
+   takes 968 of the 1,024 words of the four 256x128 macros. Each word is read once
+   and written once per two pixels, so no macro sees two accesses in one cycle. The
+   macros are used as two back-to-back pairs.
+#. 3x3 prefilter. The guide of pixel (x, y-1) is formed when pixel (x+1, y) enters,
+   and the RGB of (x, y-1) leaves the line buffer in step with it. After the last
+   line the lane generates one replicated line at one pixel per cycle with
+   ``pix_in_ready`` low.
+#. Splat, a side branch that returns nothing to the pixel path.
+#. Slice of the local gain from the current cell's vertex registers.
+#. Global curve from a copy of the 64-point table held in the lane.
+#. Blend and apply.
+#. Output skid buffer. All outputs leave flops.
+
+The pipeline advances on each accepted or lane-generated pixel and stalls as a
+whole only while ``pix_out_ready`` is low.
+
+Vertex registers and refill
+---------------------------
+
+The lane holds eight slots of one vertex column each (B gains of 16 bits): the four
+vertices of the current cell and the four of the next one. Each slot has its own
+clock gate. When the lane enters a cell it requests the next cell's four vertex
+columns, one request per cycle, starting 4 s cycles after the cell edge. The four
+lanes cross cell edges on the same cycle when their streams run in step, so the
+stagger keeps their requests apart in time and no refill of such a frame is
+contended. The last response arrives 20 cycles after the cell edge, while the next
+cell is at least 16 B (192 or more) pixels away. At ``cfg_start`` the lane requests
+both cells (0, 0) and (1, 0), eight requests.
+
+Algorithm and number formats
+============================
+
+All steps are integer arithmetic and is bit-exact in the reference model
+(``model/ltm_model.py``), the RTL and the testbench scoreboard. Division written as
+``floor`` is an arithmetic shift of a signed value.
+
+Pixel, luma and gain
+--------------------
+
+* A pixel is 36 bits ``{R[35:24], G[23:12], B[11:0]}``, 12-bit unsigned channels.
+* Luma uses the BT.2020 weights in 12 bits:
+  ``Y = (1076 R + 2777 G + 243 B + 2048) >> 12``, range 0 to 4,095.
+* A gain is 16-bit unsigned in 4.12 fixed point, so 4,096 is unity.
+* All interpolation uses ``lerp8(a, b, f) = a + floor(((b - a) f + 128) / 256)``
+  with f from 0 to 256 and signed intermediate values. The result always lies
+  between a and b.
+
+Prefilter
+---------
+
+The guide is the 3x3 binomial filter of luma,
+``G(x, y) = (sum k_i k_j Y(x+i, y+j) + 8) >> 4`` with ``k = [1, 2, 1]`` and i, j from
+-1 to 1. Missing neighbours are replicated from the stripe's edge:
+``Y(-1, y) = Y(0, y)``, ``Y(W, y) = Y(W-1, y)``, ``Y(x, -1) = Y(x, 0)`` and
+``Y(x, H) = Y(x, H-1)``. The replicated line below the frame is the flush line.
+
+Coordinates
+-----------
+
+x is the stripe-local column (0 to W-1) and y the line (0 to H-1). Columns 8 to W-9
+are owned. The cell coordinates are kept as counters, without a divider:
+
+* ``u = clamp(x - 8, 0, 4 CW - 1)``, ``cx = u div CW`` (0 to 3), ``xc = u mod CW``
+* ``cy = y div CH`` (0 to 8), ``yc = y mod CH``
+* ``fx = min(255, (xc RECIP_W) >> 16)``, ``fy = min(255, (yc RECIP_H) >> 16)``
+* ``zf = G (B - 1)``, ``zi = zf >> 12`` (0 to B-2), ``fz = (zf >> 4) & 255``
+* nearest bin ``vz = (zf + 2048) >> 12`` (0 to B-1)
+
+The reciprocals are registers, set by firmware to ``floor(2^24 / CW)`` and
+``floor(2^24 / CH)``. Any value is accepted, and the clamp to 255 keeps a wrong value
+inside the cell.
+
+Splat
+-----
+
+An owned pixel adds to its nearest vertex, with ``vx = cx + (2 xc >= CW)`` and
+``vy = cy + (2 yc >= CH)``. The global column of the vertex is ``4 s + vx``, so the
+columns 4, 8 and 12 belong to two lanes each. The lane adds one to the count and the
+guide G to the sum.
+
+Slice
+-----
+
+With ``gx = 4 s + cx`` and the gain grid ``g[column][row][bin]``:
+
+* ``g00 = lerp8(g[gx][cy][zi], g[gx][cy][zi+1], fz)``, and g10, g01 and g11 the same
+  at (gx+1, cy), (gx, cy+1) and (gx+1, cy+1)
+* ``a0 = lerp8(g00, g10, fx)``, ``a1 = lerp8(g01, g11, fx)``
+* ``gl = lerp8(a0, a1, fy)``
+
+Curves, blend and apply
+-----------------------
+
+Both curves are 64-entry tables T of 16-bit gains. A lookup of a 12-bit value L
+takes ``i = L >> 6`` and ``f = L & 63``, sets ``T[64] = T[63]``, and gives
+``T[i] + floor(((T[i+1] - T[i]) f + 32) / 64)``.
+
+* Global gain ``gg = curve_global(Y)``, from the pixel's own luma and not the guide.
+* Blend ``g = lerp8(gg, gl, BLEND)``, so BLEND = 256 gives the local gain alone.
+* Apply ``out = min(4095, (C g + 2048) >> 12)`` for each channel C.
+
+Grid update
+-----------
+
+After each frame the grid partition runs these steps on all 170 B vertices. Nothing
+is rounded before the divide.
+
+#. Blur count and sum with the unnormalized ``[1 2 1]`` kernel along z, then y, then
+   x, each pass in place, with edge replication (``a[-1] = a[0]``,
+   ``a[n] = a[n-1]``). The total weight of 64 cancels in the divide.
+#. ``mean = min(4095, floor(sum / count))`` for a nonzero count. A zero count gives
+   the luma at the bin's centre, ``ZERO_MEAN[z] = floor((4095 z + h) / (B - 1))``
+   with ``h = (B - 1) div 2``.
+#. ``target = curve_local(mean)``.
+#. ``new = lerp8(old, target, FILTER_K)``, so FILTER_K = 256 takes the target alone.
+#. The new gains are written to the banks and the count and sum words are cleared.
+
+The word widths hold the blurred values. A vertex collects at most one cell of
+pixels, at most 262,143 by the commit check, so the blurred count is at most
+64 x 262,143 = 16,777,152 < 2^24 and the blurred sum at most
+16,777,152 x 4,095 = 68,702,437,440 < 2^36. In the lane, 262,143 < 2^18 and
+262,143 x 4,095 < 2^30.
+
+After ``rst_n`` all gains are 4,096 and all counts and sums 0.
+
+Accumulator and eviction FIFO
+=============================
+
+The accumulator is the 128x64 two-port register file. Word ``vx B + vz`` (vx from 0
+to 4, 60 words at 12 bins) holds one vertex of the current vertex row: count (18
+bits), sum (30 bits), row tag (4 bits) and a valid bit. Each owned pixel reads its
+word, adds, and writes it back. The read data is forwarded from the writes still in
+flight, so consecutive pixels on one bin add correctly at one pixel per cycle.
+
+When the read returns a valid word tagged with another vertex row, that word is
+final. It is pushed into the eviction FIFO toward the grid partition while the pixel
+starts the word afresh. At the end of a frame the lane sweeps all 128 words, pushes
+the valid ones and clears the tags, and the sweep waits while the FIFO is full. The
+FIFO has 2 B entries and the pixel path never waits for it. The bound below shows
+that it cannot overflow.
+
+FIFO bound
+----------
+
+We call a *region* the run of owned pixels of one line that share a vertex column
+vx. Because ``4 CW = W - 16``, region 0 is ceil(CW/2) pixels wide, regions 1 to 3
+are CW wide and region 4 is floor(CW/2) wide. The commit check requires
+``CW >= 16 B``, so no region is narrower than 8 B pixels.
+
+Three facts hold:
+
+#. A pixel evicts at most one word, so at most one entry enters the FIFO per cycle.
+#. Within one vertex row a word (vx, vz) is evicted at most once, at its first
+   touch. A region therefore pushes at most B entries.
+#. The grid partition accepts at least one entry from each lane in any 8
+   consecutive cycles in which that lane's FIFO is not empty.
+
+Take the busy interval of L cycles that ends at a peak. The FIFO is empty at its
+start and never empty inside it. Let the interval touch regions in stream order, the
+first contributing ``a`` entries and the last ``c``, with k regions in all. The k-2
+regions between them lie wholly inside, and fact 1 gives each of the a + c entries a
+cycle of its own, so ``L >= 8 B (k - 2) + a + c``. The interval brings at most
+``a + c + B (k - 2)`` entries and, by fact 3, removes at least
+``floor(L / 8) >= B (k - 2) + floor((a + c) / 8)``. The peak is therefore at most
+``n - floor(n / 8)`` with ``n = a + c <= 2 B``, that is ``2 B - floor(B / 4)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B
+     - FIFO entries
+     - Bound on the peak
+     - Spare entries
+   * - 12
+     - 24
+     - 21
+     - 3
+   * - 16
+     - 32
+     - 28
+     - 4
+   * - 20
+     - 40
+     - 35
+     - 5
+
+The worst case is B new bins at the end of one region followed by B at the start of
+the next, on the first line of a new vertex row. The line wrap puts 16 overlap
+pixels between region 4 and the next line's region 0, and input gaps or output
+stalls only add cycles without entries, so neither is worse. The first vertex row of
+a frame evicts nothing because the sweep left all tags invalid. The command
+``python3 model/fifo_bound.py`` simulates the worst splat orders at the legal
+geometries for B = 12, 16 and 20, prints the peaks, and fails if one exceeds 2 B. It
+finds peaks of 21, 28 and 35, equal to the bound, at the narrowest cell (CW = 16 B)
+with the burst at the edge between regions 0 and 1.
+
+The bound rests on ``4 CW = W - 16``. With a wider cell the last region can be as
+narrow as 16 pixels. At CW = 544 the burst reaches 46 evictions in 62 cycles, and
+the same script finds a peak of 39 in 32 entries
+(``--bins 16 --cell-w 544 --width 1936 --cell-h 480``). The commit check refuses such
+a geometry.
+
+Grid partition
+==============
+
+The partition holds count (24 bits) and sum (36 bits) for all 17 x 10 x B vertices
+in M single-port 256x64 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - word index of vertex (c, r, z)
+     - ``n = (10 c + r) B + z``
+   * - macro and address
+     - macro ``n >> 8``, address ``n & 255``
+   * - word bits
+     - [23:0] count, [59:24] sum, [63:60] zero
+
+The words of one vertex column are contiguous, and the columns that the four lanes
+evict at the same time, four apart, are 40 B words apart in different macros. The
+partition takes evictions from the four ``acc`` ports and adds them by
+read-modify-write, one update every two cycles (a read and a write) with rotating
+priority over the lanes. Each lane therefore gets at least one update in any 8
+cycles, whatever the addresses. The read data is forwarded from the previous write
+when both address the same word, which happens when two lanes update a shared
+vertex column back to back.
+
+After ``rst_n`` the partition clears all words, all macros in parallel in 256
+cycles, and then reports idle.
+
+Update schedule
+---------------
+
+The update starts on ``cfg_update`` once its own queues are empty. It
+makes three passes over the N = 170 B words:
+
+#. Blur in y, in place.
+#. Blur in x, in place.
+#. Blur in z on the way to the divider, then divide, map through the local curve,
+   filter against the old gain, write the new gains and clear the words.
+
+The three blurs act on different axes and nothing is rounded, so they commute and
+the result equals the z, y, x order of the algorithm. A blur pass keeps a window of
+unmodified values in registers, issues one read every two cycles and writes the
+result back in the other cycle. The final pass reads the old gains one vertex column
+at a time through ``gain_rd`` and writes the new ones through ``gain_wr``.
+
+At two cycles per word and pass this takes 6 N cycles, 12,240 at 12 bins and 20,400
+at 20, which leaves more than 12,000 of the 32,768 cycles for pipeline fill and the
+gain-bank handshakes. The measured figure is recorded under "Sizes from synthesis".
+
+Top
+===
+
+Gain banks
+----------
+
+The eight 128x64 banks hold one gain grid with four gains per word. Word w of vertex
+``v = 17 row + col`` is placed in bank ``(v Wg + w) mod 8`` at address
+``(v Wg + w) div 8``, and the gain of bin ``4 w + j`` is in bits
+``[16 j + 15 : 16 j]``. The Wg words of a vertex are in different banks, so a vertex
+column is read in one cycle. The grid takes 64 of the 128 addresses at 12 bins and
+107 at 20. Gain slots above bin B-1, which exist when B is not a multiple of 4, are
+never read. There is one gain grid, and it is written only between frames, when no
+lane reads it.
+
+Refill crossbar
+---------------
+
+The crossbar takes one-column requests from the four lanes, and old-gain reads and
+new-gain writes from the grid partition. Each cycle it grants the first request in
+rotating priority order and, if there is one, the next request whose banks do not
+overlap it. A vertex column takes at least three banks, so no more than two requests
+fit in one cycle. The crossbar rotates the bank words into bin order.
+
+The path is registered five times: at the request pin, at the bank address, at the
+bank output, at the crossbar output and at the data pin of the lane. ``refill_rsp_valid`` therefore follows
+``refill_req_valid`` by 5 cycles without contention, against a limit of 6, at any
+B. A lane never has more than 8 requests outstanding, so the crossbar needs no
+backpressure toward the lanes.
+
+APB block and commit
+--------------------
+
+The APB block runs on ``pclk`` and holds the registers that firmware writes. A commit
+hands them to the ``clk`` domain through a request and acknowledge handshake with
+two-flop synchronizers. While the request is up the ``pclk`` side holds the
+registers and refuses writes. The ``clk`` side copies all registers into its active
+copy in one cycle and then acknowledges.
+
+The copy is made at once when no frame is in progress. During a frame it is made at
+one point only, after all four lanes are swept and before ``cfg_update``. A frame is
+in progress from ``cfg_frame_go`` until the update and the first-cell refill have
+ended. After a copy the top broadcasts both curves over 64 cycles, before the update
+at a frame boundary and before the next ``cfg_frame_go`` otherwise. The active copy
+resets to the same defaults as the registers, so the engine runs without any commit.
+
+``presetn`` drops the request one ``pclk`` cycle before it resets the held
+registers. The synchronized request reaches the ``clk`` side at most three ``clk``
+cycles after it changes, and the copy takes one more. Because ``pclk`` runs at most
+at a quarter of ``clk``, any copy has ended before the held registers change, and
+each active register takes either its old or its new value.
+
+Frame sequencer
+---------------
+
+The sequencer in the ``clk`` domain starts the lanes together:
+
+#. After reset it writes unity gain to all bank words (128 cycles), broadcasts the
+   default curves, and waits until the lanes and the grid partition report idle.
+#. ``cfg_start`` makes each lane refill its first two cells and hunt for ``sof``.
+#. When all four lanes hold a ``sof`` within the sof window, ``cfg_frame_go`` starts
+   the frame on all lanes in the same cycle. Otherwise ``cfg_discard`` drops the
+   frame on all lanes.
+#. When all lanes report swept, a pending commit is copied, then ``cfg_update``
+   starts the grid update. ``sts_update_done`` leads back to ``cfg_start``.
+
+Latency
+=======
+
+Latency is measured with uninterrupted input and output, as the number of cycles
+from the input transfer of pixel (x, y) to the output transfer of the same pixel. It
+is ``W + D``, where D is the pipeline depth of the lane, the same on all lanes, lines
+and frames, the last line included. We require ``D <= 24``, so the latency at
+W = 1,936 is at most 1,960 cycles. D is fixed by the lane RTL and recorded under
+"Sizes from synthesis".
+
+Clocks
+======
+
+``clk`` drives the lanes, the grid partition, the gain banks and the ``clk`` side of
+the top. ``pclk`` drives only the APB block. The two are asynchronous, and each
+crossing is a synchronizer or data qualified by one. ``pclk`` must run at most at a
+quarter of the ``clk`` frequency, which the commit relies on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - 941 ps
+     - 10 ns
+     - 28 ps, 8 ps
+   * - ``pclk``
+     - 5 ns
+     - 10 ns
+     - 28 ps, 8 ps
+
+Insertion and skew window
+-------------------------
+
+Insertion delay from the ``clk`` port to any flop or macro clock pin must not exceed
+595 ps, and skew over the whole block 100 ps. Both are taken between the latest sink
+with the 5% late derate and the earliest with the 5% early derate, at SS.
+
+We allow 225 ps from the port to each partition's clock pin and 290 ps from that pin
+to its latest sink. The latest sink is then at 515 ps nominal, 541 ps derated, which
+leaves 54 ps to the 595 ps limit. For the skew limit the earliest sink must be at
+541 - 100 = 441 ps derated, that is 441 / 0.95 = 464 ps nominal. All sinks of the
+block therefore has to arrive between 464 and 515 ps nominal, a window of 51 ps and
+not 100. Each part of the tree gets a minimum and a maximum so that no combination
+leaves that window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree part
+     - From
+     - To
+     - Minimum (ps)
+     - Maximum (ps)
+   * - trunk
+     - ``clk`` port
+     - partition clock pin
+     - 215
+     - 225
+   * - lane tree
+     - lane clock pin
+     - any flop or macro clock pin
+     - 250
+     - 290
+   * - grid tree
+     - grid clock pin
+     - any flop or macro clock pin
+     - 250
+     - 290
+   * - top branch
+     - ``clk`` port
+     - any top flop or gain bank
+     - 465
+     - 515
+
+The sums run from 465 to 515 ps, which is 442 to 541 ps derated and gives 99 ps of
+skew. The flops of the top and the gain banks hang on a delayed branch built from the
+same buffered M5 to M7 wire as the trunks. A branch built from cells would track the
+trunks at SS only and launch about 60 ps early at FF. The branch is balanced to the
+partitions' mean sink arrival at both SS and FF.
+
+A macro clock pin may arrive at most 15 ps before the flops that launch its inputs.
+With the macros' 50 ps hold (55 ps with the 10% derate of a typical-only view) and
+8 ps of hold uncertainty, the data path from those flops must then provide at least
+48 ps at FF. Flop clock-to-output and wire cover part of it and hold buffers the rest.
+
+Each partition SDC sets its clock source latency from this table and its port
+budgets against the mean clock arrival. Flat timing on the final netlists and
+parasitics of all levels proves the budgets. The insertion and skew figures come
+from our own script on that flat timing, at SS and FF.
+
+Partition port budgets
+----------------------
+
+Partition ports are registered at both ends, so a path between partitions runs
+from a flop through two pins and the top's wiring to a flop. Against the mean clock
+arrival, the partition SDCs set an output delay of 663 ps and an input delay of
+400 ps on the ports that face another partition (``refill``, ``acc``, ``gain``,
+``cfg``, ``sts`` and scan). That splits the 941 ps cycle as follows:
+
+* 278 ps in the sending partition, from its clock to its pin
+* 122 ps in the top, for buffered M6 and M7 wire between the two pins
+* 541 ps in the receiving partition, from its pin to the flop, less setup and
+  uncertainty
+
+The lane's pixel ports face the top's ports, whose budgets are 376 ps in and 518 ps
+out. The top's wire from the west edge gets 24 ps, so the lane has 400 ps on
+``pix_in_*`` and 542 ps on ``pix_in_ready``. The wire across the east column gets 60
+ps, so the lane has 578 ps on ``pix_out_*`` and 436 ps on ``pix_out_ready``.
+
+All minimum input and output delays are 0 against the mean arrival. For the near
+lanes' ``refill_rsp_*`` and ``cfg_*`` inputs this is the hold budget. It assumes that
+the top's launching flops, which lie in the same 51 ps window, are clocked at most
+20 ps before the lane's mean arrival, and that their clock-to-output and wire give
+at least 20 ps at FF. The lane repairs any hold beyond that inside its own boundary,
+and flat hold timing at FF across both levels checks the assumption.
+
+Resets
+======
+
+``rst_n`` belongs to ``clk`` and ``presetn`` to ``pclk``. Both are active low and
+asynchronous at the pins. Each is synchronized in its own domain in the top by
+``ltm_reset_sync``, two flops that sample the pin. The ASAP7 scan flops have no
+asynchronous reset, so assertion is sampled like the release, and all flops use a
+synchronous reset from the synchronized signal. The partitions receive the
+synchronized ``clk`` reset on their ``rst_n`` port. In ``test_mode`` the synchronizer
+is bypassed by the pin. Both clocks must run while their resets are asserted.
+
+A domain is in reset while its synchronized reset is asserted, and then no port of
+that domain accepts a transfer. Each side of a handshake between the domains watches
+the other side's synchronized reset through ``ltm_sync`` and returns to idle while it
+is asserted. The interface description gives what each reset alone does.
+
+Minimum lengths
+---------------
+
+``rst_n`` must reach the second flop of its synchronizer (2 ``clk`` cycles), hold for the
+reset distribution inside the partitions, and stay long enough for the ``pclk`` side
+to see it. The ``pclk`` side samples the synchronized ``clk`` reset through two flops,
+so that level must cover at least two ``pclk`` edges. At 200 MHz this adds up to
+about 15 ``clk`` cycles. We require at least 64 ``clk`` cycles and at least 3
+``pclk`` cycles, which leaves room for a pipelined reset distribution.
+
+``presetn`` must reach the second flop of its synchronizer (2 ``pclk`` cycles), which
+drops the commit request, and the held registers reset one ``pclk`` cycle later. The
+``clk`` side sees the ``pclk`` reset within 3 ``clk`` cycles, well inside one ``pclk``
+cycle, and returns its side of both handshakes to idle. We require at least 8
+``pclk`` cycles, twice the 4 that this needs.
+
+Macro contents are not cleared by a reset. They are cleared by the start-up steps
+after the release, so their size does not lengthen the reset.
+
+Start-up
+--------
+
+The steps after ``rst_n`` wait for nothing in the ``pclk`` domain, so the two resets
+can be released in either order and with any gap.
+
+#. The lanes clear their 128 accumulator words and the grid partition clears all
+   its count and sum words (256 cycles). In parallel the top writes 4,096 to all
+   gain bank words and broadcasts the default curves from the active copy.
+#. ``cfg_start`` makes the lanes refill their first cells.
+#. The lanes hunt for ``sof`` with ``pix_in_ready`` high, and STATUS shows the
+   engine ready.
+
+``pix_in_ready`` rises about 300 cycles after ``rst_n`` is released, and at most
+1,000 cycles after it.
+
+Modes and scan
+==============
+
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds both at
+1 and runs both clocks at 100 MHz.
+
+All flops are scan flops. Chains hold at most 1,500 flops, never mix ``clk`` and
+``pclk`` flops, and never end on the first flop of a synchronizer. Flops behind a
+clock gate share the chain rules of their root clock. The chains are stitched by
+location after placement, and in the RTL the ``scan_out`` ports are tied to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Top ``scan_in`` and ``scan_out`` bits
+     - Flop capacity
+   * - top (own flops)
+     - 8
+     - [7:0]
+     - 12,000
+   * - grid partition
+     - 6
+     - [13:8]
+     - 9,000
+   * - lane 0 to lane 3
+     - 6 each
+     - [19:14], [25:20], [31:26], [37:32]
+     - 9,000
+
+Clock gates are instantiated through ``ltm_clock_gate``, an ICGx1 with
+``ENA = enable | reset`` and ``SE = scan_en``. The enable includes the reset so that
+gated registers take their reset value, and ``SE`` makes gated flops shift. We
+do not use automatic clock gating in synthesis, because it ties the test pin low and
+skips registers whose synchronous reset overrides the enable. Wide register groups
+with a common enable are gated: vertex slots, curve copies, APB register banks and
+FIFO entries.
+
+Floorplan
+=========
+
+The outline is a 1.6:1 rectangle with its long side north to south, about 300 um
+wide and 480 um tall. Each lane must span from the west input edge to the east output
+edge, and a die lying on its long side could not stack four of them.
+
+* West column, about 195 um wide: lane 0, lane 1, the spine, lane 2 and lane 3 from
+  north to south, with 12 um channels between them.
+* Lanes 2 and 3 are the same hardened lane mirrored in y, so that their spine-side
+  pins face the spine.
+* Spine, about 34 um tall: the eight gain banks in a row, paired back to back so
+  that their pin edges share channels, with the crossbar and refill registers.
+* East column, about 65 um wide: the grid partition in the north (about 65 x 300
+  um), and the APB block, reset synchronizers and curve registers in the south, next
+  to the APB pins.
+* ``clk`` and ``rst_n`` enter on the west edge at the spine. ``pclk``,
+  ``presetn``, APB and scan enter on the south edge. Pixel inputs are on the west
+  edge and outputs on the east edge.
+
+The height is 4 x 100 + 34 + 4 x 12 = 482 um. The 1.6:1 ratio then gives 301 um of
+width, of which the two columns and the channel between them take 272 um.
+
+Lane
+----
+
+The lane is about 185 x 100 um. Pixel pins are on its west and east edges. The
+``refill``, ``acc``, ``cfg``, ``sts`` and clock pins are on the spine side (south for
+lanes 0 and 1). The line buffers stand as two back-to-back pairs near the west edge,
+each pair with its pins facing its own controller between them, so that no macro bus
+crosses another macro. The accumulator and vertex registers are placed in the middle
+and the arithmetic toward the east.
+
+A fakeram blocks M1 to M4 over its whole area, and a 256x128 macro is 16.72 um wide
+and 84 um tall. East to west wires must therefore pass the line buffers in the
+strips above and below them, on M2 (0.036 um pitch) and M4 (0.048 um pitch). With the
+M2 tracks on the power rails left out, they give 42.96 tracks per um of strip. About 312 nets must pass. At no more than 60% of the tracks they need
+312 / (0.6 x 42.96) = 12.1 um of strip, so the lane must be at least
+84 + 12.1 = 96.1 um tall. The 2 um keep-outs around the macros block placement but
+not routing, so they count as strip.
+
+The net count is an estimate. The floorplan script counts the nets that pass the
+line buffers in a trial placement, derives the height from that count by the same
+rule, and prints the derivation. The width then follows from the cell and macro
+area at 52% utilization. On the first synthesis it counted 322 nets, which gives
+12.49 um of strip and a lane of 96.66 um.
+
+Areas
+-----
+
+The sizes are estimated from 0.36 um\ :sup:`2` per scan flop and 0.07 um\ :sup:`2`
+per other cell, with utilization counting macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops (estimate)
+     - Cell area (um\ :sup:`2`)
+     - Macro area (um\ :sup:`2`)
+     - Area at 52% (um\ :sup:`2`)
+     - Outline (um)
+   * - lane
+     - 7,500
+     - 3,715
+     - 5,899
+     - 18,490
+     - 185 x 100
+   * - grid partition
+     - 4,000
+     - 2,420
+     - 7,725
+     - 19,510
+     - 65 x 300
+
+These are the planning figures at 16 bins. The macro area of the lane is
+4 x 16.72 x 84 + 8.36 x 33.6 um\ :sup:`2`, and that of the grid partition
+11 x 16.72 x 42 um\ :sup:`2` (8 macros and 5,618 um\ :sup:`2` at 12 bins).
+Utilization at RTL freeze is 52% for each partition and channels between partitions
+are at most 12 um. The outline is fixed at RTL freeze from the synthesized sizes
+below.
+
+Routing layers
+--------------
+
+Partitions route on M1 to M5 and place their supply pins on M5. The top routes on M1
+to M7, over the lanes and the grid partition for the pixel outputs and the far
+lanes' refill. M8 and M9 carry only power.
+
+Power grid
+==========
+
+Each partition has M1 and M2 rails and M5 straps over its macros' M4 supply pins.
+The top has an M8 and M9 mesh from the bump points, with stacked vias down to the
+partitions' M5 straps.
+
+Static IR drop is limited to 3% of the supply on each rail. The drops of the levels
+add, so we share it out as 2.5% for the top and 0.5% for each partition. For the
+analysis the macros draw 4.0 mW per 256x128, 2.5 mW per 256x64 and 2.0 mW per 128x64:
+
+* line buffers 16 x 4.0 = 64.0 mW
+* grid macros 8 x 2.5 = 20.0 mW at 12 bins
+* accumulators and gain banks 12 x 2.0 = 24.0 mW
+
+The macros alone draw 108 mW, 0.75 W/mm\ :sup:`2` over the block. Fed from one point
+under each bump they would take most of the top's share, so the top mesh is fed
+along its straps under each bump. Logic power comes from the workload run's
+activity.
+
+Sizes from synthesis
+====================
+
+B is chosen from 12 to 20 so that the sum of the distances of the six placed
+instances from their plans (22,000 per lane, 18,000 for the grid partition, 12,000
+for the top, 118,000 in all) is smallest. Each level was synthesized at 12, 16 and
+20 bins, with the partitions as black boxes in the top. Every level lies above its
+plan at every B, so the rule picks the smallest total, and B is 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level at 12 bins
+     - Cells
+     - Flops
+     - Clock gates
+     - Macros
+     - Area (um\ :sup:`2`)
+     - Plan (cells)
+   * - lane
+     - 46,168
+     - 7,522
+     - 104
+     - 5
+     - 6,123
+     - 22,000
+   * - grid partition
+     - 19,648
+     - 3,626
+     - 64
+     - 8
+     - 2,607
+     - 18,000
+   * - top
+     - 37,235
+     - 6,752
+     - 348
+     - 8
+     - 4,489
+     - 12,000
+
+Area is the standard-cell area before scan insertion. The six instances add up to
+241,555 cells at 12 bins, 258,431 at 16 and 276,551 at 20. The lane and the top come
+out at more than twice their plan, and the top exceeds 1.5 times its cell setting of
+24,000. At 16 bins the lane needed 262 x 97 um at 52%, against 185 x 100 um planned,
+so the outline will be recomputed from these sizes before RTL freeze. The lane
+holds 7,522 flops in six chains of at most 1,254.
+
+The lane depth D is 19 cycles in the simulation of the lane alone, a latency of 1,059
+cycles at W = 1,040 and 1,955 at W = 1,936. The workload run of the testbench gives
+the figure that counts. The update cycle count of the grid partition is not measured
+yet.
+
+Main sizes and margins
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Need
+     - Design
+   * - throughput
+     - 4.01 Gpixel/s (8K, 120 Hz, with overlap)
+     - 4.25 Gpixel/s
+   * - latency
+     - at most 1,960 cycles at W = 1,936
+     - W + D with D at most 24
+   * - eviction FIFO peak
+     - 2 B entries
+     - at most 2 B - floor(B/4)
+   * - grid update
+     - 32,768 cycles
+     - 6 x 170 B plus fill (20,400 at 20 bins)
+   * - frame sequence
+     - 490,000 cycles of blanking
+     - about 35,600 cycles
+   * - refill latency
+     - 6 cycles
+     - 5 cycles
+   * - refill lead
+     - next cell at 192 or more pixels
+     - 16 cycles
+   * - grid count and sum
+     - 2^24 and 2^36
+     - 16,777,152 and 68,702,437,440
+   * - line buffer words
+     - 1,024
+     - 968
+   * - gain bank addresses
+     - 128
+     - 64 at 12 bins, 107 at 20
+   * - insertion delay
+     - 595 ps
+     - 541 ps derated
+   * - skew
+     - 100 ps
+     - 99 ps over the 51 ps nominal window
+   * - lane strip tracks
+     - at most 60%
+     - 322 nets in 12.49 um of strip
