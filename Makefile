@@ -1,0 +1,74 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export TMPDIR ?= /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+
+LEVELS := ltm_lane ltm_grid ltm_top
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := build/kit/lib
+
+.PHONY: all synth ci signoff kit FORCE $(addprefix synth-,$(LEVELS))
+.DELETE_ON_ERROR:
+
+all: synth
+
+# STAGE HELPER
+# A stage runs only when the content of its inputs has changed since its stamp was written, so that a
+# restored build/ is reused after a fresh checkout, whatever the file dates. Arguments: stamp, inputs, command.
+define stage
+	mkdir -p $(dir $(1))
+	@hash=$$( { sha256sum $(sort $(2)); echo '$(3)'; } | sha256sum | cut -c1-32 ); \
+	if [ -f $@ ] && [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+	  echo "$@: inputs unchanged, kept"; \
+	else \
+	  rm -f $(1); \
+	  $(3); \
+	  echo "$$hash" > $(1); \
+	fi
+endef
+
+# KIT LIBRARIES
+# ABC cannot read the kit's compressed Liberty, so the cell libraries are unpacked once.
+KIT_CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach corner,SS FF TT,\
+  $(foreach group,AO OA SIMPLE,asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_211120.lib) \
+  asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib))
+
+kit: $(addprefix $(KIT_LIB)/,$(KIT_CELL_LIBS))
+
+$(KIT_LIB)/%.lib: $(KIT)/lib/NLDM/%.lib.gz
+	mkdir -p $(KIT_LIB)
+	zcat $< > $@
+
+# SYNTHESIS
+RTL_COMMON := $(wildcard rtl/common/*.sv)
+RTL_ltm_lane := $(RTL_COMMON) $(wildcard rtl/lane/*.sv)
+RTL_ltm_grid := $(RTL_COMMON) $(wildcard rtl/grid/*.sv)
+RTL_ltm_top := $(RTL_COMMON) $(wildcard rtl/top/*.sv rtl/lane/*.sv rtl/grid/*.sv)
+
+synth: $(addprefix synth-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/synth.v
+
+build/%/synth.v: FORCE | kit
+	$(call stage,build/$*/synth.stamp,$(RTL_$*) flow/lib/synth.tcl flow/$*/setup.tcl,LEVEL=$* yosys -q -c flow/lib/synth.tcl -l build/$*/synth.log)
+	cat build/$*/synth_cells.txt
+
+FORCE:
+
+-include flow/physical.mk
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci_steps.sh
+
+# SIGN-OFF
+# Builds what the flow can build and runs every check at every level, partitions first, so that the top
+# finds their runs under build/signoff. A level whose layout or views are missing fails there, which is the
+# honest result until the flow reaches GDS.
+signoff: synth
+	status=0; \
+	$(MAKE) physical-all || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	exit $$status

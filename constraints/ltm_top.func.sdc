@@ -1,0 +1,70 @@
+# CLOCKS
+create_clock -name clk -period 941 [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 28 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set typical_only [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+set_timing_derate -late -cell_check 1.10 $typical_only
+
+# MODE
+# Functional mode: scan shifting and the reset synchronizer bypass are off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set main [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# PIXEL STREAMS
+set pixel_in [get_ports {pix_in_valid[*] pix_in_data[*] pix_in_sof[*] pix_in_eol[*] pix_out_ready[*]}]
+set_input_delay {*}$main -max 376 $pixel_in
+set_input_delay {*}$main -min 0 $pixel_in
+set pixel_out [get_ports {pix_in_ready[*] pix_out_valid[*] pix_out_data[*] pix_out_sof[*] pix_out_eol[*]}]
+set_output_delay {*}$main -max 518 $pixel_out
+set_output_delay {*}$main -min 0 $pixel_out
+
+# APB
+set apb_in [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*]}]
+set_input_delay {*}$apb -max 2500 $apb_in
+set_input_delay {*}$apb -min 0 $apb_in
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -max 2500 $apb_out
+set_output_delay {*}$apb -min 0 $apb_out
+
+# SCAN
+# The chains of the pclk flops are timed against clk too, and the crossing bounds below cover them.
+set_input_delay {*}$main -max 470 [get_ports {scan_in[*]}]
+set_input_delay {*}$main -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$main -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$main -min 0 [get_ports {scan_out[*]}]
+
+# RESETS
+# rst_n is asynchronous at the pin and reaches only the first stage of its synchronizer.
+set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
+# The synchronizer absorbs any arrival of rst_n, so it has no hold requirement.
+set_false_path -hold -from [get_ports rst_n]
+# presetn is asynchronous at the pin and reaches only the first stage of its synchronizer.
+set_max_delay -ignore_clock_latency 941 -from [get_ports presetn]
+# The synchronizer absorbs any arrival of presetn, so it has no hold requirement.
+set_false_path -hold -from [get_ports presetn]
+
+# CROSSINGS BETWEEN CLK AND PCLK
+# pclk to clk carries the commit request into a synchronizer and configuration held stable while it is up.
+# One clk period bounds every such path, well inside the two synchronizer cycles before the copy.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks pclk] -to [get_clocks clk]
+# The held configuration is stable for the synchronizer's delay, so hold is not checked across the crossing.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# clk to pclk carries the acknowledge, the synchronized reset and status held stable while its request is up.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks pclk]
+# The status is stable for the synchronizer's delay, so hold is not checked across the crossing.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,5 @@
+# SYNTHESIS
+set design ltm_grid
+set rtl_dirs {rtl/grid}
+set blackboxes {}
+set clock_period 941

@@ -1,0 +1,5 @@
+# SYNTHESIS
+set design ltm_lane
+set rtl_dirs {rtl/lane}
+set blackboxes {}
+set clock_period 941

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+levels="ltm_lane ltm_grid ltm_top"
+out=build/ci
+jobs=${CI_JOBS:-3}
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# SOURCES AND BENCH
+for level in $levels; do
+  step "bench $level" signoff run "signoff/$level.toml" -j "$jobs" --only lock,design,bench --out "$out/$level.bench"
+done
+
+# MUTANTS
+if [ "${CI_MUTANTS:-0}" = 1 ]; then
+  for level in $levels; do
+    step "mutants $level" signoff run "signoff/$level.toml" -j "$jobs" --only mutants --out "$out/$level.mutants"
+  done
+fi
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step "synthesis" make -j "$jobs" synth
+step "lane placement" make PHYSICAL_THREADS="$jobs" ltm_lane-place
+
+# EARLY SIGN-OFF
+# The lane is judged on its placed database, the other levels on their netlists.
+step "early ltm_lane" signoff run signoff/ltm_lane.toml -j "$jobs" --early build/ltm_lane/4_place.odb --out "$out/ltm_lane.early"
+step "early ltm_grid" signoff run signoff/ltm_grid.toml -j "$jobs" --early build/ltm_grid/synth.v --out "$out/ltm_grid.early"
+step "early ltm_top" signoff run signoff/ltm_top.toml -j "$jobs" --early build/ltm_top/synth.v --out "$out/ltm_top.early"
+
+# FLOORPLAN AND MODEL
+step "floorplan check" make ltm_lane-check-floorplan
+step "model tests" python3 -m pytest -q tests
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,85 @@
+include = "signoff/ltm_top.limits.toml"
+design = "designs/ltm_top.json"
+patience = 3
+
+[files]
+synth = "build/ltm_top/synth.v"
+odb = "build/ltm_top/final.odb"
+gds = "build/ltm_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ltm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ltm_top.shift.sdc"]
+
+# PORT BUDGETS
+# The scan ports carry no traffic in functional mode and are held to half a clk period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# HARDENED PARTITIONS
+[[macro]]
+name = "ltm_lane"
+lef = "build/ltm_lane/views/ltm_lane.lef"
+gds = "build/ltm_lane/final.gds"
+lib = { slow = "build/ltm_lane/views/ltm_lane_SS.lib", typical = "build/ltm_lane/views/ltm_lane_TT.lib", fast = "build/ltm_lane/views/ltm_lane_FF.lib" }
+
+[[macro]]
+name = "ltm_grid"
+lef = "build/ltm_grid/views/ltm_grid.lef"
+gds = "build/ltm_grid/final.gds"
+lib = { slow = "build/ltm_grid/views/ltm_grid_SS.lib", typical = "build/ltm_grid/views/ltm_grid_TT.lib", fast = "build/ltm_grid/views/ltm_grid_FF.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops and stitched by location after placement, and scan_out is tied low in the RTL"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken into its own domain by a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the pins drive the flops' synchronous resets directly while they are held"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["commit_request", "commit_ack", "status_request", "status_ack", "clk_rst_n", "apb_rst_n"]
+reason = "request and acknowledge of the commit and status handshakes, and each domain's synchronized reset, each into a two-flop ltm_sync of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["geometry_held", "local_curve_held", "global_curve_held", "status_data"]
+reason = "held stable by the sending domain while its request is up; the receiving side copies them only after its synchronizer has seen the request"
