@@ -110,20 +110,24 @@ module ltm_grid_accumulate
   end
 
   // ADD
-  logic [WORD_BITS-1:0]       operand;
-  logic [GRID_COUNT_BITS-1:0] total_count;
-  logic [GRID_SUM_BITS-1:0]   total_sum;
+  // Both operands are added and the result is selected afterwards, because the forward flag
+  // reaches all 60 selects through a long buffer tree.
+  logic [GRID_COUNT_BITS-1:0] read_count;
+  logic [GRID_SUM_BITS-1:0]   read_sum;
+  logic [GRID_COUNT_BITS-1:0] last_count;
+  logic [GRID_SUM_BITS-1:0]   last_sum;
 
-  assign operand = forward ? last_data : read_word;
-  assign total_count = operand[GRID_COUNT_BITS-1:0] + GRID_COUNT_BITS'(stage_count[2]);
-  assign total_sum = operand[WORD_BITS-1:GRID_COUNT_BITS] + GRID_SUM_BITS'(stage_sum[2]);
+  assign read_count = read_word[GRID_COUNT_BITS-1:0] + GRID_COUNT_BITS'(stage_count[2]);
+  assign read_sum = read_word[WORD_BITS-1:GRID_COUNT_BITS] + GRID_SUM_BITS'(stage_sum[2]);
+  assign last_count = last_data[GRID_COUNT_BITS-1:0] + GRID_COUNT_BITS'(stage_count[2]);
+  assign last_sum = last_data[WORD_BITS-1:GRID_COUNT_BITS] + GRID_SUM_BITS'(stage_sum[2]);
 
   // MEMORY REQUEST
   // Reads leave in read slots and writes three cycles later, so the two never meet.
   assign request_valid = grant || stage_valid[2];
   assign request_write = stage_valid[2];
   assign request_index = stage_valid[2] ? stage_index[2] : head_index[granted_lane];
-  assign request_data = {total_sum, total_count};
+  assign request_data = forward ? {last_sum, last_count} : {read_sum, read_count};
 
   assign busy = |stage_valid;
 

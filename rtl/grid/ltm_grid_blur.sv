@@ -29,7 +29,9 @@ module ltm_grid_blur
   logic                 pass_z;
   logic                 generating;
   logic                 waiting;                  // z pass, before each vertex column
-  logic                 flush_next;
+  logic                 flush_next;               // next item closes a line
+  logic                 final_next;               // and the pass
+  logic                 led;                      // line start read once
   logic [COL_BITS-1:0]  col;
   logic [ROW_BITS-1:0]  row;
   logic [BIN_BITS-1:0]  bin;
@@ -37,34 +39,44 @@ module ltm_grid_blur
   logic                 last_row;
   logic                 last_bin;
   logic                 first;
+  logic                 lead;
+  logic                 line_end;
   logic [7:0]           vertex;
 
   // ITEMS
   logic                   item_valid;
-  logic                   item_read;
   logic                   item_first;
+  logic                   item_last;
   logic [INDEX_BITS-1:0]  item_index;
   logic                   issue;
   logic                   advance;
+  logic                   step;                   // item that moves to the next word
 
   assign last_col = col == COL_BITS'(GRID_COLS - 1);
   assign last_row = row == ROW_BITS'(GRID_ROWS - 1);
   assign last_bin = bin == BIN_BITS'(LUMA_BINS - 1);
   assign vertex = 8'(col) * 8'(GRID_ROWS) + 8'(row);
   assign first = pass_y ? row == '0 : pass_x ? col == '0 : bin == '0;
+  assign line_end = pass_y ? last_row : pass_x ? last_col : last_bin;
+  assign lead = first && !led;
 
   // The y and x passes issue one read every two cycles, leaving the other cycle for the write back.
   assign issue = item_valid && (pass_z || read_slot);
   assign advance = generating && !waiting && (!item_valid || issue);
+  assign step = advance && !flush_next && !lead;
 
   // SEQUENCE
-  // The y pass runs rows innermost, the x pass columns and the z pass bins, and each pass
-  // ends with an item that reads nothing and flushes the last line out of the window.
+  // The y pass runs rows innermost, the x pass columns and the z pass bins. Every line starts
+  // with a lead item that reads its first word twice and ends with a flush item that reads its
+  // last word again. The edges are then replicated by the reads themselves, and the window
+  // needs no select in front of its adders.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       generating <= 1'b0;
       waiting <= 1'b0;
       flush_next <= 1'b0;
+      final_next <= 1'b0;
+      led <= 1'b0;
       pass_y <= 1'b0;
       pass_x <= 1'b0;
       pass_z <= 1'b0;
@@ -72,6 +84,8 @@ module ltm_grid_blur
       generating <= 1'b1;
       waiting <= start_z;
       flush_next <= 1'b0;
+      final_next <= 1'b0;
+      led <= 1'b0;
       pass_y <= start_y;
       pass_x <= start_x;
       pass_z <= start_z;
@@ -80,14 +94,14 @@ module ltm_grid_blur
     end else if (advance) begin
       if (flush_next) begin
         flush_next <= 1'b0;
-        generating <= pass_z && !(last_col && last_row);
-        waiting <= pass_z && !(last_col && last_row);
-      end else if (pass_y) begin
-        flush_next <= last_col && last_bin && last_row;
-      end else if (pass_x) begin
-        flush_next <= last_row && last_bin && last_col;
+        generating <= !final_next;
+        waiting <= pass_z && !final_next;
+      end else if (lead) begin
+        led <= 1'b1;
       end else begin
-        flush_next <= last_bin;
+        led <= 1'b0;
+        flush_next <= line_end;
+        final_next <= last_col && last_row && last_bin;
       end
     end
   end
@@ -102,24 +116,26 @@ module ltm_grid_blur
         row <= last_row ? '0 : row + 1'b1;
         col <= last_row ? col + 1'b1 : col;
       end
-    end else if (advance && pass_y) begin
+    end else if (step && pass_y) begin
       row <= last_row ? '0 : row + 1'b1;
       if (last_row) begin
         bin <= last_bin ? '0 : bin + 1'b1;
         col <= last_bin ? col + 1'b1 : col;
       end
-    end else if (advance && pass_x) begin
+    end else if (step && pass_x) begin
       col <= last_col ? '0 : col + 1'b1;
       if (last_col) begin
         bin <= last_bin ? '0 : bin + 1'b1;
         row <= last_bin ? row + 1'b1 : row;
       end
-    end else if (advance) begin
+    end else if (step) begin
       bin <= last_bin ? '0 : bin + 1'b1;
     end
   end
 
   // ITEM REGISTER
+  // A flush item keeps the index of the item before it. The lead item and the first word
+  // both count as first and emit nothing.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       item_valid <= 1'b0;
@@ -132,8 +148,13 @@ module ltm_grid_blur
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      item_read <= !flush_next;
       item_first <= !flush_next && first;
+      item_last <= flush_next && final_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && !flush_next) begin
       item_index <= INDEX_BITS'(vertex) * INDEX_BITS'(LUMA_BINS) + INDEX_BITS'(bin);
     end
   end
@@ -141,8 +162,8 @@ module ltm_grid_blur
   // PIPELINE
   // Stage 0 holds the read in the macro, stage 1 the read data and stage 2 the window.
   logic [2:0]                  stage_valid;
-  logic [2:0]                  stage_read;
   logic [2:0]                  stage_first;
+  logic [2:0]                  stage_last;
   logic [2:0][INDEX_BITS-1:0]  stage_index;
 
   always_ff @(posedge clk) begin
@@ -154,46 +175,30 @@ module ltm_grid_blur
   end
 
   always_ff @(posedge clk) begin
-    stage_read <= {stage_read[1:0], item_read};
     stage_first <= {stage_first[1:0], item_first};
+    stage_last <= {stage_last[1:0], item_last};
     stage_index <= {stage_index[1:0], item_index};
   end
 
   // WINDOW
-  // An item that opens a line also emits the last word of the line before it, with the
-  // edge replicated, so the y and x passes spend no extra slot per line.
-  logic [WORD_BITS-1:0]        previous;
+  // The partial sum holds the two older words of the window, the older one once and the
+  // newer one twice.
   logic [WORD_BITS-1:0]        current;
+  logic [GRID_COUNT_BITS-1:0]  partial_count;
+  logic [GRID_SUM_BITS-1:0]    partial_sum;
   logic [INDEX_BITS-1:0]       current_index;
-  logic                        line_open;
-  logic [WORD_BITS-1:0]        next;
-  logic                        extend;
   logic                        emit;
   logic [GRID_COUNT_BITS-1:0]  window_count;
   logic [GRID_SUM_BITS-1:0]    window_sum;
 
-  assign extend = stage_read[2] && !stage_first[2];
-  assign next = extend ? read_word : current;
-  assign emit = stage_valid[2] && (extend || line_open);
-
-  assign window_count = previous[GRID_COUNT_BITS-1:0]
-                      + {current[GRID_COUNT_BITS-2:0], 1'b0}
-                      + next[GRID_COUNT_BITS-1:0];
-  assign window_sum = previous[WORD_BITS-1:GRID_COUNT_BITS]
-                    + {current[WORD_BITS-2:GRID_COUNT_BITS], 1'b0}
-                    + next[WORD_BITS-1:GRID_COUNT_BITS];
+  assign emit = stage_valid[2] && !stage_first[2];
+  assign window_count = partial_count + read_word[GRID_COUNT_BITS-1:0];
+  assign window_sum = partial_sum + read_word[WORD_BITS-1:GRID_COUNT_BITS];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      line_open <= 1'b0;
-    end else if (stage_valid[2]) begin
-      line_open <= stage_read[2];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_valid[2] && stage_read[2]) begin
-      previous <= stage_first[2] ? read_word : current;
+    if (stage_valid[2]) begin
+      partial_count <= current[GRID_COUNT_BITS-1:0] + {read_word[GRID_COUNT_BITS-2:0], 1'b0};
+      partial_sum <= current[WORD_BITS-1:GRID_COUNT_BITS] + {read_word[WORD_BITS-2:GRID_COUNT_BITS], 1'b0};
       current <= read_word;
       current_index <= stage_index[2];
     end
@@ -203,11 +208,11 @@ module ltm_grid_blur
   logic write_back;
 
   assign write_back = emit && !pass_z;
-  assign request_valid = (issue && item_read) || write_back;
+  assign request_valid = issue || write_back;
   assign request_write = write_back;
   assign request_index = write_back ? current_index : item_index;
   assign request_data = {window_sum, window_count};
-  assign pass_done = stage_valid[2] && !stage_read[2] && !pass_z;
+  assign pass_done = stage_valid[2] && stage_last[2] && !pass_z;
 
   // Z PASS OUTPUT
   always_ff @(posedge clk) begin

@@ -35,6 +35,8 @@ module ltm_grid_control (
   logic   after_update;
   logic   phase;
   logic   running;
+  logic   idle_n;                                // port flops, inverted
+  logic   update_done_n;
 
   // SLOTS
   // Reads enter the macros in even cycles and writes in odd ones.
@@ -101,8 +103,8 @@ module ltm_grid_control (
       pending <= 1'b0;
       after_update <= 1'b0;
       clear_address <= '0;
-      sts_idle <= 1'b0;
-      sts_update_done <= 1'b0;
+      idle_n <= 1'b1;
+      update_done_n <= 1'b1;
     end else begin
       state <= state_next;
       pending <= pending_next;
@@ -112,10 +114,15 @@ module ltm_grid_control (
         after_update <= 1'b0;
       end
       clear_address <= (state == CLEAR) ? clear_address + 1'b1 : '0;
-      sts_idle <= state_next == IDLE && !pending_next;
-      sts_update_done <= state == CLEAR && state_next == IDLE && after_update;
+      idle_n <= !(state_next == IDLE && !pending_next);
+      update_done_n <= !(state == CLEAR && state_next == IDLE && after_update);
     end
   end
+
+  // STATUS PORTS
+  // The flops hold the inverse, because the scan flop has only a QN output.
+  assign sts_idle = !idle_n;
+  assign sts_update_done = !update_done_n;
 
   assign capture = cfg_update && !running;
   assign clear = state == CLEAR;

@@ -68,6 +68,7 @@ module ltm_grid_curve
   logic [GAIN_BITS-1:0]  low_point;
   logic [GAIN_BITS-1:0]  high_point;
   logic [5:0]            fraction;
+  logic [6:0]            low_weight;
 
   assign index = mean[11:6];
   assign pair = index[5:1];
@@ -88,14 +89,12 @@ module ltm_grid_curve
     low_point <= index[0] ? odd_point : even_point;
     high_point <= index[0] ? upper_even : odd_point;
     fraction <= mean[5:0];
+    low_weight <= 7'd64 - 7'(mean[5:0]);
   end
 
   // INTERPOLATION
-  logic [6:0]  low_weight;
   logic [21:0] low_product;
   logic [21:0] high_product;
-
-  assign low_weight = 7'd64 - 7'(fraction);
 
   always_ff @(posedge clk) begin
     low_product <= 22'(low_point) * 22'(low_weight);

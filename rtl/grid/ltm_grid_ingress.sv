@@ -28,31 +28,41 @@ module ltm_grid_ingress
   logic [BIN_BITS-1:0]    slot_bin;
   logic [COUNT_BITS-1:0]  slot_count;
   logic [SUM_BITS-1:0]    slot_sum;
+  logic                   ready;
+  logic                   ready_n;               // port copy, inverted
+  logic                   ready_next;
   logic                   take;
   logic                   move;
   logic                   slot_valid_next;
   logic [7:0]             slot_vertex;
   logic [INDEX_BITS-1:0]  slot_index;
 
-  assign take = acc_valid && acc_ready;
+  assign take = acc_valid && ready;
   assign move = slot_valid && (!head_valid || head_taken);
   assign slot_valid_next = slot_valid ? !move : take;
+  assign ready_next = accept && !slot_valid_next;
 
   // Word n = (col * GRID_ROWS + row) * LUMA_BINS + bin, so the macro is n[11:8]
   assign slot_vertex = 8'(slot_col) * 8'(GRID_ROWS) + 8'(slot_row);
   assign slot_index = INDEX_BITS'(slot_vertex) * INDEX_BITS'(LUMA_BINS) + INDEX_BITS'(slot_bin);
 
   // PORT SLOT
-  // Ready is taken from a flop, so the slot accepts only while it is empty.
+  // Ready is taken from a flop, so the slot accepts only while it is empty. The port is driven
+  // by a flop of its own that can be placed by the pin. It holds the inverse, because the scan
+  // flop has only a QN output and an inverter would not fit in the port budget.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
-      acc_ready <= 1'b0;
+      ready <= 1'b0;
+      ready_n <= 1'b1;
     end else begin
       slot_valid <= slot_valid_next;
-      acc_ready <= accept && !slot_valid_next;
+      ready <= ready_next;
+      ready_n <= !ready_next;
     end
   end
+
+  assign acc_ready = !ready_n;
 
   always_ff @(posedge clk) begin
     if (take) begin

@@ -43,12 +43,9 @@ module ltm_grid_memory
     port_address <= clear ? clear_address : request_index[7:0];
   end
 
+  // Write data is loaded on every cycle without an enable, because the macros take it only with a write.
   always_ff @(posedge clk) begin
-    if (clear) begin
-      write_data <= '0;
-    end else if (request_valid && request_write) begin
-      write_data <= request_data;
-    end
+    write_data <= clear ? '0 : request_data;
   end
 
   // MACROS
