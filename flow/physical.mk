@@ -1,0 +1,65 @@
+# PHYSICAL FLOW
+PHYSICAL_THREADS ?= 4
+OPENROAD ?= openroad
+PARTITIONS := ltm_lane ltm_grid
+
+NETLIST_ltm_lane ?= build/ltm_lane/synth.v
+NETLIST_ltm_grid ?= build/ltm_grid/synth.v
+NETLIST_ltm_top ?= build/ltm_top/synth.v
+
+PHYSICAL_LIB := flow/lib/kit.tcl flow/lib/report.tcl flow/lib/scan.tcl
+VIEWS_ltm_top := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef \
+  build/$(level)/views/$(level)_SS.lib build/$(level)/views/$(level)_FF.lib) flow/lib/views.tcl
+
+# A constraint that matches nothing is only a warning in OpenSTA, so each stage's log is searched for those
+# warnings and the stage fails on any. Arguments: level, stage, script, extra environment.
+openroad_stage = $(2) LEVEL=$(1) NETLIST=$(NETLIST_$(1)) SDC=constraints/$(1).func.sdc THREADS=$(PHYSICAL_THREADS) \
+  $(OPENROAD) -no_init -no_splash -exit -log build/$(1)/logs/$(3).log $(4); \
+  if grep -E "STA-0(349|361|363|366|471)" build/$(1)/logs/$(3).log; then exit 1; fi
+
+define physical_level
+build/$(1)/1_floorplan.odb: $$(NETLIST_$(1)) $(PHYSICAL_LIB) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl \
+  constraints/$(1).func.sdc $$(VIEWS_$(1))
+	mkdir -p build/$(1)/logs
+	$$(call stage,build/$(1)/1_floorplan.stamp,$$^,$$(call openroad_stage,$(1),,1_floorplan,flow/lib/floorplan.tcl))
+
+build/$(1)/2_pdn.odb: build/$(1)/1_floorplan.odb $(PHYSICAL_LIB) flow/lib/pdn.tcl constraints/$(1).func.sdc
+	$$(call stage,build/$(1)/2_pdn.stamp,$$^,$$(call openroad_stage,$(1),,2_pdn,flow/lib/pdn.tcl))
+
+build/$(1)/3_scan.odb: build/$(1)/2_pdn.odb $(PHYSICAL_LIB) flow/lib/place.tcl constraints/$(1).func.sdc
+	$$(call stage,build/$(1)/3_scan.stamp,$$^,$$(call openroad_stage,$(1),STAGE=3_scan,3_scan,flow/lib/place.tcl))
+
+build/$(1)/4_place.odb: build/$(1)/3_scan.odb $(PHYSICAL_LIB) flow/lib/place.tcl constraints/$(1).func.sdc
+	$$(call stage,build/$(1)/4_place.stamp,$$^,$$(call openroad_stage,$(1),STAGE=4_place,4_place,flow/lib/place.tcl))
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) $(OPENROAD) -gui -no_init -no_splash scripts/layout_picture.tcl \
+	  > build/$(1)/logs/picture.log 2>&1 < /dev/null
+	test -s build/$(1)/reports/4_place.png
+
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-check-floorplan
+$(1)-floorplan: build/$(1)/1_floorplan.odb
+$(1)-pdn: build/$(1)/2_pdn.odb
+$(1)-scan: build/$(1)/3_scan.odb
+$(1)-place: build/$(1)/4_place.odb
+$(1)-check-floorplan: build/$(1)/4_place.odb
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py $(1)
+endef
+
+$(foreach level,ltm_lane ltm_grid ltm_top,$(eval $(call physical_level,$(level))))
+
+# VIEWS
+# Abstract and timing views of a placed partition for the top, one corner per session, from the functional
+# SDC less its driving cells.
+define partition_views
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_FF.lib &: build/$(1)/4_place.odb \
+  $(PHYSICAL_LIB) flow/lib/write_views.tcl constraints/$(1).func.sdc
+	mkdir -p build/$(1)/views
+	$$(call openroad_stage,$(1),CORNER=SS,views_SS,flow/lib/write_views.tcl)
+	$$(call openroad_stage,$(1),CORNER=FF,views_FF,flow/lib/write_views.tcl)
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
+
+.PHONY: physical-lane physical-all check-floorplan
+physical-lane: ltm_lane-place
+physical-all: ltm_lane-place ltm_grid-place ltm_top-place
+check-floorplan: $(foreach level,ltm_lane ltm_grid ltm_top,$(level)-check-floorplan)
