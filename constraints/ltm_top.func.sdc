@@ -42,18 +42,30 @@ set_output_delay {*}$apb -max 2500 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # SCAN
-# The chains of the pclk flops are timed against clk too, and the crossing bounds below cover them.
-set_input_delay {*}$main -max 470 [get_ports {scan_in[*]}]
-set_input_delay {*}$main -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$main -max 470 [get_ports {scan_out[*]}]
-set_output_delay {*}$main -min 0 [get_ports {scan_out[*]}]
+# Chains are numbered by clock name, so the top's own chains 0 to 4 hold clk flops and 5 to 7 pclk flops.
+# The partitions' chains, bits 8 and up, are all clk.
+set scan_main [get_ports {scan_in[*]}]
+set scan_main_out [get_ports {scan_out[*]}]
+set scan_apb [get_ports {scan_in[5] scan_in[6] scan_in[7]}]
+set scan_apb_out [get_ports {scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$main -max 470 $scan_main
+set_input_delay {*}$main -min 0 $scan_main
+set_output_delay {*}$main -max 470 $scan_main_out
+set_output_delay {*}$main -min 0 $scan_main_out
+set_input_delay {*}$apb -max 2500 $scan_apb
+set_input_delay {*}$apb -min 0 $scan_apb
+set_output_delay {*}$apb -max 2500 $scan_apb_out
+set_output_delay {*}$apb -min 0 $scan_apb_out
 
 # RESETS
-# rst_n is asynchronous at the pin and reaches only the first stage of its synchronizer.
+# rst_n is asynchronous at the pin and reaches only the first stage of its synchronizer. The input delay
+# only makes the synchronizer's first stage a constrained endpoint, and the bound below replaces its budget.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
 # The synchronizer absorbs any arrival of rst_n, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
-# presetn is asynchronous at the pin and reaches only the first stage of its synchronizer.
+# presetn is asynchronous at the pin and reaches only the first stage of its synchronizer, as rst_n.
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 941 -from [get_ports presetn]
 # The synchronizer absorbs any arrival of presetn, so it has no hold requirement.
 set_false_path -hold -from [get_ports presetn]

@@ -3,7 +3,7 @@ set -uo pipefail
 
 levels="ltm_lane ltm_grid ltm_top"
 out=build/ci
-jobs=${CI_JOBS:-3}
+jobs=${CI_JOBS:-4}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -24,17 +24,36 @@ step() {
   fi
 }
 
-# SOURCES AND BENCH
-for level in $levels; do
-  step "bench $level" signoff run "signoff/$level.toml" -j "$jobs" --only lock,design,bench --out "$out/$level.bench"
-done
+# SOURCES, BENCH AND MUTANTS
+# The three levels run side by side, each with its own share of the cores, and print in turn.
+level_checks() {
+  local level=$1
+  signoff run "signoff/$level.toml" -j "$jobs" --only lock,design,bench --out "$out/$level.bench" \
+    > "$out/$level.bench.log" 2>&1
+  echo $? > "$out/$level.bench.rc"
+  if [ "${CI_MUTANTS:-0}" = 1 ]; then
+    signoff run "signoff/$level.toml" -j "$jobs" --only mutants --out "$out/$level.mutants" \
+      > "$out/$level.mutants.log" 2>&1
+    echo $? > "$out/$level.mutants.rc"
+  fi
+}
 
-# MUTANTS
-if [ "${CI_MUTANTS:-0}" = 1 ]; then
-  for level in $levels; do
-    step "mutants $level" signoff run "signoff/$level.toml" -j "$jobs" --only mutants --out "$out/$level.mutants"
-  done
-fi
+show_check() {
+  local log=$1
+  cat "$log"
+  [ "$(cat "${log%.log}.rc")" = 0 ] && grep -q "^SIGNOFF PARTIAL" "$log"
+}
+
+for level in $levels; do
+  level_checks "$level" &
+done
+wait
+for level in $levels; do
+  step "bench $level" show_check "$out/$level.bench.log"
+  if [ "${CI_MUTANTS:-0}" = 1 ]; then
+    step "mutants $level" show_check "$out/$level.mutants.log"
+  fi
+done
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step "synthesis" make -j "$jobs" synth

@@ -79,8 +79,9 @@ proc clock_root {iterm} {
 }
 
 # A synchronizer's first stage may carry a metastable value, so no chain ends on one.
+# Only the two synchronizer wrappers name a register stage1.
 proc is_sync_first_stage {name} {
-  return [regexp {(^|/)(u_)?[a-z_]*sync[a-z_0-9]*(\[\d+\])?/stage1} $name]
+  return [regexp {(^|/)stage1(\$|\\?\[|$)} $name]
 }
 
 proc flop_location {inst} {
@@ -192,7 +193,7 @@ proc stitch_scan_chains {chain_count report_file} {
     }
   }
 
-  # ports, west to east by the first flop so that chain numbers follow the floorplan
+  # ports by clock root name, then west to east by the first flop so that chain numbers follow the floorplan
   set chains [lsort -command compare_chain_start $chains]
   set handle [open $report_file w]
   puts $handle [format "%-6s %-6s %6s %10s  %-12s %-12s %s" chain clock flops length_um scan_in scan_out "first_flop last_flop"]
@@ -253,6 +254,10 @@ proc stitch_scan_chains {chain_count report_file} {
 }
 
 proc compare_chain_start {first second} {
+  set by_root [string compare [lindex $first 0] [lindex $second 0]]
+  if {$by_root != 0} {
+    return $by_root
+  }
   set first_x [lindex [flop_location [lindex $first 1 0]] 0]
   set second_x [lindex [flop_location [lindex $second 1 0]] 0]
   return [expr {$first_x < $second_x ? -1 : ($first_x > $second_x ? 1 : 0)}]
