@@ -414,21 +414,21 @@ module ltm_lane
   );
 
   // PIXEL FIELDS
-  logic                  b11_valid;
-  logic                  b11_sof;
-  logic                  b11_eol;
+  logic                  b12_valid;
+  logic                  b12_sof;
+  logic                  b12_eol;
   logic [PIXEL_BITS-1:0] b10_rgb;
   logic [4:0]            in_flight;
 
   ltm_lane_delay #(
     .WIDTH (3),
-    .DEPTH (10),
+    .DEPTH (11),
     .RESET (1'b1)
   ) u_flags (
     .clk     (clk_pipe),
     .rst_n   (rst_n),
     .data_in  ({b1_valid, b1_sof, b1_eol}),
-    .data_out ({b11_valid, b11_sof, b11_eol})
+    .data_out ({b12_valid, b12_sof, b12_eol})
   );
 
   ltm_lane_delay #(
@@ -462,9 +462,9 @@ module ltm_lane
     .b8_global_gain (b8_global_gain),
     .b8_local_gain  (b8_local_gain),
     .b10_rgb        (b10_rgb),
-    .b11_valid      (b11_valid),
-    .b11_sof        (b11_sof),
-    .b11_eol        (b11_eol),
+    .b12_valid      (b12_valid),
+    .b12_sof        (b12_sof),
+    .b12_eol        (b12_eol),
     .advance        (advance),
     .pix_out_valid  (pix_out_valid),
     .pix_out_ready  (pix_out_ready),

@@ -13,9 +13,9 @@ module ltm_lane_apply
   input  logic [GAIN_BITS-1:0]  b8_global_gain,
   input  logic [GAIN_BITS-1:0]  b8_local_gain,
   input  logic [PIXEL_BITS-1:0] b10_rgb,
-  input  logic                  b11_valid,
-  input  logic                  b11_sof,
-  input  logic                  b11_eol,
+  input  logic                  b12_valid,
+  input  logic                  b12_sof,
+  input  logic                  b12_eol,
   output logic                  advance,
 
   // PIXEL OUTPUT
@@ -39,21 +39,51 @@ module ltm_lane_apply
   );
 
   // APPLY
-  logic [2:0][27:0]      b11_product;
-  logic [PIXEL_BITS-1:0] result;
+  // The product is kept in carry-save form for one stage and completed, rounded and saturated in the next.
+  localparam int PRODUCT_BITS = 12 + GAIN_BITS;
+
+  logic [2:0][PRODUCT_BITS-1:0] product_sum;
+  logic [2:0][PRODUCT_BITS-1:0] product_carry;
+  logic [2:0][PRODUCT_BITS-1:0] b11_sum;
+  logic [2:0][PRODUCT_BITS-1:0] b11_carry;
+  logic [PIXEL_BITS-1:0]        result;
+  logic [PIXEL_BITS-1:0]        b12_result;
+
+  for (genvar channel = 0; channel < 3; channel++) begin : g_channel
+    logic [12:0][PRODUCT_BITS-1:0] partial;
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < 12; bit_index++) begin
+        partial[bit_index] = b10_rgb[channel*12 + bit_index] ? PRODUCT_BITS'(b10_gain) << bit_index : '0;
+      end
+      partial[12] = PRODUCT_BITS'(2048);
+    end
+
+    ltm_lane_compress #(
+      .ROWS  (13),
+      .WIDTH (PRODUCT_BITS)
+    ) u_compress (
+      .rows  (partial),
+      .sum   (product_sum[channel]),
+      .carry (product_carry[channel])
+    );
+  end
 
   always_ff @(posedge clk_pipe) begin
-    for (int channel = 0; channel < 3; channel++) begin
-      b11_product[channel] <= b10_rgb[channel*12 +: 12] * b10_gain;
-    end
+    b11_sum <= product_sum;
+    b11_carry <= product_carry;
   end
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      logic [16:0] scaled;
-      scaled = 17'(({1'b0, b11_product[channel]} + 29'd2048) >> 12);
-      result[channel*12 +: 12] = (scaled[16:12] != '0) ? 12'hfff : scaled[11:0];
+      logic [GAIN_BITS-1:0] scaled;
+      scaled = GAIN_BITS'((b11_sum[channel] + b11_carry[channel]) >> 12);
+      result[channel*12 +: 12] = (scaled[GAIN_BITS-1:12] != '0) ? 12'hfff : scaled[11:0];
     end
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    b12_result <= result;
   end
 
   // OUTPUT SKID BUFFER
@@ -67,7 +97,7 @@ module ltm_lane_apply
   logic                  out_valid_next;
   logic                  spare_valid_next;
 
-  assign push = advance & b11_valid;
+  assign push = advance & b12_valid;
   assign pop = pix_out_valid & pix_out_ready;
 
   always_comb begin
@@ -101,14 +131,14 @@ module ltm_lane_apply
       pix_out_sof <= spare_sof;
       pix_out_eol <= spare_eol;
     end else if ((pop | ~pix_out_valid) & push) begin
-      pix_out_data <= result;
-      pix_out_sof <= b11_sof;
-      pix_out_eol <= b11_eol;
+      pix_out_data <= b12_result;
+      pix_out_sof <= b12_sof;
+      pix_out_eol <= b12_eol;
     end
     if (push & ~((pop | ~pix_out_valid) & ~spare_valid)) begin
-      spare_data <= result;
-      spare_sof <= b11_sof;
-      spare_eol <= b11_eol;
+      spare_data <= b12_result;
+      spare_sof <= b12_sof;
+      spare_eol <= b12_eol;
     end
   end
 

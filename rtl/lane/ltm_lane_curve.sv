@@ -48,8 +48,6 @@ module ltm_lane_curve
   logic [GAIN_BITS-1:0] b6_high;
   logic [6:0]           b6_frac;
   logic [6:0]           b6_frac_comp;
-  logic [22:0]          b7_product_low;
-  logic [22:0]          b7_product_high;
 
   ltm_lane_delay #(
     .WIDTH (12),
@@ -69,12 +67,17 @@ module ltm_lane_curve
     b6_high <= point[segment_next];
     b6_frac <= {1'b0, b5_luma[5:0]};
     b6_frac_comp <= 7'd64 - {1'b0, b5_luma[5:0]};
-    b7_product_low <= b6_low * b6_frac_comp;
-    b7_product_high <= b6_high * b6_frac;
   end
 
-  always_ff @(posedge clk_pipe) begin
-    b8_global_gain <= GAIN_BITS'((b7_product_low + b7_product_high + 23'd32) >> 6);
-  end
+  ltm_lane_lerp #(
+    .FRACTION_BITS (6)
+  ) u_lerp_segment (
+    .clk         (clk_pipe),
+    .low         (b6_low),
+    .high        (b6_high),
+    .weight_low  (b6_frac_comp),
+    .weight_high (b6_frac),
+    .result      (b8_global_gain)
+  );
 
 endmodule

@@ -180,6 +180,7 @@ module ltm_lane_prefilter
   logic [11:0]           f2_luma;
   logic [PIXEL_BITS-1:0] f2_rgb;
   logic [1:0]            f2_x_low;
+  logic [3:0]            f2_pick;       // one-hot x_low, selects the half word above
   logic                  f2_generated;
   logic                  f2_line0;
   logic                  f2_flush;
@@ -218,6 +219,7 @@ module ltm_lane_prefilter
     f2_luma <= 12'((f1_red + f1_green + f1_blue + 24'd2048) >> 12);
     f2_rgb <= f1_rgb;
     f2_x_low <= f1_x_low;
+    f2_pick <= 4'b0001 << f1_x_low;
     f2_generated <= f1_generated;
     f2_line0 <= f1_line0;
     f2_flush <= f1_flush;
@@ -251,7 +253,12 @@ module ltm_lane_prefilter
   logic                  f3_past8;
   logic                  f3_owned;
 
-  assign column_half = f2_x_low[0] ? column_word[f2_x_low[1]][119:60] : column_word[f2_x_low[1]][59:0];
+  // A one-hot select keeps the fanout of each select flop at one half word, which is on the path into the
+  // vertical sum.
+  assign column_half = ({HALF_BITS{f2_pick[0]}} & column_word[0][59:0])
+                     | ({HALF_BITS{f2_pick[1]}} & column_word[0][119:60])
+                     | ({HALF_BITS{f2_pick[2]}} & column_word[1][59:0])
+                     | ({HALF_BITS{f2_pick[3]}} & column_word[1][119:60]);
   assign above_rgb = column_half[35:0];
   assign above_luma = column_half[47:36];
   assign above2_luma = column_half[59:48];

@@ -299,10 +299,19 @@ module ltm_lane_splat
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      {acc_col, acc_row, acc_bin, acc_count, acc_sum} <= head_data;
-    end
+  // The port register is clock gated so that acc_ready, which arrives late from the pins, drives one gate
+  // enable and not the load of every bit.
+  logic clk_port;
+
+  ltm_clock_gate u_gate_port (
+    .clk       (clk),
+    .enable    (fifo_pop | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (clk_port)
+  );
+
+  always_ff @(posedge clk_port) begin
+    {acc_col, acc_row, acc_bin, acc_count, acc_sum} <= head_data;
   end
 
   // The geometry check at commit bounds the queue below its depth during a frame.
@@ -312,6 +321,8 @@ module ltm_lane_splat
     end
   end
 
-  assign sweep_idle = ~sweeping & ~sweep_start & ~r_valid & ~q_valid & ~e_valid & ~write1_valid & (fifo_count == '0) & ~acc_valid;
+  // The input controller reads this only in its sweep state, where sweep_start is low, so sweep_start is left
+  // out. That keeps advance off the path to pix_in_ready.
+  assign sweep_idle = ~sweeping & ~r_valid & ~q_valid & ~e_valid & ~write1_valid & (fifo_count == '0) & ~acc_valid;
 
 endmodule
