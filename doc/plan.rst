@@ -377,9 +377,10 @@ unmodified values in registers, issues one read every two cycles and writes the
 result back in the other cycle. The final pass reads the old gains one vertex column
 at a time through ``gain_rd`` and writes the new ones through ``gain_wr``.
 
-At two cycles per word and pass this takes 6 N cycles, 12,240 at 12 bins and 20,400
-at 20, which leaves more than 12,000 of the 32,768 cycles for pipeline fill and the
-gain-bank handshakes. The measured figure is recorded under "Sizes from synthesis".
+Each blur line starts by reading its first word twice and ends by reading its last
+word again, so the reads themselves replicate the edges. At two cycles per word and
+pass this takes about 6 N cycles, 12,240 at 12 bins and 20,400 at 20, plus the extra
+edge reads, pipeline fill and the gain-bank handshakes. The measured figure is recorded under "Sizes from synthesis".
 
 Top
 ===
@@ -809,15 +810,14 @@ plan at every B, so the rule picks the smallest total, and B is 12.
 
 Area is the standard-cell area before scan insertion. The six instances add up to
 241,555 cells at 12 bins, 258,431 at 16 and 276,551 at 20. The lane and the top come
-out at more than twice their plan, and the top exceeds 1.5 times its cell setting of
-24,000. At 16 bins the lane needed 262 x 97 um at 52%, against 185 x 100 um planned,
+out at more than twice their plan. Without buffers and ties the top holds 34,621 cells,
+just inside 1.5 times its cell setting of 24,000. At 16 bins the lane needed 262 x 97 um at 52%, against 185 x 100 um planned,
 so the outline will be recomputed from these sizes before RTL freeze. The lane
 holds 7,522 flops in six chains of at most 1,254.
 
-The lane depth D is 19 cycles in the simulation of the lane alone, a latency of 1,059
-cycles at W = 1,040 and 1,955 at W = 1,936. The workload run of the testbench gives
-the figure that counts. The update cycle count of the grid partition is not measured
-yet.
+The lane depth D is 20 cycles, a latency of 1,060 cycles at W = 1,040 and 1,956 at
+W = 1,936, which the workload run of the testbench prints. The grid update took 17,226
+cycles at 12 bins and 24,862 at 20 in the simulation of the grid partition alone.
 
 Main sizes and margins
 ======================
@@ -839,7 +839,7 @@ Main sizes and margins
      - at most 2 B - floor(B/4)
    * - grid update
      - 32,768 cycles
-     - 6 x 170 B plus fill (20,400 at 20 bins)
+     - 17,226 cycles at 12 bins, 24,862 at 20
    * - frame sequence
      - 490,000 cycles of blanking
      - about 35,600 cycles

@@ -56,10 +56,18 @@ proc place_lane {width height} {
   clear_io_pin_constraints
   edge_pins left 0.25 0.75 {pix_in_*}
   edge_pins right 0.25 0.75 {pix_out_*}
-  edge_pins bottom 0.02 0.35 {cfg_* lane_index* rst_n scan_in* scan_out* scan_en test_mode}
-  edge_pins bottom 0.40 0.44 {clk}
-  edge_pins bottom 0.45 0.78 {refill_*}
-  edge_pins bottom 0.80 0.98 {acc_* sts_*}
+  # The eviction and status pins sit under the splat and input registers that drive them. Each chain's
+  # scan pins sit under its own strip of flops, since chains are cut west to east.
+  edge_pins bottom 0.02 0.28 {cfg_* lane_index* rst_n scan_en test_mode}
+  edge_pins bottom 0.29 0.36 {sts_*}
+  edge_pins bottom 0.37 0.39 {clk}
+  edge_pins bottom 0.40 0.55 {acc_*}
+  edge_pins bottom 0.56 0.98 {refill_*}
+  set chains [llength [get_ports {scan_in[*]}]]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set middle [expr {($chain + 0.5) / $chains}]
+    edge_pins bottom [expr {$middle - 0.01}] [expr {$middle + 0.01}] [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  }
 }
 
 set placement_density [expr {$utilization_target + 0.10}]
