@@ -44,6 +44,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Setup repair buffers and sizes the long nets that repair_design leaves alone, such as a hardened block's
+# output driving another block across the top.
+repair_timing -setup -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,92 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Slack is setup slack at SS
+(0.63 V, 100 C) with 5% OCV and 28 ps uncertainty, at 941 ps, with ideal clocks and placement
+parasitics. Hold, DRC and antenna figures need a clock tree and routing, which no run has yet, so
+those columns read "not run". Area is the placed standard-cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - all
+     - synthesis at 12, 16, 20 bins
+     - 
+     - 
+     - not run
+     - 
+     - 
+     - see record
+     - :doc:`r01_first_synthesis`
+   * - r02
+     - ltm_lane
+     - global placement
+     - -247.3
+     - -10,722
+     - not run
+     - 0
+     - not run
+     - 12,883
+     - :doc:`r02_lane_placement`
+   * - r03
+     - ltm_lane
+     - global placement
+     - -92.6
+     - -841
+     - not run
+     - 0
+     - not run
+     - 13,350
+     - :doc:`r02_lane_placement`
+   * - r04
+     - ltm_lane
+     - global placement
+     - -24.8
+     - -44
+     - not run
+     - 0
+     - not run
+     - 13,344
+     - :doc:`r02_lane_placement`
+   * - r05
+     - ltm_grid
+     - global placement
+     - -128.5
+     - -9,838
+     - not run
+     - 0
+     - not run
+     - 
+     - :doc:`r05_grid_placement`
+   * - r06
+     - ltm_grid
+     - global placement
+     - -41.6
+     - -5,253
+     - not run
+     - 0
+     - not run
+     - 8,679
+     - :doc:`r05_grid_placement`
+   * - r07
+     - ltm_top
+     - global placement
+     - -766.1
+     - -33,464
+     - not run
+     - 0
+     - not run
+     - 125,388
+     - :doc:`r07_top_placement`
