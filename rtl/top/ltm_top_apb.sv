@@ -236,10 +236,13 @@ module ltm_top_apb
   end
 
   // CURVE REGISTERS
-  // All curve entries reset to unity gain, so one reset-or-write bus feeds every entry.
+  // All curve entries reset to unity gain, so one reset-or-write bus feeds every entry. The bus is
+  // inverted once here for the complemented registers.
   logic [15:0] curve_write_data;
+  logic [15:0] curve_write_inverted;
 
   assign curve_write_data = register_rst_n ? apb_pwdata[15:0] : 16'(GAIN_ONE);
+  assign curve_write_inverted = ~curve_write_data;
 
   for (genvar i = 0; i < CURVE_POINTS; i++) begin : g_curve
     logic local_selected;
@@ -249,19 +252,19 @@ module ltm_top_apb
     assign global_selected = is_global_curve && curve_index == 6'(i);
 
     for (genvar k = 0; k < 2; k++) begin : g_byte
-      ltm_top_gated_reg #(.WIDTH(8)) u_local (
+      ltm_top_gated_reg #(.WIDTH(8), .COMPLEMENT(1'b1)) u_local (
         .clk     (pclk),
         .scan_en (scan_en),
         .load    ((local_selected && byte_write[k]) || !register_rst_n),
-        .d       (curve_write_data[8*k +: 8]),
+        .d       (curve_write_inverted[8*k +: 8]),
         .q       (local_curve[i][8*k +: 8])
       );
 
-      ltm_top_gated_reg #(.WIDTH(8)) u_global (
+      ltm_top_gated_reg #(.WIDTH(8), .COMPLEMENT(1'b1)) u_global (
         .clk     (pclk),
         .scan_en (scan_en),
         .load    ((global_selected && byte_write[k]) || !register_rst_n),
-        .d       (curve_write_data[8*k +: 8]),
+        .d       (curve_write_inverted[8*k +: 8]),
         .q       (global_curve[i][8*k +: 8])
       );
     end

@@ -142,17 +142,17 @@ module ltm_top_config
 
   // ACTIVE CURVES
   // The curve copies have no reset. The broadcast after reset sends unity gain instead, and a commit loads
-  // every entry before it is read.
-  logic [CURVE_POINTS-1:0][15:0] local_active;
-  logic [CURVE_POINTS-1:0][15:0] global_active;
+  // every entry before it is read. The copies are read out complemented.
+  logic [CURVE_POINTS-1:0][15:0] local_inverted;
+  logic [CURVE_POINTS-1:0][15:0] global_inverted;
 
   for (genvar i = 0; i < CURVE_POINTS; i++) begin : g_point
-    ltm_top_gated_reg #(.WIDTH(32)) u_entry (
+    ltm_top_gated_reg #(.WIDTH(32), .COMPLEMENT(1'b1)) u_entry (
       .clk     (clk),
       .scan_en (scan_en),
       .load    (copy),
       .d       ({local_curve_held[i], global_curve_held[i]}),
-      .q       ({local_active[i], global_active[i]})
+      .q       ({local_inverted[i], global_inverted[i]})
     );
   end
 
@@ -167,8 +167,8 @@ module ltm_top_config
 
   always_ff @(posedge clk) begin
     cfg_curve_addr <= point;
-    cfg_gcurve_data <= acknowledge_after ? global_active[point] : 16'(GAIN_ONE);
-    cfg_lcurve_data <= acknowledge_after ? local_active[point] : 16'(GAIN_ONE);
+    cfg_gcurve_data <= acknowledge_after ? ~global_inverted[point] : 16'(GAIN_ONE);
+    cfg_lcurve_data <= acknowledge_after ? ~local_inverted[point] : 16'(GAIN_ONE);
   end
 
 endmodule

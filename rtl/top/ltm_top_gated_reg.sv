@@ -1,6 +1,7 @@
 // Register group behind its own clock gate.
 module ltm_top_gated_reg #(
-  parameter int WIDTH = 16
+  parameter int WIDTH = 16,
+  parameter bit COMPLEMENT = 1'b0      // q is the complement of the stored d
 ) (
   input  logic             clk,
   input  logic             scan_en,
@@ -9,7 +10,8 @@ module ltm_top_gated_reg #(
   output logic [WIDTH-1:0] q
 );
 
-  logic gated_clk;
+  logic             gated_clk;
+  logic [WIDTH-1:0] stored;
 
   ltm_clock_gate u_gate (
     .clk       (clk),
@@ -19,7 +21,11 @@ module ltm_top_gated_reg #(
   );
 
   always_ff @(posedge gated_clk) begin
-    q <= d;
+    stored <= d;
   end
+
+  // The kit's flops have only an inverted output, so a complemented q costs no inverter. Wide groups whose
+  // users can take either polarity use it, and the users fold the inversion into their own logic.
+  assign q = COMPLEMENT ? ~stored : stored;
 
 endmodule

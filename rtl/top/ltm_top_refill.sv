@@ -40,24 +40,47 @@ module ltm_top_refill
   localparam int READERS = LANES + 1;
   localparam int GRID_READER = LANES;
   localparam int WRITER = LANES + 1;
-  localparam int REQUEST_BITS = COL_BITS + ROW_BITS + 3;
 
   logic [REQUESTERS-1:0]                 request;
   logic [REQUESTERS-1:0][COL_BITS-1:0]   column;
   logic [REQUESTERS-1:0][ROW_BITS-1:0]   row;
+  logic [REQUESTERS-1:0][2:0]            bank;
+  logic [REQUESTERS-1:0][7:0]            bank_set;
   logic [READERS-1:0][2:0]               tag;
   logic [REQUESTERS-1:0]                 grant;
 
+  // Vertex v = 17*row + col starts in bank (v*W) mod 8, taken from the low three bits of row and column
+  // because 17 is 1 mod 8.
+  function automatic logic [2:0] first_bank(input logic [2:0] column_low, input logic [2:0] row_low);
+    logic [2:0] vertex;
+    vertex = column_low + row_low;
+    return 3'(vertex * 3'(GAIN_WORDS));
+  endfunction
+
+  function automatic logic [7:0] column_banks(input logic [2:0] first);
+    logic [2:0] word;
+    for (int b = 0; b < 8; b++) begin
+      word = 3'(b) - first;
+      column_banks[b] = 4'(word) < 4'(GAIN_WORDS);
+    end
+  endfunction
+
   // LANE QUEUES
   for (genvar s = 0; s < LANES; s++) begin : g_lane
-    ltm_top_refill_queue #(.WIDTH(REQUEST_BITS)) u_queue (
+    ltm_top_refill_queue u_queue (
       .clk             (clk),
       .rst_n           (rst_n),
       .request_valid   (refill_req_valid[s]),
-      .request         ({refill_req_col[s], refill_req_row[s], refill_req_slot[s]}),
+      .request_col     (refill_req_col[s]),
+      .request_row     (refill_req_row[s]),
+      .request_tag     (refill_req_slot[s]),
       .grant           (grant[s]),
       .candidate_valid (request[s]),
-      .candidate       ({column[s], row[s], tag[s]})
+      .candidate_col   (column[s]),
+      .candidate_row   (row[s]),
+      .candidate_tag   (tag[s]),
+      .candidate_bank  (bank[s]),
+      .candidate_banks (bank_set[s])
     );
   end
 
@@ -65,11 +88,17 @@ module ltm_top_refill
   logic                read_full;
   logic [COL_BITS-1:0] read_column;
   logic [ROW_BITS-1:0] read_row;
+  logic [2:0]          read_bank;
+  logic [7:0]          read_banks;
+  logic [2:0]          read_first;
 
   assign gain_rd_ready = !read_full && rst_n;
   assign request[GRID_READER] = read_full;
   assign column[GRID_READER] = read_column;
   assign row[GRID_READER] = read_row;
+  assign bank[GRID_READER] = read_bank;
+  assign bank_set[GRID_READER] = read_banks;
+  assign read_first = first_bank(gain_rd_col[2:0], gain_rd_row[2:0]);
   assign tag[GRID_READER] = '0;
 
   always_ff @(posedge clk) begin
@@ -86,6 +115,8 @@ module ltm_top_refill
     if (gain_rd_valid && gain_rd_ready) begin
       read_column <= gain_rd_col;
       read_row <= gain_rd_row;
+      read_bank <= read_first;
+      read_banks <= column_banks(read_first);
     end
   end
 
@@ -94,27 +125,40 @@ module ltm_top_refill
   // which the banks take the write.
   logic                              write_full;
   logic                              write_issued;
+  logic                              write_request;       // write_full && !write_issued
   logic [COL_BITS-1:0]               write_column;
   logic [ROW_BITS-1:0]               write_row;
-  logic [GAIN_WORDS*64-1:0]          write_data;
+  logic [2:0]                        write_bank;
+  logic [7:0]                        write_banks;
+  logic [2:0]                        write_first;
+  logic [GAIN_WORDS*64-1:0]          write_inverted;      // complement of the write data
 
   assign gain_wr_ready = !write_full && rst_n;
-  assign request[WRITER] = write_full && !write_issued;
+  assign request[WRITER] = write_request;
   assign column[WRITER] = write_column;
   assign row[WRITER] = write_row;
+  assign bank[WRITER] = write_bank;
+  assign bank_set[WRITER] = write_banks;
+  assign write_first = first_bank(gain_wr_col[2:0], gain_wr_row[2:0]);
   assign write_pending = write_full;
 
+  // The request to the arbiter has a flop of its own, apart from write_full, which also drives the grid's
+  // ready and the sequencer, so that it can be placed beside the arbiter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_full <= 1'b0;
       write_issued <= 1'b0;
+      write_request <= 1'b0;
     end else if (write_issued) begin
       write_full <= 1'b0;
       write_issued <= 1'b0;
+      write_request <= 1'b0;
     end else if (gain_wr_valid && gain_wr_ready) begin
       write_full <= 1'b1;
+      write_request <= 1'b1;
     end else if (grant[WRITER]) begin
       write_issued <= 1'b1;
+      write_request <= 1'b0;
     end
   end
 
@@ -122,15 +166,17 @@ module ltm_top_refill
     if (gain_wr_valid && gain_wr_ready) begin
       write_column <= gain_wr_col;
       write_row <= gain_wr_row;
+      write_bank <= write_first;
+      write_banks <= column_banks(write_first);
     end
   end
 
-  ltm_top_gated_reg #(.WIDTH(GAIN_WORDS*64)) u_write_data (
+  ltm_top_gated_reg #(.WIDTH(GAIN_WORDS*64), .COMPLEMENT(1'b1)) u_write_data (
     .clk     (clk),
     .scan_en (scan_en),
     .load    ((gain_wr_valid && gain_wr_ready) || !rst_n),
     .d       ((GAIN_WORDS*64)'(gain_wr_data)),
-    .q       (write_data)
+    .q       (write_inverted)
   );
 
   // ARBITER
@@ -153,6 +199,8 @@ module ltm_top_refill
     .request       (request),
     .column        (column),
     .row           (row),
+    .bank          (bank),
+    .bank_set      (bank_set),
     .tag           (tag),
     .grant         (grant),
     .clear         (clear),
@@ -175,10 +223,10 @@ module ltm_top_refill
     logic [63:0] bank_write_data;
 
     always_comb begin
-      bank_write_data = write_data[64 * (GAIN_WORDS - 1) +: 64];
+      bank_write_data = ~write_inverted[64 * (GAIN_WORDS - 1) +: 64];
       for (int w = 0; w < GAIN_WORDS - 1; w++) begin
         if (bank_word[b] == 3'(w)) begin
-          bank_write_data = write_data[64 * w +: 64];
+          bank_write_data = ~write_inverted[64 * w +: 64];
         end
       end
       if (bank_clear) begin

@@ -12,6 +12,8 @@ module ltm_top_refill_arbiter
   input  logic [REQUESTERS-1:0]                request,
   input  logic [REQUESTERS-1:0][COL_BITS-1:0]  column,
   input  logic [REQUESTERS-1:0][ROW_BITS-1:0]  row,
+  input  logic [REQUESTERS-1:0][2:0]           bank,            // bank of each column's first word
+  input  logic [REQUESTERS-1:0][7:0]           bank_set,        // every bank each column occupies
   input  logic [READERS-1:0][2:0]              tag,
   output logic [REQUESTERS-1:0]                grant,
 
@@ -35,37 +37,33 @@ module ltm_top_refill_arbiter
 
   localparam int BANKS = 8;
   localparam int WRITER = REQUESTERS - 1;
-  localparam int POINTER_BITS = 3;
 
   // BANK SETS
   // Word w of vertex v = 17*row + col sits in bank (v*W + w) mod 8 at address (v*W + w) div 8, so a column
-  // that wraps past bank 7 reads its wrapped words one address higher.
-  logic [REQUESTERS-1:0][2:0]              base_bank;
-  logic [REQUESTERS-1:0][BANKS-1:0]        bank_set;
+  // that wraps past bank 7 reads its wrapped words one address higher. The requesters register the first
+  // bank and the bank set, which follow from the low part of v*W, so only the address is derived here.
   logic [BANKS-1:0][REQUESTERS-1:0][2:0]   word_in_bank;
   logic [BANKS-1:0][REQUESTERS-1:0][6:0]   address_in_bank;
 
   for (genvar i = 0; i < REQUESTERS; i++) begin : g_set
-    logic [9:0] first_word;
     logic [6:0] base_address;
 
-    assign first_word = (10'(row[i]) * 10'd17 + 10'(column[i])) * 10'(GAIN_WORDS);
-    assign base_bank[i] = first_word[2:0];
-    assign base_address = first_word[9:3];
+    assign base_address = 7'(((10'(row[i]) * 10'd17 + 10'(column[i])) * 10'(GAIN_WORDS)) >> 3);
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic wrapped;
 
-      assign word_in_bank[b][i] = 3'(b) - base_bank[i];
-      assign bank_set[i][b] = 4'(word_in_bank[b][i]) < 4'(GAIN_WORDS);
-      assign wrapped = 4'(base_bank[i]) + 4'(word_in_bank[b][i]) > 4'd7;
+      assign word_in_bank[b][i] = 3'(b) - bank[i];
+      assign wrapped = 4'(bank[i]) + 4'(word_in_bank[b][i]) > 4'd7;
       assign address_in_bank[b][i] = base_address + 7'(wrapped);
     end
   end
 
   // PRIORITY
-  logic [POINTER_BITS-1:0]                 pointer;     // requester served first
-  logic [REQUESTERS-1:0][REQUESTERS-1:0]   ahead;       // ahead[i][j]: j is served before i
+  // The pointer to the requester served first is kept as a thermometer, so that the order of a pair is one
+  // comparison of two flops.
+  logic [REQUESTERS-1:0]                   after_pointer;   // after_pointer[k]: k is at or after the pointer
+  logic [REQUESTERS-1:0][REQUESTERS-1:0]   ahead;           // ahead[i][j]: j is served before i
   logic [REQUESTERS-1:0][REQUESTERS-1:0]   conflict;
 
   for (genvar i = 0; i < REQUESTERS; i++) begin : g_pair
@@ -74,7 +72,7 @@ module ltm_top_refill_arbiter
         assign ahead[i][j] = 1'b0;
         assign conflict[i][j] = 1'b0;
       end else begin : g_distinct
-        assign ahead[i][j] = ((32'(j) >= 32'(pointer)) == (32'(i) >= 32'(pointer))) ? j < i : 32'(j) >= 32'(pointer);
+        assign ahead[i][j] = (after_pointer[j] == after_pointer[i]) ? j < i : after_pointer[j];
         assign conflict[i][j] = |(bank_set[i] & bank_set[j]);
       end
     end
@@ -82,40 +80,40 @@ module ltm_top_refill_arbiter
 
   // GRANTS
   // At least three words per vertex leave room for at most two disjoint bank sets, so the first request in
-  // priority order is granted, then the first later one that misses its banks.
-  logic [REQUESTERS-1:0] live;
+  // priority order is granted, then the first later one that misses its banks. The start-up clear blocks
+  // the grants at the end, where it does not lengthen the path from the requests.
   logic [REQUESTERS-1:0] first;
   logic [REQUESTERS-1:0] eligible;
   logic [REQUESTERS-1:0] second;
 
-  assign live = clear ? '0 : request;
-
   for (genvar i = 0; i < REQUESTERS; i++) begin : g_grant
-    assign first[i] = live[i] && !(|(live & ahead[i]));
-    assign eligible[i] = live[i] && !first[i] && !(|(first & conflict[i]));
+    assign first[i] = request[i] && !(|(request & ahead[i]));
+    assign eligible[i] = request[i] && !first[i] && !(|(first & conflict[i]));
     assign second[i] = eligible[i] && !(|(eligible & ahead[i]));
   end
 
-  assign grant = first | second;
+  assign grant = clear ? '0 : first | second;
 
   // POINTER
   // The requester after the first grant leads the next cycle.
-  logic [POINTER_BITS-1:0] next_pointer;
+  logic [REQUESTERS-1:0] next_after_pointer;
 
   always_comb begin
-    next_pointer = pointer;
+    next_after_pointer = after_pointer;
     for (int i = 0; i < REQUESTERS; i++) begin
       if (first[i]) begin
-        next_pointer = POINTER_BITS'((i + 1) % REQUESTERS);
+        for (int k = 0; k < REQUESTERS; k++) begin
+          next_after_pointer[k] = k >= (i + 1) % REQUESTERS;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
-    end else begin
-      pointer <= next_pointer;
+      after_pointer <= '1;
+    end else if (!clear) begin
+      after_pointer <= next_after_pointer;
     end
   end
 
@@ -156,7 +154,7 @@ module ltm_top_refill_arbiter
     assign tag_chain[0] = '0;
 
     for (genvar i = 0; i < READERS; i++) begin : g_reader
-      assign base_chain[i+1] = base_chain[i] | (slot_select[k][i] ? base_bank[i] : 3'd0);
+      assign base_chain[i+1] = base_chain[i] | (slot_select[k][i] ? bank[i] : 3'd0);
       assign tag_chain[i+1] = tag_chain[i] | (slot_select[k][i] ? tag[i] : 3'd0);
     end
 
@@ -175,8 +173,8 @@ module ltm_top_refill_arbiter
       bank_enable <= clear ? '1 : enable_next;
       bank_write <= clear ? '1 : write_next;
       bank_clear <= clear;
-      slot_valid[0] <= |first[READERS-1:0];
-      slot_valid[1] <= |second[READERS-1:0];
+      slot_valid[0] <= !clear && |first[READERS-1:0];
+      slot_valid[1] <= !clear && |second[READERS-1:0];
     end
   end
 

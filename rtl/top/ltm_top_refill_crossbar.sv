@@ -47,7 +47,7 @@ module ltm_top_refill_crossbar
   logic [1:0]                     crossbar_valid;
   logic [1:0][READERS-1:0]        crossbar_owner;
   logic [1:0][2:0]                crossbar_tag;
-  logic [1:0][COLUMN_BITS-1:0]    crossbar_data;
+  logic [1:0][COLUMN_BITS-1:0]    crossbar_inverted;     // complement of the slot data
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,12 +71,12 @@ module ltm_top_refill_crossbar
       end
     end
 
-    ltm_top_gated_reg #(.WIDTH(COLUMN_BITS)) u_data (
+    ltm_top_gated_reg #(.WIDTH(COLUMN_BITS), .COMPLEMENT(1'b1)) u_data (
       .clk     (clk),
       .scan_en (scan_en),
       .load    (read_valid[k] || !rst_n),
       .d       (COLUMN_BITS'(rotated)),
-      .q       (crossbar_data[k])
+      .q       (crossbar_inverted[k])
     );
   end
 
@@ -100,11 +100,12 @@ module ltm_top_refill_crossbar
       response_tag[r] <= hit_first ? crossbar_tag[0] : crossbar_tag[1];
     end
 
-    ltm_top_gated_reg #(.WIDTH(COLUMN_BITS)) u_data (
+    // The pin register complements again, so the inverted slot data needs no inverter.
+    ltm_top_gated_reg #(.WIDTH(COLUMN_BITS), .COMPLEMENT(1'b1)) u_data (
       .clk     (clk),
       .scan_en (scan_en),
       .load    (hit_first || hit_second || !rst_n),
-      .d       (hit_first ? crossbar_data[0] : crossbar_data[1]),
+      .d       (hit_first ? crossbar_inverted[0] : crossbar_inverted[1]),
       .q       (response_data[r])
     );
   end

@@ -161,13 +161,22 @@ module ltm_top_sequencer
   end
 
   // BANK CLEAR
-  assign bank_clear = state == CLEAR;
+  // The clear flag is a copy of state == CLEAR in a flop of its own, because it blocks every refill request
+  // in the arbiter and a state decode there would lengthen the grant path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_clear <= 1'b1;
+    end else begin
+      bank_clear <= next_state == CLEAR;
+    end
+  end
+
   assign bank_clear_address = clear_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_count <= '0;
-    end else if (state == CLEAR) begin
+    end else if (bank_clear) begin
       clear_count <= clear_count + 7'd1;
     end
   end
