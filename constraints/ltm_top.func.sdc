@@ -21,6 +21,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# ELECTRICAL
+# The partitions' timing views carry no slew limit on their pins, so the kit's 320 ps default is set for
+# every pin, and the long nets between partitions and ports get buffered.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
@@ -43,14 +48,15 @@ set_output_delay {*}$apb -min 0 $apb_out
 
 # SCAN
 # Chains are numbered by clock name, so the top's own chains 0 to 4 hold clk flops and 5 to 7 pclk flops.
-# The partitions' chains, bits 8 and up, are all clk.
+# The partitions' chains, bits 8 and up, are all clk. In this mode the scan pins are static test pins, so
+# the clk-timed ones get 250 ps outside; the shift mode holds them to half its period.
 set scan_main [get_ports {scan_in[*]}]
 set scan_main_out [get_ports {scan_out[*]}]
 set scan_apb [get_ports {scan_in[5] scan_in[6] scan_in[7]}]
 set scan_apb_out [get_ports {scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$main -max 470 $scan_main
+set_input_delay {*}$main -max 250 $scan_main
 set_input_delay {*}$main -min 0 $scan_main
-set_output_delay {*}$main -max 470 $scan_main_out
+set_output_delay {*}$main -max 250 $scan_main_out
 set_output_delay {*}$main -min 0 $scan_main_out
 set_input_delay {*}$apb -max 2500 $scan_apb
 set_input_delay {*}$apb -min 0 $scan_apb

@@ -82,8 +82,9 @@ Findings
      - serious
      - Line buffers as two back-to-back pairs facing their controllers, lane height
        from the crossing-net count at no more than 60% of the strip tracks (100 um).
-     - lane global route without overflow and its congestion record (*planned*),
-       floorplan check script (*planned*)
+     - lane placement runs r02 to r08 with a global route of no overflow, lane
+       height from the count of nets past the buffers (434 nets at 60% of the strip
+       tracks give 103.68 um), ``scripts/check_floorplan.py`` in CI
    * - 7
      - "5 cycles" held for one vertex column only. A cell needs 4 columns, all four
        lanes cross cells on the same cycle (16 columns, 12 cycles), and above 16

@@ -88,6 +88,10 @@ pixel output, ``pix_in_ready`` included, leaves a flop.
    * - ``apb_*``
      - 2.5 ns (50% of ``pclk``)
      - 2.5 ns (50% of ``pclk``)
+   * - ``scan_in``, ``scan_out`` in functional mode (chains 5 to 7 on ``pclk``
+       at 2.5 ns)
+     - 250 ps
+     - 250 ps
    * - all ports in scan shift
      - 5 ns (50% of 10 ns)
      - 5 ns (50% of 10 ns)
@@ -120,8 +124,9 @@ All flops are scan flops. There are 38 chains of at most 1,500 flops each on
 partition and six for each lane from bit 14 upward. No chain mixes ``clk`` and
 ``pclk``. The ASAP7 scan flop has only an inverting output, so a chain can invert
 its data, and the pattern generator must take the chain list's polarity into
-account. In ``test_mode`` the reset synchronizers are bypassed and the reset pins act
-directly. Hold ``rst_n`` and ``presetn`` high while shifting.
+account. Chains 0 to 4 of the top hold ``clk`` flops and chains 5 to 7 ``pclk`` flops.
+In ``test_mode`` the reset synchronizers and the partitions' reset registers are
+bypassed and the reset pins act directly. Hold ``rst_n`` and ``presetn`` high while shifting.
 
 Power
 =====

@@ -576,8 +576,10 @@ asynchronous at the pins. Each is synchronized in its own domain in the top by
 ``ltm_reset_sync``, two flops that sample the pin. The ASAP7 scan flops have no
 asynchronous reset, so assertion is sampled like the release, and all flops use a
 synchronous reset from the synchronized signal. The partitions receive the
-synchronized ``clk`` reset on their ``rst_n`` port. In ``test_mode`` the synchronizer
-is bypassed by the pin. Both clocks must run while their resets are asserted.
+synchronized ``clk`` reset on their ``rst_n`` port and register it once at the pin,
+so one net of the top ends on one flop in each partition, and the partitions enter
+and leave reset one ``clk`` cycle after the top's own logic. In ``test_mode`` the
+synchronizer and those registers are bypassed by the pin. Both clocks must run while their resets are asserted.
 
 A domain is in reset while its synchronized reset is asserted, and then no port of
 that domain accepts a transfer. Each side of a handshake between the domains watches

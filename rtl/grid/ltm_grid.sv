@@ -5,8 +5,8 @@ module ltm_grid
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic                              test_mode,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [GRID_CHAINS-1:0]            scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [GRID_CHAINS-1:0]            scan_out,
@@ -66,6 +66,18 @@ module ltm_grid
   output logic                              sts_update_done
 );
 
+  // RESET
+  // The reset is registered at the pin, so the top's reset net ends on one flop and its fanout stays
+  // inside the partition. Test mode takes the pin directly, as the top's synchronizers do.
+  logic rst_pin_q_n;
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_pin_q_n <= rst_n;
+  end
+
+  assign local_rst_n = test_mode ? rst_n : rst_pin_q_n;
+
   localparam int INDEX_BITS = 12;                   // word index, macro in bits 11:8
   localparam int WORD_BITS = GRID_SUM_BITS + GRID_COUNT_BITS;
 
@@ -89,7 +101,7 @@ module ltm_grid
 
   ltm_grid_control u_control (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .cfg_update      (cfg_update),
     .busy            (busy),
     .pass_done       (pass_done),
@@ -139,7 +151,7 @@ module ltm_grid
       .INDEX_BITS (INDEX_BITS)
     ) u_ingress (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (local_rst_n),
       .accept     (accept),
       .acc_valid  (acc_valid[lane]),
       .acc_ready  (acc_ready[lane]),
@@ -169,7 +181,7 @@ module ltm_grid
     .INDEX_BITS (INDEX_BITS)
   ) u_accumulate (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (local_rst_n),
     .enable        (accumulate),
     .read_slot     (read_slot),
     .head_valid    (head_valid),
@@ -201,7 +213,7 @@ module ltm_grid
     .INDEX_BITS (INDEX_BITS)
   ) u_blur (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (local_rst_n),
     .start_y       (start_y),
     .start_x       (start_x),
     .start_z       (start_z),
@@ -235,7 +247,7 @@ module ltm_grid
     .INDEX_BITS (INDEX_BITS)
   ) u_memory (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (local_rst_n),
     .clear         (clear),
     .clear_address (clear_address),
     .request_valid (request_valid),
@@ -253,7 +265,7 @@ module ltm_grid
 
   ltm_grid_divide u_divide (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (local_rst_n),
     .active    (filtering),
     .in_valid  (blur_valid),
     .in_count  (blur_count),
@@ -264,7 +276,7 @@ module ltm_grid
 
   ltm_grid_curve u_curve (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .scan_en      (scan_en),
     .load         (cfg_lcurve_we),
     .load_address (cfg_lcurve_addr),
@@ -277,7 +289,7 @@ module ltm_grid
 
   ltm_grid_filter u_filter (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (local_rst_n),
     .start             (start_z),
     .capture           (capture),
     .filter_k          (cfg_filter_k),

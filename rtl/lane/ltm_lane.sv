@@ -67,6 +67,18 @@ module ltm_lane
   output logic                      sts_long_frame
 );
 
+  // RESET
+  // The reset is registered at the pin, so the top's reset net ends on one flop and its fanout stays
+  // inside the partition. Test mode takes the pin directly, as the top's synchronizers do.
+  logic rst_pin_q_n;
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_pin_q_n <= rst_n;
+  end
+
+  assign local_rst_n = test_mode ? rst_n : rst_pin_q_n;
+
   // SCAN
   // Chains are stitched after placement, so the outputs are tied off here.
   assign scan_out = '0;
@@ -112,7 +124,7 @@ module ltm_lane
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       curve_write <= 1'b0;
       frame_start <= 1'b0;
       frame_go <= 1'b0;
@@ -131,7 +143,7 @@ module ltm_lane
 
   ltm_clock_gate u_gate_pipe (
     .clk       (clk),
-    .enable    (advance | ~rst_n),
+    .enable    (advance | ~local_rst_n),
     .scan_en   (scan_en),
     .gated_clk (clk_pipe)
   );
@@ -161,7 +173,7 @@ module ltm_lane
 
   ltm_lane_input u_input (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .pix_in_valid    (pix_in_valid),
     .pix_in_ready    (pix_in_ready),
     .pix_in_data     (pix_in_data),
@@ -222,7 +234,7 @@ module ltm_lane
 
   ltm_lane_prefilter u_prefilter (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .scan_en        (scan_en),
     .advance        (advance),
     .step           (step),
@@ -281,7 +293,7 @@ module ltm_lane
   ltm_lane_coord u_coord (
     .clk            (clk),
     .clk_pipe       (clk_pipe),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .lane_index     (lane_index),
     .cell_w         (cell_w),
     .cell_w_last    (cell_w_last),
@@ -328,7 +340,7 @@ module ltm_lane
   // SPLAT
   ltm_lane_splat u_splat (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (local_rst_n),
     .scan_en       (scan_en),
     .lane_index    (lane_index),
     .advance       (advance),
@@ -357,7 +369,7 @@ module ltm_lane
   ltm_lane_vertex u_vertex (
     .clk              (clk),
     .clk_pipe         (clk_pipe),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n),
     .scan_en          (scan_en),
     .lane_index       (lane_index),
     .advance          (advance),
@@ -386,7 +398,7 @@ module ltm_lane
 
   ltm_lane_slice u_slice (
     .clk_pipe       (clk_pipe),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .b1_frac_z      (b1_frac_z),
     .b1_frac_z_comp (b1_frac_z_comp),
     .b1_frac_x      (b1_frac_x),
@@ -404,7 +416,7 @@ module ltm_lane
   ltm_lane_curve u_curve (
     .clk            (clk),
     .clk_pipe       (clk_pipe),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .scan_en        (scan_en),
     .curve_write    (curve_write),
     .curve_address  (curve_address),
@@ -426,7 +438,7 @@ module ltm_lane
     .RESET (1'b1)
   ) u_flags (
     .clk     (clk_pipe),
-    .rst_n   (rst_n),
+    .rst_n   (local_rst_n),
     .data_in  ({b1_valid, b1_sof, b1_eol}),
     .data_out ({b12_valid, b12_sof, b12_eol})
   );
@@ -436,14 +448,14 @@ module ltm_lane
     .DEPTH (9)
   ) u_rgb (
     .clk     (clk_pipe),
-    .rst_n   (rst_n),
+    .rst_n   (local_rst_n),
     .data_in  (b1_rgb),
     .data_out (b10_rgb)
   );
 
   // Pixels between the prefilter and the output pins, for the end of the frame.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       in_flight <= '0;
     end else begin
       in_flight <= in_flight + 5'(push) - 5'(pix_out_valid & pix_out_ready);
@@ -456,7 +468,7 @@ module ltm_lane
   ltm_lane_apply u_apply (
     .clk            (clk),
     .clk_pipe       (clk_pipe),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .blend          (blend),
     .blend_comp     (blend_comp),
     .b8_global_gain (b8_global_gain),
