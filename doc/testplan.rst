@@ -154,3 +154,24 @@ What is not covered
   2,048 cycles.
 * Full 4,320-line frames are not simulated. The bench runs short frames with the
   real line width, and the eviction and blur cases at the smallest legal cells.
+
+Mutant survivors
+================
+
+The mutant runs of every level pass their bars. These survivors of the last runs still need a test that
+catches them:
+
+- ``ltm_grid_filter``: the capture of FILTER_K inverted. Every run keeps FILTER_K for several updates.
+- ``ltm_grid_blur``: bit 16 of a partial count stuck at 0. No run fills a vertex with 65,536 or more
+  pixels, so a run with the largest legal cell is needed.
+- ``ltm_grid_ingress``: the reset value of the ready register inverted (lanes 0 and 2).
+- ``ltm_grid_divide``: bit 0 of a constant inverted in the remainder step.
+- ``ltm_grid_accumulate``: the forwarding valid inverted, seen only from the top's bench.
+- ``ltm_lane_input``: the reset state code, the frame-start case of the padding state and the
+  accept condition of the run state.
+- ``ltm_lane_vertex``: the reset value of the start flag and the waiting flag inverted.
+- ``ltm_lane_prefilter``: the step input of the fresh flag stuck at 1.
+- ``ltm_top_refill_arbiter``: a bit of the word-in-bank difference stuck at 0.
+- ``ltm_top_gated_reg``: one bit of one global curve point stuck at 0, which a readback of random curve
+  values would catch.
+- ``ltm_top_refill``: the reset value of the grid write-full flag inverted.

@@ -29,7 +29,7 @@ those columns read "not run". Area is the placed standard-cell and macro area.
      - 
      - 
      - see record
-     - :doc:`r01_first_synthesis`
+     - ``r01_first_synthesis.rst``
    * - r02
      - ltm_lane
      - global placement
@@ -39,7 +39,7 @@ those columns read "not run". Area is the placed standard-cell and macro area.
      - 0
      - not run
      - 12,883
-     - :doc:`r02_lane_placement`
+     - ``r02_lane_placement.rst``
    * - r03
      - ltm_lane
      - global placement
@@ -49,7 +49,7 @@ those columns read "not run". Area is the placed standard-cell and macro area.
      - 0
      - not run
      - 13,350
-     - :doc:`r02_lane_placement`
+     - ``r02_lane_placement.rst``
    * - r04
      - ltm_lane
      - global placement
@@ -59,7 +59,7 @@ those columns read "not run". Area is the placed standard-cell and macro area.
      - 0
      - not run
      - 13,344
-     - :doc:`r02_lane_placement`
+     - ``r02_lane_placement.rst``
    * - r05
      - ltm_grid
      - global placement
@@ -69,7 +69,7 @@ those columns read "not run". Area is the placed standard-cell and macro area.
      - 0
      - not run
      - 
-     - :doc:`r05_grid_placement`
+     - ``r05_grid_placement.rst``
    * - r06
      - ltm_grid
      - global placement
@@ -79,8 +79,28 @@ those columns read "not run". Area is the placed standard-cell and macro area.
      - 0
      - not run
      - 8,679
-     - :doc:`r05_grid_placement`
+     - ``r05_grid_placement.rst``
    * - r07
+     - ltm_lane
+     - global placement
+     - +3.6
+     - 0
+     - not run
+     - 0
+     - not run
+     - 13,337
+     - ``r07_setup_repair.rst``
+   * - r08
+     - ltm_grid
+     - global placement
+     - -4.0
+     - -4
+     - not run
+     - 0
+     - not run
+     - 8,724
+     - ``r07_setup_repair.rst``
+   * - r09
      - ltm_top
      - global placement
      - -766.1
@@ -89,4 +109,34 @@ those columns read "not run". Area is the placed standard-cell and macro area.
      - 0
      - not run
      - 125,388
-     - :doc:`r07_top_placement`
+     - ``r09_top_placement.rst``
+   * - r10
+     - ltm_top
+     - global placement
+     - -698.7
+     - -4,570
+     - not run
+     - 0
+     - not run
+     - 125,371
+     - ``r09_top_placement.rst``
+   * - r11
+     - ltm_top
+     - global placement
+     - -178.3
+     - -1,076
+     - not run
+     - 0
+     - not run
+     - 125,679
+     - ``r09_top_placement.rst``
+   * - r12
+     - ltm_top
+     - global placement
+     - +2.5
+     - 0
+     - not run
+     - 0
+     - not run
+     - 125,675
+     - ``r09_top_placement.rst``

@@ -1,6 +1,6 @@
-=================================
+==================================
 r01: first synthesis and bin count
-=================================
+==================================
 
 Each level was synthesized with ``flow/lib/synth.tcl`` (LVT, SS Liberty, flops on DFFHQNx1, delay-mapped
 ABC script) at ``LUMA_BINS`` of 12, 16 and 20. The counts are in ``runs/first_synthesis.csv``.

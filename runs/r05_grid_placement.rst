@@ -1,6 +1,6 @@
-=============================
+===========================
 r05 and r06: grid placement
-=============================
+===========================
 
 Both runs are global placement of ``ltm_grid`` at 12 bins (8 macros), 73.44 x 220.86 um, with the two macro
 columns on the west and east edges and their pins facing a 40 um logic zone.
