@@ -9,7 +9,8 @@ NETLIST_ltm_top ?= build/ltm_top/synth.v
 
 PHYSICAL_LIB := flow/lib/kit.tcl flow/lib/report.tcl flow/lib/scan.tcl
 VIEWS_ltm_top := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef \
-  build/$(level)/views/$(level)_SS.lib build/$(level)/views/$(level)_FF.lib) flow/lib/views.tcl
+  build/$(level)/views/$(level)_SS.lib build/$(level)/views/$(level)_TT.lib build/$(level)/views/$(level)_FF.lib) \
+  flow/lib/views.tcl
 
 # A constraint that matches nothing is only a warning in OpenSTA, so each stage's log is searched for those
 # warnings and the stage fails on any. Arguments: level, stage, script, extra environment.
@@ -50,10 +51,12 @@ $(foreach level,ltm_lane ltm_grid ltm_top,$(eval $(call physical_level,$(level))
 # Abstract and timing views of a placed partition for the top, one corner per session, from the functional
 # SDC less its driving cells.
 define partition_views
-build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_FF.lib &: build/$(1)/4_place.odb \
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib build/$(1)/views/$(1)_FF.lib &: \
+  build/$(1)/4_place.odb \
   $(PHYSICAL_LIB) flow/lib/write_views.tcl constraints/$(1).func.sdc
 	mkdir -p build/$(1)/views
 	$$(call openroad_stage,$(1),CORNER=SS,views_SS,flow/lib/write_views.tcl)
+	$$(call openroad_stage,$(1),CORNER=TT,views_TT,flow/lib/write_views.tcl)
 	$$(call openroad_stage,$(1),CORNER=FF,views_FF,flow/lib/write_views.tcl)
 endef
 

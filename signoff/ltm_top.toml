@@ -17,12 +17,13 @@ name = "shift"
 sdc = ["constraints/ltm_top.shift.sdc"]
 
 # PORT BUDGETS
-# The scan ports carry no traffic in functional mode and are held to half a clk period.
+# The scan ports are static test pins in functional mode and get 250 ps outside; the shift mode holds them
+# to half its period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
 
 # MACROS
 [[macro]]
