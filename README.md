@@ -15,7 +15,8 @@ in `doc/integration.rst`, the design review in `doc/design_review.rst` and the t
 
 ## Targets and results
 
-Figures come from commit 8c3526a (RTL, constraints and flow; later commits change documents only). Placement figures are at SS with 5% OCV, 28 ps uncertainty and
+Figures come from commit 8c3526a. Later commits change documents, the top's sign-off scan budget and the
+view corners, none of which moves these figures. Placement figures are at SS with 5% OCV, 28 ps uncertainty and
 ideal clocks, on placement parasitics; the SRAM views are typical only, so every figure with a macro in its
 path is an estimate.
 
