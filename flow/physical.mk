@@ -7,7 +7,11 @@ NETLIST_ltm_lane ?= build/ltm_lane/synth.v
 NETLIST_ltm_grid ?= build/ltm_grid/synth.v
 NETLIST_ltm_top ?= build/ltm_top/synth.v
 
+# The top's GDS takes in the partitions' own.
+GDS_ltm_top := build/ltm_lane/final.gds build/ltm_grid/final.gds
+
 PHYSICAL_LIB := flow/lib/kit.tcl flow/lib/report.tcl flow/lib/scan.tcl
+CORNER_LIB := $(PHYSICAL_LIB) flow/lib/corners.tcl
 VIEWS_ltm_top := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef \
   build/$(level)/views/$(level)_SS.lib build/$(level)/views/$(level)_TT.lib build/$(level)/views/$(level)_FF.lib) \
   flow/lib/views.tcl
@@ -36,7 +40,27 @@ build/$(1)/4_place.odb: build/$(1)/3_scan.odb $(PHYSICAL_LIB) flow/lib/place.tcl
 	  > build/$(1)/logs/picture.log 2>&1 < /dev/null
 	test -s build/$(1)/reports/4_place.png
 
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-check-floorplan
+build/$(1)/5_cts.odb: build/$(1)/4_place.odb $(CORNER_LIB) flow/lib/cts.tcl flow/$(1)/clock.tcl \
+  constraints/$(1).func.sdc
+	$$(call stage,build/$(1)/5_cts.stamp,$$^,$$(call openroad_stage,$(1),,5_cts,flow/lib/cts.tcl))
+
+build/$(1)/6_grt.odb: build/$(1)/5_cts.odb $(CORNER_LIB) flow/lib/grt.tcl constraints/$(1).func.sdc
+	$$(call stage,build/$(1)/6_grt.stamp,$$^,$$(call openroad_stage,$(1),,6_grt,flow/lib/grt.tcl))
+
+build/$(1)/6_route.odb: build/$(1)/6_grt.odb $(CORNER_LIB) flow/lib/route.tcl constraints/$(1).func.sdc
+	$$(call stage,build/$(1)/6_route.stamp,$$^,$$(call openroad_stage,$(1),,6_route,flow/lib/route.tcl))
+
+build/$(1)/final.odb: build/$(1)/6_route.odb $(CORNER_LIB) flow/lib/final.tcl constraints/$(1).func.sdc
+	$$(call stage,build/$(1)/final.stamp,$$^,$$(call openroad_stage,$(1),,final,flow/lib/final.tcl))
+
+build/$(1)/final.gds: build/$(1)/final.odb $$(GDS_$(1)) scripts/stream_gds.sh
+	$$(call stage,build/$(1)/gds.stamp,$$^,LEVEL=$(1) scripts/stream_gds.sh $$(GDS_$(1)))
+
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-check-floorplan $(1)-cts $(1)-grt $(1)-route $(1)-final
+$(1)-cts: build/$(1)/5_cts.odb
+$(1)-grt: build/$(1)/6_grt.odb
+$(1)-route: build/$(1)/6_route.odb
+$(1)-final: build/$(1)/final.gds
 $(1)-floorplan: build/$(1)/1_floorplan.odb
 $(1)-pdn: build/$(1)/2_pdn.odb
 $(1)-scan: build/$(1)/3_scan.odb
@@ -50,19 +74,22 @@ $(foreach level,ltm_lane ltm_grid ltm_top,$(eval $(call physical_level,$(level))
 # VIEWS
 # Abstract and timing views of a placed partition for the top, one corner per session, from the functional
 # SDC less its driving cells.
+# VIEW_SOURCE = 4_place gives views of the placed partition, for a trial top ahead of routing.
+VIEW_SOURCE ?= final
+
 define partition_views
 build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib build/$(1)/views/$(1)_FF.lib &: \
-  build/$(1)/4_place.odb \
+  build/$(1)/$(VIEW_SOURCE).odb \
   $(PHYSICAL_LIB) flow/lib/write_views.tcl constraints/$(1).func.sdc
 	mkdir -p build/$(1)/views
-	$$(call openroad_stage,$(1),CORNER=SS,views_SS,flow/lib/write_views.tcl)
-	$$(call openroad_stage,$(1),CORNER=TT,views_TT,flow/lib/write_views.tcl)
-	$$(call openroad_stage,$(1),CORNER=FF,views_FF,flow/lib/write_views.tcl)
+	$$(call openroad_stage,$(1),CORNER=SS VIEW_SOURCE=$(VIEW_SOURCE),views_SS,flow/lib/write_views.tcl)
+	$$(call openroad_stage,$(1),CORNER=TT VIEW_SOURCE=$(VIEW_SOURCE),views_TT,flow/lib/write_views.tcl)
+	$$(call openroad_stage,$(1),CORNER=FF VIEW_SOURCE=$(VIEW_SOURCE),views_FF,flow/lib/write_views.tcl)
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
 
 .PHONY: physical-lane physical-all check-floorplan
 physical-lane: ltm_lane-place
-physical-all: ltm_lane-place ltm_grid-place ltm_top-place
+physical-all: ltm_lane-final ltm_grid-final ltm_top-final
 check-floorplan: $(foreach level,ltm_lane ltm_grid ltm_top,$(level)-check-floorplan)

@@ -71,11 +71,47 @@ proc init_outline {width height} {
 
 # Place a block at (x, y) in um, lower left corner of its placed outline, and fix it.
 # Blocks go exactly where they are asked to, so that abutting pairs meet. Callers snap to the rows.
+# A block's pins must sit on the router's tracks, or its pins can't be reached (DRT-0255 at the RAMs'
+# M4 pins). The kit's M4 tracks run at y = 12 nm + k 48 nm and its M5 tracks at x = 12 nm + k 48 nm, so
+# the block moves by less than half a pitch until its first pin on each layer is centred on one.
 proc place_block {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setPlacementStatus PLACED
   $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  $inst setLocation $x $y
+  set offset [expr {round(0.012 * $dbu)}]
+  set pitch [expr {round(0.048 * $dbu)}]
+  set moved {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {M4 M5} || $layer in $moved} {
+          continue
+        }
+        set bbox [$iterm getBBox]
+        if {$layer eq "M4"} {
+          set centre [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        } else {
+          set centre [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        }
+        set shift [expr {$offset - $centre}]
+        set shift [expr {$shift - $pitch * round(double($shift) / $pitch)}]
+        if {$layer eq "M4"} {
+          set y [expr {$y + $shift}]
+        } else {
+          set x [expr {$x + $shift}]
+        }
+        $inst setLocation $x $y
+        lappend moved $layer
+      }
+    }
+  }
   $inst setPlacementStatus FIRM
 }
 

@@ -110,6 +110,20 @@ proc report_timing_stage {stage} {
   puts [format "%s: worst slack %.1f ps, total negative slack %.1f ps" $stage $worst $total]
 }
 
+proc report_hold_stage {stage} {
+  set file $::reports/$stage.hold.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap} -digits 1 > $file
+  report_tns -min -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+  set handle [open $::reports/$stage.rpt a]
+  puts $handle [format "worst_hold_slack_ps %.1f" $worst]
+  puts $handle [format "total_negative_hold_slack_ps %.1f" $total]
+  close $handle
+  puts [format "%s: worst hold slack %.1f ps, total negative hold slack %.1f ps" $stage $worst $total]
+}
+
 # Unconstrained endpoints and unmatched constraints stop the flow.
 proc check_constraints {stage} {
   set file $::reports/$stage.check_setup.rpt

@@ -270,22 +270,36 @@ proc free_output_port {bterm} {
     return
   }
   $bterm disconnect
+  remove_dead_driver $net
+}
+
+# A net left with a driver and no load goes, with its driver, back through buffers to the tie cell. A
+# buffer left behind would keep the port's net name and drive the port again in the written netlist.
+proc remove_dead_driver {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
   }
-  set loads 0
-  set ties {}
+  set driver NULL
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      lappend ties [$iterm getInst]
-    } else {
-      incr loads
+    if {![$iterm isOutputSignal]} {
+      return
     }
+    set driver [$iterm getInst]
   }
-  if {$loads == 0} {
-    foreach tie $ties {
-      odb::dbInst_destroy $tie
+  set inputs {}
+  if {$driver ne "NULL"} {
+    if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+      return
     }
-    odb::dbNet_destroy $net
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_driver $input
   }
 }

@@ -4,5 +4,11 @@ foreach partition $partition_masters {
   if {[[ord::get_db] findMaster $partition] eq "NULL"} {
     read_lef build/$partition/views/$partition.lef
   }
-  read_liberty build/$partition/views/${partition}_SS.lib
+  if {[info exists view_corners]} {
+    foreach corner $view_corners {
+      read_liberty -corner $corner build/$partition/views/${partition}_$corner.lib
+    }
+  } else {
+    read_liberty build/$partition/views/${partition}_SS.lib
+  }
 }

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 set corner $::env(CORNER)
-read_db $out/4_place.odb
+set source $::env(VIEW_SOURCE)
+read_db $out/$source.odb
 read_kit_libs [netlist_vts $::env(NETLIST)] $corner
 set views $out/views
 file mkdir $views
@@ -19,12 +20,35 @@ foreach line $lines {
   puts $handle $line
 }
 close $handle
-read_sdc $views/$level.views.sdc
 set_kit_rc
-estimate_parasitics -placement
+if {$source eq "final"} {
+  read_spef $out/final.spef
+  set ::clock_tree_built 1
+  read_sdc $views/$level.views.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  # A placed partition, for a trial top before the partition is routed
+  read_sdc $views/$level.views.sdc
+  estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
+
+# INSERTION
+# The mean arrival at the partition's registers from its clk pin, which the top's own branch is delayed to.
+report_worst_slack > /dev/null
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  set total [expr {$total + $arrival}]
+  incr count
+}
+set handle [open $views/${level}_$corner.insertion w]
+puts $handle [format "mean_insertion_ps %.1f" [expr {$count > 0 ? $total / $count : 0.0}]]
+puts $handle "registers $count"
+close $handle

@@ -40,10 +40,12 @@ module ltm_grid_curve
   for (genvar e = 0; e < CURVE_POINTS; e++) begin : g_point
     logic                  gated_clk;
     logic [GAIN_BITS-1:0]  value;
+    logic write_point;
+    assign write_point = write_valid && write_address == 6'(e);
 
     ltm_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_valid && write_address == 6'(e)),
+      .enable    (write_point),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );

@@ -125,15 +125,25 @@ module ltm_lane_apply
     end
   end
 
+  // The flags are reset so that no output control line is unknown after reset.
   always_ff @(posedge clk) begin
-    if ((pop | ~pix_out_valid) & spare_valid) begin
-      pix_out_data <= spare_data;
+    if (!rst_n) begin
+      pix_out_sof <= 1'b0;
+      pix_out_eol <= 1'b0;
+    end else if ((pop | ~pix_out_valid) & spare_valid) begin
       pix_out_sof <= spare_sof;
       pix_out_eol <= spare_eol;
     end else if ((pop | ~pix_out_valid) & push) begin
-      pix_out_data <= b12_result;
       pix_out_sof <= b12_sof;
       pix_out_eol <= b12_eol;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((pop | ~pix_out_valid) & spare_valid) begin
+      pix_out_data <= spare_data;
+    end else if ((pop | ~pix_out_valid) & push) begin
+      pix_out_data <= b12_result;
     end
     if (push & ~((pop | ~pix_out_valid) & ~spare_valid)) begin
       spare_data <= b12_result;

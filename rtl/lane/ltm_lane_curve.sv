@@ -22,10 +22,12 @@ module ltm_lane_curve
 
   for (genvar index = 0; index < CURVE_POINTS; index++) begin : g_point
     logic clk_point;
+    logic enable_point;
+    assign enable_point = (curve_write & (curve_address == index)) | ~rst_n;
 
     ltm_clock_gate u_gate_point (
       .clk       (clk),
-      .enable    ((curve_write & (curve_address == index)) | ~rst_n),
+      .enable    (enable_point),
       .scan_en   (scan_en),
       .gated_clk (clk_point)
     );

@@ -145,10 +145,12 @@ module ltm_lane_prefilter
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_column
     logic clk_column;
+    logic enable_column;
+    assign enable_column = (read_pending & (read_parity == parity)) | ~rst_n;
 
     ltm_clock_gate u_gate_column (
       .clk       (clk),
-      .enable    ((read_pending & (read_parity == parity)) | ~rst_n),
+      .enable    (enable_column),
       .scan_en   (scan_en),
       .gated_clk (clk_column)
     );
@@ -292,10 +294,12 @@ module ltm_lane_prefilter
   // WRITE BUFFER
   for (genvar index = 0; index < 4; index++) begin : g_write_half
     logic clk_half;
+    logic enable_half;
+    assign enable_half = (step & (f3_x_low == index)) | ~rst_n;
 
     ltm_clock_gate u_gate_half (
       .clk       (clk),
-      .enable    ((step & (f3_x_low == index)) | ~rst_n),
+      .enable    (enable_half),
       .scan_en   (scan_en),
       .gated_clk (clk_half)
     );

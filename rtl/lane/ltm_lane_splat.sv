@@ -260,10 +260,12 @@ module ltm_lane_splat
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic clk_entry;
+    logic enable_entry;
+    assign enable_entry = (fifo_push & (write_pointer == POINTER_BITS'(index))) | ~rst_n;
 
     ltm_clock_gate u_gate_entry (
       .clk       (clk),
-      .enable    ((fifo_push & (write_pointer == POINTER_BITS'(index))) | ~rst_n),
+      .enable    (enable_entry),
       .scan_en   (scan_en),
       .gated_clk (clk_entry)
     );

@@ -39,10 +39,12 @@ module ltm_lane_vertex
 
   for (genvar index = 0; index < 8; index++) begin : g_slot
     logic clk_slot;
+    logic enable_slot;
+    assign enable_slot = (refill_rsp_valid & (refill_rsp_slot == index)) | ~rst_n;
 
     ltm_clock_gate u_gate_slot (
       .clk       (clk),
-      .enable    ((refill_rsp_valid & (refill_rsp_slot == index)) | ~rst_n),
+      .enable    (enable_slot),
       .scan_en   (scan_en),
       .gated_clk (clk_slot)
     );

@@ -1,0 +1,158 @@
+source flow/lib/kit.tcl
+source flow/lib/report.tcl
+source flow/lib/corners.tcl
+read_corner_stage 4_place
+set block [ord::get_db_block]
+
+# RAM CLOCK PINS
+# The tree builder gives the RAMs a macro tree of their own, which arrives well before the flops. Their
+# clock pins are taken off before the tree is built and hung on the register tree's nearest leaf after.
+set ram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $ram_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk CLK rclk wclk}} {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend ram_clock_pins [list $iterm [$net getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+
+# TREE
+source flow/$level/clock.tcl
+
+# Leaves of the tree under a net: nets that drive a register or a block rather than another tree buffer
+proc tree_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+# The driver of a net and the net at its input
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Each RAM gets a buffer of its own beside its clock pin, fed from the net above the nearest leaf, so that
+# it sees about the leaf flops' arrival without a long leaf wire.
+proc hang_ram_clocks {ram_clock_pins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set hung 0
+  foreach entry $ram_clock_pins {
+    lassign $entry iterm name
+    set root [$block findNet $name]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set ram_box [[$iterm getInst] getBBox]
+    set best $root
+    set best_distance inf
+    foreach leaf [tree_leaves $root] {
+      set driver [driver_of $leaf]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set feed $best
+    if {$best ne $root} {
+      set parent [input_net [driver_of $best]]
+      if {$parent ne "NULL"} {
+        set feed $parent
+      }
+    }
+    $iterm connect $feed
+    set outside [expr {2 * $dbu}]
+    if {$pin_x - [$ram_box xMin] < [$ram_box xMax] - $pin_x} {
+      set x [expr {([$ram_box xMin] - $outside) / double($dbu)}]
+    } else {
+      set x [expr {([$ram_box xMax] + $outside) / double($dbu)}]
+    }
+    set ram_name [[$iterm getInst] getName]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list $ram_name/[[$iterm getMTerm] getName]] \
+      -location [list $x [expr {$pin_y / double($dbu)}]] -buffer_name clkram_$hung -net_name clkram_net_$hung
+    incr hung
+  }
+  return $hung
+}
+
+puts "cts: [hang_ram_clocks $ram_clock_pins] RAM clock pins hung on the register tree"
+if {[llength [info procs balance_branches]] > 0} {
+  balance_branches
+}
+
+# TIMING AFTER THE TREE
+# The port budgets count from the mean arrival of the built tree, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/5_cts.skew.rpt
+report_timing_stage 5_cts_tree
+report_hold_stage 5_cts_tree
+
+# REPAIR
+# Hold is repaired with scan_en and test_mode free, so that the shift paths get their buffers too. The
+# margin covers the few picoseconds that flat timing reads worse than the partition alone.
+repair_timing -setup -skip_gate_cloning
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -skip_gate_cloning
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 5_cts
+report_timing_stage 5_cts
+report_hold_stage 5_cts
+write_db $out/5_cts.odb

@@ -1,0 +1,2 @@
+read_db $::env(DATABASE)
+write_verilog $::env(NETLIST)
