@@ -48,7 +48,9 @@
       "+test=resets",
       "+test=commit",
       "+test=geometry",
-      "+test=sof_skew"
+      "+test=sof_skew",
+      "+test=registers",
+      "+test=counts"
     ]
   },
   "spec": "doc/plan.rst",

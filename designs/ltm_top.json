@@ -59,7 +59,9 @@
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=commit",
       "+test=geometry",
-      "+test=sof_skew"
+      "+test=sof_skew",
+      "+test=registers",
+      "+test=counts"
     ]
   },
   "spec": "doc/plan.rst",

@@ -77,6 +77,23 @@ Each run is selected with ``+test=NAME``. All runs together must finish in 40 s.
        frame on all lanes, sets FLAGS bit 16, and all lanes restart on the same
        frame.
      - second review 2
+   * - ``registers``
+     - Every register read at its reset value after both resets, written with random
+       data and read back through its width, read at its reset value again after
+       ``presetn`` alone, and written with the complement of the random data, so
+       that every stored bit holds both values. One frame then runs with random
+       curves and BLEND 0, so that the output shows the global curve alone.
+     -
+   * - ``counts``
+     - Flat dark stripes in the lowest bin at CELL_H 16, so that the blurred counts
+       pass 2^16. From line 1 on, lane s runs 3.5 CELL_W s cycles behind lane 0,
+       so that neighbouring lanes evict the same word of a shared vertex column
+       back to back. In frame 0 the last line is cut by the next ``sof`` on lane 2
+       and is 23 pixels too long on lane 3, which FLAGS must show as a short line
+       and a long line and nothing else. The lower half
+       of frame 1 is bright and slices bins that frame 0 left empty, through a
+       local curve that changes by 128 per step of the mean.
+     - finding 2
 
 Throughout each run the testbench also checks that no port accepts a transfer while
 its domain is in reset, and a watchdog ends a run that hangs.
@@ -144,6 +161,98 @@ equivalence, clock-domain crossings, timing in both modes at SS and FF, and the
 layout checks. The testbench runs above are its input and the project adds no check
 of its own to it. The scripts cover the targets that it does not measure.
 
+Coverage
+========
+
+``python3 scripts/coverage.py`` measures line and branch coverage of ``rtl/`` over
+all runs of the top testbench. It builds the bench once with Verilator's
+``--coverage-line``, with coverage off in ``tb/`` and ``sim/``, runs every plusargs
+set of ``designs/ltm_top.json`` four at a time, merges the data with
+``verilator_coverage`` and counts the points in ``rtl/``. Verilator puts a line
+point on each block of statements and a branch point on each arm of an ``if``, of
+a ``case`` and of a ``?:``. The instances of a module count as one, so a point is
+reached when any instance reaches it. The script prints a table per file and the
+totals, writes ``build/coverage/summary.txt`` with every point not reached and
+annotated sources to ``build/coverage/annotated/``. It exits with 1 when either
+figure is below 90%, and also when a tool is missing, a run fails or leaves no
+data, a line of the data cannot be read or an exclusion matches nothing.
+``--reuse`` counts the data of the last runs again without building, and ``--jobs``
+sets the cores (4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Points
+     - Reached
+     - Bar
+   * - lines
+     - 318
+     - 316 (99.4%)
+     - 90%
+   * - branches
+     - 524
+     - 518 (98.9%)
+     - 90%
+
+These figures come from the eleven runs listed above. The build takes about 3
+minutes on 4 cores of a loaded machine and the runs 10 to 15 s, so coverage adds
+about 3.5 minutes to CI.
+
+Exclusions stand in the script, each with its reason, and these are the only ones:
+
+* ``ltm_lane_compress.sv``, the constant functions ``rows_after`` and
+  ``layer_count`` and their loops (4 line points). They size the adder layers at
+  elaboration and never run in simulation.
+
+Points not reached:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - Reason
+   * - ``test_mode`` arm of the reset bypass in ``ltm_reset_sync.sv`` line 18,
+       ``ltm_lane.sv`` line 80, ``ltm_grid.sv`` line 79 and ``ltm_top_apb.sv``
+       line 56
+     - The bench holds ``test_mode`` at 0, as the ``func`` mode does. Only the scan
+       shift simulation on the netlists sets it.
+   * - ``default`` arms of the state machines in ``ltm_grid_control.sv`` line 93
+       and ``ltm_grid_filter.sv`` line 92
+     - Every state code in use has its own arm.
+   * - ``ltm_grid_filter.sv`` line 81, an old gain column ready while the
+       collector still holds the previous one
+     - No run reaches it. We have not shown whether any input can.
+   * - ``ltm_top_sequencer.sv`` line 145, the drain step with a gain write still
+       pending
+     - No run reaches it. We have not shown whether any input can.
+
+The script was seen to fail on each kind of bad input:
+
+* ``--bar 100``: ``COVERAGE FAIL: line 99.37%, branch 98.85%, bar 100.0%``, exit 1
+* one run's ``.dat`` moved away, ``--reuse``: ``COVERAGE ERROR: no coverage data
+  from run test=blur``, exit 1
+* a line of garbage appended to a ``.dat``: ``COVERAGE ERROR: ... merged.dat:909:
+  unparsed field 'garbage'``, exit 1
+* ``BENCH FAIL`` written into a run's log, ``--reuse``: ``COVERAGE ERROR: run
+  test=blur: bench reported a failure``, exit 1
+* ``PATH`` without Verilator: ``COVERAGE ERROR: missing tool: verilator``, exit 1
+* an exclusion whose text is in no source line: ``COVERAGE ERROR: exclusions that
+  match no point``, exit 1
+* the first coverage build, before the bench fix below: every run failed, and the
+  script stopped with exit 1 and named each run.
+
+That first build found a race in the bench. The APB tasks drove the slave's inputs
+and read its outputs right after the rising ``pclk`` edge, on which the slave's
+flops also sample and update. With coverage compiled into ``ltm_top_apb`` Verilator
+ordered the slave's flops first, every read returned 0 and every run failed. The
+tasks now drive on the falling edge and take the slave's outputs as they stood on
+the falling edge before the completing rising edge. Without coverage, every run
+gives the same results before and after the change (the commit run still reports a
+copy within 22 ``pclk`` cycles and one interrupted commit old, four new), and frames
+complete 2 to 13 cycles later.
+
 What is not covered
 ===================
 
@@ -158,20 +267,277 @@ What is not covered
 Mutant survivors
 ================
 
-The mutant runs of every level pass their bars. These survivors of the last runs still need a test that
-catches them:
+The mutant runs of every level pass their bars. The survivors below were listed
+after the last runs of every level, and the ``registers`` and ``counts`` runs were
+written for them. We then reran the grid partition's mutants with both runs added
+to the partition's runs, through a configuration under ``build/`` that differs from
+``signoff/ltm_grid.toml`` only in that list. The lane's and the top's mutants were
+not rerun. We also built a copy of the RTL under ``build/`` with each listed
+survivor written in by hand behind a plusarg, as far as its text identifies it, and
+ran all eleven runs on it. With no mutant switched on, all eleven pass.
 
-- ``ltm_grid_filter``: the capture of FILTER_K inverted. Every run keeps FILTER_K for several updates.
-- ``ltm_grid_blur``: bit 16 of a partial count stuck at 0. No run fills a vertex with 65,536 or more
-  pixels, so a run with the largest legal cell is needed.
-- ``ltm_grid_ingress``: the reset value of the ready register inverted (lanes 0 and 2).
-- ``ltm_grid_divide``: bit 0 of a constant inverted in the remainder step.
-- ``ltm_grid_accumulate``: the forwarding valid inverted, seen only from the top's bench.
-- ``ltm_lane_input``: the reset state code, the frame-start case of the padding state and the
-  accept condition of the run state.
-- ``ltm_lane_vertex``: the reset value of the start flag and the waiting flag inverted.
-- ``ltm_lane_prefilter``: the step input of the fresh flag stuck at 1.
-- ``ltm_top_refill_arbiter``: a bit of the word-in-bank difference stuck at 0.
-- ``ltm_top_gated_reg``: one bit of one global curve point stuck at 0, which a readback of random curve
-  values would catch.
-- ``ltm_top_refill``: the reset value of the grid write-full flag inverted.
+.. list-table::
+   :header-rows: 1
+
+   * - ``ltm_grid`` mutants
+     - All (bar 85%)
+     - Control (bar 70%)
+   * - before, nine runs
+     - 26 of 30, 4 survivors
+     - 19 of 20 (1 proved equivalent), 1 survivor
+   * - with ``registers`` and ``counts``
+     - 28 of 30, 2 survivors
+     - 19 of 20 (1 proved equivalent), 1 survivor
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Module
+     - Survivor
+     - Now
+   * - ``ltm_grid_blur``
+     - bit 16 of the partial count stuck at 0
+     - Caught by ``counts`` in the mutant run and by hand. Its blurred counts reach
+       73,728.
+   * - ``ltm_grid_divide``
+     - bit 0 of the remainder forced to 1 after the step that finds quotient bit 3
+     - Caught by ``counts`` in the mutant run and by hand. The zero-count means of
+       the bins that frame 1's bright half slices (2,234 to 3,350) are even, and the
+       mutant makes them odd.
+   * - ``ltm_grid_accumulate``
+     - the forwarding valid inverted
+     - Not drawn in the rerun. By hand, ``counts`` alone catches it.
+   * - ``ltm_top_gated_reg``
+     - one bit of one global curve point stuck at 0
+     - By hand (point 5, bit 3, in the APB copy and in the active copy),
+       ``registers`` and ``commit`` catch it. The readback of ``registers`` holds
+       every bit of every curve entry at 0 and at 1.
+   * - ``ltm_lane_input``
+     - the frame-start case of the padding state
+     - Taken as the short-frame flag of a ``sof`` that cuts the last line. By
+       hand, with the flag forced, only ``counts`` catches it (FLAGS 0x2500 for
+       0x2100).
+   * - ``ltm_grid_filter``
+     - the capture of FILTER_K inverted
+     - Survives. The weight then follows the active FILTER_K in every cycle but
+       the capture cycle. The active FILTER_K changes only at a copy, and no copy
+       falls inside a grid update, so the weight in use is the same. A testbench
+       of the partition that changes ``cfg_filter_k`` during an update would catch
+       it.
+   * - ``ltm_grid_ingress``
+     - the reset value of the port's ready flop inverted (lanes 0 and 2)
+     - Survives. ``accN_ready`` is then high while the partition is in reset, but
+       the lanes leave reset on the same cycle and offer no eviction before. Only a
+       testbench of the partition can offer one then.
+   * - ``ltm_lane_vertex``
+     - the reset values of the start flag and of the waiting flag inverted
+     - Not caught by hand. ``cfg_start`` sets both before either is used.
+   * - ``ltm_lane_prefilter``
+     - the step input of the fresh flag stuck at 1
+     - Not caught by hand. The line buffer then repeats the access of a stalled
+       pixel, which reads or writes the same word with the same data.
+   * - ``ltm_lane_input``
+     - the reset state code
+     - Taken as a reset into the idle state. Not caught by hand. The lane then
+       skips the wait for its accumulator clear, which ends before the grid
+       partition's clear that the sequencer waits for anyway.
+   * - ``ltm_lane_input``
+     - the accept condition of the run state
+     - Open. Its text does not tell which expression it is, and the lane's
+       mutants were not rerun.
+   * - ``ltm_top_refill_arbiter``
+     - a bit of the word-in-bank difference stuck at 0
+     - Open. Which bit was drawn is not known without the top's mutants, and no
+       run was written for it.
+   * - ``ltm_top_refill``
+     - the reset value of the grid write-full flag inverted
+     - Written in by hand it fails 9 of the 11 runs, so the listed survivor is
+       another form of it or comes from an earlier RTL. The top's mutants were not
+       rerun.
+
+With the two runs added, the order in which ``signoff`` tries the runs put
+``sof_skew`` before ``blur``. Mutants that stop the grid update then left
+``sof_skew`` waiting at its general limit of 400,000 cycles and ran out of their
+CPU time. They counted as caught, but the grid's mutants took 820 s against 314 s
+before, on a loaded machine. ``sof_skew`` now waits at most 100,000 cycles at each
+step and fails those mutants itself, and the grid's mutants took 339 s.
+
+Own checks
+==========
+
+Three scripts cover what the testbench cannot see at the ports. Each one prints a
+single line that starts with ``PASS`` or ``FAIL`` and carries its figure, and exits
+non-zero on a miss or when it cannot run (a missing tool, file or log line, a crash
+or a time-out). They keep their files in ``build/simchecks/``.
+``scripts/own_checks_sim.sh`` runs all three, the scan shift on every level or on
+the levels named on its command line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Command
+     - Result
+     - Seen to fail
+   * - ``python3 scripts/refill_latency.py``
+     - pass: 768 refills in ``+test=workload``, 712 uncontended, all at 5 cycles
+     - ``--log tests/cases/refill_late.log`` (one lone refill of 7 cycles), and a
+       copy of the RTL with lane 2's responses two cycles late (176 uncontended
+       refills at 7 cycles)
+   * - ``python3 scripts/reset_xcheck.py``
+     - fail: Icarus cannot elaborate the lane RTL
+     - a copy of the RTL without the reset of ``pix_out_valid``, which the check
+       names
+   * - ``scripts/scan_shift.py LEVEL NETLIST``
+     - fail at every level: each ``scan_out`` bit has two drivers in the written
+       netlist
+     - ``tests/cases/scan_gated_clock.v``, where chain 5 sits behind a clock gate
+       with its test pin tied low (every bit of chain 5 unknown, chains 0 to 4 and
+       the inverted chain 2 pass)
+
+Refill latency
+--------------
+
+The script builds the top testbench with ``tb/ltm_tb_refill_monitor.sv``, a passive
+module bound into ``ltm_top`` that logs the refill ports of the lanes and the grid's
+gain reads and writes when the run is given ``+refill_log=FILE``. The signoff bench
+does not compile it, so no existing run changes. The script runs ``+test=workload``
+and then reads the log. Each response is matched to the oldest open request of its
+lane, and its slot must agree.
+
+A request reaches the arbiter in the cycle after it leaves its requester. We count
+it as contended when another requester (a lane, a grid read or a grid write) sends
+one in the same cycle, or when a contended request still waits for its grant then.
+The grant of a contended request is taken as 4 cycles before its response, from the
+registers that follow the grant. An uncontended request is judged only on its own
+latency, so a refill path that is late by itself is not excused. The check fails
+when an uncontended refill takes more than 6 cycles, when no refill or no
+uncontended refill is seen, and on a response without a request, a wrong slot or a
+request never answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Refills
+     - Longest
+     - Uncontended
+     - Longest uncontended
+   * - 0
+     - 192
+     - 11
+     - 184
+     - 5
+   * - 1
+     - 192
+     - 8
+     - 176
+     - 5
+   * - 2
+     - 192
+     - 11
+     - 176
+     - 5
+   * - 3
+     - 192
+     - 7
+     - 176
+     - 5
+
+All refills inside a frame are uncontended and take 5 cycles. The 56 contended ones
+are the first-cell refills after ``cfg_start``, where each lane sends eight requests
+and the lanes start only 4 s cycles apart, so their requests overlap. They take up
+to 11 cycles, which the requirement allows. The Verilator build takes about 30 s on
+two cores and the run about 14 s.
+
+Four-state reset
+----------------
+
+``scripts/reset_xcheck.py`` compiles the ``ltm_top`` RTL, the macro and clock-gate
+models of ``sim/`` and the bench ``scripts/reset_xcheck.sv`` in Icarus 13
+(``-g2012``), so every register starts unknown. Both reset pins are low from time
+zero, the inputs are idle and ``pix_out_ready`` is high. The outputs of each domain
+are watched on every falling clock edge from the moment its pin has been low for the
+minimum length (64 ``clk`` and 8 ``pclk`` cycles) until 2,000 ``clk`` cycles after
+both releases. The run is made three times: both released at their minimum length,
+``presetn`` released 10 us after ``rst_n``, and ``rst_n`` 10 us after ``presetn``.
+Each run ends with APB reads of STATUS and ID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Watched
+   * - ``pix_in_ready``, ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``,
+       ``scan_out``
+     - on ``clk``
+   * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+     - on ``pclk``, ``apb_prdata`` because it is defined as 0 outside an access
+   * - ``pix_out_data``
+     - not watched, because it carries pipeline contents that no reset clears and
+       means nothing while ``pix_out_valid`` is low
+
+Icarus 13 cannot elaborate the lane. Where a loop's genvar appears in the enable
+expression of a clock gate instance, Icarus rejects the same genvar as an array
+index later in the loop (``ltm_lane_curve.sv`` line 39, ``ltm_lane_vertex.sv``
+line 56, ``ltm_lane_prefilter.sv`` lines 162 and 309, 312 errors in all). The check
+fails there. In a copy under ``build/`` with each such enable moved into a net of
+its own inside the loop, Icarus elaborates the design, and ``pix_out_sof`` and
+``pix_out_eol`` are unknown on all lanes for the whole watch in all three orders.
+The lane's output register loads both flags with the pixel and has no reset.
+Every other watched output is known, and ``pix_in_ready`` rises 285 cycles after
+``rst_n`` is released. The two flags are not a data bus, so they stay watched, and
+they are a miss until they are reset or the interface description declares them
+qualified by ``pix_out_valid``. The three runs take about 40 s.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py LEVEL NETLIST`` takes a netlist that ``scripts/scan_shift.tcl``
+writes from a database (``DATABASE`` and ``NETLIST`` in the environment).
+``own_checks_sim.sh`` uses the level's most recently written stage database, or the
+stage named by ``SCAN_STAGE``. The script first traces each chain back from
+``scan_out[k]`` through the SI and QN pins, buffers and inverters to ``scan_in[k]``
+and prints its length and inversion parity. It fails on a chain that cannot be
+traced, holds no flop or starts at another scan input, and on a ``scan_out`` bit with
+more than one driver.
+
+It then simulates the netlist in Icarus with ``test_mode`` and ``scan_en`` at 1 and
+both clocks together, and shifts a pseudo-random pattern, 200 bits longer than the
+longest chain, through all chains at once. Each ``scan_out`` must give back every
+bit after its chain's length, inverted by its parity. A wrong or unknown bit fails.
+The cell models are written from the typical Liberty functions of the kit (flops
+from their ``ff`` groups, clock-gate cells as a latch of ``ENA`` or ``SE``), since the
+kit's own Verilog made the lane five times slower. The clock gate and the macros
+use the models in ``sim/``. In the top the partitions are empty boxes, so the top's
+own eight chains are shifted and the partitions' chains are checked on their own
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Database
+     - Chains (flops each)
+     - Result
+   * - ``ltm_lane``
+     - ``5_cts``
+     - 6 (1,280 or 1,281)
+     - fail at the ports, right at every chain's last flop, about 60 s
+   * - ``ltm_grid``
+     - ``6_grt``
+     - 6 (610 or 611)
+     - fail at the ports, right at every chain's last flop, about 15 s
+   * - ``ltm_top``
+     - ``4_place``
+     - 5 on ``clk`` (932), 3 on ``pclk`` (738)
+     - fail at the ports, right at every chain's last flop, about 40 s
+
+Every flop of each level is on a chain. In every written netlist each ``scan_out``
+bit is driven by its chain and also by a ``BUFx2`` fed from the ``TIELO`` that ties
+``scan_out`` in the RTL. Stitching takes the port off the tie's net, but that net
+keeps the port bit's name and its buffer stays, so ``write_verilog`` joins the
+buffer to the port again. The port is then unknown whenever the chain drives a 1.
+With those buffers disconnected in a copy of the grid netlist under ``build/``, all
+six grid chains pass.

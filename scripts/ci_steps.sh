@@ -55,6 +55,9 @@ for level in $levels; do
   fi
 done
 
+# COVERAGE
+step "coverage" python3 scripts/coverage.py --jobs "$jobs"
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step "synthesis" make -j "$jobs" synth
 step "lane placement" make PHYSICAL_THREADS="$jobs" ltm_lane-place

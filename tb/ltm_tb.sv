@@ -114,6 +114,11 @@ module ltm_tb;
   bit measure = 0;
   bit [LANES-1:0] out_pending = '0;
   bit [37:0] out_last[LANES];
+  int queued[LANES];                     // entries given to each source
+  int taken[LANES];                      // entries the source has offered
+  int gap_at[LANES][$];                  // entry count at which an input gap starts
+  int gap_length[LANES][$];
+  int pause[LANES];                      // cycles left in the current gap
 
   // Latency and throughput of the workload
   longint latency_min = 64'h7FFFFFFFFFFFFFFF;
@@ -172,9 +177,16 @@ module ltm_tb;
 
       // Next input
       if (!holding[s] && source[s].size() > 0) begin
-        if (!stall_mode || (stall_next(s) & 3) != 0) begin
+        if (pause[s] == 0 && gap_at[s].size() > 0 && gap_at[s][0] == taken[s]) begin
+          void'(gap_at[s].pop_front());
+          pause[s] = gap_length[s].pop_front();
+        end
+        if (pause[s] > 0) begin
+          pause[s]--;
+        end else if (!stall_mode || (stall_next(s) & 3) != 0) begin
           current[s] = source[s].pop_front();
           holding[s] = 1;
+          taken[s]++;
         end
       end
       pix_in_valid[s] <= holding[s];
@@ -389,22 +401,37 @@ module ltm_tb;
     if (presetn) pready_reported = 0;
   end
 
+  // The bench drives the APB inputs on the falling pclk edge and samples the slave's outputs there, half a
+  // cycle away from the rising edge on which the slave samples and updates. Driving and reading right at the
+  // rising edge raced with the slave's flops, and Verilator resolved that race differently once line
+  // coverage was compiled in.
+  bit [31:0] prdata_seen;
+  bit pready_seen;
+  bit pslverr_seen;
+
+  always @(negedge pclk) begin
+    prdata_seen = apb_prdata;
+    pready_seen = apb_pready;
+    pslverr_seen = apb_pslverr;
+  end
+
   int curve_points = CURVE_POINTS;       // a variable bound keeps the write loop rolled
 
   task automatic apb_access(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobe, output bit [31:0] read_data,
                             output bit error);
     int wait_cycles = 0;
     @(posedge pclk);
-    apb_paddr <= address;
-    apb_pwrite <= write;
-    apb_pwdata <= write ? data : 32'h0;
-    apb_pstrb <= write ? strobe : 4'h0;
-    apb_psel <= 1;
-    apb_penable <= 0;
+    @(negedge pclk);
+    apb_paddr = address;
+    apb_pwrite = write;
+    apb_pwdata = write ? data : 32'h0;
+    apb_pstrb = write ? strobe : 4'h0;
+    apb_psel = 1;
+    apb_penable = 0;
+    @(negedge pclk);
+    apb_penable = 1;
     @(posedge pclk);
-    apb_penable <= 1;
-    @(posedge pclk);
-    while (!apb_pready) begin
+    while (!pready_seen) begin
       wait_cycles++;
       if (wait_cycles == 1 && preset_high >= 3) fail("apb_pready low in an access phase outside reset");
       if (wait_cycles > 32) begin
@@ -413,11 +440,12 @@ module ltm_tb;
       end
       @(posedge pclk);
     end
-    read_data = apb_prdata;
-    error = apb_pslverr;
-    apb_psel <= 0;
-    apb_penable <= 0;
-    apb_pwrite <= 0;
+    read_data = prdata_seen;
+    error = pslverr_seen;
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
   endtask
 
   task automatic apb_write(bit [11:0] address, bit [31:0] data, bit expect_error = 0, bit [3:0] strobe = 4'hF);
@@ -493,7 +521,12 @@ module ltm_tb;
   task automatic send_frame(Scenario scenario, int frame, int lane);
     bit [37:0] entries[$];
     scenario.lane_stream(frame, lane, entries);
+    if (scenario.lag > 0 && lane > 0) begin
+      gap_at[lane].push_back(queued[lane] + scenario.a.width);
+      gap_length[lane].push_back(scenario.lag * lane);
+    end
     foreach (entries[i]) source[lane].push_back(entries[i]);
+    queued[lane] += entries.size();
   endtask
 
   task automatic send_all(Scenario scenario, int frame);
@@ -900,34 +933,108 @@ module ltm_tb;
     wait_commit_done();
   endtask
 
+  // The run ends within about 40,000 cycles, so a stopped grid update fails it here rather than at the
+  // general limits, which would outlast the time that a mutant run allows.
+  localparam int SKEW_LIMIT = 100_000;
+
   task automatic test_sof_skew(Scenario scenario);
     start_engine(scenario.a);
 
     // Skew inside the window
     send_frame(scenario, 0, 0);
-    wait_sof(0, 1);
+    wait_sof(0, 1, SKEW_LIMIT);
     for (int s = 1; s < LANES; s++) begin
       repeat (500) @(posedge clk);
       send_frame(scenario, 0, s);
     end
-    wait_frames(1);
-    wait_sent();
+    wait_frames(1, SKEW_LIMIT);
+    wait_sent(SKEW_LIMIT);
 
     // Skew past the window: the frame is dropped on every lane
     send_frame(scenario, 1, 0);
     send_frame(scenario, 1, 1);
     send_frame(scenario, 1, 3);
-    wait_sof(0, 2);
+    wait_sof(0, 2, SKEW_LIMIT);
     repeat (SOF_WINDOW + 1000) @(posedge clk);
     send_frame(scenario, 1, 2);
     for (int s = 0; s < LANES; s++) skip_frames[s]++;
-    wait_sent();
+    wait_sent(SKEW_LIMIT);
 
     send_all(scenario, 2);
-    wait_frames(1);
+    wait_frames(1, SKEW_LIMIT);
     apb_expect(REG_FLAGS, 32'h00010000, 32'h00010000);
     apb_write(REG_FLAGS, 32'h00010000);
     apb_expect(REG_FLAGS, 32'h0, 32'h00010000);
+  endtask
+
+  // Register table of the registers test: address, reset value, writable bits and bits compared
+  task automatic register_table(ref bit [11:0] address[$], ref bit [31:0] reset_value[$], ref bit [31:0] writable[$],
+                                ref bit [31:0] compared[$]);
+    bit [11:0] fixed[4] = '{REG_ID, REG_CTRL, REG_STATUS, REG_FLAGS};
+    bit [31:0] fixed_value[4] = '{32'h4C544D00 | LUMA_BINS, 0, 0, 0};
+    bit [31:0] fixed_compared[4] = '{32'hFFFFFFFF, 32'hFFFFFFFF, 32'h1, 32'hFFFFFFFF};
+    int bits[8] = '{11, 13, 9, 10, 24, 24, 9, 9};
+    int defaults[8] = '{1936, 4320, 480, 480, 34952, 34952, 128, 64};
+    foreach (fixed[i]) begin
+      address.push_back(fixed[i]);
+      reset_value.push_back(fixed_value[i]);
+      writable.push_back(0);
+      compared.push_back(fixed_compared[i]);
+    end
+    foreach (bits[i]) begin
+      address.push_back(REG_WIDTH + 12'(4 * i));
+      reset_value.push_back(defaults[i]);
+      writable.push_back((32'd1 << bits[i]) - 1);
+      compared.push_back(32'hFFFFFFFF);
+    end
+    for (int i = 0; i < 2 * curve_points; i++) begin
+      address.push_back((i % 2 == 0 ? REG_LCURVE : REG_GCURVE) + 12'(4 * (i / 2)));
+      reset_value.push_back(GAIN_ONE);
+      writable.push_back(32'hFFFF);
+      compared.push_back(32'hFFFFFFFF);
+    end
+  endtask
+
+  // The steps read every register at its reset value, write random data and read it back through each
+  // register's width, assert presetn alone and read the reset values again, and then write and read the
+  // complement, so that every stored bit holds both values. Each access has a single call site to keep the
+  // bench's compiled size down.
+  task automatic test_registers(Scenario scenario);
+    bit [11:0] address[$];
+    bit [31:0] reset_value[$];
+    bit [31:0] writable[$];
+    bit [31:0] compared[$];
+    bit [31:0] status;
+
+    register_table(address, reset_value, writable, compared);
+    fork
+      clk_reset();
+      apb_reset();
+    join
+    wait_ready();
+    repeat (40) @(posedge pclk);
+    apb_read(REG_STATUS, status);
+    if (status[2:0] != 3'b100) fail($sformatf("STATUS %08h after the start-up, expected engine ready alone", status));
+
+    for (int step = 0; step < 4; step++) begin
+      if (step == 2) apb_reset();
+      foreach (address[i]) begin
+        bit [31:0] random = mix(scenario.seed, 7, 0, address[i], 0);
+        bit [31:0] value = (step == 3) ? ~random : random;
+        if (step % 2 == 1 && writable[i] != 0) apb_write(address[i], value);
+      end
+      foreach (address[i]) begin
+        bit [31:0] random = mix(scenario.seed, 7, 0, address[i], 0);
+        bit [31:0] value = (step == 3) ? ~random : random;
+        bit [31:0] expected = (step % 2 == 1 && writable[i] != 0) ? value & writable[i] : reset_value[i];
+        apb_expect(address[i], expected, compared[i]);
+      end
+    end
+
+    // Random curves in use, global gain alone
+    commit_now(scenario.a);
+    send_all(scenario, 0);
+    wait_frames(1);
   endtask
 
   // WATCHDOG
@@ -956,6 +1063,9 @@ module ltm_tb;
       holding[s] = 0;
       skip_frames[s] = 0;
       ready_hold[s] = 0;
+      queued[s] = 0;
+      taken[s] = 0;
+      pause[s] = 0;
     end
     active = new();
     $display("test %s, clk period %0d ps", test_name, period_ps);
@@ -966,11 +1076,12 @@ module ltm_tb;
       "stalls": test_frames(scenario, 1);
       "evict_burst": test_frames(scenario, 0);
       "blur": test_frames(scenario, 0);
-      "stream": test_stream(scenario);
+      "stream", "counts": test_stream(scenario);
       "resets": test_resets(scenario);
       "commit": test_commit(scenario);
       "geometry": test_geometry(scenario);
       "sof_skew": test_sof_skew(scenario);
+      "registers": test_registers(scenario);
       default: ;
     endcase
     repeat (100) @(posedge clk);

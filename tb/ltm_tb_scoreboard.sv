@@ -101,7 +101,8 @@ package ltm_tb_scoreboard;
       bit eol = entries[position][37];
       data = entries[position][35:0];
       if (position > 0 && sof) break;
-      if (y >= height) break;
+      // The excess of a long last line is dropped as a long line, and only what follows it is a long frame.
+      if (y >= height && !dropping) break;
       if (dropping) begin
         result.long_line = 1;
         dropping = !eol;
@@ -117,7 +118,7 @@ package ltm_tb_scoreboard;
       end else if (x == width) begin
         y++;
         x = 0;
-        dropping = !eol && y < height;
+        dropping = !eol;
       end
     end
 

@@ -85,14 +85,31 @@ package ltm_tb_stimulus;
     endcase
   endfunction
 
+  // One dark grey per lane, all in the lowest bin, so that every pixel of a vertex lands in one word. Later
+  // frames turn their lower half bright, where the slice reads bins that the first frame left empty.
+  function automatic bit [35:0] flat_pixel(int frame, int lane, int y, int height);
+    if (frame > 0 && 2 * y >= height) return gray(2400 + 100 * lane);
+    case (lane)
+      0: return gray(40);
+      1: return gray(160);
+      2: return gray(100);
+      default: return gray(180);
+    endcase
+  endfunction
+
   // CURVES
+  int curve_count = CURVE_POINTS;        // a variable bound keeps the curve loop rolled in every geometry call
+
   function automatic void curve_table(string name, output int points[CURVE_POINTS]);
-    foreach (points[i]) begin
+    for (int i = 0; i < curve_count; i++) begin
       case (name)
         "tone": points[i] = 6144 - 48 * i;
         "lift": points[i] = 4096 + 2 * i * (63 - i);
         "steep": points[i] = 8192 - 128 * i;
         "dip": points[i] = 4096 - 24 * i;
+        "saw": points[i] = (i % 2 == 0) ? 8192 : 0;
+        "noise_a": points[i] = mix(32'h5EED, 1, 0, i, 0) & 16'hFFFF;
+        "noise_b": points[i] = mix(32'h5EED, 2, 0, i, 0) & 16'hFFFF;
         default: points[i] = GAIN_ONE;
       endcase
     end
@@ -128,6 +145,7 @@ package ltm_tb_stimulus;
     int unsigned seed;
     Config a;
     Config b;
+    int lag = 0;   // input gap of lane s before line 1 of each frame, lag s cycles
     step_t plan[$];
 
     function void add(int frame, bit pixel_b = 0, bit update_b = 0, bit reset = 0);
@@ -143,6 +161,7 @@ package ltm_tb_stimulus;
       case (pattern)
         "burst": return burst_pixel(seed, a.cell_w, frame, lane, x, y);
         "blur": return blur_pixel(a.cell_w, lane, x, y);
+        "flat": return flat_pixel(frame, lane, y, a.height);
         default: return mixed_pixel(seed, frame, lane, x, y);
       endcase
     endfunction
@@ -154,18 +173,25 @@ package ltm_tb_stimulus;
       kind = "none";
       line = 0;
       amount = 0;
-      if (name != "stream") return;
-      case (frame * 4 + lane)
-        0: begin kind = "short_line"; line = 1; amount = width - 37; end
-        1: begin kind = "long_line"; line = 2; amount = 23; end
-        2: begin kind = "short_frame"; line = height - 1; end
-        3: begin kind = "long_frame"; line = 1; end
-        4: begin kind = "cut"; line = 2; amount = 300; end
-        5: begin kind = "short_line"; line = 0; amount = 1; end
-        6: begin kind = "long_line"; line = 0; amount = 1; end
-        7: begin kind = "short_line"; line = height - 1; amount = width - 1; end
-        default: ;
-      endcase
+      if (name == "stream") begin
+        case (frame * 4 + lane)
+          0: begin kind = "short_line"; line = 1; amount = width - 37; end
+          1: begin kind = "long_line"; line = 2; amount = 23; end
+          2: begin kind = "short_frame"; line = height - 1; end
+          3: begin kind = "long_frame"; line = 1; end
+          4: begin kind = "cut"; line = 2; amount = 300; end
+          5: begin kind = "short_line"; line = 0; amount = 1; end
+          6: begin kind = "long_line"; line = 0; amount = 1; end
+          7: begin kind = "short_line"; line = height - 1; amount = width - 1; end
+          default: ;
+        endcase
+      end else if (name == "counts") begin
+        case (frame * 4 + lane)
+          2: begin kind = "cut"; line = height - 1; amount = 300; end
+          3: begin kind = "long_line"; line = height - 1; amount = 23; end
+          default: ;
+        endcase
+      end
     endfunction
 
     // One lane's frame as sent, entries {eol, sof, data}
@@ -243,6 +269,19 @@ package ltm_tb_stimulus;
         s.seed = 99;
         s.a = geometry(minimum_cell, 2, 4, 128, 64, "tone", "lift");
         s.add(0); s.add(2);
+      end
+      "registers": begin
+        s.seed = 111;
+        s.a = geometry(minimum_cell, 2, 4, 0, 128, "noise_b", "noise_a");
+        s.add(0);
+      end
+      "counts": begin
+        s.pattern = "flat";
+        s.seed = 123;
+        s.a = geometry(minimum_cell, 16, 16, 256, 256, "saw", "unity");
+        // Lane s then reaches its first owned vertex column as lane s-1 reaches the same shared column.
+        s.lag = 7 * minimum_cell / 2;
+        s.add(0); s.add(1);
       end
       default: s = null;
     endcase

@@ -105,8 +105,21 @@ def blur_pixel(cell_w, lane, x, y):
     return gray(1500)
 
 
+# One dark grey per lane, all in the lowest bin, so that every pixel of a vertex lands in one word. Later
+# frames turn their lower half bright, where the slice reads bins that the first frame left empty.
+FLAT_LEVELS = (40, 160, 100, 180)
+
+
+def flat_pixel(frame, lane, y, height):
+    if frame > 0 and 2 * y >= height:
+        return gray(2400 + 100 * lane)
+    return gray(FLAT_LEVELS[lane])
+
+
 def pixel(scenario, frame, lane, x, y):
     pattern = scenario["pattern"]
+    if pattern == "flat":
+        return flat_pixel(frame, lane, y, scenario["A"]["height"])
     if pattern == "burst":
         return burst_pixel(scenario["seed"], scenario["bins"], scenario["A"]["cell_w"], frame, lane, x, y)
     if pattern == "blur":
@@ -124,6 +137,12 @@ def curve_table(name):
         return [8192 - 128 * i for i in range(64)]
     if name == "dip":
         return [4096 - 24 * i for i in range(64)]
+    if name == "saw":
+        return [8192 if i % 2 == 0 else 0 for i in range(64)]
+    if name == "noise_a":
+        return [mix(0x5EED, 1, 0, i, 0) & 0xFFFF for i in range(64)]
+    if name == "noise_b":
+        return [mix(0x5EED, 2, 0, i, 0) & 0xFFFF for i in range(64)]
     return [4096] * 64
 
 
@@ -158,23 +177,32 @@ def scenarios(bins):
         "geometry": dict(pattern="mixed", seed=88, A=geometry(cell, 2, 4, 200, 64, "lift", "tone"), plan=steps(0)),
         "sof_skew": dict(pattern="mixed", seed=99, A=geometry(cell, 2, 4, 128, 64, "tone", "lift"),
                          plan=steps(0, 2)),
+        "registers": dict(pattern="mixed", seed=111, A=geometry(cell, 2, 4, 0, 128, "noise_b", "noise_a"),
+                          plan=steps(0)),
+        "counts": dict(pattern="flat", seed=123, A=geometry(cell, 16, 16, 256, 256, "saw", "unity"),
+                       plan=steps(0, 1)),
     }
 
 
 # STREAM EDITS: (kind, line, amount) per frame and lane
 def stream_edits(name, width, height):
-    if name != "stream":
-        return {}
-    return {
-        (0, 0): ("short_line", 1, width - 37),
-        (0, 1): ("long_line", 2, 23),
-        (0, 2): ("short_frame", height - 1, 0),
-        (0, 3): ("long_frame", 1, 0),
-        (1, 0): ("cut", 2, 300),
-        (1, 1): ("short_line", 0, 1),
-        (1, 2): ("long_line", 0, 1),
-        (1, 3): ("short_line", height - 1, width - 1),
-    }
+    if name == "stream":
+        return {
+            (0, 0): ("short_line", 1, width - 37),
+            (0, 1): ("long_line", 2, 23),
+            (0, 2): ("short_frame", height - 1, 0),
+            (0, 3): ("long_frame", 1, 0),
+            (1, 0): ("cut", 2, 300),
+            (1, 1): ("short_line", 0, 1),
+            (1, 2): ("long_line", 0, 1),
+            (1, 3): ("short_line", height - 1, width - 1),
+        }
+    if name == "counts":
+        return {
+            (0, 2): ("cut", height - 1, 300),
+            (0, 3): ("long_line", height - 1, 23),
+        }
+    return {}
 
 
 def lane_stream(scenario, name, frame, lane):
@@ -243,7 +271,7 @@ def expected_words(name, scenario, bins):
         outs = engine.run_frame(configs[step["pixel"]], images, update_cfg=configs[step["update"]])
         words += [checksum(value for row in out for value in row) for out in outs]
         words.append(checksum(int(value) for value in engine.gains.ravel()))
-    if name != "stream":
+    if not stream_edits(name, scenario["A"]["width"], scenario["A"]["height"]):
         flags = 0
     words.append(flags)
     return words
