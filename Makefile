@@ -62,13 +62,15 @@ ci:
 	scripts/ci_steps.sh
 
 # SIGN-OFF
-# Builds what the flow can build and runs every check at every level, partitions first, so that the top
-# finds their runs under build/signoff. A level whose layout or views are missing fails there, which is the
-# honest result until the flow reaches GDS.
+# Builds every level to GDS and its hand-off views, runs every check at every level, partitions first so
+# that the top finds their runs under build/signoff, then the project's own checks. A level whose layout
+# is missing fails there.
 signoff: synth
 	status=0; \
-	$(MAKE) physical-all || status=1; \
+	$(MAKE) physical-all handoff || status=1; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml || status=1; \
 	done; \
+	scripts/own_checks_sim.sh || status=1; \
+	scripts/own_checks_phys.sh || status=1; \
 	exit $$status

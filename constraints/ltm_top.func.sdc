@@ -50,8 +50,14 @@ set_output_delay {*}$apb -min 0 $apb_out
 # Chains are numbered by clock name, so the top's own chains 0 to 4 hold clk flops and 5 to 7 pclk flops.
 # The partitions' chains, bits 8 and up, are all clk. In this mode the scan pins are static test pins, so
 # the clk-timed ones get 250 ps outside; the shift mode holds them to half its period.
-set scan_main [get_ports {scan_in[*]}]
-set scan_main_out [get_ports {scan_out[*]}]
+# Each port is named once, because an input delay with a reference pin can't be replaced once the tree
+# is built.
+set main_chains {0 1 2 3 4}
+for {set chain 8} {$chain < 38} {incr chain} {
+  lappend main_chains $chain
+}
+set scan_main [get_ports [lmap chain $main_chains {format "scan_in\[%d\]" $chain}]]
+set scan_main_out [get_ports [lmap chain $main_chains {format "scan_out\[%d\]" $chain}]]
 set scan_apb [get_ports {scan_in[5] scan_in[6] scan_in[7]}]
 set scan_apb_out [get_ports {scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$main -max 250 $scan_main

@@ -74,7 +74,7 @@ $(foreach level,ltm_lane ltm_grid ltm_top,$(eval $(call physical_level,$(level))
 # VIEWS
 # Abstract and timing views of a placed partition for the top, one corner per session, from the functional
 # SDC less its driving cells.
-# VIEW_SOURCE = 4_place gives views of the placed partition, for a trial top ahead of routing.
+# VIEW_SOURCE = 4_place or 6_grt gives views of a partition not yet routed, so that the top can start early.
 VIEW_SOURCE ?= final
 
 define partition_views
@@ -88,6 +88,36 @@ build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
+
+# HAND-OFF
+# What chip integration takes of each level: layout, abstract, timing views by corner, netlist, parasitics
+# and constraints by mode. The top's own views come from its routed database.
+build/ltm_top/views/ltm_top.lef build/ltm_top/views/ltm_top_SS.lib build/ltm_top/views/ltm_top_TT.lib \
+  build/ltm_top/views/ltm_top_FF.lib &: build/ltm_top/final.odb $(PHYSICAL_LIB) flow/lib/write_views.tcl \
+  constraints/ltm_top.func.sdc
+	mkdir -p build/ltm_top/views
+	$(call openroad_stage,ltm_top,CORNER=SS VIEW_SOURCE=final,views_SS,flow/lib/write_views.tcl)
+	$(call openroad_stage,ltm_top,CORNER=TT VIEW_SOURCE=final,views_TT,flow/lib/write_views.tcl)
+	$(call openroad_stage,ltm_top,CORNER=FF VIEW_SOURCE=final,views_FF,flow/lib/write_views.tcl)
+
+# The final stage writes the netlist and parasitics beside the database.
+build/%/final.v build/%/final.spef: build/%/final.odb
+	test -s $@
+
+HANDOFF_FILES = final.gds final.v final.spef views/$(1).lef views/$(1)_SS.lib views/$(1)_TT.lib views/$(1)_FF.lib
+
+define handoff_level
+.PHONY: $(1)-handoff
+$(1)-handoff: $(foreach file,$(call HANDOFF_FILES,$(1)),build/$(1)/$(file))
+	mkdir -p build/handoff/$(1)
+	cp $$^ constraints/$(1).func.sdc constraints/$(1).shift.sdc build/handoff/$(1)/
+	ls -l build/handoff/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+.PHONY: handoff
+handoff: $(addsuffix -handoff,$(LEVELS))
 
 .PHONY: physical-lane physical-all check-floorplan
 physical-lane: ltm_lane-place

@@ -62,6 +62,10 @@ step "coverage" python3 scripts/coverage.py --jobs "$jobs"
 step "synthesis" make -j "$jobs" synth
 step "lane placement" make PHYSICAL_THREADS="$jobs" ltm_lane-place
 
+# OWN SIMULATION CHECKS
+# Refill latency and four-state reset on the RTL, scan shift on the placed lane's netlist.
+step "own simulation checks" env SCAN_STAGE=4_place scripts/own_checks_sim.sh ltm_lane
+
 # EARLY SIGN-OFF
 # The lane is judged on its placed database, the other levels on their netlists.
 step "early ltm_lane" signoff run signoff/ltm_lane.toml -j "$jobs" --early build/ltm_lane/4_place.odb --out "$out/ltm_lane.early"

@@ -12,7 +12,7 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/6_route.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/6_route.drc.rpt -droute_end_iter 20 -verbose 1
 check_antennas -report_file $reports/6_route.antenna.rpt
 
 write_db $out/6_route.odb

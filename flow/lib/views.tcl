@@ -9,6 +9,6 @@ foreach partition $partition_masters {
       read_liberty -corner $corner build/$partition/views/${partition}_$corner.lib
     }
   } else {
-    read_liberty build/$partition/views/${partition}_SS.lib
+    read_liberty build/$partition/views/${partition}_[expr {[info exists corner] ? $corner : "SS"}].lib
   }
 }

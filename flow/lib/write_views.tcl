@@ -3,6 +3,9 @@ set corner $::env(CORNER)
 set source $::env(VIEW_SOURCE)
 read_db $out/$source.odb
 read_kit_libs [netlist_vts $::env(NETLIST)] $corner
+if {$level eq "ltm_top"} {
+  source flow/lib/views.tcl
+}
 set views $out/views
 file mkdir $views
 
@@ -26,8 +29,13 @@ if {$source eq "final"} {
   set ::clock_tree_built 1
   read_sdc $views/$level.views.sdc
   set_propagated_clock [all_clocks]
+} elseif {$source ne "4_place"} {
+  # A partition with its tree, for a top started before the partition is routed
+  set ::clock_tree_built 1
+  read_sdc $views/$level.views.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
-  # A placed partition, for a trial top before the partition is routed
   read_sdc $views/$level.views.sdc
   estimate_parasitics -placement
 }
@@ -40,15 +48,6 @@ if {$corner eq "SS"} {
 
 # INSERTION
 # The mean arrival at the partition's registers from its clk pin, which the top's own branch is delayed to.
-report_worst_slack > /dev/null
-set total 0.0
-set count 0
-foreach pin [all_registers -clock_pins] {
-  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-  set total [expr {$total + $arrival}]
-  incr count
-}
 set handle [open $views/${level}_$corner.insertion w]
-puts $handle [format "mean_insertion_ps %.1f" [expr {$count > 0 ? $total / $count : 0.0}]]
-puts $handle "registers $count"
+puts $handle [format "mean_insertion_ps %.1f" [mean_clock_arrival clk]]
 close $handle
