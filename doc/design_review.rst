@@ -74,8 +74,10 @@ Findings
      - serious
      - Clock gates only through ``ltm_clock_gate`` with ``ENA = enable | reset`` and
        ``SE = scan_en``, and no automatic gating.
-     - scan shift simulation through each chain (*planned*), four-state reset
-       simulation (*planned*), ``+test=resets`` (reset under output backpressure)
+     - ``scripts/scan_shift.py`` (every chain of every level shifted in ``shift`` mode
+       on the stitched netlist, bit for bit), ``scripts/reset_xcheck.py`` (four-state
+       Icarus run, no control output unknown after reset, three release orders),
+       ``+test=resets`` (reset under output backpressure)
    * - 6
      - The lane's west end cannot route. With four line buffers in a row in a 92 um
        lane, about 312 nets must pass in 8 um of strips, 388 tracks at 80%.
@@ -92,8 +94,10 @@ Findings
      - moderate
      - A request is one vertex column, one per cycle per lane, and lane s starts 4 s
        cycles after the cell edge, so refills never contend.
-     - refill latency script over all refills of a frame, against 6 cycles
-       (*planned*)
+     - ``scripts/refill_latency.py`` over every refill of the workload frame: 712
+       uncontended refills of 768, all 5 cycles against 6. The 56 contended ones are the
+       first cell's eight requests per lane after ``cfg_start``, which overlap because the
+       lanes start only 4 cycles apart, and take up to 11 cycles.
    * - 8
      - ``presetn`` alone during a commit clears the request and the held registers
        on the same edge. A ``clk`` copy in that window takes a mix of bits (0x18F0

@@ -821,6 +821,49 @@ The lane depth D is 20 cycles, a latency of 1,060 cycles at W = 1,040 and 1,956 
 W = 1,936, which the workload run of the testbench prints. The grid update took 17,226
 cycles at 12 bins and 24,862 at 20 in the simulation of the grid partition alone.
 
+RTL freeze
+==========
+
+The RTL is frozen at the commit that adds this section. The last changes before it came from the first
+runs to GDS (runs r13 to r19): the lane's output flags ``pix_out_sof`` and ``pix_out_eol`` are reset,
+so that no control output is unknown after reset, and the clock-gate enables inside generate loops are
+named nets, so that Icarus Verilog elaborates the design. A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit and in ``runs/``.
+
+The outline below is measured from the frozen RTL: each partition at 52% utilization with its macros,
+the lane's height from its count of nets past the line buffers, and channels of 11.88 um (44 rows)
+between the top's blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Flops
+     - Macros
+     - Outline (um)
+     - Utilization at floorplan
+   * - lane
+     - 46,790
+     - 7,683
+     - 5
+     - 241.866 x 103.680
+     - 52.7%
+   * - grid partition
+     - 18,508
+     - 3,661
+     - 8
+     - 73.440 x 220.320
+     - 52.8%
+   * - top
+     - 32,884
+     - 6,874
+     - 8 and 5 partitions
+     - 351.162 x 562.140
+     - 63.3% with the partitions
+
+The block is 197,400 um\ :sup:`2`, against the plan's 300 x 480 um.
+
 Main sizes and margins
 ======================
 

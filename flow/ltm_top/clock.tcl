@@ -42,17 +42,15 @@ proc add_buffer {name x y input output} {
 }
 
 # TRUNK
-# A root buffer at the middle of the five pins and a buffer beside each pin. Repeaters on the long nets
-# between them come after the estimate.
-set sum_x 0
-set sum_y 0
-foreach iterm $trunk_pins {
-  lassign [$iterm getAvgXY] found x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-}
+# A root buffer just inside the clk pin and a buffer beside each partition pin. Repeaters on the long nets
+# between them come after the estimate. A root at the middle of the five pins put 304 ps on the trunk
+# against the 225 ps allowed, since the pin and the lanes lie on the west side.
+set port_box [[$block findBTerm clk] getBBox]
+set die [$block getDieArea]
+set root_x [expr {([$port_box xMin] - [$die xMin] < [$die xMax] - [$port_box xMax] ? [$port_box xMax] + 3 * $dbu : [$port_box xMin] - 3 * $dbu) / double($dbu)}]
+set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set trunk_net [odb::dbNet_create $block clk_trunk]
-add_buffer clk_trunk_root [expr {$sum_x / 5.0 / $dbu}] [expr {$sum_y / 5.0 / $dbu}] $clk_net $trunk_net
+add_buffer clk_trunk_root $root_x $root_y $clk_net $trunk_net
 set names {}
 foreach iterm $trunk_pins {
   set inst [$iterm getInst]
@@ -188,7 +186,6 @@ proc delay_until {loads measure target} {
 
 proc balance_branches {} {
   global names
-  write_db build/ltm_top/5_tree_debug.odb
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set ::clock_tree_built 1
