@@ -14,3 +14,18 @@ ltm_grid,setup_slack_ns,-0.000954
 ltm_grid,synth_cells,18417
 ltm_grid,timed_endpoints,16340
 ltm_grid,wire_length_um,214612
+ltm_lane,bench_latency_cycles,1956
+ltm_lane,bench_latency_spread_cycles,0
+ltm_lane,bench_throughput_gpix_s,4.2508
+ltm_lane,cell_area_um2,8158.17
+ltm_lane,core_area_um2,24890.4
+ltm_lane,die_area_um2,25076.7
+ltm_lane,excepted_endpoints,0
+ltm_lane,exceptions,4
+ltm_lane,hold_slack_ns,-0.12562
+ltm_lane,period_ns,0.941
+ltm_lane,power_mw,30.5583
+ltm_lane,setup_slack_ns,-0.113425
+ltm_lane,synth_cells,46641
+ltm_lane,timed_endpoints,32278
+ltm_lane,wire_length_um,338050
