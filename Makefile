@@ -61,6 +61,11 @@ FORCE:
 ci:
 	scripts/ci_steps.sh
 
+# OWN CHECKS ON THE ROUTED LEVELS
+.PHONY: own-checks-phys
+own-checks-phys: $(foreach level,$(LEVELS),build/$(level)/final.odb)
+	scripts/own_checks_phys.sh --jobs 3
+
 # SIGN-OFF
 # Builds every level to GDS and its hand-off views, runs every check at every level, partitions first so
 # that the top finds their runs under build/signoff, then the project's own checks. A level whose layout

@@ -119,15 +119,19 @@ Findings
      - moderate
      - Budget the latest derated sink, at most 225 ps to each partition pin and 290
        ps inside (541 ps derated).
-     - insertion and skew script on flat timing, both levels, SS and FF (*planned*)
+     - ``scripts/clock_insertion.tcl`` in the flat sessions of
+       ``scripts/own_checks_phys.sh``. On the first routed block (r19) it fails: 852.6 ps
+       of insertion and 543.4 ps of skew at SS, the lanes' own trees taking up to about
+       420 ps from their pins.
    * - 11
      - Two percent of IR drop for the top is not enough. The macros alone draw 115.5
        mW, and fed from one point per bump they take about 1.5%.
      - moderate
      - 2.5% for the top and 0.5% for each partition, top mesh fed along its straps
        under each bump.
-     - ``signoff run`` IR check at each level with bump sources (*planned*),
-       workload power
+     - ``signoff run`` IR check at each level (grid 0.76% and lane 0.97% against 0.5%
+       in r16 and r17, each fed at its own M5 pins), workload power; the top's run with
+       its bump sources is r19
    * - 12
      - A delayed top branch built from cells meets 550 ps at SS but gives about 308
        ps at FF against 368 ps for partition sinks. The top launches 60 ps early and
@@ -135,8 +139,11 @@ Findings
      - moderate
      - Delayed branch of the same buffered wire as the trunks, balanced at SS and
        FF, and a minimum input delay on the lane's refill and ``cfg`` inputs.
-     - flat hold timing at FF across both levels (*planned*), hold-buffer area
-       script (*planned*)
+     - ``scripts/flat_timing.sh`` at SS and FF in both modes and
+       ``scripts/hold_buffers.py``. On r19 hold fails by 217.8 ps at SS and 142.8 ps at
+       FF from the grid's gain writes into the top's refill registers: the top's branch
+       is balanced to the mean of all five partitions, and the grid's registers arrive
+       about 73 ps before the lanes'. Hold buffers are 5.80% of the block's cell area.
 
 Second review
 =============

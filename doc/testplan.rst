@@ -478,18 +478,14 @@ Each run ends with APB reads of STATUS and ID.
      - not watched, because it carries pipeline contents that no reset clears and
        means nothing while ``pix_out_valid`` is low
 
-Icarus 13 cannot elaborate the lane. Where a loop's genvar appears in the enable
-expression of a clock gate instance, Icarus rejects the same genvar as an array
-index later in the loop (``ltm_lane_curve.sv`` line 39, ``ltm_lane_vertex.sv``
-line 56, ``ltm_lane_prefilter.sv`` lines 162 and 309, 312 errors in all). The check
-fails there. In a copy under ``build/`` with each such enable moved into a net of
-its own inside the loop, Icarus elaborates the design, and ``pix_out_sof`` and
-``pix_out_eol`` are unknown on all lanes for the whole watch in all three orders.
-The lane's output register loads both flags with the pixel and has no reset.
-Every other watched output is known, and ``pix_in_ready`` rises 285 cycles after
-``rst_n`` is released. The two flags are not a data bus, so they stay watched, and
-they are a miss until they are reset or the interface description declares them
-qualified by ``pix_out_valid``. The three runs take about 40 s.
+Icarus 13 could not elaborate the first RTL: where a loop's genvar appeared in the
+enable expression of a clock gate instance, it rejected the same genvar as an array
+index later in the loop (312 errors). Each such enable is now a net of its own inside
+the loop. With the design elaborated, the check found ``pix_out_sof`` and
+``pix_out_eol`` unknown on all lanes after reset, because the lane's output register
+loaded both flags with the pixel and had no reset. Both flags are now reset, and the
+check passes in all three release orders, with ``pix_in_ready`` rising 285 cycles
+after ``rst_n`` is released. The three runs take about 40 s.
 
 Scan shift
 ----------
@@ -522,22 +518,50 @@ netlists.
      - Chains (flops each)
      - Result
    * - ``ltm_lane``
-     - ``5_cts``
+     - ``final``
      - 6 (1,280 or 1,281)
-     - fail at the ports, right at every chain's last flop, about 60 s
+     - pass, 1,481 shift cycles, about 60 s
    * - ``ltm_grid``
-     - ``6_grt``
+     - ``final``
      - 6 (610 or 611)
-     - fail at the ports, right at every chain's last flop, about 15 s
+     - pass, 811 shift cycles, about 15 s
    * - ``ltm_top``
      - ``4_place``
      - 5 on ``clk`` (932), 3 on ``pclk`` (738)
-     - fail at the ports, right at every chain's last flop, about 40 s
+     - failed before the fix below; not yet run again
 
-Every flop of each level is on a chain. In every written netlist each ``scan_out``
-bit is driven by its chain and also by a ``BUFx2`` fed from the ``TIELO`` that ties
-``scan_out`` in the RTL. Stitching takes the port off the tie's net, but that net
-keeps the port bit's name and its buffer stays, so ``write_verilog`` joins the
-buffer to the port again. The port is then unknown whenever the chain drives a 1.
-With those buffers disconnected in a copy of the grid netlist under ``build/``, all
-six grid chains pass.
+The first netlists failed at the ports. Each ``scan_out`` bit was driven by its chain
+and also by a ``BUFx2`` fed from the ``TIELO`` that ties ``scan_out`` in the RTL,
+because stitching took the port off the tie's net but left the buffer, and that net
+kept the port bit's name. Stitching now removes the dead buffer and tie with their
+net. CI runs the check on the placed lane.
+
+Physical checks
+---------------
+
+``scripts/own_checks_phys.sh`` runs the checks that ``signoff`` does not make, on the
+sign-off runs' netlists and parasitics when every level has them, else on the flow's
+``final.v`` and ``final.spef``. Anything missing fails.
+
+* ``scripts/flat_timing.sh`` (with ``flat_timing.tcl`` and ``flat_timing.py``) links
+  ``ltm_top`` flat in ``sta`` with the partitions' netlists, one session per mode and
+  corner, and reports setup and hold. OpenSTA does not join parasitics across
+  hierarchical pins, so a partition's SPEF read with ``-path`` loses every net through
+  a partition pin. ``flat_timing.py`` therefore merges the top's SPEF and one copy of
+  each partition's SPEF per instance into one file, joining each boundary net at the
+  partition pin. In shift mode OpenSTA takes a clock gate's output for a constant when
+  SE is held at 1, so the flat session sets ``scan_en`` on the flops' SE pins instead
+  of the port. It fails on a cell without a model, a missing partition, an unannotated
+  driver, a ``check_setup`` problem, an ``sta`` error or negative slack.
+* ``scripts/clock_insertion.tcl`` takes, in the functional sessions, the latest derated
+  arrival at every ``clk`` flop and SRAM clock pin and the earliest, and fails above
+  595 ps of insertion or 100 ps of skew, or on a sink that ``clk`` does not reach.
+* ``scripts/hold_buffers.py`` gives hold-buffer area (the ``hold*`` cells of the
+  repairs) against standard-cell area per level and for the block, limit 10%, and the
+  SLVT share by count and area, limit 25%.
+* ``scripts/check_floorplan.py`` covers utilization and channel widths.
+
+Each was seen to fail on a bad input: a missing SPEF, a net deleted from a copy of
+the lane's SPEF (four unannotated drivers), the grid's netlist left out, an SDC line
+that ``sta`` rejects, 4,000 extra hold buffers in a copy of the grid database (10.36%)
+and 8,000 SLVT buffers (27.17% of cells), and a missing database.

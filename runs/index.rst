@@ -4,8 +4,9 @@ Runs
 
 Every run that decided something is listed here, failed ones too. Slack is setup slack at SS
 (0.63 V, 100 C) with 5% OCV and 28 ps uncertainty, at 941 ps, with ideal clocks and placement
-parasitics. Hold, DRC and antenna figures need a clock tree and routing, which no run has yet, so
-those columns read "not run". Area is the placed standard-cell and macro area.
+parasitics up to r12. From r13 the figures are at the stage named, and from r16 on extracted parasitics
+of the routed database, worst over SS and FF for hold. DRC is the router's marker count. Area is the
+placed standard-cell and macro area up to r12.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +141,73 @@ those columns read "not run". Area is the placed standard-cell and macro area.
      - not run
      - 125,675
      - ``r09_top_placement.rst``
+   * - r13
+     - ltm_lane
+     - clock tree, RAM clocks on a trunk net
+     - 
+     - 
+     - -277.6 before repair; RSZ-0060 at 10,598 buffers
+     - 
+     - not run
+     - 
+     - ``r13_first_full_pass.rst``
+   * - r14
+     - ltm_grid
+     - detailed route, RAM pins off the M4 tracks
+     - 
+     - 
+     - 
+     - 
+     - stopped (DRT-0255)
+     - 
+     - ``r13_first_full_pass.rst``
+   * - r15
+     - ltm_lane
+     - global route and its repair
+     - -155.9
+     - -6,867
+     - -149.8
+     - 28
+     - not run
+     - 
+     - ``r13_first_full_pass.rst``
+   * - r16
+     - ltm_grid
+     - final, sign-off (SIGNOFF OPEN)
+     - -1.0
+     - -1
+     - +3.3
+     - 0
+     - 34 markers
+     - 3,200 (cell area)
+     - ``r13_first_full_pass.rst``
+   * - r17
+     - ltm_lane
+     - final, sign-off (SIGNOFF OPEN)
+     - -113.4
+     - -3,253
+     - -125.6
+     - 28
+     - 0
+     - 
+     - ``r13_first_full_pass.rst``
+   * - r18
+     - ltm_top
+     - clock tree trials (EST-0104, SDC, trunk 304 ps)
+     - -118.9
+     - -1,001
+     - -2.3
+     - 0
+     - not run
+     - 
+     - ``r13_first_full_pass.rst``
+   * - r19
+     - ltm_top
+     - final, sign-off
+     - -39.5
+     - -414
+     - -25.9
+     - 0
+     - 0
+     - 
+     - ``r13_first_full_pass.rst``

@@ -1,0 +1,216 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+usage() {
+  cat <<EOF
+usage: scripts/flat_timing.sh [options] MODES CORNERS
+  MODES    func, shift or func,shift
+  CORNERS  SS, FF or SS,FF
+options:
+  --netlist PATTERN  each level's final netlist (default $netlist_pattern)
+  --spef PATTERN     each level's parasitics (default $spef_pattern)
+  --sdc PATTERN      the top's constraints (default $sdc_pattern)
+  --label NAME       reports go to build/flat/NAME (default $label)
+  --checks LIST      timing, insertion or both (default $checks); insertion runs in the func sessions
+  --jobs N           sessions side by side (default $jobs)
+In a pattern, {level} stands for ltm_lane, ltm_grid or ltm_top, {corner} for SS or FF and {mode} for the
+mode.
+EOF
+}
+
+netlist_pattern='build/signoff/{level}/layout/final.v'
+spef_pattern='build/signoff/{level}/parasitics/{corner}.spef'
+sdc_pattern='constraints/ltm_top.{mode}.sdc'
+label=final
+checks=timing,insertion
+jobs=3
+session_limit=${FLAT_TIME_LIMIT:-10800}
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --netlist) netlist_pattern=$2; shift 2 ;;
+    --spef) spef_pattern=$2; shift 2 ;;
+    --sdc) sdc_pattern=$2; shift 2 ;;
+    --label) label=$2; shift 2 ;;
+    --checks) checks=$2; shift 2 ;;
+    --jobs) jobs=$2; shift 2 ;;
+    -h|--help) usage; exit 0 ;;
+    -*) usage >&2; exit 2 ;;
+    *) break ;;
+  esac
+done
+if [ $# -ne 2 ]; then
+  usage >&2
+  exit 2
+fi
+IFS=, read -r -a modes <<< "$1"
+IFS=, read -r -a corners <<< "$2"
+for mode in "${modes[@]}"; do
+  [[ $mode =~ ^(func|shift)$ ]] || { echo "unknown mode $mode" >&2; exit 2; }
+done
+for corner in "${corners[@]}"; do
+  [[ $corner =~ ^(SS|FF)$ ]] || { echo "unknown corner $corner" >&2; exit 2; }
+done
+for check in ${checks//,/ }; do
+  [[ $check =~ ^(timing|insertion)$ ]] || { echo "unknown check $check" >&2; exit 2; }
+done
+if [[ $checks == *insertion* ]] && [[ " ${modes[*]} " != *" func "* ]]; then
+  echo "the insertion is measured in the func mode, which is not among $1" >&2
+  exit 2
+fi
+for tool in sta python3; do
+  command -v $tool > /dev/null || { echo "FAIL $tool not found"; exit 1; }
+done
+
+out=build/flat/$label
+mkdir -p "$out"
+rm -f "$out"/*.figures "$out"/*.status "$out"/*.rpt "$out"/*.log "$out"/*.annotation "$out"/*.check_setup
+levels="ltm_lane ltm_grid ltm_top"
+
+resolve() {
+  local pattern=$1 level=$2 corner=$3
+  pattern=${pattern//\{level\}/$level}
+  echo "${pattern//\{corner\}/$corner}"
+}
+
+# INPUTS
+missing=0
+netlists=()
+for level in $levels; do
+  netlist=$(resolve "$netlist_pattern" $level SS)
+  netlists+=("$netlist")
+  [ -s "$netlist" ] || { echo "FAIL missing netlist $netlist"; missing=1; }
+  for corner in "${corners[@]}"; do
+    spef=$(resolve "$spef_pattern" $level $corner)
+    [ -s "$spef" ] || { echo "FAIL missing parasitics $spef"; missing=1; }
+  done
+done
+for mode in "${modes[@]}"; do
+  sdc=${sdc_pattern//\{mode\}/$mode}
+  [ -s "$sdc" ] || { echo "FAIL missing constraints $sdc"; missing=1; }
+done
+if [ $missing = 1 ]; then
+  exit 1
+fi
+
+# MERGED PARASITICS
+# A corner whose sources are another corner's shares its merged file.
+declare -A merged
+for corner in "${corners[@]}"; do
+  rm -f "$out/flat_$corner.spef"
+  sources="$(for level in $levels; do resolve "$spef_pattern" $level $corner; done | tr '\n' ' ')"
+  if [ -n "${merged[$sources]:-}" ]; then
+    ln -sf "flat_${merged[$sources]}.spef" "$out/flat_$corner.spef"
+    continue
+  fi
+  merged[$sources]=$corner
+  python3 scripts/flat_timing.py --netlist "$(resolve "$netlist_pattern" ltm_top $corner)" \
+    --top "$(resolve "$spef_pattern" ltm_top $corner)" \
+    --partition ltm_lane="$(resolve "$spef_pattern" ltm_lane $corner)" \
+    --partition ltm_grid="$(resolve "$spef_pattern" ltm_grid $corner)" \
+    --out "$out/flat_$corner.spef" > "$out/merge_$corner.log" 2>&1
+  status=$?
+  cat "$out/merge_$corner.log"
+  if [ $status -ne 0 ]; then
+    echo "FAIL merging the $corner parasitics"
+    exit 1
+  fi
+done
+
+# SESSIONS
+session() {
+  local mode=$1 corner=$2 session_checks=$checks
+  if [ "$mode" != func ]; then
+    session_checks=${session_checks//insertion/}
+  fi
+  local sources=()
+  for level in $levels; do
+    sources+=("$(resolve "$spef_pattern" $level $corner)")
+  done
+  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CHECKS="${session_checks//,/ }" \
+    FLAT_NETLISTS="${netlists[*]}" FLAT_SPEF="$out/flat_$corner.spef" FLAT_SPEF_SOURCES="${sources[*]}" \
+    FLAT_SDC="${sdc_pattern//\{mode\}/$mode}" FLAT_REPORT="$out/flat_${mode}_$corner" FLAT_INSERTION_REPORT="$out/insertion_$corner.rpt" \
+    FLAT_INSERTION_FIGURES="$out/insertion_$corner.figures" \
+    timeout "$session_limit" sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+    > "$out/flat_${mode}_$corner.log" 2>&1
+  echo $? > "$out/flat_${mode}_$corner.status"
+}
+
+running=0
+for mode in "${modes[@]}"; do
+  for corner in "${corners[@]}"; do
+    if [ "$mode" != func ] && [ "$checks" = insertion ]; then
+      continue
+    fi
+    session $mode $corner &
+    running=$((running + 1))
+    if [ $running -ge "$jobs" ]; then
+      wait -n
+      running=$((running - 1))
+    fi
+  done
+done
+wait
+
+# LOGS
+# Errors stop a session. Warnings fail it too, except the black boxes of taps, decaps and fillers, which the
+# session counts itself.
+failed=0
+for log in "$out"/flat_*.log; do
+  status=$(cat "${log%.log}.status" 2>/dev/null || echo missing)
+  unexpected=$(grep -E "^(Error|Warning)" "$log" | grep -vE "^Warning 198: .*module (TAPCELL|DECAPx[0-9]+|FILLER|FILLERxp5)_ASAP7_75t_[A-Z]+ not found")
+  if [ "$status" != 0 ]; then
+    echo "FAIL $log: session ended with status $status"
+    grep -E "^(FAIL|Error)" "$log" | head -20
+    failed=1
+  fi
+  if [ -n "$unexpected" ]; then
+    echo "FAIL $log: unexpected messages"
+    echo "$unexpected" | head -20
+    failed=1
+  fi
+done
+
+# SUMMARY
+summary=$out/summary.rpt
+{
+  echo "Flat timing of ltm_top with the partitions' netlists and parasitics ($label)"
+  echo
+  echo "| mode  | corner | setup WNS ps | setup TNS ps | hold WNS ps | hold TNS ps | result |"
+  echo "|-------|--------|--------------|--------------|-------------|-------------|--------|"
+  for mode in "${modes[@]}"; do
+    for corner in "${corners[@]}"; do
+      [[ $checks == *timing* ]] || continue
+      figures=$out/flat_${mode}_$corner.figures
+      result=FAIL
+      [ "$(cat "$out/flat_${mode}_$corner.status" 2>/dev/null)" = 0 ] && result=PASS
+      if [ -s "$figures" ]; then
+        read -r _ _ setup_wns setup_tns hold_wns hold_tns < "$figures"
+        printf "| %-5s | %-6s | %12s | %12s | %11s | %11s | %-6s |\n" $mode $corner $setup_wns $setup_tns \
+          $hold_wns $hold_tns $result
+      else
+        printf "| %-5s | %-6s | %12s | %12s | %11s | %11s | %-6s |\n" $mode $corner - - - - "FAIL (no figures)"
+        failed=1
+      fi
+    done
+  done
+  if [[ $checks == *insertion* ]]; then
+    echo
+    echo "| corner | insertion ps | earliest ps | skew ps | limits ps | result |"
+    echo "|--------|--------------|-------------|---------|-----------|--------|"
+    for corner in "${corners[@]}"; do
+      figures=$out/insertion_$corner.figures
+      result=$(grep -h "^RESULT" "$out/insertion_$corner.rpt" 2>/dev/null | cut -d' ' -f2)
+      if [ -s "$figures" ]; then
+        read -r _ insertion earliest skew < "$figures"
+        printf "| %-6s | %12s | %11s | %7s | %9s | %-6s |\n" $corner $insertion $earliest $skew "595, 100" \
+          "${result:-FAIL}"
+      else
+        printf "| %-6s | %12s | %11s | %7s | %9s | %-6s |\n" $corner - - - "595, 100" "FAIL (no figures)"
+        failed=1
+      fi
+    done
+  fi
+} > "$summary"
+cat "$summary"
+exit $failed

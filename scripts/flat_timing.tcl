@@ -1,0 +1,254 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set base $::env(FLAT_REPORT)
+set checks $::env(FLAT_CHECKS)
+set failures {}
+
+# LIBRARIES
+# One corner per session. The platform's own suppression of warning 1212 is kept.
+suppress_msg 1212
+set kit_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $kit_lib/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  read_liberty $kit_lib/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $kit_lib/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+set ram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
+foreach master $ram_masters {
+  read_liberty $kit_lib/$master.lib
+}
+
+# NETLISTS
+# The partitions' netlists take the place of their views, so the top links flat.
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design ltm_top
+
+# Physical-only cells (taps, decaps and fillers) have no Liberty and no pins, and they are the only cells
+# allowed without a model.
+set unlinked {}
+set physical 0
+set leaves 0
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  incr leaves
+  if {[get_property $cell liberty_cell] ne "NULL"} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $cell]] == 0} {
+    incr physical
+    continue
+  }
+  lappend unlinked "[get_full_name $cell] ([get_property $cell ref_name])"
+}
+set partitions {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] in {ltm_lane ltm_grid}} {
+    lappend partitions [get_full_name $cell] [get_property $cell ref_name]
+  }
+}
+if {[llength $unlinked]} {
+  lappend failures "[llength $unlinked] cells without a model, first [lindex $unlinked 0]"
+}
+if {[llength $partitions] != 10} {
+  lappend failures "[expr {[llength $partitions] / 2}] partition instances found, 5 wanted"
+}
+
+# PARASITICS
+read_spef $::env(FLAT_SPEF)
+set annotation $base.annotation
+report_parasitic_annotation -report_unannotated > $annotation
+set handle [open $annotation]
+set lines [split [read $handle] "\n"]
+close $handle
+
+# A driver with nothing on its net (a macro output left open) has nothing to annotate. Hierarchical pins
+# don't count as loads, but top ports do.
+proc open_driver {pin} {
+  if {[$pin is_top_level_port]} {
+    set net [sta::find_net [get_full_name $pin]]
+  } else {
+    set net [$pin net]
+  }
+  if {$net eq "NULL"} {
+    return 1
+  }
+  set loads 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {$other ne $pin && ![$other is_hierarchical]} {
+      incr loads
+    }
+  }
+  $pins finish
+  return [expr {$loads == 0}]
+}
+
+set unannotated {}
+set partial {}
+set open_drivers 0
+set section ""
+set found_counts 0
+foreach line $lines {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section unannotated
+    incr found_counts
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set section partial
+    incr found_counts
+  } elseif {[regexp {^ (\S.*)$} $line -> name] && $section eq "unannotated"} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      lappend failures "unannotated driver $name not found"
+      continue
+    }
+    if {[open_driver $pin]} {
+      incr open_drivers
+    } else {
+      lappend unannotated $name
+    }
+  } elseif {[regexp {^ (\S.*)$} $line -> name] && $section eq "partial"} {
+    lappend partial $name
+  } elseif {[string trim $line] ne "" && !([regexp {^  \S} $line] && $section eq "partial")} {
+    lappend failures "unparsed annotation line '$line'"
+  }
+}
+if {$found_counts != 2} {
+  lappend failures "annotation report incomplete"
+}
+if {[llength $unannotated]} {
+  lappend failures "[llength $unannotated] unannotated drivers, first [lindex $unannotated 0]"
+}
+if {[llength $partial]} {
+  lappend failures "[llength $partial] partially unannotated drivers, first [lindex $partial 0]"
+}
+
+# CONSTRAINTS
+# With clock_tree_built set, the SDC's port budgets count from the mean arrival of the propagated clocks.
+# In the flat design that mean is taken over the registers and macros of every level.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# With SE held at 1, OpenSTA takes a clock gate's output for a constant and times nothing behind it. In
+# the shift mode the scan_en constant therefore goes on the flops' SE pins instead of the port. The gates'
+# SE pins are then endpoints without a clock, which the constraint check below leaves aside.
+set gate_enables {}
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"] {
+    dict set gate_enables [get_full_name $pin] 1
+  }
+}
+
+# The top's SDC derates only its own gain banks. The partitions' macros are typical-only as well, so they
+# get the derates of their own SDCs.
+set typical_only [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+set_timing_derate -late -cell_check 1.10 $typical_only
+
+# REPORT
+set report $base.rpt
+set handle [open $report w]
+puts $handle "Flat timing of ltm_top, mode $mode, corner $corner, propagated clocks"
+puts $handle "The SRAMs have typical views only, with 10% derates, so the slack of paths through them is an estimate."
+puts $handle ""
+foreach netlist $::env(FLAT_NETLISTS) {
+  puts $handle "netlist    $netlist"
+}
+puts $handle "parasitics $::env(FLAT_SPEF)"
+foreach source $::env(FLAT_SPEF_SOURCES) {
+  puts $handle "  from     $source"
+}
+puts $handle "partitions $partitions"
+puts $handle "constraints $::env(FLAT_SDC)"
+puts $handle [format "cells      %d leaf, %d physical-only, %d without a model" $leaves $physical [llength $unlinked]]
+puts $handle [format "drivers    %d unannotated, %d partially, %d with an open net" \
+  [llength $unannotated] [llength $partial] $open_drivers]
+foreach {name pin} [array get ::clock_arrival::chosen] {
+  lassign [split $name ,] clock_name reference
+  puts $handle "budgets    $clock_name ports against $reference"
+}
+puts $handle ""
+close $handle
+
+if {"timing" in $checks} {
+  puts "checking constraints"
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $base.check_setup
+  set handle [open $base.check_setup]
+  set setup_lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set setup_problems {}
+  set gates_left_aside 0
+  foreach line $setup_lines {
+    if {[dict exists $gate_enables [string trim $line]]} {
+      incr gates_left_aside
+    } elseif {![regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line] && [string trim $line] ne ""} {
+      lappend setup_problems $line
+    }
+  }
+  if {[llength $setup_problems]} {
+    lappend failures "check_setup: [llength $setup_problems] problems, first [string trim [lindex $setup_problems 0]]"
+  }
+
+  puts "timing setup and hold"
+  set figures {}
+  foreach {side name} {max setup min hold} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    if {![string is double -strict $worst] || abs($worst) > 1e6} {
+      lappend failures "no $name path was timed"
+    } elseif {$worst < 0} {
+      lappend failures [format "%s slack %.1f ps, total %.1f ps" $name $worst $total]
+    }
+    lappend figures $worst $total
+    set handle [open $report a]
+    puts $handle [format "%-6s worst slack %10.1f ps   total negative slack %12.1f ps" $name $worst $total]
+    close $handle
+  }
+  set handle [open $report a]
+  puts $handle ""
+  puts $handle "CHECK_SETUP"
+  if {$gates_left_aside} {
+    puts $handle "$gates_left_aside clock gate SE pins without a clock left aside (shift mode)"
+  }
+  puts $handle [expr {[llength $setup_problems] ? [join $setup_problems "\n"] : "clean"}]
+  puts $handle ""
+  puts $handle "WORST SETUP PATHS"
+  close $handle
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 >> $report
+  set handle [open $report a]
+  puts $handle "WORST HOLD PATHS"
+  close $handle
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 >> $report
+  set handle [open $base.figures w]
+  puts $handle [format "%s %s %.1f %.1f %.1f %.1f" $mode $corner {*}$figures]
+  close $handle
+}
+
+if {"insertion" in $checks} {
+  source scripts/clock_insertion.tcl
+}
+
+# RESULT
+set handle [open $report a]
+puts $handle ""
+foreach failure $failures {
+  puts $handle "FAIL $failure"
+  puts "FAIL $failure"
+}
+puts $handle [expr {[llength $failures] ? "RESULT FAIL" : "RESULT PASS"}]
+close $handle
+puts "$report: [expr {[llength $failures] ? "FAIL" : "PASS"}]"
+exit [expr {[llength $failures] ? 1 : 0}]
