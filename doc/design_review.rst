@@ -130,8 +130,8 @@ Findings
      - 2.5% for the top and 0.5% for each partition, top mesh fed along its straps
        under each bump.
      - ``signoff run`` IR check at each level (grid 0.76% and lane 0.97% against 0.5%
-       in r16 and r17, each fed at its own M5 pins), workload power; the top's run with
-       its bump sources is r19
+       in r16 and r17, each fed at its own M5 pins), workload power. The top is fed over
+       its M9 strap pins, since no bump map is given to sign-off yet.
    * - 12
      - A delayed top branch built from cells meets 550 ps at SS but gives about 308
        ps at FF against 368 ps for partition sinks. The top launches 60 ps early and

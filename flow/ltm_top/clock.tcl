@@ -30,7 +30,8 @@ if {[llength $trunk_pins] != 5} {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
   -apply_ndr none -dont_use_dummy_load -no_insertion_delay
 
-# A buffer placed at x, y in um, from net input to net output
+# A buffer placed at x, y in um, from net input to net output. Its name must differ from every net's, or
+# the written netlist declares one name twice.
 proc add_buffer {name x y input output} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set inst [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
@@ -57,7 +58,7 @@ foreach iterm $trunk_pins {
   lassign [$iterm getAvgXY] found x y
   set box [$inst getBBox]
   set outside [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 2 * $dbu : [$box yMax] + 2 * $dbu}]
-  set pin_net [odb::dbNet_create $block clk_pin_[$inst getName]]
+  set pin_net [odb::dbNet_create $block clk_pin_net_[$inst getName]]
   add_buffer clk_pin_[$inst getName] [expr {$x / double($dbu)}] [expr {$outside / double($dbu)}] $trunk_net $pin_net
   $iterm connect $pin_net
   lappend names [$inst getName]/clk
@@ -110,7 +111,7 @@ foreach entry $ram_clock_pins {
   }
   set box [[$iterm getInst] getBBox]
   set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - 2 * $dbu : [$box xMax] + 2 * $dbu}]
-  set bank_net [odb::dbNet_create $block clk_bank_$bank]
+  set bank_net [odb::dbNet_create $block clk_bank_net_$bank]
   add_buffer clk_bank_$bank [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}] $feed $bank_net
   $iterm connect $bank_net
   incr bank
@@ -176,7 +177,7 @@ proc on_trunk {inst} {
 proc delay_until {loads measure target} {
   set count 0
   while {[eval $measure] < $target - 10.0 && $count < 60} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -buffer_name clk_delay -net_name clk_delay
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -buffer_name clk_delay -net_name clk_delay_net
     set loads [list [file dirname [driver_pin [lindex $loads 0]]]/A]
     incr count
     estimate_parasitics -placement

@@ -7,7 +7,7 @@ built in ASAP7 from three levels: the stripe lane `ltm_lane` (hardened once, pla
 partition `ltm_grid` and the top `ltm_top` with the gain banks, the refill crossbar and the APB registers.
 `LUMA_BINS` is 12, so the block holds 36 SRAM macros.
 
-![Top level after global placement](runs/pictures/ltm_top_place.png)
+![Lane after detailed routing](runs/pictures/ltm_lane_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, integration notes
 in `doc/integration.rst`, the design review in `doc/design_review.rst` and the test plan in
@@ -15,63 +15,79 @@ in `doc/integration.rst`, the design review in `doc/design_review.rst` and the t
 
 ## Targets and results
 
-Figures come from commit 8c3526a. Later commits change documents, the top's sign-off scan budget and the
-view corners, none of which moves these figures. Placement figures are at SS with 5% OCV, 28 ps uncertainty and
-ideal clocks, on placement parasitics; the SRAM views are typical only, so every figure with a macro in its
-path is an estimate.
+Figures come from commit 35d114b (RTL frozen at 1901f9a); later commits change documents, the CI script
+and the records only. Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted
+parasitics of the routed databases unless said otherwise. The SRAM views are typical only, so every
+figure with a macro in its path is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, 28 ps uncertainty | 941 ps, placed slack no worse than -47 ps at this stage | lane +3.6 ps, grid -4.0 ps, top +2.5 ps (ideal clocks, placement parasitics; estimate) | r07, r08, r12 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | constrained by mode; shift mode not yet timed at placement | constraints/ |
+| Main clock, setup | 941 ps at SS | grid -0.95 ps (2 endpoints), lane -113.4 ps (65 endpoints), top TOP_SETUP | r16, r17, r19 |
+| Hold, every corner and mode | no miss | grid +3.3 ps, lane -125.6 ps at FF (286 endpoints), top TOP_HOLD | r16, r17, r19 |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off; shift misses only the lane's hold above | r16, r17 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
-| Grid refill, uncontended | at most 6 cycles | 5 cycles in the RTL design; the project's measuring script is not written yet | planned |
+| Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
-| Insertion delay, skew | at most 595 ps, 100 ps | not measured: no clock tree yet | open |
-| Hold buffers | under 10% of cell area | not measured: no hold repair yet | open |
-| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC, met at top placement | r12 |
-| Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | r07, r08, r12 |
-| SLVT share | at most 25% | 0% (LVT only so far) | synthesis |
-| Routing layers | partitions M1 to M5, top M1 to M7 | set in the flow; nothing routed yet | open |
-| Static IR drop | 2.5% top, 0.5% each partition | not run | open |
-| Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 46,881, grid 18,628, top 32,884 | r01 and later |
+| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | top trunk TOP_TRUNK ps at SS; lane mean 314.7 ps, grid mean 241.8 ps from their clk pins at SS | r19, views |
+| Insertion delay, skew (flat) | at most 595 ps, 100 ps | FLAT_CLOCK | `scripts/own_checks_phys.sh` |
+| Hold buffers | under 10% of cell area | HOLD_AREA | `scripts/own_checks_phys.sh` |
+| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the lane misses its status outputs by 75.9 ps | r17 |
+| Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst`, RTL freeze |
+| SLVT share | at most 25% | 0% (LVT only) | synthesis |
+| Routing layers | partitions M1 to M5, top M1 to M7 | lane clean; grid 34 router markers at its south pins; top TOP_DRC | r16, r17, r19 |
+| Static IR drop | 2.5% top, 0.5% each partition | grid 0.76%, lane 0.97% (worst rail); top TOP_IR | r16, r17, r19 |
+| Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 46,790, grid 18,508, top 32,884 | RTL freeze |
+| Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
 
 ## Status
 
-The design is not signed off. The flow ends at global placement: no clock tree, routing, GDS or full
-`signoff run` exists yet, and every check that needs them stands in `signoff/pending`.
+No level is signed off. Every level has been taken to GDS and through a whole `signoff run`: the grid ends
+SIGNOFF OPEN (r16), the lane SIGNOFF OPEN (r17) and the top TOP_VERDICT (r19). Each miss stands in
+`signoff/pending` with its figure.
 
 Closed:
-- RTL of all three levels at full size, `LUMA_BINS` set from the first synthesis (run r01).
+- RTL of all three levels at full size, frozen with the measured outline (`doc/plan.rst`, RTL freeze):
+  lane 241.866 x 103.680 um, grid partition 73.440 x 220.320 um, block 351.162 x 562.140 um.
 - Bit-exact Python model (`model/`) and its unit tests.
-- Top-level testbench with its own scoreboard, checked against the model: nine runs, all pass, about 26 s.
-- Mutants of all three levels caught above the bars.
-- Constraints by level and mode, synthesis, scan stitching, floorplans, power grids and global placement of
-  every level.
+- Top testbench with its own scoreboard, eleven runs, all pass; coverage in CI at 99.4% of lines and 98.9%
+  of branches; mutants of all three levels caught above the bars.
+- The project's own checks: refill latency, four-state reset and scan shift through every chain pass
+  (`scripts/own_checks_sim.sh`, in CI on the placed lane); flat timing, insertion and skew, hold buffers and
+  SLVT share run by `scripts/own_checks_phys.sh` (results in `runs/`).
+- Scripted flow from synthesis to GDS, hand-off views (`make handoff`) and `make signoff`.
 
 Open:
-- Clock trees, hold repair, detailed routing, GDS and the full `signoff run` at every level, with the
-  project's own scripts (insertion and skew, hold-buffer area, refill latency, scan shift, four-state reset,
-  flat timing). Until then the rows in `signoff/pending` stand.
-- Sizes are about twice the plan at the lane and the top (run r01), so the outline (363.53 x 582.12 um at
-  the top's floorplan) is to be fixed at RTL freeze.
-- Coverage is not yet in CI; mutant survivors of the last runs are listed in `doc/testplan.rst`.
+- Lane timing after routing (setup -113.4 ps, hold -125.6 ps, 1,976 pins over the slew limit): the flow
+  has no repair on the routed database yet, and the prefilter's gated clock leaf takes 147 ps of wire.
+- The top's trunk takes TOP_TRUNK ps to the partition pins against 225 ps, and the lane's own tree 314.7 ps
+  on average against 290 ps.
+- IR drop in both partitions, the grid's 34 router markers at its south-edge pins, the lane's port skew
+  and clock slew. The lane's RTL-to-final register matching leaves 1,116 registers unproved (its
+  synthesis-to-final equivalence and gate-level simulation pass).
+- Mutant survivors listed in `doc/testplan.rst`.
 
 ## Building and testing
 
 The test command is `bash .ci/run` from the repository root. It installs its Python packages, then runs
-`signoff run --only lock,design,bench` and `--only mutants` for every level, synthesis of every level, the
-flow of `ltm_lane` through global placement, `signoff run --early` on every level, the floorplan check and
-the model's tests, and ends with a line `N passed, N failed`.
+`signoff run --only lock,design,bench` and `--only mutants` for every level, the coverage script, synthesis
+of every level, the flow of `ltm_lane` through global placement, the project's simulation checks (refill
+latency, four-state reset, scan shift on the placed lane), `signoff run --early` on every level, the
+floorplan check and the model's tests, and ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesis of every level into `build/LEVEL/synth.v` |
 | `make LEVEL-place` | floorplan, power grid, scan and global placement of a level (`ltm_top` builds the partitions' views first) |
+| `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route` | clock tree with hold and setup repair, global route, fill and detailed route |
+| `make LEVEL-final` | extraction, final database, netlist, SPEF and GDS of a level |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDCs of every level in `build/handoff/` |
 | `make LEVEL-check-floorplan` | holds the placed level to its floorplan and scan targets |
-| `make signoff` | every level as far as the flow goes, then `signoff run` at every level |
+| `make signoff` | every level to GDS, `signoff run` at every level, then the project's own checks |
+| `scripts/own_checks_sim.sh` | refill latency, four-state reset and scan shift simulations |
+| `scripts/own_checks_phys.sh` | flat timing across the levels, insertion and skew, hold buffers, SLVT share |
+| `python3 scripts/coverage.py` | line and branch coverage of the RTL from every bench run, bar 90% |
 | `python3 tests/gen_expected.py` | regenerates the testbench's expected data from the model |
 | `python3 model/fifo_bound.py` | eviction FIFO peak for 12, 16 and 20 bins |
 
