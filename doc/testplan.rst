@@ -526,9 +526,9 @@ netlists.
      - 6 (610 or 611)
      - pass, 811 shift cycles, about 15 s
    * - ``ltm_top``
-     - ``4_place``
+     - ``final``
      - 5 on ``clk`` (932), 3 on ``pclk`` (738)
-     - failed before the fix below; not yet run again
+     - pass, 1,132 shift cycles, partitions as empty boxes
 
 The first netlists failed at the ports. Each ``scan_out`` bit was driven by its chain
 and also by a ``BUFx2`` fed from the ``TIELO`` that ties ``scan_out`` in the RTL,
