@@ -203,10 +203,20 @@ placed standard-cell and macro area up to r12.
      - ``r13_first_full_pass.rst``
    * - r19
      - ltm_top
-     - final, sign-off
+     - final, sign-off (netlist names clash)
      - -39.5
      - -414
      - -25.9
+     - 0
+     - 0
+     - 
+     - ``r13_first_full_pass.rst``
+   * - r20
+     - ltm_top
+     - rebuilt with distinct clock net names, sign-off
+     - -43.3
+     - -428
+     - -23.8
      - 0
      - 0
      - 

@@ -1,5 +1,5 @@
 =========================================
-r13 to r19: first pass to GDS and sign-off
+r13 to r20: first pass to GDS and sign-off
 =========================================
 
 The flow was taken past global placement for the first time: clock tree (``flow/lib/cts.tcl`` with
@@ -99,10 +99,16 @@ runs. The RAM views are typical only, so every figure with a RAM in its path is 
      - see below
    * - r19
      - ltm_top
-     - see below
-     - see below
-     - see below
-     - see below
+     - -39.5 flow
+     - -25.9 flow
+     - 0
+     - SIGNOFF FAIL (names)
+   * - r20
+     - ltm_top
+     - -39.5 flow, -43.3 sign-off
+     - -23.8 flow and sign-off
+     - 0
+     - SIGNOFF OPEN
 
 The grid (r16) misses on five items only: the 34 router markers, all at the crowded south-edge pins and
 one RAM pin, the one short they make in lvs, IR drop (0.76% on VDD against 0.5%, at the RAM clock
@@ -116,4 +122,23 @@ leaf net ``clkbuf_2_0_0_u_prefilter/clk_step`` carries 64 fF and adds 147 ps of 
 around a line buffer. The setup miss runs from ``u_apply/advance`` through wires that the global route
 lengthened (a 40 fF net at 197 ps slew). An ECO round on the routed database is the next step.
 
-Not run: an ECO round on any level, and the IR analysis with the top's bump sources.
+The first routed top (r19) gave some of its hand-made clock buffers the names of their own nets
+(``clk_bank_0`` as both), so the written netlist declared a name twice and every check that reads it with
+Yosys stopped::
+
+  ERROR: Cannot add cell `\clk_bank_0' because a signal with the same name was already created
+
+The nets now carry a ``_net`` suffix, and r20 is the same flow rebuilt from the tree. It routed with no
+marker, and sign-off ends OPEN on timing (setup -43.3 ps into u_lane3's pixel input, hold -23.8 ps from
+the grid's gain writes into the refill registers), the shift-mode bound on presetn to apb_pready,
+slew on the APB read data, port skew, IR drop (8.5%, fed at its 16 M9 pins with no bump map), the
+grid's short, and the partitions' open runs. Its structure and crossing entries were rewritten with the
+final netlist's register names, and the unused APB bits listed, in a run of those two checks alone.
+
+Flat timing over the three levels (``scripts/own_checks_phys.sh`` on r19) reads worse: setup -60.9 ps
+and hold -217.8 ps at SS, -142.8 ps at FF, insertion 852.6 ps and skew 543.4 ps at SS. The top's own
+branch is balanced to the mean of all five partitions, and the grid's registers arrive about 73 ps
+before the lanes', so the grid's writes into the top's refill registers miss hold. Delaying the grid's
+pin to the lanes' register arrival is the next step on the clock.
+
+Not run: an ECO round on any level, and the IR analysis with the top's bump map.

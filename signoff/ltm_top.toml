@@ -77,10 +77,26 @@ reason = "test_mode bypasses the reset synchronizers, so the pins drive the flop
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["commit_request", "commit_ack", "status_request", "status_ack", "clk_rst_n", "apb_rst_n"]
-reason = "request and acknowledge of the commit and status handshakes, and each domain's synchronized reset, each into a two-flop ltm_sync of the other domain"
+from = ["u_apb.commit_request", "u_apb.status_ack", "u_config.commit_ack", "u_status.status_request"]
+reason = "request and acknowledge of the commit and status handshakes, each into a two-flop ltm_sync of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.stage2", "u_clk_reset.stage2"]
+reason = "each domain's synchronized reset, taken into the other domain by a two-flop synchronizer of its own"
 
 [[crossing]]
 scheme = "qualified"
-from = ["geometry_held", "local_curve_held", "global_curve_held", "status_data"]
+from = ["u_apb.g_geometry[*].g_byte[*].g_used.u_reg.q", "local_curve_held", "global_curve_held", "u_status.u_snapshot.q"]
 reason = "held stable by the sending domain while its request is up; the receiving side copies them only after its synchronizer has seen the request"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[24]", "apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no readable register holds these bits, so a read returns 0 there, as the register map gives"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb[3]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, and no writable field lies in bits 24 to 31"

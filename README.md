@@ -15,38 +15,39 @@ in `doc/integration.rst`, the design review in `doc/design_review.rst` and the t
 
 ## Targets and results
 
-Figures come from commit 35d114b (RTL frozen at 1901f9a). Later commits change documents, the CI script,
-the records, the project's physical check scripts and the names of the top's clock buffer nets. Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted
+Figures come from commit 35d114b (RTL frozen at 1901f9a) for the partitions and r19, and from 872e8e8
+for the top's r20. Later commits change documents, records, pending rows and the top's sign-off
+configuration only. Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted
 parasitics of the routed databases unless said otherwise. The SRAM views are typical only, so every
 figure with a macro in its path is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid -0.95 ps (2 endpoints), lane -113.4 ps (65 endpoints), top -43.8 ps through the partitions' views (25 endpoints), -60.9 ps flat | r16, r17, r19 |
-| Hold, every corner and mode | no miss | grid +3.3 ps, lane -125.6 ps at FF (286 endpoints), top -25.9 ps through the views, -217.8 ps at SS and -142.8 ps at FF flat | r16, r17, r19 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off; shift misses only the lane's hold above | r16, r17 |
+| Main clock, setup | 941 ps at SS | grid -0.95 ps (2 endpoints), lane -113.4 ps (65 endpoints), top -43.3 ps through the partitions' views (25 endpoints; -60.9 ps flat on r19) | r16, r17, r20 |
+| Hold, every corner and mode | no miss | grid +3.3 ps, lane -125.6 ps at FF (286 endpoints), top -23.8 ps through the views (-217.8 ps at SS and -142.8 ps at FF flat on r19) | r16, r17, r20 |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off; shift adds presetn to apb_pready at the top, -836 ps against the test bypass's bound | r16, r17, r20 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
-| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | top trunk 316 to 320 ps at SS; lane mean 314.7 ps, grid mean 241.8 ps from their clk pins at SS | r19, views |
+| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | top trunk 316 to 320 ps at SS; lane mean 314.7 ps, grid mean 241.8 ps from their clk pins at SS | r20, views |
 | Insertion delay, skew (flat) | at most 595 ps, 100 ps | 852.6 ps insertion and 543.4 ps skew at SS, 528.6 and 335.2 ps at FF | `scripts/own_checks_phys.sh` |
 | Hold buffers | under 10% of cell area | lane 6.11%, grid 2.19%, top 6.04%, block 5.80% | `scripts/own_checks_phys.sh` |
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the lane misses its status outputs by 75.9 ps | r17 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst`, RTL freeze |
 | SLVT share | at most 25% | 0% (LVT only) | synthesis |
-| Routing layers | partitions M1 to M5, top M1 to M7 | lane clean; grid 34 router markers at its south pins; top routed with no marker | r16, r17, r19 |
-| Static IR drop | 2.5% top, 0.5% each partition | grid 0.76%, lane 0.97% (worst rail); top not measured (below) | r16, r17, r19 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | lane clean; grid 34 router markers at its south pins; top routed with no marker | r16, r17, r20 |
+| Static IR drop | 2.5% top, 0.5% each partition | grid 0.76%, lane 0.97%, top 8.52% fed at its 16 M9 pins with no bump map | r16, r17, r20 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 46,790, grid 18,508, top 32,884 | RTL freeze |
 | Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
 
 ## Status
 
 No level is signed off. Every level has been taken to GDS and through a whole `signoff run`: the grid ends
-SIGNOFF OPEN (r16), the lane SIGNOFF OPEN (r17) and the top ends SIGNOFF FAIL (r19), since its netlist named some clock buffers and their nets alike, which stopped every check that reads it with Yosys.
-The flow now names them apart. The partitions' misses stand in `signoff/pending` with their figures; the
-top's rows there still describe the state before routing.
+SIGNOFF OPEN (r16), the lane SIGNOFF OPEN (r17) and the top SIGNOFF OPEN (r20). Each miss stands in
+`signoff/pending` with its figure. The flat figures come from r19, the first routed top, whose netlist
+gave some clock buffers their nets' names; r20 is the same flow with the names apart.
 
 Closed:
 - RTL of all three levels at full size, frozen with the measured outline (`doc/plan.rst`, RTL freeze):
@@ -64,7 +65,7 @@ Open:
   has no repair on the routed database yet, and the prefilter's gated clock leaf takes 147 ps of wire.
 - The top's trunk takes 316 to 320 ps to the partition pins against 225 ps, and the lane's own tree 314.7 ps
   on average against 290 ps.
-- IR drop in both partitions, the grid's 34 router markers at its south-edge pins, the lane's port skew
+- IR drop at every level (the top needs its bump map as sources), the grid's 34 router markers at its south-edge pins, the lane's port skew
   and clock slew. The lane's RTL-to-final register matching leaves 1,116 registers unproved (its
   synthesis-to-final equivalence and gate-level simulation pass).
 - Mutant survivors listed in `doc/testplan.rst`.
