@@ -135,10 +135,15 @@ slew on the APB read data, port skew, IR drop (8.5%, fed at its 16 M9 pins with 
 grid's short, and the partitions' open runs. Its structure and crossing entries were rewritten with the
 final netlist's register names, and the unused APB bits listed, in a run of those two checks alone.
 
-Flat timing over the three levels (``scripts/own_checks_phys.sh`` on r19) reads worse: setup -60.9 ps
-and hold -217.8 ps at SS, -142.8 ps at FF, insertion 852.6 ps and skew 543.4 ps at SS. The top's own
+Flat timing over the three levels (``scripts/own_checks_phys.sh``) on r19 read setup -60.9 ps and hold
+-217.8 ps at SS, -142.8 ps at FF, insertion 852.6 ps and skew 543.4 ps at SS. On r20 it reads setup
+-113.4 ps (the lane's own path), hold -83.7 ps at SS and -125.6 ps at FF, insertion 854.0 ps and skew
+439.7 ps at SS, and 563.3 and 279.7 ps at FF. Hold buffers are 5.80% of the block's cell area and SLVT
+cells 0%. The script's floorplan step fails on the top, whose chains ``check_floorplan.py`` loses after
+their last flop; the scan shift simulation passes all eight on the same netlist. The top's own
 branch is balanced to the mean of all five partitions, and the grid's registers arrive about 73 ps
 before the lanes', so the grid's writes into the top's refill registers miss hold. Delaying the grid's
-pin to the lanes' register arrival is the next step on the clock.
+pin to the lanes' register arrival is the next step on the clock (r19 figures; on r20 the lane's own hold
+misses dominate).
 
 Not run: an ECO round on any level, and the IR analysis with the top's bump map.

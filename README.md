@@ -23,8 +23,8 @@ figure with a macro in its path is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid -0.95 ps (2 endpoints), lane -113.4 ps (65 endpoints), top -43.3 ps through the partitions' views (25 endpoints; -60.9 ps flat on r19) | r16, r17, r20 |
-| Hold, every corner and mode | no miss | grid +3.3 ps, lane -125.6 ps at FF (286 endpoints), top -23.8 ps through the views (-217.8 ps at SS and -142.8 ps at FF flat on r19) | r16, r17, r20 |
+| Main clock, setup | 941 ps at SS | grid -0.95 ps (2 endpoints), lane -113.4 ps (65 endpoints), top -43.3 ps through the partitions' views (25 endpoints); -113.4 ps flat, the lane's own path | r16, r17, r20 |
+| Hold, every corner and mode | no miss | grid +3.3 ps, lane -125.6 ps at FF (286 endpoints), top -23.8 ps through the views; flat -83.7 ps at SS and -125.6 ps at FF | r16, r17, r20 |
 | APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off; shift adds presetn to apb_pready at the top, -836 ps against the test bypass's bound | r16, r17, r20 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
@@ -32,7 +32,7 @@ figure with a macro in its path is an estimate.
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
 | Clock to partition pins, inside partitions | at most 225 ps, 290 ps | top trunk 316 to 320 ps at SS; lane mean 314.7 ps, grid mean 241.8 ps from their clk pins at SS | r20, views |
-| Insertion delay, skew (flat) | at most 595 ps, 100 ps | 852.6 ps insertion and 543.4 ps skew at SS, 528.6 and 335.2 ps at FF | `scripts/own_checks_phys.sh` |
+| Insertion delay, skew (flat) | at most 595 ps, 100 ps | 854.0 ps insertion and 439.7 ps skew at SS, 563.3 and 279.7 ps at FF (r20) | `scripts/own_checks_phys.sh` |
 | Hold buffers | under 10% of cell area | lane 6.11%, grid 2.19%, top 6.04%, block 5.80% | `scripts/own_checks_phys.sh` |
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the lane misses its status outputs by 75.9 ps | r17 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst`, RTL freeze |
@@ -46,8 +46,8 @@ figure with a macro in its path is an estimate.
 
 No level is signed off. Every level has been taken to GDS and through a whole `signoff run`: the grid ends
 SIGNOFF OPEN (r16), the lane SIGNOFF OPEN (r17) and the top SIGNOFF OPEN (r20). Each miss stands in
-`signoff/pending` with its figure. The flat figures come from r19, the first routed top, whose netlist
-gave some clock buffers their nets' names; r20 is the same flow with the names apart.
+`signoff/pending` with its figure. r19, the first routed top, gave some clock buffers their nets' names; r20
+is the same flow with the names apart, and the flat figures come from it.
 
 Closed:
 - RTL of all three levels at full size, frozen with the measured outline (`doc/plan.rst`, RTL freeze):
@@ -57,7 +57,9 @@ Closed:
   of branches; mutants of all three levels caught above the bars.
 - The project's own checks: refill latency, four-state reset and scan shift through every chain pass
   (`scripts/own_checks_sim.sh`, in CI on the placed lane); flat timing, insertion and skew, hold buffers and
-  SLVT share run by `scripts/own_checks_phys.sh` (results in `runs/`).
+  SLVT share run by `scripts/own_checks_phys.sh` (results in `runs/`). Its floorplan step fails on the
+  top: `check_floorplan.py` loses each of the top's chains after its last flop, although the scan shift
+  simulation passes all eight chains on the same netlist, so the tracing script needs mending.
 - Scripted flow from synthesis to GDS, hand-off views (`make handoff`) and `make signoff`.
 
 Open:
