@@ -29,3 +29,19 @@ ltm_lane,setup_slack_ns,-0.113425
 ltm_lane,synth_cells,46641
 ltm_lane,timed_endpoints,32278
 ltm_lane,wire_length_um,338050
+ltm_top,bench_latency_cycles,1956
+ltm_top,bench_latency_spread_cycles,0
+ltm_top,bench_throughput_gpix_s,4.2508
+ltm_top,cell_area_um2,6506.85
+ltm_top,core_area_um2,196909
+ltm_top,die_area_um2,197402
+ltm_top,excepted_endpoints,14430
+ltm_top,exceptions,20
+ltm_top,hold_slack_ns,-0.023815
+ltm_top,max_delays_ns,15.941
+ltm_top,period_ns,0.941
+ltm_top,power_mw,180.451
+ltm_top,setup_slack_ns,-0.836291
+ltm_top,synth_cells,32147
+ltm_top,timed_endpoints,33750
+ltm_top,wire_length_um,719852
