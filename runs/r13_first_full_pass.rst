@@ -107,8 +107,8 @@ runs. The RAM views are typical only, so every figure with a RAM in its path is 
      - ltm_top
      - -39.5 flow, -43.3 sign-off
      - -23.8 flow and sign-off
-     - 0
-     - SIGNOFF OPEN
+     - 0 (20 DRC markers in the GDS)
+     - SIGNOFF FAIL as recorded, see below
 
 The grid (r16) misses on five items only: the 34 router markers, all at the crowded south-edge pins and
 one RAM pin, the one short they make in lvs, IR drop (0.76% on VDD against 0.5%, at the RAM clock
@@ -133,7 +133,10 @@ marker, and sign-off ends OPEN on timing (setup -43.3 ps into u_lane3's pixel in
 the grid's gain writes into the refill registers), the shift-mode bound on presetn to apb_pready,
 slew on the APB read data, port skew, IR drop (8.5%, fed at its 16 M9 pins with no bump map), the
 grid's short, and the partitions' open runs. Its structure and crossing entries were rewritten with the
-final netlist's register names, and the unused APB bits listed, in a run of those two checks alone.
+final netlist's register names, and the unused APB bits listed. The recorded run read the pending rows
+of the state before routing, so it ends SIGNOFF FAIL on rows that no longer matched. With the rows and
+entries mended, a run of structure, crossings, equiv, macros, grid, routing, antenna, power, corners,
+parasitics and levels alone passes every check but levels, which stays open on the partitions' runs.
 
 Flat timing over the three levels (``scripts/own_checks_phys.sh``) on r19 read setup -60.9 ps and hold
 -217.8 ps at SS, -142.8 ps at FF, insertion 852.6 ps and skew 543.4 ps at SS. On r20 it reads setup

@@ -45,8 +45,11 @@ figure with a macro in its path is an estimate.
 ## Status
 
 No level is signed off. Every level has been taken to GDS and through a whole `signoff run`: the grid ends
-SIGNOFF OPEN (r16), the lane SIGNOFF OPEN (r17) and the top SIGNOFF OPEN (r20). Each miss stands in
-`signoff/pending` with its figure. r19, the first routed top, gave some clock buffers their nets' names; r20
+SIGNOFF OPEN (r16) and the lane SIGNOFF OPEN (r17). The top's recorded run (r20) ends SIGNOFF FAIL, but
+only on pending rows that no longer matched anything and on its crossing entries, which named nets rather
+than the final netlist's registers. With the rows and entries mended, a run of those checks alone
+(structure, crossings, equiv, macros, grid, routing, antenna, power, corners, parasitics, levels) passes
+or stays within the rows. Each miss stands in `signoff/pending` with its figure. r19, the first routed top, gave some clock buffers their nets' names; r20
 is the same flow with the names apart, and the flat figures come from it.
 
 Closed:
