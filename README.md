@@ -37,7 +37,7 @@ figure with a macro in its path is an estimate.
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the lane misses its status outputs by 75.9 ps | r17 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst`, RTL freeze |
 | SLVT share | at most 25% | 0% (LVT only) | synthesis |
-| Routing layers | partitions M1 to M5, top M1 to M7 | lane clean; grid 34 router markers at its south pins; top routed with no marker | r16, r17, r20 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | lane clean; grid 34 router markers at its south pins; top routed with no router marker, 20 DRC markers in its GDS where it meets the grid's south pins | r16, r17, r20 |
 | Static IR drop | 2.5% top, 0.5% each partition | grid 0.76%, lane 0.97%, top 8.52% fed at its 16 M9 pins with no bump map | r16, r17, r20 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 46,790, grid 18,508, top 32,884 | RTL freeze |
 | Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
