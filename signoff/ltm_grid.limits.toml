@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# GOALS
+[[goal]]
+figure = "die_area_um2"           # outline at RTL freeze, 73.440 x 220.320 um at 52% utilization
+min = 16099.0
+max = 16261.0

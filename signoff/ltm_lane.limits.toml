@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "macro_area_um2"         # four 256x128 line buffers and one 128x64 two-port accumulator
 min = 5898.0
+
+[[goal]]
+figure = "die_area_um2"           # outline at RTL freeze, 241.866 x 103.680 um at 52% utilization
+min = 24951.0
+max = 25202.0

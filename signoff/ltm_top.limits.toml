@@ -64,3 +64,8 @@ max = 1960
 [[goal]]
 figure = "bench_latency_spread_cycles" # fixed and equal on all lanes
 max = 0
+
+[[goal]]
+figure = "die_area_um2"                # outline at RTL freeze, 351.162 x 562.140 um, 1.6:1 with 11.88 um channels
+min = 196415.0
+max = 198389.0
