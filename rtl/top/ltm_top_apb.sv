@@ -194,8 +194,10 @@ module ltm_top_apb
     end
   end
 
-  // No transfer completes while either the request flop or the held registers are in reset.
-  assign apb_pready = apb_rst_n && register_rst_n;
+  // No transfer completes while either the request flop or the held registers are in reset. In test mode
+  // only the held-register reset flop drives pready, because the bypassed reset would otherwise make a
+  // path from presetn to the port, which the shift period cannot time.
+  assign apb_pready = register_rst_delay_n && (apb_rst_n || test_mode);
 
   // WRITE STROBES
   logic       write_enable;
