@@ -213,3 +213,101 @@ is taken into the clock budget.
        ``apb_pslverr`` and changes nothing. Reads still work and STATUS bit 0 shows
        the pending commit.
      - ``+test=commit``
+
+Clock plan review
+=================
+
+The clock plan was changed for closure: the trunk became a tree from a hub on the
+spine, the grid's clock pin moved to its south-west corner, the grid's gain pins were
+spread over its whole south edge, and the tree parts gained FF windows. A reviewer
+who had no part in the change read the requirements, the plan, the constraints and
+the clock scripts before the top was rebuilt. Findings 1, 2, 6, 7 and 9 were fixed
+before that build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 28 23
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The trunk was balanced on M5 wire values but is routed on M6 and M7, about
+       15 ps apart on a lane crossing, more than the trunk's 10 ps window.
+     - must fix
+     - The top's clock nets are estimated on M6 and M7.
+     - per-partition pin and register arrivals in the flat insertion report
+   * - 2
+     - Balancing was done at SS only, with BUFx4 stacks that shrink at FF while wire
+       does not, so the grid's registers would land about 15 ps late at FF.
+     - must fix
+     - Each delay buffer goes in only while it brings both the SS and the FF
+       register arrival nearer the target, and the build log prints both.
+     - flat hold at FF, the clock stage's log
+   * - 3
+     - The tree-part table does not describe the build: the grid's pin is delayed by
+       the difference between the two trees and can pass 225 ps, the grid's tree is
+       below its minimum and the lane's above its maximum, and both partition SDCs
+       set one source latency.
+     - must fix (plan)
+     - The plan states that each partition's registers, not its pin, are balanced,
+       and that the 225 ps source latency of the partition SDCs is the lanes'
+       maximum. The trees' own windows stay open misses.
+     - flat insertion report, partition sign-off clock latency
+   * - 4
+     - The SS window has about 1 ps of margin, and the table does not say that the
+       flat figures count from the port's driving cell.
+     - should fix
+     - Stated in the plan.
+     - flat insertion and skew at SS
+   * - 5
+     - Scaling FF by 0.66 rests on one sink; the parts' own ratios run from 0.61
+       to 0.68 and wire does not scale.
+     - should fix
+     - The FF columns are marked as estimates, and balancing now measures FF
+       directly.
+     - flat timing at SS and FF
+   * - 6
+     - The top's own tree hung on the port net and shared no buffer with the trunk,
+       so top to lane hold carried the full derate spread.
+     - should fix
+     - The own tree hangs on the trunk's hub, and its guard holds at SS and FF.
+     - top sign-off hold, flat hold at FF
+   * - 7
+     - The hub and branch buffers were placed on a gain bank and its pin channel.
+     - should fix
+     - The hub goes into the free stretch of the spine's middle row nearest the
+       lanes' clock pins, found from the banks' boxes.
+     - clock stage placement check
+   * - 8
+     - The floorplan check still expects the grid's control pins on its south edge,
+       and its pin pitch bar conflicts with the one-track eviction pins.
+     - should fix
+     - The check follows the new edges.
+     - ``make ltm_grid-check-floorplan``
+   * - 9
+     - The grid's east pin range ran into the first east RAM, which blocks M4.
+     - should fix
+     - The range is derived from the south strip (2.2 to 11.0 um).
+     - grid routing markers and LVS
+   * - 10
+     - The grid's clock pin sits in the most crowded corner of the top, beside the
+       gain and eviction buses, with no non-default rule.
+     - note
+     - None yet.
+     - top global-route congestion, routed against estimated clock length
+   * - 11
+     - The grid's pin edges are not written in the plan, and the top's M5 to M7
+       straps contradict "M8 and M9 carry only power".
+     - note
+     - The plan's floorplan and power grid sections name both.
+     - none needed
+   * - 12
+     - Port-register skew (5% of the period or 30 ps at every corner), the ``pclk``
+       tree, the lane's internal skew and the 15 ps early macro clock have no target
+       or check in the plan.
+     - should fix
+     - Listed as open misses with their figures.
+     - partition and top sign-off clocks items, flat insertion report

@@ -503,34 +503,67 @@ leaves that window.
    * - Tree part
      - From
      - To
-     - Minimum (ps)
-     - Maximum (ps)
+     - SS min (ps)
+     - SS max (ps)
+     - FF min (ps)
+     - FF max (ps)
    * - trunk
      - ``clk`` port
      - partition clock pin
      - 215
      - 225
+     - 142
+     - 149
    * - lane tree
      - lane clock pin
      - any flop or macro clock pin
      - 250
      - 290
+     - 165
+     - 191
    * - grid tree
      - grid clock pin
      - any flop or macro clock pin
      - 250
      - 290
+     - 165
+     - 191
    * - top branch
      - ``clk`` port
      - any top flop or gain bank
      - 465
      - 515
+     - 307
+     - 340
 
 The sums run from 465 to 515 ps, which is 442 to 541 ps derated and gives 99 ps of
-skew. The flops of the top and the gain banks hang on a delayed branch built from the
-same buffered M5 to M7 wire as the trunks. A branch built from cells would track the
-trunks at SS only and launch about 60 ps early at FF. The branch is balanced to the
-partitions' mean sink arrival at both SS and FF.
+skew. The FF columns are the SS ones scaled by 0.66, the ratio of the flat insertion
+at FF to that at SS in r20 (563.3 over 854.0 ps). At FF the window is 307 to 340 ps,
+291 to 357 ps derated, so SS sets the limits. A part that holds more wire than
+cells scales by more than 0.66 and leaves its FF window high, so every branch of
+the trunk and of the top's own tree carries the same mix of wire and buffers.
+
+Clock nets are routed on the upper layers of each level: M4 and M5 in the partitions,
+where the trees are estimated on M5, and M5 to M7 at the top, where the trunk runs
+its east-west spans on M6 and crosses lanes 1 and 2 on M7. The trunk starts at a root
+buffer beside the ``clk`` port and runs along the spine to a hub below the lanes'
+clock pins. The hub drives one branch buffer for each partition: those of lanes 1
+and 2 sit at the hub, those of lanes 0 and 3 at the spine's north and south edges,
+from where their wires cross lanes 1 and 2 with no buffer, and the grid's branch
+runs east along the spine to the grid's clock pin at its south-west corner. A buffer
+beside each partition pin ends each branch. Repeaters go in on nets longer than
+135 um, which is more than a lane's crossing. The partitions' clock pins all face the
+spine, and each branch is then delayed so that the partition's registers, not its
+pin, arrive with the latest. The top's own branch and the gain banks are balanced to
+the lanes' register arrival, where most hold-critical paths start and end.
+
+In a partition the tree builder puts each clock gate at a leaf of the root's tree
+and builds the gated subtree below it. The deepest gated subtree (``clk_pipe`` in the
+lane, 1,655 registers) then sets the insertion of every register, and the builder
+delays the ungated branches by up to eight buffers to match. The lane's tree is
+therefore about 320 ps at placement, 30 ps over its maximum, for any sink cluster
+size we tried (see the run records). Driving the large gates from the root, ahead of
+the register tree, is the planned change.
 
 A macro clock pin may arrive at most 15 ps before the flops that launch its inputs.
 With the macros' 50 ps hold (55 ps with the 10% derate of a typical-only view) and
@@ -579,7 +612,9 @@ synchronous reset from the synchronized signal. The partitions receive the
 synchronized ``clk`` reset on their ``rst_n`` port and register it once at the pin,
 so one net of the top ends on one flop in each partition, and the partitions enter
 and leave reset one ``clk`` cycle after the top's own logic. In ``test_mode`` the
-synchronizer and those registers are bypassed by the pin. Both clocks must run while their resets are asserted.
+synchronizer and those registers are bypassed by the pin, and ``apb_pready`` then
+follows the held-register reset flop alone, so that no path runs from ``presetn`` to
+a port. Both clocks must run while their resets are asserted.
 
 A domain is in reset while its synchronized reset is asserted, and then no port of
 that domain accepts a transfer. Each side of a handshake between the domains watches
@@ -706,6 +741,18 @@ line buffers in a trial placement, derives the height from that count by the sam
 rule, and prints the derivation. The width then follows from the cell and macro
 area at 52% utilization. On the first synthesis it counted 322 nets, which gives
 12.49 um of strip and a lane of 96.66 um.
+
+Grid
+----
+
+The grid partition's RAMs stand in two columns along its west and east edges with
+their pins facing the logic between them. The eviction pins of the four lanes enter
+the west column's gaps on M4, one track apart, since a gap is only 4 um tall. The gain
+pins (406 in all) take the whole south edge on M5, spread over the free tracks so that
+they stand at least two tracks apart and 0.216 um clear of the M5 straps. The clock
+pin sits at the west end of that edge, nearest the spine. Configuration, status, scan
+and reset pins leave on the east edge within the 12 um south strip, below the first
+east RAM, which stands flush with that edge and blocks M4.
 
 Areas
 -----
@@ -912,3 +959,190 @@ Main sizes and margins
    * - lane strip tracks
      - at most 60%
      - 322 nets in 12.49 um of strip
+
+Power grid sizing
+=================
+
+The grids are sized for the power of the sign-off workload at TT and 0.7 V. In r20
+the block draws 180.5 mW, 258 mA on each rail: 30.5 mW (43.6 mA) for each partition,
+23.9 mW for the gain banks and 3.8 mW for the top's own logic. Note that these are
+the workload's macro powers (3.0 mW for a 256x128 line buffer, 5.8 mW for the
+accumulator, 3.0 mW for a 256x64 RAM or a gain bank), not the figures given for the
+analysis in the power plan above, so a lane at 4.0 mW per line buffer draws 4 mW more.
+
+The figures below are estimates from signoff's own IR solver and script, run on
+copies of the r16 (grid partition), r17 (lane) and r20 (top) databases with the
+supply wiring removed and rebuilt by pdngen, and with the instance powers of those
+runs. On the unchanged databases the script gives the recorded figures exactly.
+
+Partition straps
+----------------
+
+Most of a partition's drop is along the 18 nm M1 and M2 rails to the nearest M5
+strap, about 28 ohm/um for the two rails in parallel, and in the M2 to M5 via
+stacks. Both fall with the strap pitch. The worst cells are the large clock
+buffers beside the RAMs. The straps stay 0.12 um wide at 0.072 um spacing, and each
+pair blocks eight 48 nm M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 strap pitch (um)
+     - M5 tracks taken
+     - Lane VDD / VSS
+     - Grid partition VDD / VSS
+   * - 5.4 (r17, r16)
+     - 7.1%
+     - 0.86% / 0.97%
+     - 0.76% / 0.58%
+   * - 2.7
+     - 14.2%
+     - 0.27% / 0.47%
+     - 0.36% / 0.23%
+   * - 1.8
+     - 21.3%
+     - 0.32% / 0.31%
+     - not run
+
+At 2.7 um the lane is only 0.2 mV inside its 0.5%, at the two clock buffers of the
+accumulator RAM, which sit side by side, and at 1.8 um its worst VDD cell is at the
+end of a row beside the accumulator's halo, where only the rails reach it.
+
+The via stacks from the rails to each strap take M3 and M4 tracks along the whole
+strap, and the lane's routing did not stand the closer pitches. On the lane's
+placed and clock-tree database, global routing missed setup by 116 ps at 5.4 um,
+by 490 ps at 2.7 um and by 1,020 ps at 1.8 um, with the clock skew at 457 to 662 ps,
+although no gcell overflowed. The lane therefore keeps 5.4 um and misses its 0.5%
+(0.97% in r17), and the grid partition, whose routing was clean at 2.7 um, takes
+2.7 um. Feeding the lane's hot spots through narrower straps or by moving its two
+accumulator clock buffers apart are the next steps.
+
+Top mesh
+--------
+
+signoff reads each partition as one instance that draws its own run's power, and
+joins that current to the middle of each of the partition's supply pins. In r20 the
+grid partition's 43.6 mA thus entered on 14 pins at y = 440.1 um and ran 5.4 um
+along each 0.12 um pin to the nearest M6 strap. That gave 8.52% (VDD) and 8.27%
+(VSS), although the mesh was fed along the whole length of its 16 M9 pins.
+
+The top now crosses every partition's pins with M6 every 10.8 um, and adds three
+pairs of wide M6 straps centred on the middle of the pins. A 0.544 um strap gets a
+16-cut V5 array on each pin, where a 0.288 um strap gets two bar cuts. M7 at 10.8 um
+carries the current up from the M6 straps, and M8 spreads it over the M9 straps,
+which the bumps feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Offset (um)
+   * - M5, top logic
+     - 0.12
+     - 0.072
+     - 5.4
+     - 1.5
+   * - M6
+     - 0.288
+     - 0.096
+     - 10.8
+     - 2.0, over a partition 5.4 from its middle
+   * - M6, three pairs over each partition's middle
+     - 0.544
+     - 0.096
+     - 1.28
+     - middle - 1.6
+   * - M7
+     - 0.544
+     - 0.128
+     - 10.8
+     - 4.0
+   * - M8
+     - 1.6
+     - 1.1
+     - 5.4
+     - 1.0
+   * - M9
+     - 4.4
+     - 1.0
+     - 10.8
+     - 2.35
+
+V6 arrays use a cut pitch of 0.078 um and V8 arrays 0.114 um. Offsets count from the
+core's lower-left corner (0.27 um), or from a partition's lower edge, to the centre
+of the first strap, which is VSS. M7 at 21.6 um instead of 10.8 um gives 2.38% in
+place of 1.72%.
+
+Bump array
+----------
+
+The chip must place its power bumps over the block as follows:
+
+* an area array of 54 um pitch in x and y, with VDD and VSS alternating along both
+  rows and columns
+* the first bump, a VDD bump, at (32.32, 35.112) um from the block's lower-left
+  corner, which gives 6 columns and 10 rows, 30 bumps of each net
+* 16 um pads, each joined to the M9 straps under it
+* 8.6 mA per bump on average and 23.6 mA at most, at the bumps that straddle the
+  grid partition's middle
+
+Every bump centre then falls midway between a VSS and a VDD M9 strap, so each pad
+covers 6.5 um of strap of its own net. The rows straddle the grid partition's
+middle by 27 um on either side, and the column at x = 302.32 um runs over its
+centre. signoff takes the bumps as 24 feed points each, on a 2 um grid over the
+part of the bump's own M9 straps under its pad (``scripts/ir_bumps.py``). With 8
+points a bump the top read 2.10%, and with 96 points 1.70%.
+
+A pitch of about 100 um is not enough. The grid partition draws 1.9 W/mm\ :sup:`2`,
+twice the block's mean, and at 97.2 um about one bump of each net serves it. The
+table gives the top's VDD drop with the mesh above and the lanes' pins at 2.7 um.
+The final pitches give the same figures at 54 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump pitch (um)
+     - Top drop
+   * - 97.2
+     - 2.72%
+   * - 64.8
+     - 1.93%
+   * - 54.0
+     - 1.72% (VDD), 1.67% (VSS)
+   * - 48.6
+     - 1.58%
+
+Drop per level
+--------------
+
+Each level is judged against its own limit. The top's figure ends at the point
+where signoff joins a partition's current, and the partition's figure starts from
+its pins as ideal sources, so the drop at a partition's cells is the sum of the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Top at its pins (VDD / VSS)
+     - Inside (VDD / VSS)
+     - Sum (VDD / VSS)
+   * - lane
+     - 0.51% / 0.49%
+     - 0.86% / 0.97% (5.4 um, r17)
+     - 1.37% / 1.46%
+   * - grid partition
+     - 1.72% / 1.67%
+     - 0.36% / 0.23%
+     - 2.08% / 1.90%
+   * - gain banks
+     - 1.1% / 1.1%
+     - in the top
+     - 1.1% / 1.1%
+
+The top's figures come from the r20 database with the lanes' pins at 1.8 um and the
+grid partition's at 2.7 um, and are estimates until the top is rebuilt on the new
+partitions, whose lanes keep 5.4 um. The new mesh has not been through the DRC deck: the 4.4 um M9 straps and
+the 16-cut V5 arrays under the wide M6 straps are new on this kit.

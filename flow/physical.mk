@@ -28,7 +28,8 @@ build/$(1)/1_floorplan.odb: $$(NETLIST_$(1)) $(PHYSICAL_LIB) flow/lib/floorplan.
 	mkdir -p build/$(1)/logs
 	$$(call stage,build/$(1)/1_floorplan.stamp,$$^,$$(call openroad_stage,$(1),,1_floorplan,flow/lib/floorplan.tcl))
 
-build/$(1)/2_pdn.odb: build/$(1)/1_floorplan.odb $(PHYSICAL_LIB) flow/lib/pdn.tcl constraints/$(1).func.sdc
+build/$(1)/2_pdn.odb: build/$(1)/1_floorplan.odb $(PHYSICAL_LIB) flow/lib/pdn.tcl $(wildcard flow/$(1)/pdn.tcl) \
+  constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/2_pdn.stamp,$$^,$$(call openroad_stage,$(1),,2_pdn,flow/lib/pdn.tcl))
 
 build/$(1)/3_scan.odb: build/$(1)/2_pdn.odb $(PHYSICAL_LIB) flow/lib/place.tcl constraints/$(1).func.sdc
@@ -47,19 +48,26 @@ build/$(1)/5_cts.odb: build/$(1)/4_place.odb $(CORNER_LIB) flow/lib/cts.tcl flow
 build/$(1)/6_grt.odb: build/$(1)/5_cts.odb $(CORNER_LIB) flow/lib/grt.tcl constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/6_grt.stamp,$$^,$$(call openroad_stage,$(1),,6_grt,flow/lib/grt.tcl))
 
-build/$(1)/6_route.odb: build/$(1)/6_grt.odb $(CORNER_LIB) flow/lib/route.tcl constraints/$(1).func.sdc
+build/$(1)/6_route.odb: build/$(1)/6_grt.odb $(CORNER_LIB) flow/lib/route.tcl flow/lib/fill_route.tcl \
+  constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/6_route.stamp,$$^,$$(call openroad_stage,$(1),,6_route,flow/lib/route.tcl))
 
-build/$(1)/final.odb: build/$(1)/6_route.odb $(CORNER_LIB) flow/lib/final.tcl constraints/$(1).func.sdc
+build/$(1)/6_eco.odb: build/$(1)/6_route.odb $(CORNER_LIB) flow/lib/eco.tcl flow/lib/fill_route.tcl \
+  constraints/$(1).func.sdc
+	$$(call stage,build/$(1)/6_eco.stamp,$$^,$$(call openroad_stage,$(1),,6_eco,flow/lib/eco.tcl))
+
+build/$(1)/final.odb: build/$(1)/6_eco.odb $(CORNER_LIB) flow/lib/final.tcl constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/final.stamp,$$^,$$(call openroad_stage,$(1),,final,flow/lib/final.tcl))
 
 build/$(1)/final.gds: build/$(1)/final.odb $$(GDS_$(1)) scripts/stream_gds.sh
 	$$(call stage,build/$(1)/gds.stamp,$$^,LEVEL=$(1) scripts/stream_gds.sh $$(GDS_$(1)))
 
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-check-floorplan $(1)-cts $(1)-grt $(1)-route $(1)-final
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-check-floorplan $(1)-cts $(1)-grt $(1)-route $(1)-eco \
+  $(1)-final
 $(1)-cts: build/$(1)/5_cts.odb
 $(1)-grt: build/$(1)/6_grt.odb
 $(1)-route: build/$(1)/6_route.odb
+$(1)-eco: build/$(1)/6_eco.odb
 $(1)-final: build/$(1)/final.gds
 $(1)-floorplan: build/$(1)/1_floorplan.odb
 $(1)-pdn: build/$(1)/2_pdn.odb
@@ -92,6 +100,9 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
 # HAND-OFF
 # What chip integration takes of each level: layout, abstract, timing views by corner, netlist, parasitics
 # and constraints by mode. The top's own views come from its routed database.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CHECK_DIR ?= build/handoff_check
+
 build/ltm_top/views/ltm_top.lef build/ltm_top/views/ltm_top_SS.lib build/ltm_top/views/ltm_top_TT.lib \
   build/ltm_top/views/ltm_top_FF.lib &: build/ltm_top/final.odb $(PHYSICAL_LIB) flow/lib/write_views.tcl \
   constraints/ltm_top.func.sdc
@@ -104,20 +115,38 @@ build/ltm_top/views/ltm_top.lef build/ltm_top/views/ltm_top_SS.lib build/ltm_top
 build/%/final.v build/%/final.spef: build/%/final.odb
 	test -s $@
 
-HANDOFF_FILES = final.gds final.v final.spef views/$(1).lef views/$(1)_SS.lib views/$(1)_TT.lib views/$(1)_FF.lib
+# Each copied file as NAME:SOURCE. ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+HANDOFF_FILES = $(1).gds:final.gds $(1).lef:views/$(1).lef $(1).v:final.v $(1).spef:final.spef \
+  $(foreach corner,SS TT FF,$(1)_$(corner).lib:views/$(1)_$(corner).lib)
+handoff_name = $(firstword $(subst :, ,$(1)))
+handoff_source = build/$(2)/$(lastword $(subst :, ,$(1)))
 
+# The SDCs are the project's, evaluated on the routed database and written out with every budget, latency
+# and object named, so that they source nothing. A constraint that matches nothing fails, as in the flow.
 define handoff_level
 .PHONY: $(1)-handoff
-$(1)-handoff: $(foreach file,$(call HANDOFF_FILES,$(1)),build/$(1)/$(file))
-	mkdir -p build/handoff/$(1)
-	cp $$^ constraints/$(1).func.sdc constraints/$(1).shift.sdc build/handoff/$(1)/
-	ls -l build/handoff/$(1)
+$(1)-handoff: $(foreach file,$(call HANDOFF_FILES,$(1)),$(call handoff_source,$(file),$(1))) \
+  constraints/$(1).func.sdc constraints/$(1).shift.sdc scripts/handoff_sdc.tcl
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs
+	$(foreach file,$(call HANDOFF_FILES,$(1)),cp $(call handoff_source,$(file),$(1)) $(HANDOFF_DIR)/$(1)/$(call handoff_name,$(file));)
+	for mode in func shift; do \
+	  LEVEL=$(1) MODE=$$$$mode HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$$$$mode.sdc THREADS=$(PHYSICAL_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -exit -log $(HANDOFF_DIR)/logs/$(1).$$$$mode.sdc.log scripts/handoff_sdc.tcl; \
+	  if grep -E "STA-0(349|361|363|366|471)" $(HANDOFF_DIR)/logs/$(1).$$$$mode.sdc.log; then exit 1; fi; \
+	done
+	cd $(HANDOFF_DIR)/$(1) && sha256sum * > SHA256SUMS
+	ls -l $(HANDOFF_DIR)/$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 handoff: $(addsuffix -handoff,$(LEVELS))
+
+# Every view read back by the tool that takes it, and the top's model against flat timing of all levels
+handoff-check: handoff
+	scripts/handoff_check.sh --dir $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR) --jobs 3
 
 .PHONY: physical-lane physical-all check-floorplan
 physical-lane: ltm_lane-place

@@ -23,7 +23,7 @@ proc read_kit_corners {vts corners} {
 proc read_corner_stage {stage} {
   read_db $::out/$stage.odb
   set ::view_corners {SS FF}
-  read_kit_corners [netlist_vts $::env(NETLIST)] $::view_corners
+  read_kit_corners [lsort -unique [concat [netlist_vts $::env(NETLIST)] $::repair_vts]] $::view_corners
   exclude_cells
   if {$::level eq "ltm_top"} {
     uplevel #0 source flow/lib/views.tcl
@@ -37,5 +37,11 @@ proc read_corner_stage {stage} {
   }
   set_kit_rc
   set ::top_layer [floorplan_setting top_routing_layer]
-  set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
+  # Clock nets keep to the upper layers: M4 and M5 in a partition, M5 to M7 at the top, where the trunk
+  # runs its long east-west spans on M6.
+  if {$::level eq "ltm_top"} {
+    set_routing_layers -signal M2-$::top_layer -clock M5-$::top_layer
+  } else {
+    set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
+  }
 }

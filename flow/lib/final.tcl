@@ -1,7 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/lib/corners.tcl
-read_corner_stage 6_route
+read_corner_stage 6_eco
 
 # DATABASE AND NETLIST
 # Both are written ahead of extraction, which drops the router's patches.

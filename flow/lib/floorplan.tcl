@@ -230,7 +230,7 @@ proc horizontal_tracks_per_um {} {
 
 # STAGE
 set vts [netlist_vts $::env(NETLIST)]
-read_kit_lefs $vts
+read_kit_lefs [lsort -unique [concat $vts $repair_vts]]
 read_kit_libs $vts SS
 if {$level eq "ltm_top"} {
   source flow/lib/views.tcl
@@ -252,7 +252,25 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x [lindex $block_keepout 0] -halo_width_y [lindex $block_keepout 1]
 
 # PINS
-place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_spacing -min_distance_in_tracks
+# A partition's pins on its north and south edges are M5, as are its supply straps, which pdngen draws
+# later. Pins beside a strap broke spacing in the grid (r16), so each strap pair is kept clear of them.
+set strap_exclusions {}
+if {$level ne "ltm_top"} {
+  lassign $partition_straps strap_offset strap_width strap_spacing strap_pitch
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / double($dbu)}]
+  set x [expr {[$core xMin] / double($dbu) + $strap_offset}]
+  while {$x < $die_width} {
+    set low [expr {max(0.0, $x - $strap_clearance)}]
+    set high [expr {min($die_width, $x + 2 * $strap_width + $strap_spacing + $strap_clearance)}]
+    foreach edge {top bottom} {
+      lappend strap_exclusions -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+    }
+    set x [expr {$x + $strap_pitch}]
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_spacing -min_distance_in_tracks {*}$strap_exclusions
 
 # CHECKS
 check_blocks

@@ -7,6 +7,7 @@ set_thread_count $::env(THREADS)
 
 set vt_suffixes {L R SL}
 set vt_names {L LVT R RVT SL SLVT}
+set repair_vts {L SL}                ;# from the tree on, repair may swap critical cells to SLVT
 set ram_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
 
 # Vts in use, read from the netlist so that an SLVT swap needs no flow change
@@ -63,6 +64,14 @@ proc read_stage {stage} {
   read_kit_libs [netlist_vts $::env(NETLIST)] SS
   exclude_cells
 }
+
+# PARTITION STRAPS
+# The partitions' M5 supply straps in um: offset from the core, width, spacing and pitch of each net. The
+# via stacks under them take M3 and M4 tracks, and in the lane a pitch of 2.7 or 1.8 um left global
+# routes that missed setup by 490 to 1,020 ps, against 116 ps at 5.4 um, so the lane keeps 5.4. The
+# floorplan keeps the edge pins clear of the straps, by more than the few nanometres that pdngen moves one.
+set partition_straps [list 1.5 0.12 0.072 [expr {$level eq "ltm_lane" ? 5.4 : 2.7}]]
+set strap_clearance 0.216
 
 # RC
 proc set_kit_rc {} {

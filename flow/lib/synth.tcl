@@ -47,6 +47,14 @@ foreach module $blackboxes {
 yosys read_slang --keep-hierarchy --ignore-assertions --top $design {*}$blackbox_args {*}$rtl_files
 yosys hierarchy -check -top $design
 
+# The compressor trees take zero rows where the partial products are shifted. Across a kept module
+# boundary those zeros stay a tie net of a thousand loads (3 ns of slew in r17), so the trees are
+# flattened into their parents, where the constants fold away.
+yosys setattr -mod -set keep_hierarchy 1 *
+yosys setattr -mod -unset keep_hierarchy ltm_lane_compress*
+yosys flatten
+yosys setattr -mod -unset keep_hierarchy *
+
 # The frontend copies a black box's own parameters onto its instances. The hardened partitions take no
 # parameters, so they are removed to keep the instances plain for the physical flow.
 foreach module $blackboxes {
@@ -60,7 +68,16 @@ foreach module $blackboxes {
 }
 
 # GENERIC SYNTHESIS
-yosys synth -top $design -noabc
+# The fine stage is written out so that the opt after techmap runs with -keepdc. Without it, opt_merge
+# joins registers that share a D input (width_last[2:0] with owned_last[2:0], say), and the RTL comparison
+# finds no partner for the one it dropped and proves none of the registers that it feeds.
+yosys synth -top $design -noabc -run begin:fine
+yosys opt -fast -full
+yosys memory_map
+yosys opt -full
+yosys techmap
+yosys opt -fast -keepdc
+yosys synth -top $design -noabc -run check
 yosys opt_clean -purge
 
 # Name every register after its output so that equivalence and scan reports keep the RTL's names.

@@ -2,7 +2,7 @@ source flow/lib/kit.tcl
 set corner $::env(CORNER)
 set source $::env(VIEW_SOURCE)
 read_db $out/$source.odb
-read_kit_libs [netlist_vts $::env(NETLIST)] $corner
+read_kit_libs [lsort -unique [concat [netlist_vts $::env(NETLIST)] $repair_vts]] $corner
 if {$level eq "ltm_top"} {
   source flow/lib/views.tcl
 }

@@ -58,7 +58,9 @@ foreach column [list $west_rams $east_rams] orient {MY R0} x [list 0.0 [snap_x [
 
 # PINS
 # The eviction buses enter the west column's gaps, from south to north lanes 3 and 2, then 1 and 0, in the
-# order the lanes lie beside the partition in the top. The gain buses leave south, level with the spine.
+# order the lanes lie beside the partition in the top. The gain buses take the whole south edge, two tracks
+# apart and clear of the straps, and the clock pin sits at its west end, nearest the spine. Configuration,
+# status and scan leave east, beside the south strip that serves them.
 proc window_pins {window patterns} {
   lassign $window low high
   edge_pins left [expr {$low / $::height}] [expr {$high / $::height}] $patterns
@@ -69,8 +71,34 @@ set pin_edge {}
 window_pins [lindex $windows 0] {acc3_* acc2_*}
 window_pins [lindex $windows end-1] {acc1_*}
 window_pins [lindex $windows end] {acc0_*}
-edge_pins bottom 0.02 0.70 {gain_*}
-edge_pins bottom 0.72 0.98 {clk rst_n cfg_* sts_* scan_* test_mode}
+edge_pins bottom 0.01 0.03 {clk}
+# The east RAM column stands flush with the edge and blocks M4, so these pins stay in the south strip.
+edge_pins right 0.01 [expr {($south_strip - 1.0) / $height}] {rst_n cfg_* sts_* scan_* test_mode}
+
+# The pin placer packs a bus on neighbouring tracks, which the 4 um gaps of the west column need but the
+# south edge can't take, so the gain pins are spread by hand over every free M5 track there.
+lassign $partition_straps strap_offset strap_width strap_spacing strap_pitch
+set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
+set tracks {}
+for {set x [expr {0.012 + 0.048 * ceil((0.04 * $width - 0.012) / 0.048)}]} {$x < 0.98 * $width} {set x [expr {$x + 0.048}]} {
+  set into_pitch [expr {fmod($x - $core_x - $strap_offset + $strap_clearance, $strap_pitch)}]
+  if {$into_pitch > 2 * $strap_width + $strap_spacing + 2 * $strap_clearance} {
+    lappend tracks $x
+  }
+}
+set gain_pins [lsort -dictionary [port_names {gain_*}]]
+set step [expr {([llength $tracks] - 1) / double([llength $gain_pins] - 1)}]
+if {$step < 2.0} {
+  error "grid: [llength $gain_pins] gain pins on [llength $tracks] free tracks of the south edge"
+}
+set index 0
+foreach name $gain_pins {
+  set x [lindex $tracks [expr {int(round($index * $step))}]]
+  place_pin -pin_name $name -layer M5 -location [list $x 0.042] -pin_size {0.024 0.084}
+  dict set pin_edge $name bottom
+  incr index
+}
+lappend pin_sides [list bottom 0.04 0.98 $gain_pins]
 
 set placement_density [expr {$utilization_target + 0.10}]
 set scan_chains 6

@@ -5,7 +5,7 @@
 # to the partitions and the banks' clock buffers are therefore made in odb, and the resizer's commands run
 # only after a fresh estimate.
 set hold_margin 10
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers {M6 M7}
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,25 +43,103 @@ proc add_buffer {name x y input output} {
 }
 
 # TRUNK
-# A root buffer just inside the clk pin and a buffer beside each partition pin. Repeaters on the long nets
-# between them come after the estimate. A root at the middle of the five pins put 304 ps on the trunk
-# against the 225 ps allowed, since the pin and the lanes lie on the west side.
+# A root buffer just inside the clk pin drives a hub on the spine, level with the lanes' clock pins, in the
+# gap between bank pairs nearest them. The hub drives one branch buffer for each partition and the root of
+# the top's own tree, which so shares the root and the hub with the trunk. The branches to lanes 1 and 2
+# cross the channels beside the spine, those to lanes 0 and 3 start at the spine's edges and cross lanes 1
+# and 2 on M7, where no buffer can stand, and the grid's runs east along the spine. A buffer beside each
+# partition pin ends each branch.
 set port_box [[$block findBTerm clk] getBBox]
 set die [$block getDieArea]
 set root_x [expr {([$port_box xMin] - [$die xMin] < [$die xMax] - [$port_box xMax] ? [$port_box xMax] + 3 * $dbu : [$port_box xMin] - 3 * $dbu) / double($dbu)}]
 set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+
+set lane_pin_x {}
+foreach iterm $trunk_pins {
+  if {[[[$iterm getInst] getMaster] getName] eq "ltm_lane"} {
+    lappend lane_pin_x [lindex [$iterm getAvgXY] 1]
+  }
+}
+set target_x [expr {[tcl::mathop::+ {*}$lane_pin_x] / double([llength $lane_pin_x]) / $dbu}]
+set spine_top [expr {[[[$block findInst u_lane1] getBBox] yMin] / double($dbu)}]
+set spine_bottom [expr {[[[$block findInst u_lane2] getBBox] yMax] / double($dbu)}]
+set hub_y [expr {($spine_top + $spine_bottom) / 2.0}]
+
+# Free stretches of the spine's middle row between the banks and their keep-outs
+set block_keepout [floorplan_setting block_keepout]
+set core [$block getCoreArea]
+set free [list [list [expr {[$core xMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}]]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] / double($dbu) > $hub_y || [$box yMax] / double($dbu) < $hub_y} {
+    continue
+  }
+  set low [expr {[$box xMin] / double($dbu) - [lindex $block_keepout 0]}]
+  set high [expr {[$box xMax] / double($dbu) + [lindex $block_keepout 0]}]
+  set remaining {}
+  foreach stretch $free {
+    lassign $stretch from to
+    if {$high <= $from || $low >= $to} {
+      lappend remaining $stretch
+      continue
+    }
+    if {$low > $from} {
+      lappend remaining [list $from $low]
+    }
+    if {$high < $to} {
+      lappend remaining [list $high $to]
+    }
+  }
+  set free $remaining
+}
+set best inf
+foreach stretch $free {
+  lassign $stretch from to
+  if {$to - $from < 12.0} {
+    continue
+  }
+  set distance [expr {abs(($from + $to) / 2.0 - $target_x)}]
+  if {$distance < $best} {
+    set best $distance
+    set hub_x [expr {$from + 1.0}]
+  }
+}
+if {$best == inf} {
+  error "top: no stretch of 12 um on the spine's middle row for the trunk's hub"
+}
+
 set trunk_net [odb::dbNet_create $block clk_trunk]
 add_buffer clk_trunk_root $root_x $root_y $clk_net $trunk_net
+set hub_net [odb::dbNet_create $block clk_hub_net]
+add_buffer clk_trunk_hub $hub_x $hub_y $trunk_net $hub_net
+foreach iterm [$clk_net getITerms] {
+  if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clk_trunk_root"} {
+    $iterm disconnect
+    $iterm connect $hub_net
+  }
+}
+
 set names {}
 foreach iterm $trunk_pins {
   set inst [$iterm getInst]
+  set name [$inst getName]
   lassign [$iterm getAvgXY] found x y
   set box [$inst getBBox]
   set outside [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 2 * $dbu : [$box yMax] + 2 * $dbu}]
-  set pin_net [odb::dbNet_create $block clk_pin_net_[$inst getName]]
-  add_buffer clk_pin_[$inst getName] [expr {$x / double($dbu)}] [expr {$outside / double($dbu)}] $trunk_net $pin_net
+  switch $name {
+    u_lane0 { set branch_y [expr {$spine_top - 12.0}] }
+    u_lane3 { set branch_y [expr {$spine_bottom + 12.0}] }
+    default { set branch_y $hub_y }
+  }
+  set branch_net [odb::dbNet_create $block clk_branch_net_$name]
+  add_buffer clk_branch_$name [expr {$hub_x + 2.0 + 2.0 * [llength $names]}] $branch_y $hub_net $branch_net
+  set pin_net [odb::dbNet_create $block clk_pin_net_$name]
+  add_buffer clk_pin_$name [expr {$x / double($dbu)}] [expr {$outside / double($dbu)}] $branch_net $pin_net
   $iterm connect $pin_net
-  lappend names [$inst getName]/clk
+  lappend names $name/clk
 }
 
 # BANKS
@@ -79,7 +157,7 @@ proc own_leaves {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]] && ![string match clk_trunk* [$inst getName]]} {
+      if {[string match BUF* [[$inst getMaster] getName]] && ![regexp {^clk_(trunk|branch)} [$inst getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       } else {
         incr sinks
@@ -97,7 +175,7 @@ foreach entry $ram_clock_pins {
   lassign $entry iterm name
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best_distance inf
-  foreach leaf [own_leaves [$block findNet $name]] {
+  foreach leaf [own_leaves $hub_net] {
     foreach driver [$leaf getITerms] {
       if {[$driver isOutputSignal]} {
         lassign [[$driver getInst] getLocation] x y
@@ -119,15 +197,18 @@ foreach entry $ram_clock_pins {
 set ram_clock_pins {}
 puts "top: $bank bank clock pins hung on the own tree"
 
+# The branches across lanes 1 and 2 are about 130 um long and must not get a repeater over a lane.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 100
+repair_clock_nets -max_wire_length 135
 estimate_parasitics -placement
 
 # BALANCE
-# Called once the RAMs hang on the own tree. Buffers go in ahead of the early partitions' pin buffers until every pin arrives within 10 ps of the
-# latest at SS. Then the top's own branch is delayed until its registers arrive no earlier than 10 ps
-# before the mean of each partition's pin arrival plus its own insertion from its view.
+# Called once the RAMs hang on the own tree. A partition's registers see its pin arrival plus the insertion
+# that its view records. Buffers go in ahead of the early pins until every partition's registers arrive
+# within 10 ps of the latest at SS, so the grid's pin, with its shorter tree, arrives later than the lanes'.
+# Then the top's own branch is delayed until its registers arrive with the lanes', where the paths that
+# need hold margin begin and end.
 proc view_insertion {master corner} {
   set handle [open build/$master/views/${master}_$corner.insertion]
   set text [read $handle]
@@ -138,13 +219,18 @@ proc view_insertion {master corner} {
   return $value
 }
 
+# Arrival of clk at a pin, at SS and FF
 proc pin_arrival {name} {
   sta::worst_slack_cmd max
   set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
-  if {![dict exists $arrivals clk SS]} {
-    error "top: no SS arrival of clk at $name ($arrivals)"
+  set result {}
+  foreach corner {SS FF} {
+    if {![dict exists $arrivals clk $corner]} {
+      error "top: no $corner arrival of clk at $name ($arrivals)"
+    }
+    lappend result [sta::time_sta_ui [dict get $arrivals clk $corner]]
   }
-  return [sta::time_sta_ui [dict get $arrivals clk SS]]
+  return $result
 }
 
 proc driver_pin {load} {
@@ -173,16 +259,40 @@ proc on_trunk {inst} {
   return 0
 }
 
-# Buffers in front of the loads until the measure reaches the target, at most 60
+# Buffers in front of the loads while the next one brings the measure nearer its target at both SS and FF,
+# judged by the step the last one made, at most 60. The first goes in whenever SS is 10 ps short.
 proc delay_until {loads measure target} {
+  lassign $target target_ss target_ff
+  lassign [eval $measure] ss ff
+  set step_ss 0.0
+  set step_ff 0.0
   set count 0
-  while {[eval $measure] < $target - 10.0 && $count < 60} {
+  while {$count < 60 && $ss < $target_ss - 10.0} {
+    set error [expr {max(abs($target_ss - $ss), abs($target_ff - $ff))}]
+    set next [expr {max(abs($target_ss - $ss - $step_ss), abs($target_ff - $ff - $step_ff))}]
+    if {$count > 0 && $next >= $error} {
+      break
+    }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -buffer_name clk_delay -net_name clk_delay_net
     set loads [list [file dirname [driver_pin [lindex $loads 0]]]/A]
     incr count
     estimate_parasitics -placement
+    lassign [eval $measure] new_ss new_ff
+    set step_ss [expr {$new_ss - $ss}]
+    set step_ff [expr {$new_ff - $ff}]
+    set ss $new_ss
+    set ff $new_ff
   }
   return $count
+}
+
+proc register_arrival {name} {
+  lassign [pin_arrival $name] ss ff
+  return [list [expr {$ss + [dict get $::insertion $name SS]}] [expr {$ff + [dict get $::insertion $name FF]}]]
+}
+
+proc own_arrival {} {
+  return [list [mean_clock_arrival clk SS] [mean_clock_arrival clk FF]]
 }
 
 proc balance_branches {} {
@@ -190,50 +300,55 @@ proc balance_branches {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set ::clock_tree_built 1
-  set latest 0.0
+  set ::insertion {}
   foreach name $names {
-    set latest [expr {max($latest, [pin_arrival $name])}]
+    set master [[[[ord::get_db_block] findInst [file dirname $name]] getMaster] getName]
+    foreach corner {SS FF} {
+      dict set ::insertion $name $corner [view_insertion $master $corner]
+    }
+  }
+
+  # The partition whose registers arrive last at SS sets the target at both corners.
+  set latest {0.0 0.0}
+  foreach name $names {
+    set arrival [register_arrival $name]
+    if {[lindex $arrival 0] > [lindex $latest 0]} {
+      set latest $arrival
+    }
   }
   foreach name $names {
     set pin_buffer [file dirname [driver_pin $name]]
-    set added [delay_until [list $pin_buffer/A] [list pin_arrival $name] $latest]
-    puts [format "top: %s at %.1f ps after %d delay buffers" $name [pin_arrival $name] $added]
+    set added [delay_until [list $pin_buffer/A] [list register_arrival $name] $latest]
+    puts [format "top: %s pin at %.1f / %.1f ps, registers at %.1f / %.1f ps (SS / FF), after %d delay buffers" \
+      $name {*}[pin_arrival $name] {*}[register_arrival $name] $added]
   }
 
-  set target 0.0
+  set target {0.0 0.0}
+  set lanes 0
   foreach name $names {
-    set master [[[[ord::get_db_block] findInst [file dirname $name]] getMaster] getName]
-    set target [expr {$target + [pin_arrival $name] + [view_insertion $master SS]}]
+    if {[string match u_lane* $name]} {
+      lassign [register_arrival $name] ss ff
+      set target [list [expr {[lindex $target 0] + $ss}] [expr {[lindex $target 1] + $ff}]]
+      incr lanes
+    }
   }
-  set target [expr {$target / 5.0}]
-  # The repeaters ahead of the split are shared, so the split is found below them.
-  set net [[ord::get_db_block] findNet clk]
-  while 1 {
-    set own_loads {}
-    set shared {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      if {[on_trunk [$iterm getInst]]} {
-        lappend shared [$iterm getInst]
-      } else {
-        lappend own_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      }
+  set target [list [expr {[lindex $target 0] / $lanes}] [expr {[lindex $target 1] / $lanes}]]
+
+  # The own tree hangs on the hub, ahead of the branch buffers.
+  set own_loads {}
+  foreach iterm [$::hub_net getITerms] {
+    if {![$iterm isOutputSignal] && ![on_trunk [$iterm getInst]]} {
+      lappend own_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
-    if {[llength $own_loads] > 0 || [llength $shared] != 1 || [string match clk_trunk* [[lindex $shared 0] getName]]} {
-      break
-    }
-    set net [[[lindex $shared 0] findITerm Y] getNet]
   }
   if {[llength $own_loads] == 0} {
-    error "top: no clock net splits the trunk from the top's own tree"
+    error "top: the trunk's hub drives no part of the top's own tree"
   }
-  set added [delay_until $own_loads {mean_clock_arrival clk SS} $target]
-  set own [mean_clock_arrival clk SS]
-  puts [format "top: %d delay buffers on the own branch, own registers at %.1f ps, partitions' registers at %.1f ps (SS)" \
-    $added $own $target]
-  if {$own < $target - 30.0} {
-    error "top: the own branch stays more than 30 ps ahead of the partitions"
+  set added [delay_until $own_loads own_arrival $target]
+  lassign [own_arrival] own_ss own_ff
+  puts [format "top: %d delay buffers on the own branch, own registers at %.1f / %.1f ps, lanes' registers at %.1f / %.1f ps (SS / FF)" \
+    $added $own_ss $own_ff {*}$target]
+  if {$own_ss < [lindex $target 0] - 30.0 || $own_ff < [lindex $target 1] - 30.0} {
+    error "top: the own branch stays more than 30 ps ahead of the lanes"
   }
 }
