@@ -194,7 +194,8 @@ is taken into the clock budget.
      - Taken into the clock budget. Each tree part has a minimum and a maximum
        nominal latency inside 464 to 515 ps, and a macro clock may be at most 15 ps
        early, with the rest of its hold from data delay.
-     - insertion and skew script (*planned*), flat hold timing at FF (*planned*)
+     - ``scripts/clock_insertion.tcl`` and flat hold timing at SS and FF, both in
+       ``scripts/own_checks_phys.sh``; the window is still missed (see the README)
    * - 5
      - The commit check accepts cells of 544 x 480 in a 1,936 stripe. The last region
        is then 16 pixels wide, the burst reaches about 46 evictions in 62 cycles, and

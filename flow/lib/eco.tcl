@@ -47,13 +47,15 @@ global_route -start_incremental
 
 # REPAIR
 # Hold is repaired with scan_en and test_mode free, as after the tree, and with a smaller margin, since the
-# parasitics are now the extracted ones.
-repair_design
-repair_timing -setup -skip_gate_cloning
+# parasitics are now the extracted ones. Setup keeps 15 ps, since routing again from new guides moved the
+# grid's worst path from -4.3 to -10.3 ps, and slew keeps 20%, which the grid's 11 misses of up to 41 ps
+# after that route need.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -skip_gate_cloning -setup_margin 15
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -skip_gate_cloning
+repair_timing -setup -skip_gate_cloning -setup_margin 15
 
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized cells move.
