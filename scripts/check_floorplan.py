@@ -13,6 +13,10 @@ KEEPOUT_MIN_UM = 1.0
 CHAIN_MAX_FLOPS = 1500
 CROSSING_SHARE_MAX = 0.60
 
+# Two M4/M5 tracks of 48 nm. A partition pin on every track leaves the top's wire that lands on it no free
+# track for end-of-line and via spacing to the next pin, which is where the grid's south-edge markers sit.
+PIN_PITCH_MIN_UM = 2 * 0.048
+
 LEVELS = {
     "ltm_lane": {
         "chains": 6,
@@ -31,7 +35,8 @@ LEVELS = {
         "supply_layer": "M5",
         "pins": [
             ("left", ["acc*"]),
-            ("bottom", ["gain_*", "cfg_*", "sts_*", "clk", "rst_n", "scan_*", "test_mode"]),
+            ("bottom", ["gain_*", "clk"]),
+            ("right", ["cfg_*", "sts_*", "rst_n", "scan_*", "test_mode"]),
         ],
     },
     "ltm_top": {
@@ -59,6 +64,8 @@ SETTING_PATTERNS = {
 CHAIN_HEADER = "chain  clock   flops  length_um  scan_in      scan_out     first_flop last_flop"
 CHAIN_ROW = re.compile(r"(\d+) +(\S+) +(\d+) +([0-9.]+)  (scan_in\[\d+\]) +(scan_out\[\d+\]) +(\S+) (\S+)$")
 SYNC_FIRST_STAGE = re.compile(r"(^|/)(u_)?[a-z_]*sync[a-z_0-9]*(\[\d+\])?/stage1")
+REPEATER = re.compile(r"(BUF|CKBUF|HB|INV|CKINV)")
+SCAN_PORT = re.compile(r"scan_(in|out)\[(\d+)\]")
 
 failures = []
 
@@ -161,6 +168,37 @@ def check_pins(block, target):
         fail("pin " + item)
     if not wrong:
         ok(f"{len(block.getBTerms())} pins on their sides and layers")
+
+
+def check_pin_pitch(block):
+    dbu = block.getDbUnitsPerMicron()
+    rows = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        edge, layer = pin_edge(block, bterm)
+        if edge not in ("left", "right", "bottom", "top"):
+            continue
+        box = bterm.getBPins()[0].getBoxes()[0]
+        if edge in ("left", "right"):
+            position = (box.yMin() + box.yMax()) // 2
+        else:
+            position = (box.xMin() + box.xMax()) // 2
+        rows.setdefault((edge, layer), []).append((position, bterm.getName()))
+
+    # adjacent pins on one edge and layer
+    for (edge, layer), pins in sorted(rows.items()):
+        pins.sort()
+        gaps = [(after[0] - before[0], before[1], after[1]) for before, after in zip(pins, pins[1:])]
+        if not gaps:
+            continue
+        closest = min(gaps)
+        crowded = sum(1 for gap in gaps if gap[0] < PIN_PITCH_MIN_UM * dbu - 0.5)
+        summary = f"{edge} edge: {len(pins)} pins on {layer}, closest {closest[0] / dbu:.3f} um apart"
+        if crowded:
+            fail(f"{summary} ({closest[1]}, {closest[2]}), {crowded} neighbours under {PIN_PITCH_MIN_UM:.3f} um")
+        else:
+            ok(f"{summary}, at least {PIN_PITCH_MIN_UM:.3f} um wanted")
 
 
 def check_keepouts(block, keepout):
@@ -334,10 +372,15 @@ def check_chains(block, path, count):
     if plain:
         fail(f"{len(plain)} flops without scan, for example {plain[0]}")
     seen = set()
+    broken = 0
     for index, clock, length, _, scan_in, scan_out, first, last in rows:
         traced = trace_chain(block, scan_in, scan_out)
         if traced is None:
+            broken += 1
             continue
+        traced, passes = traced
+        if passes:
+            fail(f"chain {index} passes through {passes[0][0]}, the report lists flops of this level only")
         if len(traced) != int(length):
             fail(f"chain {index}: {len(traced)} flops traced, {length} reported")
         if len(traced) > CHAIN_MAX_FLOPS:
@@ -350,51 +393,114 @@ def check_chains(block, path, count):
         if roots != {clock}:
             fail(f"chain {index}: clocks {sorted(roots)}, only {clock} reported")
         seen.update(flop.getName() for flop in traced)
-    if seen != flops:
+    # A broken chain leaves its flops unseen, so they are counted only when every chain was traced.
+    if broken == 0 and seen != flops:
         fail(f"{len(flops - seen)} scan flops are on no chain")
-    elif len(rows) == count:
+    elif broken == 0 and len(rows) == count:
         ok(f"{len(rows)} chains hold all {len(flops)} scan flops, longest {max(int(r[2]) for r in rows)}")
+
+    check_partition_chains(block, {row[4] for row in rows})
+
+
+def check_partition_chains(block, own_inputs):
+    # Every further scan_in port goes through exactly one chain of a hardened partition to its own scan_out.
+    wanted = set()
+    for inst in block.getInsts():
+        target = LEVELS.get(inst.getMaster().getName())
+        if target:
+            wanted.update((inst.getName(), f"scan_in[{index}]") for index in range(target["chains"]))
+    inputs = []
+    for bterm in block.getBTerms():
+        found = SCAN_PORT.fullmatch(bterm.getName())
+        if found and found.group(1) == "in" and bterm.getName() not in own_inputs:
+            inputs.append(int(found.group(2)))
+    if not wanted and not inputs:
+        return
+    before = len(failures)
+    reached = set()
+    broken = 0
+    for index in sorted(inputs):
+        traced = trace_chain(block, f"scan_in[{index}]", f"scan_out[{index}]")
+        if traced is None:
+            broken += 1
+            continue
+        traced, passes = traced
+        if traced or len(passes) != 1:
+            fail(f"scan_in[{index}] meets {len(traced)} flops and {len(passes)} partition chains, one chain wanted")
+        for item in passes:
+            if item in reached:
+                fail(f"{item[0]}/{item[1]} is reached twice")
+            reached.add(item)
+    if broken == 0:
+        for inst_name, pin in sorted(wanted - reached):
+            fail(f"{inst_name}/{pin} is reached from no scan_in port")
+    for inst_name, pin in sorted(reached - wanted):
+        fail(f"{inst_name}/{pin} is not a partition chain")
+    if len(failures) == before:
+        ok(f"{len(wanted)} partition chains pass from their scan_in ports through "
+           f"{len({name for name, _ in wanted})} partitions to their scan_out ports")
 
 
 def shift_loads(net):
-    # SI pins and ports reached from a net, through the buffers that repair may have added
+    # Scan inputs and scan output ports reached from a net, through however many buffers, hold buffers and
+    # inverters repair has put on a long hop or in front of a port. Functional ports on the way are left out.
     loads = []
     ports = []
     frontier = [net]
-    for _ in range(8):
-        following = []
-        for current in frontier:
-            ports.extend(term.getName() for term in current.getBTerms())
-            for iterm in current.getITerms():
-                if iterm.getMTerm().getName() == "SI":
-                    loads.append(iterm)
-                elif iterm.isInputSignal() and re.match(r"(BUF|HB)", iterm.getInst().getMaster().getName()):
-                    output = iterm.getInst().findITerm("Y").getNet()
-                    if output is not None:
-                        following.append(output)
-        frontier = following
-    return loads, ports
+    visited = {net.getId()}
+    while frontier:
+        current = frontier.pop()
+        ports.extend(term.getName() for term in current.getBTerms()
+                     if term.getIoType() == "OUTPUT" and SCAN_PORT.fullmatch(term.getName()))
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI" or (inst.getMaster().isBlock() and SCAN_PORT.fullmatch(pin)):
+                loads.append(iterm)
+            elif REPEATER.match(inst.getMaster().getName()):
+                for output in inst.getITerms():
+                    following = output.getNet() if output.isOutputSignal() else None
+                    if following is not None and following.getId() not in visited:
+                        visited.add(following.getId())
+                        frontier.append(following)
+    return loads, sorted(ports)
 
 
 def trace_chain(block, scan_in, scan_out):
+    # Returns the flops of a chain in shift order and the partition chains that it passes, or None.
     bterm = block.findBTerm(scan_in)
     if bterm is None or bterm.getNet() is None:
         fail(f"{scan_in} is not connected")
         return None
     net = bterm.getNet()
     traced = []
+    passes = []
+    visited = set()
     while True:
         loads, ports = shift_loads(net)
-        if scan_out in ports and not loads:
-            return traced
-        if len(loads) != 1:
-            fail(f"chain from {scan_in} breaks after {len(traced)} flops ({len(loads)} SI pins from {net.getName()})")
+        if ports == [scan_out] and not loads:
+            return traced, passes
+        if len(loads) != 1 or ports:
+            reached = f"{len(loads)} scan inputs" + (f" and {', '.join(ports)}" if ports else "")
+            fail(f"chain from {scan_in} breaks after {len(traced)} flops ({reached} from {net.getName()})")
             return None
-        flop = loads[0].getInst()
-        traced.append(flop)
-        net = flop.findITerm("QN").getNet()
-        if net is None or len(traced) > 100000:
-            fail(f"chain from {scan_in} ends at {flop.getName()}")
+        inst = loads[0].getInst()
+        pin = loads[0].getMTerm().getName()
+        if (inst.getName(), pin) in visited:
+            fail(f"chain from {scan_in} comes back to {inst.getName()}")
+            return None
+        visited.add((inst.getName(), pin))
+        if pin == "SI":
+            traced.append(inst)
+            output = inst.findITerm("QN")
+        else:
+            passes.append((inst.getName(), pin))
+            output = inst.findITerm(pin.replace("scan_in", "scan_out"))
+        net = output.getNet() if output is not None else None
+        if net is None:
+            fail(f"chain from {scan_in} ends at {inst.getName()}")
             return None
 
 
@@ -450,6 +556,8 @@ def main():
     else:
         ok(f"utilization {100 * ratio:.1f}% at the floorplan, {100 * placed:.1f}% placed")
     check_pins(block, target)
+    if level != "ltm_top":
+        check_pin_pitch(block)
     check_keepouts(block, keepout)
     if level == "ltm_lane":
         check_lane_blocks(block)
