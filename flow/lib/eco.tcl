@@ -40,22 +40,27 @@ proc net_state {} {
   return $state
 }
 
+# The global router gets the same layer adjustment as in the global-route stage, and may leave the same
+# single-track overflow at the RAMs' pin edges; without both it stopped with GRT-0232 on the lane.
 remove_fillers
 set cells_before [cell_state]
 set nets_before [net_state]
-global_route -start_incremental
+set_global_routing_layer_adjustment M2-$top_layer 0.15
+global_route -start_incremental -allow_congestion
 
 # REPAIR
 # Hold is repaired with scan_en and test_mode free, as after the tree, and with a smaller margin, since the
 # parasitics are now the extracted ones. Setup keeps 15 ps, since routing again from new guides moved the
 # grid's worst path from -4.3 to -10.3 ps, and slew keeps 20%, which the grid's 11 misses of up to 41 ps
 # after that route need.
+# Setup repair stops after 100 moves, since the lane's scan_out[0] path, which no move can mend, kept it
+# busy for most of an hour.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -skip_gate_cloning -setup_margin 15
+repair_timing -setup -skip_gate_cloning -setup_margin 15 -max_iterations 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -skip_gate_cloning -setup_margin 15
+repair_timing -setup -skip_gate_cloning -setup_margin 15 -max_iterations 100
 
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized cells move.
@@ -110,6 +115,6 @@ foreach net [$block getNets] {
 puts "6_eco: [dict size $changed_cells] cells new, moved or resized, $changed_nets nets changed"
 
 # ROUTE
-global_route -end_incremental -congestion_report_file $reports/6_eco.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco.congestion.rpt
 source flow/lib/fill_route.tcl
 fill_and_route 6_eco
