@@ -44,36 +44,39 @@ figure with a macro in its path is an estimate.
 
 ## Status
 
-No level is signed off. Every level has been taken to GDS and through a whole `signoff run`: the grid ends
-SIGNOFF OPEN (r16) and the lane SIGNOFF OPEN (r17). The top's recorded run (r20) ends SIGNOFF FAIL, but
-only on pending rows that no longer matched anything and on its crossing entries, which named nets rather
-than the final netlist's registers. With the rows and entries mended, a run of those checks alone
-(structure, crossings, equiv, macros, grid, routing, antenna, power, corners, parasitics, levels) passes
-or stays within the rows. Each miss stands in `signoff/pending` with its figure. r19, the first routed top, gave some clock buffers their nets' names; r20
-is the same flow with the names apart, and the flat figures come from it.
+No level is signed off, and this is not a release. Figures in the table above come from r16, r17 and
+r20 unless this section gives newer ones.
 
-Closed:
-- RTL of all three levels at full size, frozen with the measured outline (`doc/plan.rst`, RTL freeze):
-  lane 241.866 x 103.680 um, grid partition 73.440 x 220.320 um, block 351.162 x 562.140 um.
-- Bit-exact Python model (`model/`) and its unit tests.
-- Top testbench with its own scoreboard, eleven runs, all pass; coverage in CI at 99.4% of lines and 98.9%
-  of branches; mutants of all three levels caught above the bars.
-- The project's own checks: refill latency, four-state reset and scan shift through every chain pass
-  (`scripts/own_checks_sim.sh`, in CI on the placed lane); flat timing, insertion and skew, hold buffers and
-  SLVT share run by `scripts/own_checks_phys.sh` (results in `runs/`). Its floorplan step fails on the
-  top: `check_floorplan.py` loses each of the top's chains after its last flop, although the scan shift
-  simulation passes all eight chains on the same netlist, so the tracing script needs mending.
-- Scripted flow from synthesis to GDS, hand-off views (`make handoff`) and `make signoff`.
+This round (commits from f4944a1 on, records in `runs/r21_closure.rst`):
+- Grid partition rebuilt and recorded (r25, commit 20cbb78): SIGNOFF OPEN with only two misses,
+  scan_out[2] at -15.5 ps and 2 pins up to 334.8 ps of slew. Routing has no marker, LVS no short, DRC
+  passes, IR passes with 2.7 um straps, setup passes inside the partition, hold +1.3 ps.
+- Lane rebuilt through the new ECO stage (r24): the flow's own report after the ECO's second detailed
+  route reads -845.7 ps setup and -7.1 ps hold, against -155.8 ps after global route and -117.7 ps
+  extracted before the ECO. Routing every net again from new guides under allowed overflow made the
+  timing far worse, so the ECO's route is the open problem; the lane was not run through sign-off.
+- Top rebuilt through detailed route on the lanes' pre-ECO views with the new trunk (lane pins at 216
+  to 218 ps, grid pin 290 ps, registers of all partitions within 11 ps at SS) and the bump-fed mesh;
+  its ECO stage was still running when the round ended, so its final database, sign-off and the flat
+  checks are from r20.
+- Closed at the cause, pending a full run on rebuilt layouts: the lane's 990-load tie net (the
+  compressors are flattened), the 1,116 unproved registers of the lane's rtl check (no register merging;
+  proved on a trial netlist), the shift-mode presetn to apb_pready path (RTL, c2fded9), the grid's
+  south-edge markers and short (r25), the top's chain tracing in `check_floorplan.py`.
+- CI runs in four tracks side by side (about 10 minutes estimated on 15 cores, 15 passed on a fresh
+  clone). The hand-off check (`make handoff-check`) reads every view back and finds the top's own
+  Liberty model optimistic by up to 73.7 ps against flat timing.
 
 Open:
-- Lane timing after routing (setup -113.4 ps, hold -125.6 ps, 1,976 pins over the slew limit): the flow
-  has no repair on the routed database yet, and the prefilter's gated clock leaf takes 147 ps of wire.
-- The top's trunk takes 316 to 320 ps to the partition pins against 225 ps, and the lane's own tree 314.7 ps
-  on average against 290 ps.
-- IR drop at every level (the top needs its bump map as sources), the grid's 34 router markers at its south-edge pins, the lane's port skew
-  and clock slew. The lane's RTL-to-final register matching leaves 1,116 registers unproved (its
-  synthesis-to-final equivalence and gate-level simulation pass).
-- Mutant survivors listed in `doc/testplan.rst`.
+- Lane: timing after the ECO's route, IR (0.97%, kept at 5.4 um straps because closer straps broke its
+  global routes), port skew and clock slew, scan_out[0] (-103.7 ps, the chain's last flop far from its
+  pin).
+- Clock: the lanes' trees stay over their 290 ps window because every clock gate sits at a leaf of the
+  root's tree (r22); flat insertion and skew are from r20 (854.0 and 439.7 ps).
+- Top: final database, sign-off and flat checks on the new partitions; its bump array (54 um pitch)
+  is a requirement on the chip stated in `doc/plan.rst`.
+- The grid's floorplan check fails its pin pitch bar on the west and east edges (one track apart).
+- Mutant survivors listed in `doc/testplan.rst`; new partition-level benches are not yet in.
 
 ## Building and testing
 
@@ -90,6 +93,8 @@ floorplan check and the model's tests, and ends with a line `N passed, N failed`
 | `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route` | clock tree with hold and setup repair, global route, fill and detailed route |
 | `make LEVEL-final` | extraction, final database, netlist, SPEF and GDS of a level |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDCs of every level in `build/handoff/` |
+| `make handoff-check` | reads every hand-off view back and times the block's model against flat timing |
+| `make LEVEL-eco` | repair on the routed database's extracted parasitics, then global and detailed route again |
 | `make LEVEL-check-floorplan` | holds the placed level to its floorplan and scan targets |
 | `make signoff` | every level to GDS, `signoff run` at every level, then the project's own checks |
 | `scripts/own_checks_sim.sh` | refill latency, four-state reset and scan shift simulations |
