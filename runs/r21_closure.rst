@@ -142,3 +142,42 @@ The routing columns come from the lane's new clock-tree database with its straps
 global route. The via stacks from the rails to every strap take M3 and M4 tracks along each strap; no
 gcell overflowed at 2.7 um, but the clock and data routes detoured. The lane keeps 5.4 um and its IR miss;
 the grid partition, whose global route at 2.7 um had no overflow and -13.5 ps, takes 2.7 um.
+
+Rebuilds (r24 to r26)
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Router markers
+   * - r24
+     - ltm_lane
+     - global route / extracted before ECO / final after ECO
+     - -155.8 / -117.7 / -845.7
+     - -34.8 / -29.5 / -7.1
+     - 16 after the first route
+   * - r25
+     - ltm_grid
+     - final, sign-off recorded
+     - -15.5 (scan_out[2], sign-off)
+     - +1.3
+     - 0
+   * - r26
+     - ltm_top
+     - clock tree / extracted before ECO
+     - -60.3 / -303.1
+     - - / -88.9
+     - not finished
+
+r25 ended SIGNOFF OPEN with 25 checks passed and two misses listed. In r24 the ECO's repairs reached
+hold +5.0 ps and left setup at -103.7 ps on scan_out[0] only, but the route after them, every net again
+from new guides with overflow allowed, ended at -845.7 ps; that route is the next thing to look at, and
+the lane was not run through sign-off. r26 was built on the lanes' views from r24's first route, with
+the new trunk (lane pins at 215.9 to 217.6 ps and the grid's at 290.1 ps at SS, all partitions'
+registers at 516.2 to 527.0 ps at SS and 326.1 to 361.7 ps at FF); its ECO stage had not finished when
+the round ended.
