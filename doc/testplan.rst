@@ -9,7 +9,8 @@ scoreboard is in turn checked against the reference model. For each run
 ``tests/gen_expected.py`` writes the model's checksums of each output frame and of
 the gain grid after each update to ``tests/cases/NAME.hex``, and the testbench fails
 when its scoreboard disagrees with them. The partitions are tested where they stand
-in the top.
+in the top, and each also has a short testbench of its own for what the top's ports
+cannot show (see "Partition testbenches").
 
 Stimulus is a fixed function of frame, lane, x, y and a seed through xorshift32,
 with flat areas, ramps, isolated highlights and the extremes 0 and 4,095 mixed in.
@@ -52,7 +53,9 @@ Each run is selected with ``+test=NAME``. All runs together must finish in 40 s.
      - finding 2
    * - ``stream``
      - Short and long lines and frames and a ``sof`` in mid-line, on one lane and
-       on all. Checks the output geometry and the FLAGS bits.
+       on all. The last planned frame is also cut on lane 3 in its second line, and a
+       fourth frame completes it, so that every lane pads a frame once and then
+       starts a clean one. Checks the output geometry and the FLAGS bits.
      - finding 3
    * - ``resets``
      - Each reset alone in mid-traffic, both together, both release orders with long
@@ -81,8 +84,11 @@ Each run is selected with ``+test=NAME``. All runs together must finish in 40 s.
      - Every register read at its reset value after both resets, written with random
        data and read back through its width, read at its reset value again after
        ``presetn`` alone, and written with the complement of the random data, so
-       that every stored bit holds both values. One frame then runs with random
-       curves and BLEND 0, so that the output shows the global curve alone.
+       that every stored bit holds both values. A flat frame (lane s at luma
+       960 + 1024 s) then runs with a random global curve at BLEND 0, and its update
+       with FILTER_K 256 turns the gains of every vertex column that sees lane s
+       alone into point 15 + 16 s of a random local curve, which no mean of a mixed
+       frame reaches. A mixed frame at BLEND 128 then shows both curves.
      -
    * - ``counts``
      - Flat dark stripes in the lowest bin at CELL_H 16, so that the blurred counts
@@ -96,7 +102,96 @@ Each run is selected with ``+test=NAME``. All runs together must finish in 40 s.
      - finding 2
 
 Throughout each run the testbench also checks that no port accepts a transfer while
-its domain is in reset, and a watchdog ends a run that hangs.
+its domain is in reset, and a watchdog ends a run that hangs. Without output stalls
+it also checks that ``pix_in_ready`` is low from the second cycle after the input
+transfer that completes a frame's last line until the frame's last output pixel,
+while the lane generates its flush line and the update runs. The first cycle is
+exempt because the registered ready may still let the skid buffer take one more
+pixel. A frame whose last line was padded is not checked, because the skid buffer
+also takes pixels during the padding.
+
+Partition testbenches
+=====================
+
+Each hardened partition also has a testbench of its own, ``tb/ltm_lane_tb.sv`` and
+``tb/ltm_grid_tb.sv``, for behaviour that the top hides: a port rule that the top's
+other blocks never exercise, or a partition input that the top holds constant. Both
+take their expected results from the engine of the top scoreboard
+(``tb/ltm_tb_scoreboard.sv``), which every top run checks against the model's
+checksums. Both check that no port accepts or offers a transfer from the third clock
+edge of a reset (the partitions register their reset pin) and that every valid and
+its data hold until ready. Each run ends with ``BENCH PASS``, or with ``BENCH FAIL``
+and a non-zero exit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - What it does and checks
+   * - ``ltm_lane_tb`` ``+test=frames +lane=1``, and ``+lane=0 +seed=5``
+     - Starts the lane once ``sts_idle`` rises, three 784 x 6 frames with random
+       gains in the grid that the refill responder serves (5 or 6 cycles, in
+       order), new global curves and BLEND between frames, and input gaps and
+       output stalls in the second frame, whose third line is short. Every output
+       pixel and flag is compared with the engine, the evictions of each frame are
+       summed per vertex and compared with the splat's counts and sums, and the
+       status pulses with the stream's events. The curve bus carries random
+       addresses and data in every cycle without a write. ``sts_idle`` must not rise
+       within 128 cycles of the reset, because the 128 accumulator words are
+       cleared one per cycle through one write port.
+   * - ``ltm_lane_tb`` ``+test=drain +lane=3 +seed=2``
+     - Cells of 200 x 2 pixels, a long line, ``acc_ready`` at the partition's
+       slowest legal rate (one eviction in 8 cycles), a reset in mid-frame and a
+       frame after it with stalls.
+   * - ``ltm_grid_tb`` ``+test=traffic``, and ``+seed=3``
+     - Evictions offered on all four ports through the reset and in its first
+       cycle, then two updates of random evictions from each lane's own columns,
+       with updates of one word of the shared columns 4, 8 and 12 from two lanes,
+       one vertex of 250,000 pixels, and a random and then a ramp local curve
+       loaded between bus cycles without a write. The old gains come back 1 to 8
+       cycles after each read, and both gain ports see random ready. Each new gain
+       column is compared with the engine's update of the old banks, every vertex
+       must be read and written once per update, and an idle partition must take
+       an eviction from a lane in any 8 cycles. ``cfg_filter_k`` changes while
+       each update runs, and the update must use the value present with
+       ``cfg_update``.
+   * - ``ltm_grid_tb`` ``+test=resets +seed=2``
+     - A reset in mid-traffic, after which only the evictions taken after it
+       count, and a reset in mid-update, after which the banks stay part written and
+       the next update starts from them.
+
+In every lane run ``pix_in_ready`` must also stay low while the lane may not hunt:
+from the reset until the eighth first-cell refill request after ``cfg_start``, from
+the second cycle after a frame's last input pixel, and while ``sts_swept`` is high.
+The first cycle after the last pixel is exempt because the ready flop may still be
+high. A frame with output stalls is checked only from ``sts_swept``, because its
+skid buffer may still take pixels after the frame.
+
+The rule that the grid partition captures FILTER_K with ``cfg_update`` stands in its
+RTL and not yet in the interface description. At the top FILTER_K cannot change
+during an update, because a commit is copied only before ``cfg_update`` or after the
+update has ended.
+
+``scripts/partition_benches.sh`` builds both testbenches in Verilator without C++
+optimization and makes the runs above. It prints one line per run and a last line
+that starts with ``PASS`` or ``FAIL``, and it exits non-zero on a failed build, on a
+run that fails, exits non-zero, runs past 120 s or prints no ``BENCH PASS``, and on a
+missing tool. ``--rtl DIR`` builds from another copy of the RTL, and ``lane`` or
+``grid`` selects one testbench. With ``--jobs 3`` the whole script takes about 32 s,
+each build about 12 s and each run about a second. Loops stay rolled in the build,
+because the grid testbench's C++ took over a minute to compile with them unrolled.
+CI runs it at the end of the flow's track. The testbenches are
+not in the sign-off configurations, so the ``signoff`` bench and mutant checks do not
+run them.
+
+The script was seen to fail on each mutant that "Mutant survivors" lists as caught
+by a partition testbench, on a ``PATH`` without Verilator (``FAIL
+partition_benches: missing tool: verilator``), on an RTL folder that does not exist,
+and on the older Verilator 5.032 in ``/usr/bin``, which cannot parse the
+scoreboard. It also caught a fault of the testbenches. Verilator's ``$finish``
+returns to its caller, so a passing run went on to print ``BENCH FAIL (0 errors)``
+and reach the ``$fatal`` after it. ``finish_run`` now returns after ``$finish``.
 
 Scripts
 =======
@@ -108,6 +203,9 @@ Scripts
    * - Command
      - What it checks
      - State
+   * - ``scripts/partition_benches.sh``
+     - the lane and grid partition testbenches (see "Partition testbenches")
+     - exists
    * - ``python3 -m pytest tests/test_model.py``
      - each step of the reference model against hand-computed cases, including
        the blur cases of finding 2 and the zero-count rule
@@ -289,6 +387,14 @@ ran all eleven runs on it. With no mutant switched on, all eleven pass.
      - 28 of 30, 2 survivors
      - 19 of 20 (1 proved equivalent), 1 survivor
 
+For the partition testbenches we wrote each survivor that lies in a partition's
+module into a copy of the RTL of its own, outside the repository, as far as the
+text in ``build/signoff/NAME/mutants/mutants.csv`` identifies it, and ran
+``scripts/partition_benches.sh --rtl COPY lane`` (or ``grid``) on it. A mutant of one
+grid port was written into that port alone. Some were also run through the eleven
+top runs. On the unchanged RTL every run passes. The ``signoff`` mutant check does
+not run the partition testbenches, so these results stand only here.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 38 40
@@ -313,43 +419,67 @@ ran all eleven runs on it. With no mutant switched on, all eleven pass.
      - By hand (point 5, bit 3, in the APB copy and in the active copy),
        ``registers`` and ``commit`` catch it. The readback of ``registers`` holds
        every bit of every curve entry at 0 and at 1.
-   * - ``ltm_lane_input``
-     - the frame-start case of the padding state
-     - Taken as the short-frame flag of a ``sof`` that cuts the last line. By
-       hand, with the flag forced, only ``counts`` catches it (FLAGS 0x2500 for
-       0x2100).
+   * - ``ltm_grid_curve``
+     - bit 9 of local curve point 15 stuck at 0 (top's run)
+     - Caught by hand. Of the top runs only ``registers`` catches it (pixel
+       ``989ffffff`` for ``991ffffff``). ``ltm_grid_tb`` ``+test=traffic`` and
+       ``+test=resets`` catch it, ``+test=traffic +seed=3`` does not.
    * - ``ltm_grid_filter``
      - the capture of FILTER_K inverted
-     - Survives. The weight then follows the active FILTER_K in every cycle but
-       the capture cycle. The active FILTER_K changes only at a copy, and no copy
-       falls inside a grid update, so the weight in use is the same. A testbench
-       of the partition that changes ``cfg_filter_k`` during an update would catch
-       it.
+     - Caught by all three ``ltm_grid_tb`` runs (``update 0 vertex (0, 0) bin 0:
+       gain 17574, expected 22253``). The top cannot show it, because the active
+       FILTER_K changes only at a copy and no copy falls inside a grid update.
    * - ``ltm_grid_ingress``
      - the reset value of the port's ready flop inverted (lanes 0 and 2)
-     - Survives. ``accN_ready`` is then high while the partition is in reset, but
-       the lanes leave reset on the same cycle and offer no eviction before. Only a
-       testbench of the partition can offer one then.
-   * - ``ltm_lane_vertex``
-     - the reset values of the start flag and of the waiting flag inverted
-     - Not caught by hand. ``cfg_start`` sets both before either is used.
-   * - ``ltm_lane_prefilter``
-     - the step input of the fresh flag stuck at 1
-     - Not caught by hand. The line buffer then repeats the access of a stalled
-       pixel, which reads or writes the same word with the same data.
+     - Caught for each lane by all three ``ltm_grid_tb`` runs (``acc ready 0100
+       while the partition is in reset``). At the top the lanes leave reset on the
+       same cycle and offer no eviction before, so only a partition testbench can
+       show it.
+   * - ``ltm_lane_curve``
+     - the write of global curve point 44 stuck at 1 (lane's run)
+     - Caught by all three ``ltm_lane_tb`` runs (pixel ``ffffff186`` for
+       ``ffffff182``), whose curve bus carries addresses and data without a write.
    * - ``ltm_lane_input``
      - the reset state code
-     - Taken as a reset into the idle state. Not caught by hand. The lane then
-       skips the wait for its accumulator clear, which ends before the grid
-       partition's clear that the sequencer waits for anyway.
+     - Taken as a reset into the idle state. Caught by all three ``ltm_lane_tb``
+       runs (``sts_idle 3 cycles after the reset, before the accumulator clear``).
+       At the top the lane's clear ends before the grid partition's clear, which
+       the sequencer waits for anyway.
    * - ``ltm_lane_input``
-     - the accept condition of the run state
-     - Open. Its text does not tell which expression it is, and the lane's
-       mutants were not rerun.
+     - ``state_next == RUN`` stuck at 1 in the accept condition (lane 3 in the
+       top's run)
+     - Written into every lane. Caught by all three ``ltm_lane_tb`` runs
+       (``pix_in_ready`` high while the lane clears its accumulator) and by ten of
+       the eleven top runs, which see ``pix_in_ready`` high during the flush line.
+   * - ``ltm_lane_input``
+     - the ``frame_go`` condition of the held state, in the logic of the
+       frame-padding flag (lane 3 in the top's run)
+     - Written into every lane. Survives all three ``ltm_lane_tb`` runs and the
+       eleven top runs. The mutant clears the flag in every held cycle without
+       ``frame_go`` and keeps it on ``frame_go``. The lane
+       registers ``cfg_frame_go``, and a legal pulse comes only after
+       ``sts_sof_held``, so every held state has such a cycle before ``frame_go``
+       and the flag is clear either way. An earlier reading of this survivor, the
+       short-frame flag forced, is caught by ``counts``.
+   * - ``ltm_lane_vertex``
+     - the reset values of the start flag and of the waiting flag inverted
+     - Each survives all three ``ltm_lane_tb`` runs. Neither flag acts while no
+       refill is busy, and ``cfg_start`` sets both before the first request.
+   * - ``ltm_lane_prefilter``
+     - the step input of the fresh flag stuck at 1 (top's run)
+     - Survives all three ``ltm_lane_tb`` runs. The line buffer then repeats the
+       access of a stalled pixel, which reads or writes the same word with the same
+       data.
+   * - ``ltm_lane_prefilter``
+     - the reset term of write half 1's clock-gate enable stuck at 1 (lane's run)
+     - Survives all three ``ltm_lane_tb`` runs. Half 1 then loads in every cycle,
+       but its source changes only on a step, and by our reading of the RTL the
+       word that holds half 1 is written in the cycle after half 1 is captured. We
+       have not proved it equivalent.
    * - ``ltm_top_refill_arbiter``
      - a bit of the word-in-bank difference stuck at 0
      - Open. Which bit was drawn is not known without the top's mutants, and no
-       run was written for it.
+       run was written for it. No partition testbench reaches the top's modules.
    * - ``ltm_top_refill``
      - the reset value of the grid write-full flag inverted
      - Written in by hand it fails 9 of the 11 runs, so the listed survivor is

@@ -65,7 +65,8 @@ partition_mutants() {
   done
 }
 
-# Synthesis of every level, the lane through global placement, then what needs the placed lane.
+# Synthesis of every level, the lane through global placement, then what needs the placed lane, and the
+# partition testbenches, which need only the RTL.
 flow() {
   run "synthesis" make -j "$flow_share" synth
   run "lane placement" make PHYSICAL_THREADS="$flow_share" ltm_lane-place
@@ -73,6 +74,7 @@ flow() {
   run "early ltm_lane" signoff run signoff/ltm_lane.toml -j "$flow_share" --early build/ltm_lane/4_place.odb \
     --out "$out/ltm_lane.early"
   run "floorplan check" make ltm_lane-check-floorplan
+  run "partition benches" scripts/partition_benches.sh --jobs "$flow_share" --out "$out/partition_benches"
 }
 
 # Bench and coverage on the RTL, then early sign-off of the levels that CI judges on their netlists.
@@ -107,7 +109,7 @@ for level in $levels; do
   [ "${CI_MUTANTS:-0}" = 1 ] && order+=("mutants $level")
 done
 order+=("coverage" "synthesis" "lane placement" "own simulation checks" "early ltm_lane" "early ltm_grid"
-  "early ltm_top" "floorplan check" "model tests")
+  "early ltm_top" "floorplan check" "partition benches" "model tests")
 
 passed=0
 failed=0

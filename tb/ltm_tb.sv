@@ -120,6 +120,19 @@ module ltm_tb;
   int gap_length[LANES][$];
   int pause[LANES];                      // cycles left in the current gap
 
+  // Input position of each lane's frame, counted by the rules of normalize(). After the input transfer that
+  // completes a frame's last line, the lane generates its flush line and runs the update before it takes the
+  // next frame, so pix_in_ready must be low until the frame's last output pixel. The ready flop may still be
+  // high in the cycle after that transfer, when the skid buffer can take one more pixel. The rule holds
+  // without output stalls, and not after a padded last line, whose padding the skid buffer also overlaps.
+  int in_x[LANES];
+  int in_y[LANES];
+  bit in_dropping[LANES];
+  bit in_frame[LANES];
+  int out_count[LANES];
+  bit flushing[LANES];
+  int flush_age[LANES];
+
   // Latency and throughput of the workload
   longint latency_min = 64'h7FFFFFFFFFFFFFFF;
   longint latency_max = 0;
@@ -133,6 +146,32 @@ module ltm_tb;
     return stall_state[index];
   endfunction
 
+  function automatic void track_input(int lane, bit [37:0] entry);
+    if (entry[36]) begin
+      in_frame[lane] = 1;
+      in_x[lane] = 0;
+      in_y[lane] = 0;
+      in_dropping[lane] = 0;
+    end
+    if (!in_frame[lane]) return;
+    if (in_dropping[lane]) begin
+      in_dropping[lane] = !entry[37];
+      return;
+    end
+    in_x[lane]++;
+    if (entry[37] || in_x[lane] == active.width) begin
+      bit full_line = in_x[lane] == active.width;
+      in_dropping[lane] = !entry[37] && full_line;
+      in_x[lane] = 0;
+      in_y[lane]++;
+      if (in_y[lane] == active.height) begin
+        in_frame[lane] = 0;
+        flushing[lane] = !stall_mode && full_line && out_count[lane] > 0;
+        flush_age[lane] = 0;
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     for (int s = 0; s < LANES; s++) begin
@@ -143,7 +182,14 @@ module ltm_tb;
       output_entry = {pix_out_eol[s], pix_out_sof[s], pix_out_data[PIXEL_BITS*s +: PIXEL_BITS]};
 
       // Input transfer
+      if (flushing[s]) flush_age[s]++;
+      if (flushing[s] && flush_age[s] >= 2 && pix_in_ready[s]) begin
+        fail($sformatf("lane %0d pix_in_ready high during the flush line, %0d cycles after the last input pixel",
+                       s, flush_age[s]));
+        flushing[s] = 0;
+      end
       if (pix_in_valid[s] && pix_in_ready[s]) begin
+        track_input(s, current[s]);
         accepted[s].push_back(current[s]);
         accept_time[s].push_back(cycle);
         if (current[s][36]) begin
@@ -165,6 +211,11 @@ module ltm_tb;
       out_last[s] = output_entry;
       if (pix_out_valid[s] && pix_out_ready[s]) begin
         produced[s].push_back(output_entry);
+        out_count[s] = output_entry[36] ? 1 : out_count[s] + 1;
+        if (out_count[s] == active.width * active.height) begin
+          out_count[s] = 0;
+          flushing[s] = 0;
+        end
         // The sof pixel waits at the input for the frame start, so it is left out.
         if (measure && accept_time[s].size() > 0) begin
           latency = cycle - accept_time[s].pop_front();
@@ -330,6 +381,9 @@ module ltm_tb;
       produced[s].delete();
       accept_time[s].delete();
       skip_frames[s] = 0;
+      in_frame[s] = 0;
+      out_count[s] = 0;
+      flushing[s] = 0;
     end
   endfunction
 
@@ -518,9 +572,11 @@ module ltm_tb;
   endtask
 
   // FRAMES
-  task automatic send_frame(Scenario scenario, int frame, int lane);
+  // keep >= 0 sends only the first keep entries, so that the next sof cuts the frame.
+  task automatic send_frame(Scenario scenario, int frame, int lane, int keep = -1);
     bit [37:0] entries[$];
     scenario.lane_stream(frame, lane, entries);
+    if (keep >= 0) entries = entries[0:keep-1];
     if (scenario.lag > 0 && lane > 0) begin
       gap_at[lane].push_back(queued[lane] + scenario.a.width);
       gap_length[lane].push_back(scenario.lag * lane);
@@ -531,6 +587,18 @@ module ltm_tb;
 
   task automatic send_all(Scenario scenario, int frame);
     for (int s = 0; s < LANES; s++) send_frame(scenario, frame, s);
+  endtask
+
+  // Lane s at luma 960 + 1024 s in the active geometry
+  task automatic send_flat();
+    for (int s = 0; s < LANES; s++) begin
+      for (int y = 0; y < active.height; y++) begin
+        for (int x = 0; x < active.width; x++) begin
+          source[s].push_back({x == active.width - 1, x == 0 && y == 0, gray(960 + 1024 * s)});
+        end
+      end
+      queued[s] += active.width * active.height;
+    end
   endtask
 
   task automatic wait_frames(int count, int limit = 150_000);
@@ -645,13 +713,27 @@ module ltm_tb;
     wait_frames(scenario.plan.size());
   endtask
 
+  // In the stream run the last planned frame is cut on lane 3 in its second line, and one more frame follows
+  // to complete it, so that lane 3 also pads a frame. Its short line and short frame add to the model's flags.
   task automatic test_stream(Scenario scenario);
+    bit extended = scenario.name == "stream";
+    int last = scenario.plan.size() - 1;
+    bit [31:0] flags = expected_words[1 + 5 * scenario.plan.size()];
     start_engine(scenario.a);
-    foreach (scenario.plan[p]) send_all(scenario, scenario.plan[p].frame);
-    wait_frames(scenario.plan.size());
+    foreach (scenario.plan[p]) begin
+      for (int s = 0; s < LANES; s++) begin
+        send_frame(scenario, scenario.plan[p].frame, s,
+                   (extended && p == last && s == LANES - 1) ? scenario.a.width + 300 : -1);
+      end
+    end
+    if (extended) begin
+      send_all(scenario, scenario.plan[last].frame + 1);
+      flags |= 32'h00005000;
+    end
+    wait_frames(scenario.plan.size() + int'(extended));
     wait_sent();
     repeat (200) @(posedge clk);
-    apb_expect(REG_FLAGS, expected_words[1 + 5 * scenario.plan.size()], 32'h0000FFFF);
+    apb_expect(REG_FLAGS, flags, 32'h0000FFFF);
     apb_write(REG_FLAGS, 32'h0001FFFF);
     apb_expect(REG_FLAGS, 0, 32'h0000FFFF);
   endtask
@@ -1005,6 +1087,7 @@ module ltm_tb;
     bit [31:0] writable[$];
     bit [31:0] compared[$];
     bit [31:0] status;
+    Config local_only;
 
     register_table(address, reset_value, writable, compared);
     fork
@@ -1031,8 +1114,26 @@ module ltm_tb;
       end
     end
 
-    // Random curves in use, global gain alone
-    commit_now(scenario.a);
+    // A flat frame, lane s at luma 960 + 1024 s, shows four points of the random global curve at BLEND 0. Its
+    // update maps the mean of every vertex column that sees lane s alone to the first point of local curve
+    // segment 15 + 16 s, which no mean of the mixed frame reaches, and FILTER_K 256 takes those points as the new
+    // gains. The local curve is the complement of the random one, masked so that these gains do not saturate the
+    // flat levels.
+    local_only = scenario.a.copy();
+    for (int i = 0; i < curve_points; i++) begin
+      local_only.lcurve[i] = ~scenario.a.lcurve[i] & ((i < 16) ? 16'h3FFF : (i < 32) ? 16'h1FFF : 16'h0FFF);
+    end
+    local_only.filter_k = 256;
+    commit_now(local_only);
+    send_flat();
+    wait_frames(1);
+
+    // The mixed frame then runs at BLEND 128, so that both random curves show in its output.
+    apb_write(REG_BLEND, 128);
+    apb_write(REG_CTRL, 1);
+    wait_commit_done();
+    active = local_only.copy();
+    active.blend = 128;
     send_all(scenario, 0);
     wait_frames(1);
   endtask
@@ -1066,6 +1167,9 @@ module ltm_tb;
       queued[s] = 0;
       taken[s] = 0;
       pause[s] = 0;
+      in_frame[s] = 0;
+      out_count[s] = 0;
+      flushing[s] = 0;
     end
     active = new();
     $display("test %s, clk period %0d ps", test_name, period_ps);
