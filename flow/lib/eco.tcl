@@ -40,54 +40,69 @@ proc net_state {} {
   return $state
 }
 
-# The global router gets the same layer adjustment as in the global-route stage, and may leave the same
-# single-track overflow at the RAMs' pin edges; without both it stopped with GRT-0232 on the lane.
-remove_fillers
-set cells_before [cell_state]
-set nets_before [net_state]
+# The swap below and the router's callbacks need the global routes loaded: without them a cell swap
+# stopped the tool (signal 11 in the router's dirty-net callback).
 set_global_routing_layer_adjustment M2-$top_layer 0.15
 global_route -start_incremental -allow_congestion
+set cells_before [cell_state]
+set nets_before [net_state]
 
-# REPAIR
-# Hold is repaired with scan_en and test_mode free, as after the tree, and with a smaller margin, since the
-# parasitics are now the extracted ones. Setup keeps 15 ps, since routing again from new guides moved the
-# grid's worst path from -4.3 to -10.3 ps, and slew keeps 20%, which the grid's 11 misses of up to 41 ps
-# after that route need.
-# Setup repair stops after 100 moves, since the lane's scan_out[0] path, which no move can mend, kept it
-# busy for most of an hour.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -skip_gate_cloning -setup_margin 15 -max_iterations 100
+# SETUP
+# Only threshold swaps, to SLVT on the critical cells. The L and SL cells differ only in their implant
+# layers, so the wires stay as they are.
+repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -setup_margin 10 -max_iterations 200
+
+# HOLD
+# Buffers only where the extracted routes still miss, with scan_en and test_mode free as before.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "6_eco: worst hold slack %.1f ps with scan_en and test_mode free" $hold_worst]
+set rerouted 0
+if {$hold_worst < 0} {
+  remove_fillers
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  set rerouted 1
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -skip_gate_cloning -setup_margin 15 -max_iterations 100
 
-# LEGALIZATION
-# Cells that repair left alone are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Footprint of a cell: its master less the threshold suffix, with its place
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} master
+  return [list $master {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# LEGALIZATION AND ROUTE
+# Only new and moved cells move, and only the nets whose pins changed or whose cells moved or changed
+# size lose their wires. The rest of the routing stays.
+if {$rerouted} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# CHANGED NETS
-# Nets whose pins changed, or whose cells moved or changed size, are counted for the log. The router
-# crashed (signal 11) on a routed lane with only those nets' wires taken off, so every signal wire goes
-# and the router works from the new guides.
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {![dict exists $cells_before $name]} {
+    dict set changed_cells $name 1
+    continue
+  }
+  set before [dict get $cells_before $name]
+  regsub {_ASAP7_75t_(L|R|SL)$} [lindex $before 0] {} master_before
+  if {[list $master_before {*}[lrange $before 1 end]] ne [footprint $inst]} {
     dict set changed_cells $name 1
   }
 }
@@ -107,14 +122,24 @@ foreach net [$block getNets] {
       }
     }
   }
-  incr changed_nets $changed
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$changed} {
+    incr changed_nets
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-puts "6_eco: [dict size $changed_cells] cells new, moved or resized, $changed_nets nets changed"
+puts "6_eco: [dict size $changed_cells] cells new, moved or resized, $changed_nets nets to route again"
 
-# ROUTE
+if {$changed_nets > 0 && !$rerouted} {
+  error "6_eco: threshold swaps changed [dict size $changed_cells] footprints"
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco.congestion.rpt
-source flow/lib/fill_route.tcl
-fill_and_route 6_eco
+if {$rerouted} {
+  source flow/lib/fill_route.tcl
+  fill_and_route 6_eco
+} else {
+  write_db $out/6_eco.odb
+  estimate_parasitics -placement
+  report_stage 6_eco
+}

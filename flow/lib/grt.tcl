@@ -14,12 +14,46 @@ global_route -congestion_iterations 20 -congestion_report_file $reports/6_grt.co
   -allow_congestion
 report_congestion 6_grt
 estimate_parasitics -global_routing
+report_timing_stage 6_grt_before
+report_hold_stage 6_grt_before
+
+# SETUP REPAIR
+# Sizing and threshold swaps only, on the live global routes, so that every changed net is routed again
+# before it is timed. Nets under the RAMs detour by up to 100 um, which placement estimates never show.
+# New buffers are left out here: routed at once they stopped the maze router (GRT-0183) at a RAM's pin
+# edge, and estimated instead they came out up to 900 ps worse once routed.
+# The top has no RAM walls, and its long nets between partitions, which reached 2 ns of slew at global
+# route, are buffered here as well.
+if {$level eq "ltm_top"} {
+  repair_design -slew_margin 20 -cap_margin 10
+}
+repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin 20 -max_iterations 200
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# HOLD REPAIR
+# On the global routes read back as SPEF, with scan_en and test_mode free as after the tree. Hold buffers sit
+# beside their loads, so the placement estimate of their short nets holds once they are routed. On the lane
+# a 5 ps margin left -4.5 ps after the incremental route, hence 10.
+file mkdir $out/grt
+estimate_parasitics -global_routing -spef_file $out/grt/6_grt.spef
+estimate_parasitics -placement
+foreach corner $view_corners {
+  read_spef -corner $corner $out/grt/6_grt_$corner.spef
+}
+global_route -start_incremental -allow_congestion
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental -allow_congestion
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -global_routing
 report_timing_stage 6_grt
 report_hold_stage 6_grt
-
-# NO REPAIR ON GLOBAL ROUTES
-# Each repair buffer reroutes its nets through the overflowed gcells, which took the lane's repair over an
-# hour. Setup and hold were repaired after the tree on placement parasitics, and the final stage reports
-# what the routed database still misses.
 write_db $out/6_grt.odb
-

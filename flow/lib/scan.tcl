@@ -206,6 +206,7 @@ proc stitch_scan_chains {chain_count report_file} {
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
       error "scan: no port pair scan_in/scan_out\[$index\]"
     }
+    set members [end_near_port $members $scan_out]
     set in_net [$scan_in getNet]
     if {$in_net eq "NULL"} {
       set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
@@ -251,6 +252,28 @@ proc stitch_scan_chains {chain_count report_file} {
     error "scan: $index chains stitched, $chain_count wanted"
   }
   puts "scan: $total flops in $chain_count chains"
+}
+
+# The chain's last flop drives scan_out in every mode, so the flop nearest the port is moved to the end.
+# Its output then reaches the port over a short wire, and the chain takes one long hop in shift instead.
+proc end_near_port {members port} {
+  lassign [lrange [$port getFirstPinLocation] 1 2] port_x port_y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $members {
+    if {![is_sync_first_stage [$flop getName]]} {
+      lassign [flop_location $flop] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  set keeper [lindex $members $best]
+  return [concat [lreplace $members $best $best] [list $keeper]]
 }
 
 proc compare_chain_start {first second} {
