@@ -52,33 +52,28 @@ set nets_before [net_state]
 # layers, so the wires stay as they are.
 repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -setup_margin 10 -max_iterations 200
 
-# HOLD
-# Buffers only where the extracted routes still miss, with scan_en and test_mode free as before.
+# SLEW AND HOLD
+# Both with scan_en and test_mode free, since repair leaves constant nets alone and the scan enable's tree
+# is one of the nets that routing took over the slew limit. Buffers go only where the extracted routes
+# still miss.
 unset_case_analysis [get_ports {scan_en test_mode}]
+remove_fillers
+set cells_count [llength [$block getInsts]]
+repair_design -slew_margin 10 -cap_margin 10
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "6_eco: worst hold slack %.1f ps with scan_en and test_mode free" $hold_worst]
-set rerouted 0
 if {$hold_worst < 0} {
-  remove_fillers
   repair_timing -hold -hold_margin 5 -allow_setup_violations
-  set rerouted 1
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+set rerouted [expr {[llength [$block getInsts]] != $cells_count}]
 
-# Footprint of a cell: its master less the threshold suffix, with its place
-proc footprint {inst} {
-  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} master
-  return [list $master {*}[$inst getLocation] [$inst getOrient]]
-}
-
-# LEGALIZATION AND ROUTE
-# Only new and moved cells move, and only the nets whose pins changed or whose cells moved or changed
-# size lose their wires. The rest of the routing stays.
+# LEGALIZATION
+# Only new cells move.
 if {$rerouted} {
   set locked {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -90,19 +85,24 @@ if {$rerouted} {
   check_placement -verbose
 }
 
+# CHANGED NETS
+# Only the nets whose pins changed or whose cells moved or changed size lose their wires. The rest of the
+# routing stays.
+proc footprint {master location orient} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} master
+  return [list $master {*}$location $orient]
+}
+
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
   if {![dict exists $cells_before $name]} {
     dict set changed_cells $name 1
     continue
   }
   set before [dict get $cells_before $name]
-  regsub {_ASAP7_75t_(L|R|SL)$} [lindex $before 0] {} master_before
-  if {[list $master_before {*}[lrange $before 1 end]] ne [footprint $inst]} {
+  if {[footprint [lindex $before 0] [lrange $before 1 2] [lindex $before 3]] ne
+      [footprint [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     dict set changed_cells $name 1
   }
 }
@@ -130,15 +130,25 @@ foreach net [$block getNets] {
   }
 }
 puts "6_eco: [dict size $changed_cells] cells new, moved or resized, $changed_nets nets to route again"
-
 if {$changed_nets > 0 && !$rerouted} {
   error "6_eco: threshold swaps changed [dict size $changed_cells] footprints"
 }
+
+# ROUTE
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco.congestion.rpt
+source flow/lib/fill_route.tcl
 if {$rerouted} {
-  source flow/lib/fill_route.tcl
   fill_and_route 6_eco
 } else {
+  set fill_cells {}
+  foreach vt $repair_vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
   write_db $out/6_eco.odb
   estimate_parasitics -placement
   report_stage 6_eco

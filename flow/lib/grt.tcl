@@ -23,11 +23,14 @@ report_hold_stage 6_grt_before
 # New buffers are left out here: routed at once they stopped the maze router (GRT-0183) at a RAM's pin
 # edge, and estimated instead they came out up to 900 ps worse once routed.
 # The top has no RAM walls, and its long nets between partitions, which reached 2 ns of slew at global
-# route, are buffered here as well.
+# route, are buffered here as well. On a trial of r26's top, sizing alone left the refill queue's paths at
+# -168 ps.
 if {$level eq "ltm_top"} {
   repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -skip_gate_cloning -setup_margin 20 -max_iterations 200
+} else {
+  repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin 20 -max_iterations 200
 }
-repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin 20 -max_iterations 200
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion
