@@ -47,22 +47,32 @@ global_route -start_incremental -allow_congestion
 set cells_before [cell_state]
 set nets_before [net_state]
 
+# SLEW
+# With scan_en and test_mode free, since repair leaves constant nets alone and the scan enable's tree is
+# one of the nets that routing took over the slew limit. It runs ahead of the threshold swaps: after them
+# it stopped on the grid with RSZ-0074, a swapped cell's net having no complete global route.
+# The top adds no buffers here, since a second detailed route of the top takes over two hours; its slew
+# and hold are repaired with buffers at global route.
+set add_buffers [expr {$level ne "ltm_top"}]
+unset_case_analysis [get_ports {scan_en test_mode}]
+remove_fillers
+set cells_count [llength [$block getInsts]]
+if {$add_buffers} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # SETUP
 # Only threshold swaps, to SLVT on the critical cells. The L and SL cells differ only in their implant
 # layers, so the wires stay as they are.
 repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -setup_margin 10 -max_iterations 200
 
-# SLEW AND HOLD
-# Both with scan_en and test_mode free, since repair leaves constant nets alone and the scan enable's tree
-# is one of the nets that routing took over the slew limit. Buffers go only where the extracted routes
-# still miss.
+# HOLD
+# Buffers only where the extracted routes still miss, with scan_en and test_mode free as before.
 unset_case_analysis [get_ports {scan_en test_mode}]
-remove_fillers
-set cells_count [llength [$block getInsts]]
-repair_design -slew_margin 10 -cap_margin 10
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "6_eco: worst hold slack %.1f ps with scan_en and test_mode free" $hold_worst]
-if {$hold_worst < 0} {
+if {$hold_worst < 0 && $add_buffers} {
   repair_timing -hold -hold_margin 5 -allow_setup_violations
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -86,8 +96,9 @@ if {$rerouted} {
 }
 
 # CHANGED NETS
-# Only the nets whose pins changed or whose cells moved or changed size lose their wires. The rest of the
-# routing stays.
+# Nets whose pins changed or whose cells moved or changed size are routed again. With only their wires
+# taken off, the router stopped with signal 11 after track assignment (the grid here, the lane in r21), so
+# when any net changed every wire goes and the router works from the guides.
 proc footprint {master location orient} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} master
   return [list $master {*}$location $orient]
@@ -122,9 +133,11 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed} {
-    incr changed_nets
-    if {[$net getWire] ne "NULL"} {
+  incr changed_nets $changed
+}
+if {$rerouted} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
