@@ -56,7 +56,6 @@ set nets_before [net_state]
 set add_buffers [expr {$level ne "ltm_top"}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 remove_fillers
-set cells_count [llength [$block getInsts]]
 if {$add_buffers} {
   repair_design -slew_margin 10 -cap_margin 10
 }
@@ -76,14 +75,37 @@ if {$hold_worst < 0 && $add_buffers} {
   repair_timing -hold -hold_margin 5 -allow_setup_violations
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-set rerouted [expr {[llength [$block getInsts]] != $cells_count}]
+
+# Footprint of a cell: its master less the threshold suffix, with its place
+proc footprint {master location orient} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} master
+  return [list $master {*}$location $orient]
+}
+
+proc unchanged {inst} {
+  set name [$inst getName]
+  if {![dict exists $::cells_before $name]} {
+    return 0
+  }
+  set before [dict get $::cells_before $name]
+  return [expr {[footprint [lindex $before 0] [lrange $before 1 2] [lindex $before 3]] eq
+    [footprint [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
+}
+
+set rerouted 0
+foreach inst [$block getInsts] {
+  if {![unchanged $inst]} {
+    set rerouted 1
+    break
+  }
+}
 
 # LEGALIZATION
-# Only new cells move.
+# Only new and resized cells move.
 if {$rerouted} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -99,22 +121,10 @@ if {$rerouted} {
 # Nets whose pins changed or whose cells moved or changed size are routed again. With only their wires
 # taken off, the router stopped with signal 11 after track assignment (the grid here, the lane in r21), so
 # when any net changed every wire goes and the router works from the guides.
-proc footprint {master location orient} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} master
-  return [list $master {*}$location $orient]
-}
-
 set changed_cells {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    dict set changed_cells $name 1
-    continue
-  }
-  set before [dict get $cells_before $name]
-  if {[footprint [lindex $before 0] [lrange $before 1 2] [lindex $before 3]] ne
-      [footprint [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    dict set changed_cells $name 1
+  if {![unchanged $inst]} {
+    dict set changed_cells [$inst getName] 1
   }
 }
 set nets_after [net_state]
