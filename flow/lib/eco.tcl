@@ -51,9 +51,10 @@ set nets_before [net_state]
 # With scan_en and test_mode free, since repair leaves constant nets alone and the scan enable's tree is
 # one of the nets that routing took over the slew limit. It runs ahead of the threshold swaps: after them
 # it stopped on the grid with RSZ-0074, a swapped cell's net having no complete global route.
-# The top adds no buffers here, since a second detailed route of the top takes over two hours; its slew
-# and hold are repaired with buffers at global route.
-set add_buffers [expr {$level ne "ltm_top"}]
+# Only the grid adds buffers here. Routed again from new guides, the lane did not converge (366 markers
+# after 9 rounds in r28, 309 at the end in r24), and a second detailed route of the top takes over two
+# hours. Both have their slew and hold repaired at global route instead.
+set add_buffers [expr {$level eq "ltm_grid"}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 remove_fillers
 if {$add_buffers} {
