@@ -15,6 +15,18 @@ foreach corner $view_corners {
 report_timing_stage 6_eco_before
 report_hold_stage 6_eco_before
 
+# Only the grid is repaired here. Routed again from new guides, the lane did not converge (366 markers
+# after 9 rounds in r28, 309 at the end in r24), and a second detailed route of the top takes over two
+# hours. Threshold swaps alone need the global router in incremental mode, whose end then took the wires
+# off 23 of the lane's nets, while without it the swap stopped the tool. The lane and the top have their
+# slew, setup and hold repaired at global route instead, and pass through unchanged.
+if {$level ne "ltm_grid"} {
+  write_db $out/6_eco.odb
+  estimate_parasitics -placement
+  report_stage 6_eco
+  exit
+}
+
 # STATE BEFORE
 # Each cell's master and place, and each net's pins, so that only what repair changes is routed again.
 proc cell_state {} {
@@ -51,15 +63,9 @@ set nets_before [net_state]
 # With scan_en and test_mode free, since repair leaves constant nets alone and the scan enable's tree is
 # one of the nets that routing took over the slew limit. It runs ahead of the threshold swaps: after them
 # it stopped on the grid with RSZ-0074, a swapped cell's net having no complete global route.
-# Only the grid adds buffers here. Routed again from new guides, the lane did not converge (366 markers
-# after 9 rounds in r28, 309 at the end in r24), and a second detailed route of the top takes over two
-# hours. Both have their slew and hold repaired at global route instead.
-set add_buffers [expr {$level eq "ltm_grid"}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 remove_fillers
-if {$add_buffers} {
-  repair_design -slew_margin 10 -cap_margin 10
-}
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # SETUP
@@ -72,7 +78,7 @@ repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -setup_mar
 unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "6_eco: worst hold slack %.1f ps with scan_en and test_mode free" $hold_worst]
-if {$hold_worst < 0 && $add_buffers} {
+if {$hold_worst < 0} {
   repair_timing -hold -hold_margin 5 -allow_setup_violations
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -159,11 +165,21 @@ if {$changed_nets > 0 && !$rerouted} {
 }
 
 # ROUTE
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco.congestion.rpt
 source flow/lib/fill_route.tcl
 if {$rerouted} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco.congestion.rpt
   fill_and_route 6_eco
 } else {
+  set open_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+        [$net getWire] eq "NULL"} {
+      incr open_nets
+    }
+  }
+  if {$open_nets > 0} {
+    error "6_eco: $open_nets nets lost their wires"
+  }
   set fill_cells {}
   foreach vt $repair_vts {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
