@@ -221,3 +221,93 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r13_first_full_pass.rst``
+   * - r21
+     - ltm_lane
+     - tie net flattened, register merging off, ECO trial on r17 (router stopped, signal 11)
+     - -23.3
+     - 
+     - +5.0
+     - 
+     - not run
+     - 
+     - ``r21_closure.rst``
+   * - r22
+     - ltm_lane
+     - clock tree trials on r17's placement (insertion 367 to 378 ps)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``r21_closure.rst``
+   * - r23
+     - ltm_lane, ltm_grid
+     - strap pitch trials, IR and global route
+     - -115.9 to -1,020.8
+     - 
+     - 
+     - up to 3,280
+     - not run
+     - 
+     - ``r21_closure.rst``
+   * - r24
+     - ltm_lane
+     - rebuild; global route / extracted / after the ECO's full re-route
+     - -155.8 / -117.7 / -845.7
+     - -6,913 / -1,314 / -52,632
+     - -34.8 / -29.5 / -7.1
+     - 159
+     - 16 / 309
+     - 
+     - ``r21_closure.rst``
+   * - r25
+     - ltm_grid
+     - rebuild, sign-off recorded (SIGNOFF OPEN)
+     - -15.5
+     - 
+     - +1.3
+     - 
+     - 0
+     - 
+     - ``r21_closure.rst``
+   * - r26
+     - ltm_top
+     - rebuild on r24's views, new trunk; extracted before the ECO
+     - -303.1
+     - -8,980
+     - -88.9
+     - 0
+     - not finished
+     - 
+     - ``r21_closure.rst``
+   * - r27
+     - ltm_lane
+     - repair trials at global route on r24 (best: live-route sizing, SPEF hold)
+     - -106.3
+     - -200
+     - -4.5
+     - 159
+     - not run
+     - 
+     - ``r27_repair_at_global_route.rst``
+   * - r28
+     - ltm_lane
+     - two rebuilds with new chain ends and port buffers (stopped at global route), then r24's placement with repair at global route and the new ECO stage
+     - LANE_WNS
+     - LANE_TNS
+     - LANE_HOLD
+     - 159
+     - LANE_DRC
+     - 
+     - ``r27_repair_at_global_route.rst``
+   * - r29
+     - ltm_grid
+     - rebuild with chain ends beside their pins, repair at global route, ECO; sign-off recorded (SIGNOFF OPEN, slew only)
+     - +0.1
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 
+     - ``r27_repair_at_global_route.rst``

@@ -4,6 +4,19 @@ source flow/lib/corners.tcl
 read_corner_stage 6_route
 set block [ord::get_db_block]
 
+# Only the grid is repaired here. Routed again from new guides, the lane did not converge (366 markers
+# after 9 rounds in r28, 309 at the end in r24), and a second detailed route of the top takes over two
+# hours. Threshold swaps alone need the global router in incremental mode, whose end then took the wires
+# off 23 of the lane's nets, while without it the swap stopped the tool. The lane and the top have their
+# slew, setup and hold repaired at global route instead, and pass through unchanged. Their database is
+# written ahead of extraction, which drops the router's patches (16,744 M2 minimum-area markers).
+if {$level ne "ltm_grid"} {
+  write_db $out/6_eco.odb
+  estimate_parasitics -placement
+  report_stage 6_eco
+  exit
+}
+
 # PARASITICS
 # Repair works on the routed wires, extracted as the final stage does, at both corners.
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
@@ -15,17 +28,6 @@ foreach corner $view_corners {
 report_timing_stage 6_eco_before
 report_hold_stage 6_eco_before
 
-# Only the grid is repaired here. Routed again from new guides, the lane did not converge (366 markers
-# after 9 rounds in r28, 309 at the end in r24), and a second detailed route of the top takes over two
-# hours. Threshold swaps alone need the global router in incremental mode, whose end then took the wires
-# off 23 of the lane's nets, while without it the swap stopped the tool. The lane and the top have their
-# slew, setup and hold repaired at global route instead, and pass through unchanged.
-if {$level ne "ltm_grid"} {
-  write_db $out/6_eco.odb
-  estimate_parasitics -placement
-  report_stage 6_eco
-  exit
-}
 
 # STATE BEFORE
 # Each cell's master and place, and each net's pins, so that only what repair changes is routed again.
