@@ -294,11 +294,11 @@ placed standard-cell and macro area up to r12.
    * - r28
      - ltm_lane
      - two rebuilds with new chain ends and port buffers (stopped at global route), then r24's placement with repair at global route and the new ECO stage
-     - LANE_WNS
-     - LANE_TNS
-     - LANE_HOLD
+     - -127.4
+     - -721
+     - -5.2
      - 159
-     - LANE_DRC
+     - 14
      - 
      - ``r27_repair_at_global_route.rst``
    * - r29

@@ -195,3 +195,43 @@ passed. Setup is +0.13 ps, hold +4.3 ps, and scan_out[2] now passes. Slew is the
 over at SS (364.8 ps at output489/A, the port buffer that g_lane[3].u_ingress/ready_n drives) and 19 at
 FF (up to 326.8 ps, scan enable pins and a wire buffer). The ECO's 10% slew margin did not cover what the
 full route after it added.
+
+Lane sign-off (r28)
+===================
+
+``signoff run signoff/ltm_lane.toml --record`` ran three times on the final lane. The first read 16,744
+M2 minimum-area markers and as many corner-spacing markers: the ECO stage had extracted the database
+before writing it, which drops the router's patches, and it now writes first. The second and third runs
+read the routed lane as it is. The rtl check proves every register, so its r17 row is gone, and the lane's
+clock slew at TT passes. What stays open, each with its row in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r17
+     - r28
+   * - setup, func, SS
+     - -113.4 ps, 65 endpoints
+     - -128.1 ps, 16 endpoints (cfg_height[0]); -1.5 ps at TT
+   * - output setup
+     - -75.9 ps (sts_long_line)
+     - -114.0 ps (scan_out[0])
+   * - hold
+     - -125.6 ps at FF, 286 endpoints
+     - -3.1 ps at FF, 1 endpoint
+   * - port skew
+     - 94 to 102 ps
+     - 57.3 ps at SS, 49.0 ps at FF
+   * - slew at SS
+     - 1,874 to 1,976 pins, 2.59 ns
+     - 279 pins, 715.7 ps
+   * - IR drop, VDD / VSS
+     - 0.86% / 0.97%
+     - 0.67% / 0.98%
+   * - routing, LVS, DRC
+     - clean
+     - 14 markers, 3 shorts, at x 71.8 to 73.0 um, y 0.3 to 13.9 um
+
+The die-area goal (23,793 um2 against the frozen outline's 24,951 um2) is also open: the lane kept its
+floorplan this round.

@@ -7,7 +7,7 @@ built in ASAP7 from three levels: the stripe lane `ltm_lane` (hardened once, pla
 partition `ltm_grid` and the top `ltm_top` with the gain banks, the refill crossbar and the APB registers.
 `LUMA_BINS` is 12, so the block holds 36 SRAM macros.
 
-![Lane after detailed routing](runs/pictures/ltm_lane_final.png)
+![Block after detailed routing (r20)](runs/pictures/ltm_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, integration notes
 in `doc/integration.rst`, the design review in `doc/design_review.rst` and the test plan in
@@ -15,68 +15,76 @@ in `doc/integration.rst`, the design review in `doc/design_review.rst` and the t
 
 ## Targets and results
 
-Figures come from commit 35d114b (RTL frozen at 1901f9a) for the partitions and r19, and from 872e8e8
-for the top's r20. Later commits change documents, records, pending rows and the top's sign-off
-configuration only. Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted
-parasitics of the routed databases unless said otherwise. The SRAM views are typical only, so every
-figure with a macro in its path is an estimate.
+No level is signed off, and this is not a release. Timing is at SS with 5% OCV and 28 ps setup
+uncertainty, 941 ps, on extracted parasitics of the routed databases unless said otherwise. The SRAM views
+are typical only, so every figure with a macro in its path is an estimate. The grid partition's figures
+come from its sign-off run r29 (commit fbc006d), the lane's from r28 and the top's from r20 unless the row
+names a later run; see Status for what each run covers.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid -0.95 ps (2 endpoints), lane -113.4 ps (65 endpoints), top -43.3 ps through the partitions' views (25 endpoints); -113.4 ps flat, the lane's own path | r16, r17, r20 |
-| Hold, every corner and mode | no miss | grid +3.3 ps, lane -125.6 ps at FF (286 endpoints), top -23.8 ps through the views; flat -83.7 ps at SS and -125.6 ps at FF | r16, r17, r20 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off; shift adds presetn to apb_pready at the top, -836 ps against the test bypass's bound | r16, r17, r20 |
+| Main clock, setup | 941 ps at SS | grid +0.13 ps in sign-off; lane -128.1 ps in sign-off (cfg_height[0], 16 endpoints) and -114.0 ps on scan_out[0]; top -43.3 ps through the partitions' views (r20) | r29, r28, r20 |
+| Hold, every corner and mode | no miss | grid +4.3 ps in sign-off; lane -3.1 ps at FF in sign-off (1 endpoint); top -23.8 ps through the views, flat -83.7 ps at SS and -125.6 ps at FF (r20) | r29, r28, r20 |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off; the top's shift-mode path from presetn to apb_pready is removed in the RTL (c2fded9) but not yet timed on a routed top | r29, r20 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
-| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | top trunk 316 to 320 ps at SS; lane mean 314.7 ps, grid mean 241.8 ps from their clk pins at SS | r20, views |
-| Insertion delay, skew (flat) | at most 595 ps, 100 ps | 854.0 ps insertion and 439.7 ps skew at SS, 563.3 and 279.7 ps at FF (r20) | `scripts/own_checks_phys.sh` |
-| Hold buffers | under 10% of cell area | lane 6.11%, grid 2.19%, top 6.04%, block 5.80% | `scripts/own_checks_phys.sh` |
-| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the lane misses its status outputs by 75.9 ps | r17 |
-| Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst`, RTL freeze |
-| SLVT share | at most 25% | 0% (LVT only) | synthesis |
-| Routing layers | partitions M1 to M5, top M1 to M7 | lane clean; grid 34 router markers at its south pins; top routed with no router marker, 20 DRC markers in its GDS where it meets the grid's south pins | r16, r17, r20 |
-| Static IR drop | 2.5% top, 0.5% each partition | grid 0.76%, lane 0.97%, top 8.52% fed at its 16 M9 pins with no bump map | r16, r17, r20 |
-| Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 46,790, grid 18,508, top 32,884 | RTL freeze |
+| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | new trunk: lane pins 215.9 to 217.6 ps, grid pin 290.1 ps at SS (r26); lane tree over its window (r22 trials, 367 to 378 ps mean); lane port skew 57.3 ps against 47.05 ps (r28) | r26, r22, r28 |
+| Insertion delay, skew (flat) | at most 595 ps, 100 ps | 854.0 ps insertion and 439.7 ps skew at SS, 563.3 and 279.7 ps at FF; not yet measured on the new trunk | r20 |
+| Hold buffers | under 10% of cell area | lane 6.11%, grid 2.19%, top 6.04%, block 5.80% | r20 |
+| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; grid ports pass in r29 | r29 |
+| Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst` |
+| SLVT share | at most 25% | SLVT swaps at global route (lane 251 cells) and in the grid's ECO; not yet measured by `scripts/own_checks_phys.sh`, which needs the routed top (0% in r20) | r28, r29 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | grid routed with no marker, DRC and LVS pass (r29); lane 14 router markers in one spot, 3 shorts (r28); top 20 DRC markers where it met the old grid pins (r20) | r29, r28, r20 |
+| Static IR drop | 2.5% top, 0.5% each partition | grid passes (2.7 um straps, r29); lane 0.98% VSS, 0.67% VDD (r28, 5.4 um straps); top 8.52% fed at 16 M9 pins (r20), new bump-fed mesh estimated at 1.72% | r29, r17, r20 |
+| Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,022, grid 18,483, top 32,918 | synthesis |
 | Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
 
 ## Status
 
-No level is signed off, and this is not a release. Figures in the table above come from r16, r17 and
-r20 unless this section gives newer ones.
+Signed off: nothing. Each level's verdict:
+- `ltm_grid`: SIGNOFF OPEN in r29 (commit fbc006d, recorded in `runs/signoff.csv`). 27 checks pass,
+  among them slack, routing, DRC, LVS, IR, equivalence and crossings. Open: slew, 3 pins over 320 ps at
+  SS (364.8 ps worst) and 19 at FF (326.8 ps), listed in `signoff/pending`. The record was made with the
+  ECO script of 01e2b2d; 2b7a860 changes only the legalization of resized cells, of which the grid had none.
+- `ltm_lane`: r28, recorded in `runs/signoff.csv`. 20 checks pass, among them rtl
+  (every register proved, the r17 row is gone), equivalence, gate-level simulation, crossings and coverage.
+  Open, each in `signoff/pending`: setup -128.1 ps (cfg_height[0], 16 endpoints) and scan_out[0]
+  -114.0 ps, hold -3.1 ps at FF (1 endpoint), port skew 57.3 ps against 47.05 ps, slew (279 pins at SS,
+  715.7 ps worst on the configuration nets) and one capacitance pin, IR 0.98%, the die area against the
+  frozen outline, and 14 router markers, all but one in one spot of the south channel, that give 3
+  shorts in LVS and DRC markers. The third sign-off run ended SIGNOFF FAIL only because the routing
+  check's shorts item had no pending row; the row now covers the whole check, and a fourth run was
+  started from this commit.
+- `ltm_top`: rebuilt (r30) on the partitions' global-route views (`make VIEW_SOURCE=6_grt ltm_top-final`)
+  with the new trunk, BUFx6f port buffers, chains ending beside their pins and repair at global route:
+  -337.9 ps and -88.7 ps hold before that repair, -234.6 ps and +2.3 ps after it, no overflow. Its
+  detailed route had not finished at this commit (6,141 markers after 8 rounds), so its sign-off, the
+  flat checks (`scripts/own_checks_phys.sh`) and the block-level figures above are still those of r20.
 
-This round (commits from f4944a1 on, records in `runs/r21_closure.rst`):
-- Grid partition rebuilt and recorded (r25, commit 20cbb78): SIGNOFF OPEN with only two misses,
-  scan_out[2] at -15.5 ps and 2 pins up to 334.8 ps of slew. Routing has no marker, LVS no short, DRC
-  passes, IR passes with 2.7 um straps, setup passes inside the partition, hold +1.3 ps.
-- Lane rebuilt through the new ECO stage (r24): the flow's own report after the ECO's second detailed
-  route reads -845.7 ps setup and -7.1 ps hold, against -155.8 ps after global route and -117.7 ps
-  extracted before the ECO. Routing every net again from new guides under allowed overflow made the
-  timing far worse, so the ECO's route is the open problem; the lane was not run through sign-off.
-- Top rebuilt through detailed route on the lanes' pre-ECO views with the new trunk (lane pins at 216
-  to 218 ps, grid pin 290 ps, registers of all partitions within 11 ps at SS) and the bump-fed mesh;
-  its ECO stage was still running when the round ended, so its final database, sign-off and the flat
-  checks are from r20.
-- Closed at the cause, pending a full run on rebuilt layouts: the lane's 990-load tie net (the
-  compressors are flattened), the 1,116 unproved registers of the lane's rtl check (no register merging;
-  proved on a trial netlist), the shift-mode presetn to apb_pready path (RTL, c2fded9), the grid's
-  south-edge markers and short (r25), the top's chain tracing in `check_floorplan.py`.
-- CI runs in four tracks side by side (about 10 minutes estimated on 15 cores, 15 passed on a fresh
-  clone). The hand-off check (`make handoff-check`) reads every view back and finds the top's own
-  Liberty model optimistic by up to 73.7 ps against flat timing.
+Closed this round (records `runs/r21_closure.rst`, `runs/r27_repair_at_global_route.rst`):
+- Repair at global route: sizing and threshold swaps on the live routes, hold buffers on the routes
+  read back as SPEF. Every variant that added buffers on estimates came out 445 to 1,048 ps worse once
+  routed (r27).
+- ECO stage: threshold swaps for setup keep every wire; buffers for slew and hold are added only where
+  the extracted routes miss, and then every net is routed again from the guides (routing only the
+  changed nets stops the router with signal 11).
+- Scan chains of the grid and the top end beside their scan_out pins (grid scan_out[2] passes).
+- Partition testbenches for the lane and the grid run in CI and kill 6 of the 10 listed mutant
+  survivors written in by hand; 4 stay listed in `doc/testplan.rst` with their reason.
+- Earlier this round: the lane's 990-load tie net, its unproved registers (no register merging), the
+  shift-mode presetn to apb_pready path (c2fded9), the grid's south-edge markers and short.
 
 Open:
-- Lane: timing after the ECO's route, IR (0.97%, kept at 5.4 um straps because closer straps broke its
-  global routes), port skew and clock slew, scan_out[0] (-103.7 ps, the chain's last flop far from its
-  pin).
-- Clock: the lanes' trees stay over their 290 ps window because every clock gate sits at a leaf of the
-  root's tree (r22); flat insertion and skew are from r20 (854.0 and 439.7 ps).
-- Top: final database, sign-off and flat checks on the new partitions; its bump array (54 um pitch)
-  is a requirement on the chip stated in `doc/plan.rst`.
-- The grid's floorplan check fails its pin pitch bar on the west and east edges (one track apart).
-- Mutant survivors listed in `doc/testplan.rst`; new partition-level benches are not yet in.
+- Lane: its clock tree around the line buffers. M4 is its only east-west clock layer and is blocked
+  over them, so clock nets between gaps detour; two rebuilds with other chain ends and port buffers
+  missed hold by 296 to 360 ps at global route (r28). The lane keeps r24's placement. IR 0.98% (r28).
+- Top: detailed route and everything after it on the rebuilt partitions; setup at global route
+  (-234.6 ps); IR on the bump-fed mesh (estimated 1.72%, r20's routed top read 8.52%).
+- Clock: flat insertion and skew, port skew and clock slew are from r20.
+- Release 1.0: not made, since no level is signed off.
 
 ## Building and testing
 
@@ -84,17 +92,18 @@ The test command is `bash .ci/run` from the repository root. It installs its Pyt
 `signoff run --only lock,design,bench` and `--only mutants` for every level, the coverage script, synthesis
 of every level, the flow of `ltm_lane` through global placement, the project's simulation checks (refill
 latency, four-state reset, scan shift on the placed lane), `signoff run --early` on every level, the
-floorplan check and the model's tests, and ends with a line `N passed, N failed`.
+floorplan check, the partition testbenches (`scripts/partition_benches.sh`) and the model's tests, and ends with a
+line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesis of every level into `build/LEVEL/synth.v` |
 | `make LEVEL-place` | floorplan, power grid, scan and global placement of a level (`ltm_top` builds the partitions' views first) |
-| `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route` | clock tree with hold and setup repair, global route, fill and detailed route |
+| `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route` | clock tree with hold and setup repair; global route with setup and hold repair on its routes; fill and detailed route |
 | `make LEVEL-final` | extraction, final database, netlist, SPEF and GDS of a level |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDCs of every level in `build/handoff/` |
 | `make handoff-check` | reads every hand-off view back and times the block's model against flat timing |
-| `make LEVEL-eco` | repair on the routed database's extracted parasitics, then global and detailed route again |
+| `make LEVEL-eco` | on the extracted routes: slew repair and hold buffers (then every net routed again), and threshold swaps for setup, which keep the wires |
 | `make LEVEL-check-floorplan` | holds the placed level to its floorplan and scan targets |
 | `make signoff` | every level to GDS, `signoff run` at every level, then the project's own checks |
 | `scripts/own_checks_sim.sh` | refill latency, four-state reset and scan shift simulations |
