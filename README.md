@@ -18,7 +18,7 @@ in `doc/integration.rst`, the design review in `doc/design_review.rst` and the t
 No level is signed off, and this is not a release. Timing is at SS with 5% OCV and 28 ps setup
 uncertainty, 941 ps, on extracted parasitics of the routed databases unless said otherwise. The SRAM views
 are typical only, so every figure with a macro in its path is an estimate. The grid partition's figures
-come from its sign-off run r29 (commit fbc006d), the lane's from r28 and the top's from r20 unless the row
+come from its sign-off run r29 (commit fbc006d), the lane's from its sign-off run r28 (commit 98ed002) and the top's from r20 unless the row
 names a later run; see Status for what each run covers.
 
 | Target | Limit | Measured | Run |
@@ -49,15 +49,15 @@ Signed off: nothing. Each level's verdict:
   among them slack, routing, DRC, LVS, IR, equivalence and crossings. Open: slew, 3 pins over 320 ps at
   SS (364.8 ps worst) and 19 at FF (326.8 ps), listed in `signoff/pending`. The record was made with the
   ECO script of 01e2b2d; 2b7a860 changes only the legalization of resized cells, of which the grid had none.
-- `ltm_lane`: r28, recorded in `runs/signoff.csv`. 20 checks pass, among them rtl
+- `ltm_lane`: SIGNOFF OPEN in r28 (fourth run, from commit 98ed002, recorded in `runs/signoff.csv`).
+  20 checks pass, among them rtl
   (every register proved, the r17 row is gone), equivalence, gate-level simulation, crossings and coverage.
   Open, each in `signoff/pending`: setup -128.1 ps (cfg_height[0], 16 endpoints) and scan_out[0]
   -114.0 ps, hold -3.1 ps at FF (1 endpoint), port skew 57.3 ps against 47.05 ps, slew (279 pins at SS,
   715.7 ps worst on the configuration nets) and one capacitance pin, IR 0.98%, the die area against the
   frozen outline, and 14 router markers, all but one in one spot of the south channel, that give 3
   shorts in LVS and DRC markers. The third sign-off run ended SIGNOFF FAIL only because the routing
-  check's shorts item had no pending row; the row now covers the whole check, and a fourth run was
-  started from this commit.
+  check's shorts item had no pending row, which now covers the whole check.
 - `ltm_top`: rebuilt (r30) on the partitions' global-route views (`make VIEW_SOURCE=6_grt ltm_top-final`)
   with the new trunk, BUFx6f port buffers, chains ending beside their pins and repair at global route:
   -337.9 ps and -88.7 ps hold before that repair, -234.6 ps and +2.3 ps after it, no overflow. Its
