@@ -48,7 +48,8 @@ Signed off: nothing. Each level's verdict:
 - `ltm_grid`: SIGNOFF OPEN in r29 (commit fbc006d, recorded in `runs/signoff.csv`). 27 checks pass,
   among them slack, routing, DRC, LVS, IR, equivalence and crossings. Open: slew, 3 pins over 320 ps at
   SS (364.8 ps worst) and 19 at FF (326.8 ps), listed in `signoff/pending`. The record was made with the
-  ECO script of 01e2b2d; 2b7a860 changes only the legalization of resized cells, of which the grid had none.
+  ECO script of 01e2b2d; rerun with the script of 606954f, the stage gave the same final database (the
+  GDS stage found its inputs unchanged).
 - `ltm_lane`: SIGNOFF OPEN in r28 (fourth run, from commit 98ed002, recorded in `runs/signoff.csv`).
   20 checks pass, among them rtl
   (every register proved, the r17 row is gone), equivalence, gate-level simulation, crossings and coverage.
