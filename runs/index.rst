@@ -311,3 +311,13 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r27_repair_at_global_route.rst``
+   * - r30
+     - ltm_top
+     - rebuild on the partitions' global-route views; global route after repair; detailed route not finished
+     - -234.6
+     - -3,185
+     - +2.3
+     - 0
+     - 2,517 (round 14)
+     - 
+     - ``r27_repair_at_global_route.rst``

@@ -235,3 +235,31 @@ clock slew at TT passes. What stays open, each with its row in ``signoff/pending
 
 The die-area goal (23,793 um2 against the frozen outline's 24,951 um2) is also open: the lane kept its
 floorplan this round.
+
+Top rebuild (r30)
+=================
+
+The top was rebuilt with ``make VIEW_SOURCE=6_grt ltm_top-final``, on the partitions' views from their
+global-route databases, so that it could start before they were routed. A trial of the new global-route
+stage on r26's top had stayed at -168 ps with sizing alone, so the top also buffers for slew and setup
+there: 845 buffers in 453 nets, 318 cells resized, 1,714 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's own figures)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - after the tree
+     - -53.1
+     - -5.5
+   * - global route, before repair
+     - -337.9
+     - -88.7
+   * - global route, after repair
+     - -234.6
+     - +2.3
+
+Detailed routing started from 54,212 markers and was at 2,517 after 14 rounds, over three and a half
+hours, when this record was written. The top was not finished, and its sign-off, flat timing and IR on
+the bump-fed mesh were not run. A top for hand-off must be built again on the partitions' final views.
