@@ -62,7 +62,7 @@ Signed off: nothing. Each level's verdict:
 - `ltm_top`: rebuilt (r30) on the partitions' global-route views (`make VIEW_SOURCE=6_grt ltm_top-final`)
   with the new trunk, BUFx6f port buffers, chains ending beside their pins and repair at global route:
   -337.9 ps and -88.7 ps hold before that repair, -234.6 ps and +2.3 ps after it, no overflow. Its
-  detailed route had not finished at this commit (6,141 markers after 8 rounds), so its sign-off, the
+  detailed route had not finished at this commit (2,517 markers after 14 rounds, r30), so its sign-off, the
   flat checks (`scripts/own_checks_phys.sh`) and the block-level figures above are still those of r20.
 
 Closed this round (records `runs/r21_closure.rst`, `runs/r27_repair_at_global_route.rst`):
