@@ -203,6 +203,95 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 135
 estimate_parasitics -placement
 
+# GATED BRANCHES
+# The tree builder gives each gated branch its own subtree below the gate and counts the gate as a leaf, so
+# the registers behind the crossbar's and the write path's gates arrive up to 150 ps after the rest, and
+# the shift paths into them need hundreds of hold buffers. A gate whose registers arrive more than 25 ps
+# after the own tree's mean at SS is moved up the tree, one buffer level at a time, while that helps.
+proc gated_registers {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival_ss {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    if {[dict exists $arrivals clk SS]} {
+      set total [expr {$total + [sta::time_sta_ui [dict get $arrivals clk SS]]}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $total / $count : 0.0}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set own_mean [mean_clock_arrival clk SS]
+set lifted 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set sinks [gated_registers $gated_net]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set late [expr {[mean_arrival_ss $sinks] - $own_mean}]
+  set moves 0
+  while {$late > 25.0 && $moves < 3} {
+    set net [$clock_pin getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    estimate_parasitics -placement
+    set new_late [expr {[mean_arrival_ss $sinks] - $own_mean}]
+    if {$new_late >= $late} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set late $new_late
+    incr moves
+    incr lifted
+  }
+}
+puts [format "top: %d gate moves up the own tree, own mean %.1f ps at SS" $lifted $own_mean]
+
 # BALANCE
 # Called once the RAMs hang on the own tree. A partition's registers see its pin arrival plus the insertion
 # that its view records. Buffers go in ahead of the early pins until every partition's registers arrive

@@ -103,6 +103,9 @@ set spine_high [expr {$spine_top / $height}]
 edge_pins left $spine_low $spine_high {clk rst_n}
 edge_pins bottom [expr {($grid_x) / $width}] 0.98 {pclk presetn apb_* scan_* test_mode}
 
-set placement_density 0.70
+# The placer's target density. At 0.70 (r30) the spine's busiest 10 um bins held 86% cells after placement and
+# 95 to 97% once the tree's and the repairs' buffers were in, and detailed routing began with 54,212
+# markers, against the lane's 16,672 at 0.62; 0.60 leaves room for those buffers.
+set placement_density 0.60
 set scan_chains 8
 set top_routing_layer M7
