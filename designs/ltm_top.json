@@ -61,7 +61,8 @@
       "+test=geometry",
       "+test=sof_skew",
       "+test=registers",
-      "+test=counts"
+      "+test=counts",
+      "+test=banks"
     ]
   },
   "spec": "doc/plan.rst",

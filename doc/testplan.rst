@@ -22,6 +22,8 @@ Testbench runs
 ==============
 
 Each run is selected with ``+test=NAME``. All runs together must finish in 40 s.
+They do not at present: in the last ``signoff`` bench check of ``ltm_top`` on three
+cores the twelve runs took 43 s in all, of which ``banks`` took 1.8 s.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +102,14 @@ Each run is selected with ``+test=NAME``. All runs together must finish in 40 s.
        of frame 1 is bright and slices bins that frame 0 left empty, through a
        local curve that changes by 128 per step of the mean.
      - finding 2
+   * - ``banks``
+     - Mixed frames of 784 x 4 on all lanes over two frames, with a steep local
+       curve, BLEND 256 and FILTER_K 160, so that the update blends the old gains
+       that it reads from the banks into the new ones. A column that starts in bank
+       6 or 7 wraps into the next address of banks 0 and 1. Each hand-written
+       mutant of the arbiter's word-in-bank difference that changes a bank access,
+       in a lane refill, a grid read or a grid write, changes pixels of frame 1.
+     -
 
 Throughout each run the testbench also checks that no port accepts a transfer while
 its domain is in reset, and a watchdog ends a run that hangs. Without output stalls
@@ -293,7 +303,8 @@ sets the cores (4).
      - 518 (98.9%)
      - 90%
 
-These figures come from the eleven runs listed above. The build takes about 3
+These figures come from the twelve runs listed above. Adding ``banks`` left them
+unchanged. The build takes about 3
 minutes on 4 cores of a loaded machine and the runs 10 to 15 s, so coverage adds
 about 3.5 minutes to CI.
 
@@ -395,6 +406,14 @@ grid port was written into that port alone. Some were also run through the eleve
 top runs. On the unchanged RTL every run passes. The ``signoff`` mutant check does
 not run the partition testbenches, so these results stand only here.
 
+The rows of ``ltm_lane_input`` (``frame_go``), ``ltm_lane_vertex``,
+``ltm_lane_prefilter`` and ``ltm_top_refill_arbiter`` were taken up again later. We
+wrote each of the lane's mutants into a copy of the RTL and ran
+``scripts/partition_benches.sh --rtl COPY lane`` on it once more, and each still
+passes all three runs. Where we take a mutant to be equivalent we tried to prove it
+(see "Equivalence proofs"). For the arbiter we wrote the ``banks`` run (see
+"Word-in-bank difference").
+
 .. list-table::
    :header-rows: 1
    :widths: 22 38 40
@@ -457,29 +476,41 @@ not run the partition testbenches, so these results stand only here.
      - Written into every lane. Survives all three ``ltm_lane_tb`` runs and the
        eleven top runs. The mutant clears the flag in every held cycle without
        ``frame_go`` and keeps it on ``frame_go``. The lane
-       registers ``cfg_frame_go``, and a legal pulse comes only after
-       ``sts_sof_held``, so every held state has such a cycle before ``frame_go``
-       and the flag is clear either way. An earlier reading of this survivor, the
-       short-frame flag forced, is caught by ``counts``.
+       registers ``cfg_frame_go``, and a legal pulse comes only while
+       ``sts_sof_held`` is high, so every held state has such a cycle before
+       ``frame_go`` and the flag is clear either way. Proved equivalent under that
+       rule. Without the rule the proof's setup finds a difference on
+       ``step_generated``, so a testbench could show the mutant only with an
+       illegal pulse. An earlier reading of this survivor, the short-frame flag
+       forced, is caught by ``counts``.
    * - ``ltm_lane_vertex``
      - the reset values of the start flag and of the waiting flag inverted
      - Each survives all three ``ltm_lane_tb`` runs. Neither flag acts while no
        refill is busy, and ``cfg_start`` sets both before the first request.
+       Proved equivalent, each alone and both together.
    * - ``ltm_lane_prefilter``
      - the step input of the fresh flag stuck at 1 (top's run)
      - Survives all three ``ltm_lane_tb`` runs. The line buffer then repeats the
        access of a stalled pixel, which reads or writes the same word with the same
-       data.
+       data. Proved equivalent, with the line buffers modelled as in
+       "Equivalence proofs".
    * - ``ltm_lane_prefilter``
      - the reset term of write half 1's clock-gate enable stuck at 1 (lane's run)
      - Survives all three ``ltm_lane_tb`` runs. Half 1 then loads in every cycle,
        but its source changes only on a step, and by our reading of the RTL the
-       word that holds half 1 is written in the cycle after half 1 is captured. We
-       have not proved it equivalent.
+       word that holds half 1 is written in the cycle after half 1 is captured,
+       except at the start of a frame. There the step at x = 1 of line 0 writes
+       word W / 2 - 2 from the pipeline's flush pixels, and with W a multiple of
+       4 the mutant writes pixel W + 2 into it where the RTL writes W + 1. That
+       word is read once in line 0, whose output is not valid, and written again
+       at x = 1 of line 1 before it is read for a valid pixel. Undecided: a proof
+       needs the line buffer's contents, and we have not made one.
    * - ``ltm_top_refill_arbiter``
      - a bit of the word-in-bank difference stuck at 0
-     - Open. Which bit was drawn is not known without the top's mutants, and no
-       run was written for it. No partition testbench reaches the top's modules.
+     - Which bit, bank and requester were drawn is not known. Every instance
+       that changes a bank access is caught by ``banks``, and the others,
+       among them bit 2 everywhere, are proved equivalent (see "Word-in-bank
+       difference").
    * - ``ltm_top_refill``
      - the reset value of the grid write-full flag inverted
      - Written in by hand it fails 9 of the 11 runs, so the listed survivor is
@@ -492,6 +523,134 @@ With the two runs added, the order in which ``signoff`` tries the runs put
 CPU time. They counted as caught, but the grid's mutants took 820 s against 314 s
 before, on a loaded machine. ``sof_skew`` now waits at most 100,000 cycles at each
 step and fails those mutants itself, and the grid's mutants took 339 s.
+
+Word-in-bank difference
+-----------------------
+
+Word w of a vertex column lies in bank (f + w) mod 8, where f is the column's first
+bank. For each of the six requesters (four lanes, the grid read and the grid write,
+in that order) and each bank b, the arbiter forms the 3-bit difference w = b - f. It
+adds 1 to the bank address when f + w > 7, so that a column that wraps past bank 7
+reads its wrapped words one address higher, and for the grid write it registers w
+to select the word that bank b is given. That makes 48 differences of 3 bits. A
+column has three words, so w is at most 2 in every bank that the column occupies,
+and bit 2 is 0 wherever w is used. Bit k stuck at 0 takes 2^k off w, which undoes
+the wrap only in the banks below 2^k. So a reader's bit 0 matters in bank 0 alone
+and its bit 1 in banks 0 and 1, while the grid write's bits 0 and 1 change the word
+selected in every bank.
+
+We wrote the stuck bit by hand into a copy of the RTL, selected at run time by
+requester, bank and bit, and ran ``banks`` on every instance that changes a bank
+access. The eleven earlier runs catch each of these too (``sof_skew`` or ``blur``
+first, in the order we tried), so the listed survivor was one of the instances
+that change nothing, or it came from an earlier RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 12 46
+
+   * - Bit
+     - Instances that change a bank access
+     - Caught
+     - Run and first failing message
+   * - 0
+     - 13: bank 0 of each reader, every bank of the grid write
+     - 13 of 13
+     - ``banks``, with the bit stuck in all 48 differences at once: ``frame 1
+       lane 0 pixel (0, 0): got eol 0 sof 1 2e0bc9682, expected eol 0 sof 1
+       2cfb8465c``
+   * - 1
+     - 18: banks 0 and 1 of each reader, every bank of the grid write
+     - 18 of 18
+     - ``banks``, all at once: ``frame 1 lane 0 pixel (0, 0): got eol 0 sof 1
+       5b3fffce7, expected eol 0 sof 1 2cfb8465c``
+   * - 2
+     - none
+     - no
+     - Survives ``banks`` and the eleven other runs, stuck in all 48 differences
+       at once. Proved equivalent.
+
+The 113 instances that change nothing (bit 2 of all 48 differences, bit 0 of the
+readers in banks 1 to 7 and bit 1 of the readers in banks 2 to 7) are proved
+equivalent in one proof, in which the stuck instance is a free constant limited to
+that set. Limited instead to the other 31 instances, the same setup finds a
+difference in a bank's write data at step 4.
+
+Equivalence proofs
+------------------
+
+Each proof runs SymbiYosys in ``prove`` mode (k-induction in ``yosys-smtbmc`` with
+Yices, depth 3 or 4) on the module that holds the mutant, with the modules around
+it that the argument needs. The unchanged RTL and a copy with the mutant written in
+get the same inputs and start from the same state, and the proof asserts that every
+output and every pair of twin registers are equal, except the registers named in
+the table. For those it asserts lemmas that hold in both copies, which the same
+induction proves. Macros are cut out. Their pins are compared as the macro model
+uses them (enable and write, the address when enabled, the write data when
+writing), and both copies read the same data, except in the fresh flag's proof
+(see below). Clock gates are taken as clock enables, ``scan_en`` is
+held low, and the reset is asserted in the first two cycles and free after them. A
+result counts only when both the base case and the induction step pass. Each setup
+that gave a proof was also run on a mutant that is not equivalent and gave a
+difference. The proof scripts are not in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 36 22
+
+   * - Mutant
+     - Proved on
+     - Registers left free, lemmas and rules
+     - Result
+   * - word-in-bank bit stuck at 0, the 113 instances above
+     - ``ltm_top_refill`` (lane queues, grid buffers, arbiter, crossbar)
+     - the arbiter's address and word registers; each queue's candidate, and
+       the grid read and write buffers while they hold a request, have a bank
+       set that matches their first bank
+     - proved, about 60 s
+   * - start flag reset value inverted
+     - ``ltm_lane_vertex``
+     - ``starting``; the copies agree on it while ``busy``
+     - proved, 3 s
+   * - waiting flag reset value inverted
+     - ``ltm_lane_vertex``
+     - ``waiting`` and ``wait_count``; the copies agree on both while ``busy``
+     - proved, 2 s, and 3 s with both flags inverted
+   * - ``frame_go`` condition of the held state
+     - ``ltm_lane_input`` with the lane's ``cfg_frame_go`` flop
+     - ``pad_frame``; the copies agree on it outside the hunt and held states,
+       and the mutant's is 0 in a held state while ``frame_go`` is high;
+       ``sts_sof_held`` is high exactly in the held state. Rule:
+       ``cfg_frame_go`` only while ``sts_sof_held`` is high.
+     - proved, 1 s; without the rule a difference on ``step_generated`` at
+       step 18
+   * - fresh flag step input stuck at 1
+     - ``ltm_lane_input`` with ``ltm_lane_prefilter``, line buffers modelled
+       in the proof
+     - ``fresh``, ``read_pending`` and the column clock-gate latches; the
+       mutant's flags are high where the RTL's are; a stalled write has
+       already written its word, and a stalled read has already captured it
+     - proved, about 30 s (depth 4)
+   * - write half 1's clock-gate enable stuck at 1
+     - none
+     - the line buffer's contents differ for part of a frame
+     - undecided, no proof made
+
+For the fresh flag the mutant makes more line-buffer accesses than the RTL, so the
+proof keeps one memory per line buffer, written by the RTL's writes. It asserts
+that the mutant makes every write of the RTL in the same cycle and that each other
+write of the mutant stores the data that its word already holds, so that the
+mutant's line buffers hold the same data as this memory. Each copy reads the
+memory when its macro was enabled in the cycle before. Otherwise the model's read
+data are unknown, and the proof takes the other copy's data, or one free value in
+both copies when neither was enabled.
+
+The seen-to-fail runs were these. For the vertex, a copy that sets the start flag
+on every launch gives a difference on ``refill_done`` at step 7 of a bounded run
+(and the lemma fails at step 3). The ``frame_go`` and word-in-bank cases are given
+above. For the fresh flag, a copy with ``fresh <= ~step`` breaks the access
+check at step 9, and the plain twin comparison of the mutant fails at step 3 on
+``fresh`` itself.
 
 Own checks
 ==========

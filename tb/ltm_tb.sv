@@ -1179,7 +1179,7 @@ module ltm_tb;
       "workload": test_workload(scenario);
       "stalls": test_frames(scenario, 1);
       "evict_burst": test_frames(scenario, 0);
-      "blur": test_frames(scenario, 0);
+      "blur", "banks": test_frames(scenario, 0);
       "stream", "counts": test_stream(scenario);
       "resets": test_resets(scenario);
       "commit": test_commit(scenario);

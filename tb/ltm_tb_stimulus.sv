@@ -275,6 +275,13 @@ package ltm_tb_stimulus;
         s.a = geometry(minimum_cell, 2, 4, 0, 128, "noise_b", "noise_a");
         s.add(0);
       end
+      // FILTER_K 160 keeps part of the old gains in the update, so the grid's reads count as well as its writes
+      // and the lanes' refills.
+      "banks": begin
+        s.seed = 131;
+        s.a = geometry(minimum_cell, 2, 4, 256, 160, "steep", "unity");
+        s.add(0); s.add(1);
+      end
       "counts": begin
         s.pattern = "flat";
         s.seed = 123;

@@ -179,6 +179,8 @@ def scenarios(bins):
                          plan=steps(0, 2)),
         "registers": dict(pattern="mixed", seed=111, A=geometry(cell, 2, 4, 0, 128, "noise_b", "noise_a"),
                           plan=steps(0)),
+        "banks": dict(pattern="mixed", seed=131, A=geometry(cell, 2, 4, 256, 160, "steep", "unity"),
+                      plan=steps(0, 1)),
         "counts": dict(pattern="flat", seed=123, A=geometry(cell, 16, 16, 256, 256, "saw", "unity"),
                        plan=steps(0, 1)),
     }
