@@ -4,13 +4,12 @@ source flow/lib/corners.tcl
 read_corner_stage 6_route
 set block [ord::get_db_block]
 
-# Only the grid is repaired here. Routed again from new guides, the lane did not converge (366 markers
-# after 9 rounds in r28, 309 at the end in r24), and a second detailed route of the top takes over two
-# hours. Threshold swaps alone need the global router in incremental mode, whose end then took the wires
-# off 23 of the lane's nets, while without it the swap stopped the tool. The lane and the top have their
-# slew, setup and hold repaired at global route instead, and pass through unchanged. Their database is
-# written ahead of extraction, which drops the router's patches (16,744 M2 minimum-area markers).
-if {$level ne "ltm_grid"} {
+# The lane passes through unchanged. Routed again from new guides it did not converge (366 markers after
+# 9 rounds in r28, 309 at the end in r24), and threshold swaps alone need the global router in incremental
+# mode, whose end then took the wires off 23 of its nets, while without it the swap stopped the tool. Its
+# slew, setup and hold are repaired at global route instead. The database is written ahead of extraction,
+# which drops the router's patches (16,744 M2 minimum-area markers).
+if {$level eq "ltm_lane"} {
   write_db $out/6_eco.odb
   estimate_parasitics -placement
   report_stage 6_eco
