@@ -216,6 +216,10 @@ Scripts
    * - ``scripts/partition_benches.sh``
      - the lane and grid partition testbenches (see "Partition testbenches")
      - exists
+   * - ``python3 scripts/formal/prove_mutants.py``
+     - the equivalence proofs of mutant survivors and their checks on mutants
+       that are not equivalent (see "Equivalence proofs"), in CI
+     - exists
    * - ``python3 -m pytest tests/test_model.py``
      - each step of the reference model against hand-computed cases, including
        the blur cases of finding 2 and the zero-count rule
@@ -572,85 +576,159 @@ that change nothing, or it came from an earlier RTL.
 
 The 113 instances that change nothing (bit 2 of all 48 differences, bit 0 of the
 readers in banks 1 to 7 and bit 1 of the readers in banks 2 to 7) are proved
-equivalent in one proof, in which the stuck instance is a free constant limited to
-that set. Limited instead to the other 31 instances, the same setup finds a
-difference in a bank's write data at step 4.
+equivalent in one proof, ``word_in_bank_no_change`` (see "Equivalence proofs"). Its
+diff gives the arbiter and ``ltm_top_refill`` three inputs that select a requester,
+a bank and a bit, and sticks the selected bit only when the selection is one of the
+113. The proof holds the three inputs at a free constant. With the other 31
+instances in the diff instead (``word_in_bank_change``), the same setup finds a
+difference in the write data of bank 7 at step 4.
 
 Equivalence proofs
 ------------------
 
-Each proof runs SymbiYosys in ``prove`` mode (k-induction in ``yosys-smtbmc`` with
-Yices, depth 3 or 4) on the module that holds the mutant, with the modules around
-it that the argument needs. The unchanged RTL and a copy with the mutant written in
+``python3 scripts/formal/prove_mutants.py`` reruns every proof of this section and
+every check that a proof's setup can fail. Each mutant is a unified diff against
+``rtl/`` in ``tests/cases/mutants/``. ``scripts/formal/proofs.toml`` gives each proof
+its diff, its setup, its mode and depth and the outcome it must have. For each proof
+the script copies ``rtl/`` to ``build/formal/NAME/`` and applies the diff there with
+``patch`` and no fuzz. Every module of the changed files, and of the file of the
+module under proof, is renamed to ``MODULE_mutant`` in the copy, so that Yosys can
+read the unchanged RTL and the mutant side by side and flatten both into one pair.
+
+Each proof runs SymbiYosys (``yosys-smtbmc`` with Yices) on the module that holds the
+mutant, with the modules around it that the argument needs. An equivalence is proved
+by k-induction in ``prove`` mode at depth 3 or 4. The unchanged RTL and the mutant
 get the same inputs and start from the same state, and the proof asserts that every
-output and every pair of twin registers are equal, except the registers named in
-the table. For those it asserts lemmas that hold in both copies, which the same
-induction proves. Macros are cut out. Their pins are compared as the macro model
-uses them (enable and write, the address when enabled, the write data when
-writing), and both copies read the same data, except in the fresh flag's proof
-(see below). Clock gates are taken as clock enables, ``scan_en`` is
-held low, and the reset is asserted in the first two cycles and free after them. A
-result counts only when both the base case and the induction step pass. Each setup
-that gave a proof was also run on a mutant that is not equivalent and gave a
-difference. The proof scripts are not in the repository.
+output and every pair of twin registers are equal, except the registers named in the
+table. For those it asserts lemmas that hold in both copies, which the same induction
+proves. Macros are cut out. Their pins are compared as the macro model uses them
+(enable and write, the address when enabled, the write data when writing), and both
+copies read the same data, except in the fresh flag's proof (see below). Clock gates
+are taken as clock enables, ``scan_en`` is held low, and the reset is asserted in the
+first two cycles and free after them. An input that only the mutant has is held at a
+free constant. A result counts only when both the base case and the induction step
+pass. Each proof also has a check, run in ``bmc`` mode, that its setup can fail. The
+check takes a mutant that is not equivalent under the same setup, or the proof's own
+mutant without the rule, lemmas or free registers that the proof needs, and must
+give a counterexample.
+
+The script prints one line per proof, which starts with ``PASS`` or ``FAIL`` and
+gives the proof's name, its outcome and its time. The outcome is ``proved
+equivalent``, ``counterexample at step N on SIGNAL``, naming the first assertion that
+fails, or ``undecided``. The last line starts with ``PASS prove_mutants`` or ``FAIL
+prove_mutants``, and the script exits with 1 when any proof misses its outcome. An
+undecided proof, a time-out (900 s per proof, ``--timeout``), a diff that does not
+apply or changes a file the proof does not read, a failed netlist, a crash and a
+missing tool (``yosys``, ``sby``, ``yosys-smtbmc``, ``yices-smt2``, ``patch``) all
+fail. Names on the command line select proofs, and ``--expect NAME=equivalent`` (or
+``=counterexample``) replaces a proof's expected outcome. ``--jobs`` sets the number
+of solver processes (3). A ``prove`` run counts as two, because it checks the base
+case and the induction step at once. With three jobs the whole script took 128 s on a
+loaded machine (load average about 16 on 15 cores), and 125 s in a fresh clone. CI
+does not run it. The times below come from the 128 s run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 36 22
+   :widths: 22 20 36 22
 
-   * - Mutant
+   * - Proof and mutant
      - Proved on
      - Registers left free, lemmas and rules
      - Result
-   * - word-in-bank bit stuck at 0, the 113 instances above
+   * - ``word_in_bank_no_change``, word-in-bank bit stuck at 0, the 113 instances
+       above
      - ``ltm_top_refill`` (lane queues, grid buffers, arbiter, crossbar)
-     - the arbiter's address and word registers; each queue's candidate, and
-       the grid read and write buffers while they hold a request, have a bank
-       set that matches their first bank
-     - proved, about 60 s
-   * - start flag reset value inverted
+     - The arbiter's address and word registers. Each queue's candidate, and the
+       grid read and write buffers while they hold a request, have a bank set that
+       matches their first bank.
+     - proved, 77 s
+   * - ``vertex_starting_reset``, start flag reset value inverted
      - ``ltm_lane_vertex``
-     - ``starting``; the copies agree on it while ``busy``
+     - ``starting``. The copies agree on it while ``busy``.
      - proved, 3 s
-   * - waiting flag reset value inverted
+   * - ``vertex_waiting_reset``, waiting flag reset value inverted
      - ``ltm_lane_vertex``
-     - ``waiting`` and ``wait_count``; the copies agree on both while ``busy``
-     - proved, 2 s, and 3 s with both flags inverted
-   * - ``frame_go`` condition of the held state
+     - ``waiting`` and ``wait_count``. The copies agree on both while ``busy``.
+     - proved, 4 s
+   * - ``vertex_both_reset``, both reset values inverted
+     - ``ltm_lane_vertex``
+     - the registers and lemmas of the two rows above
+     - proved, 4 s
+   * - ``input_frame_go_held``, ``frame_go`` condition of the held state
      - ``ltm_lane_input`` with the lane's ``cfg_frame_go`` flop
-     - ``pad_frame``; the copies agree on it outside the hunt and held states,
-       and the mutant's is 0 in a held state while ``frame_go`` is high;
-       ``sts_sof_held`` is high exactly in the held state. Rule:
-       ``cfg_frame_go`` only while ``sts_sof_held`` is high.
-     - proved, 1 s; without the rule a difference on ``step_generated`` at
-       step 18
-   * - fresh flag step input stuck at 1
-     - ``ltm_lane_input`` with ``ltm_lane_prefilter``, line buffers modelled
-       in the proof
-     - ``fresh``, ``read_pending`` and the column clock-gate latches; the
-       mutant's flags are high where the RTL's are; a stalled write has
-       already written its word, and a stalled read has already captured it
-     - proved, about 30 s (depth 4)
+     - ``pad_frame``. The copies agree on it outside the hunt and held states, and
+       the mutant's is 0 in a held state while ``frame_go`` is high.
+       ``sts_sof_held`` is high exactly in the held state. Rule: ``cfg_frame_go``
+       only while ``sts_sof_held`` is high.
+     - proved, 1 s
+   * - ``prefilter_fresh_step``, fresh flag step input stuck at 1
+     - ``ltm_lane_input`` with ``ltm_lane_prefilter``, line buffers modelled in the
+       proof
+     - ``fresh``, ``read_pending`` and the column clock-gate latches. The mutant's
+       flags are high where the RTL's are. A stalled write has already written its
+       word, and a stalled read has already captured it.
+     - proved, 24 s (depth 4)
    * - write half 1's clock-gate enable stuck at 1
      - none
      - the line buffer's contents differ for part of a frame
      - undecided, no proof made
 
 For the fresh flag the mutant makes more line-buffer accesses than the RTL, so the
-proof keeps one memory per line buffer, written by the RTL's writes. It asserts
-that the mutant makes every write of the RTL in the same cycle and that each other
-write of the mutant stores the data that its word already holds, so that the
-mutant's line buffers hold the same data as this memory. Each copy reads the
-memory when its macro was enabled in the cycle before. Otherwise the model's read
-data are unknown, and the proof takes the other copy's data, or one free value in
-both copies when neither was enabled.
+proof keeps one memory per line buffer, written by the RTL's writes. It asserts that
+the mutant makes every access of the RTL in the same cycle and that each other write
+of the mutant stores the data that its word already holds, so that the mutant's line
+buffers hold the same data as this memory. Each copy reads the memory when its macro
+was enabled in the cycle before. Otherwise the model's read data are unknown, and the
+proof takes the other copy's data, or one free value in both copies when neither was
+enabled.
 
-The seen-to-fail runs were these. For the vertex, a copy that sets the start flag
-on every launch gives a difference on ``refill_done`` at step 7 of a bounded run
-(and the lemma fails at step 3). The ``frame_go`` and word-in-bank cases are given
-above. For the fresh flag, a copy with ``fresh <= ~step`` breaks the access
-check at step 9, and the plain twin comparison of the mutant fails at step 3 on
-``fresh`` itself.
+The checks that each setup can fail gave these counterexamples in the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Check
+     - Mutant and setup
+     - Result
+   * - ``word_in_bank_change``
+     - the other 31 word-in-bank instances, setup of ``word_in_bank_no_change``
+     - step 4 on the write data of bank 7, 66 s
+   * - ``vertex_start_every_launch``
+     - a copy that sets the start flag on every launch, setup of
+       ``vertex_starting_reset``
+     - step 3 on the lemma on ``starting``, 5 s
+   * - ``vertex_wait_skipped``
+     - a copy that never waits after a launch, setup of ``vertex_waiting_reset``
+     - step 3 on the lemma on ``waiting``, 4 s
+   * - ``vertex_both_start_every_launch``
+     - the start flag set on every launch, setup of ``vertex_both_reset``
+     - step 3 on the lemma on ``starting``, 3 s
+   * - ``input_frame_go_held_no_rule``
+     - the ``frame_go`` mutant without the rule and the lemmas
+     - step 18 on ``step_generated``, 9 s
+   * - ``prefilter_fresh_not_step``
+     - a copy with ``fresh <= ~step``, setup of ``prefilter_fresh_step``
+     - step 9 on the access check of line buffer 0, 52 s
+   * - ``prefilter_fresh_step_plain``
+     - the fresh flag mutant with every twin register compared and the read data
+       shared
+     - step 3 on ``fresh``, 5 s
+
+The script was seen to fail on each kind of bad input:
+
+* ``--expect vertex_start_every_launch=equivalent``, the whole script: ``FAIL
+  vertex_start_every_launch: counterexample at step 3 on starting, expected proved
+  equivalent, 4 s``, then ``FAIL prove_mutants: 1 of 13 proofs not as expected, 128
+  s``, exit 1
+* ``vertex_start_every_launch.diff`` proved in ``prove`` mode with the setup of
+  ``vertex_starting_reset``: ``undecided (induction step fails at depth 3)``, exit 1
+* a diff whose context no longer matches the RTL: ``not run (stale.diff does not
+  apply, ...)``, exit 1
+* ``--timeout 5`` on ``word_in_bank_no_change``: ``undecided (timed out after 5
+  s)``, exit 1
+* ``PATH`` without the tools: ``FAIL prove_mutants: missing tool: yosys, sby,
+  yosys-smtbmc, yices-smt2``, exit 1
 
 Own checks
 ==========

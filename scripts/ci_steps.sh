@@ -85,6 +85,7 @@ other_checks() {
   done
   run "coverage" python3 scripts/coverage.py --jobs "$check_share"
   run "model tests" python3 -m pytest -q tests
+  run "mutant proofs" python3 scripts/formal/prove_mutants.py --jobs "$check_share"
   wait_for "synthesis"
   run "early ltm_grid" signoff run signoff/ltm_grid.toml -j "$check_share" --early build/ltm_grid/synth.v \
     --out "$out/ltm_grid.early"
@@ -109,7 +110,7 @@ for level in $levels; do
   [ "${CI_MUTANTS:-0}" = 1 ] && order+=("mutants $level")
 done
 order+=("coverage" "synthesis" "lane placement" "own simulation checks" "early ltm_lane" "early ltm_grid"
-  "early ltm_top" "floorplan check" "partition benches" "model tests")
+  "early ltm_top" "floorplan check" "partition benches" "model tests" "mutant proofs")
 
 passed=0
 failed=0
