@@ -321,3 +321,23 @@ placed standard-cell and macro area up to r12.
      - 2,517 (round 14)
      - 
      - ``r27_repair_at_global_route.rst``
+   * - r31
+     - ltm_top
+     - tree trials on r30's placement; rebuild on the partitions' final views with gates moved up the own tree and density 0.60; sign-off (SIGNOFF FAIL on stale r20 rows)
+     - -78.0
+     - -610
+     - -0.1
+     - 0
+     - 0
+     - 
+     - ``r31_top_on_final_views.rst``
+   * - r32
+     - ltm_top
+     - ECO stage on r31: slew with scan free, threshold swaps, hold, full re-route; sign-off recorded
+     - -42.2
+     - 
+     - -2.1
+     - 0
+     - 0
+     - 
+     - ``r31_top_on_final_views.rst``
