@@ -153,3 +153,42 @@ The route went from 24,964 markers to 0 in 46 minutes on a loaded machine.
 
 The grid's and the lane's ECO stages were not run again after the script changed. The grid's path
 through it is unchanged, and the lane's still writes its routed database through.
+
+Sign-off and own checks (r32)
+=============================
+
+``signoff run signoff/ltm_top.toml --record`` on r32 ended SIGNOFF OPEN with 23 checks passed in about
+45 minutes, 44 of them in DRC (``runs/excerpts/r32_ltm_top_signoff.txt``). IR drop passed at 1.159% with
+the bump array as sources, and LVS, routing, equivalence, crossings, gate-level simulation, coverage and
+mutants passed. The open items are in ``signoff/pending``.
+
+``scripts/own_checks_phys.sh --jobs 3`` took the flow's final netlists and SPEFs of r28, r29 and r32
+(``runs/excerpts/r32_own_checks_phys.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat figure
+     - r20
+     - r32
+   * - setup at SS, func
+     - 
+     - -52.5 ps, u_lane0/owned_last[7] to scan_out[14]
+   * - hold at SS / FF, func
+     - -83.7 / -125.6 ps
+     - -37.7 ps from scan_in[2] / -3.2 ps
+   * - insertion and skew at SS
+     - 854.0 / 439.7 ps
+     - 663.2 / 272.2 ps
+   * - insertion and skew at FF
+     - 563.3 / 279.7 ps
+     - 404.7 / 155.5 ps
+   * - hold buffer area, block
+     - 5.80%
+     - 6.57%
+
+The floorplan check fails on the grid's left and right edge pins, 0.048 um apart against 0.096 um, and
+the flat sessions in shift mode report 11 unconstrained endpoints (first u_apb/register_rst_delay_n).
+Neither was looked into this round. The hand-off check on the r32 hand-off passed 72 items and failed 32,
+all of them the top's Liberty model being optimistic against flat timing
+(``runs/excerpts/r32_handoff_check.txt``).

@@ -7,7 +7,7 @@ built in ASAP7 from three levels: the stripe lane `ltm_lane` (hardened once, pla
 partition `ltm_grid` and the top `ltm_top` with the gain banks, the refill crossbar and the APB registers.
 `LUMA_BINS` is 12, so the block holds 36 SRAM macros.
 
-![Block after detailed routing (r20)](runs/pictures/ltm_top_final.png)
+![Block after detailed routing and the ECO stage (r32)](runs/pictures/ltm_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, integration notes
 in `doc/integration.rst`, the design review in `doc/design_review.rst` and the test plan in
@@ -17,74 +17,72 @@ in `doc/integration.rst`, the design review in `doc/design_review.rst` and the t
 
 No level is signed off, and this is not a release. Timing is at SS with 5% OCV and 28 ps setup
 uncertainty, 941 ps, on extracted parasitics of the routed databases unless said otherwise. The SRAM views
-are typical only, so every figure with a macro in its path is an estimate. The grid partition's figures
-come from its sign-off run r29 (commit fbc006d), the lane's from its sign-off run r28 (commit 98ed002) and the top's from r20 unless the row
-names a later run; see Status for what each run covers.
+are typical only, so every figure with a macro in its path is an estimate. The figures come from the sign-off
+runs of the grid (r29, commit fbc006d), the lane (r28, commit 98ed002) and the top (r32, commit 1ca16ff,
+built on the lane's and the grid's final views), and from `scripts/own_checks_phys.sh` on those three
+databases (r32), unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +0.13 ps in sign-off; lane -128.1 ps in sign-off (cfg_height[0], 16 endpoints) and -114.0 ps on scan_out[0]; top -43.3 ps through the partitions' views (r20) | r29, r28, r20 |
-| Hold, every corner and mode | no miss | grid +4.3 ps in sign-off; lane -3.1 ps at FF in sign-off (1 endpoint); top -23.8 ps through the views, flat -83.7 ps at SS and -125.6 ps at FF (r20) | r29, r28, r20 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off; the top's shift-mode path from presetn to apb_pready is removed in the RTL (c2fded9) but not yet timed on a routed top | r29, r20 |
+| Main clock, setup | 941 ps at SS | grid +0.13 ps; lane -128.1 ps (cfg_height[0], 16 endpoints) and -114.0 ps on scan_out[0]; top -42.2 ps on its partitions' views (pix_out_ready[0] into u_lane0, 11 endpoints); flat -52.5 ps (u_lane0's scan chain end to scan_out[14]) | r29, r28, r32 |
+| Hold, every corner and mode | no miss | grid +4.3 ps; lane -3.1 ps at FF (1 endpoint); top -2.1 ps at FF (1 endpoint); flat -37.7 ps at SS from scan_in[2], -3.2 ps at FF | r29, r28, r32 |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level; shift setup passes at the top (3,600 ps of slack at SS) | r29, r28, r32 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
-| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | new trunk: lane pins 215.9 to 217.6 ps, grid pin 290.1 ps at SS (r26); lane tree over its window (r22 trials, 367 to 378 ps mean); lane port skew 57.3 ps against 47.05 ps (r28) | r26, r22, r28 |
-| Insertion delay, skew (flat) | at most 595 ps, 100 ps | 854.0 ps insertion and 439.7 ps skew at SS, 563.3 and 279.7 ps at FF; not yet measured on the new trunk | r20 |
-| Hold buffers | under 10% of cell area | lane 6.11%, grid 2.19%, top 6.04%, block 5.80% | r20 |
-| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; grid ports pass in r29 | r29 |
+| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | lane pins 216.1 to 217.9 ps, grid pin 290.0 ps at SS after the top's tree; lane registers 310 ps after their pin; lane port skew 57.3 ps and top port skew 76.2 ps against 47.05 ps | r32, r28 |
+| Insertion delay, skew (flat) | at most 595 ps, 100 ps | 663.2 ps and 272.2 ps at SS, 404.7 ps and 155.5 ps at FF (r20: 854.0 / 439.7 and 563.3 / 279.7 ps) | r32 |
+| Hold buffers | under 10% of cell area | lane 7.56%, grid 2.25%, top 4.09%, block 6.57% | r32 |
+| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the top's output budgets pass in sign-off | r32 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst` |
-| SLVT share | at most 25% | SLVT swaps at global route (lane 251 cells) and in the grid's ECO; not yet measured by `scripts/own_checks_phys.sh`, which needs the routed top (0% in r20) | r28, r29 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | grid routed with no marker, DRC and LVS pass (r29); lane 14 router markers in one spot, 3 shorts (r28); top 20 DRC markers where it met the old grid pins (r20) | r29, r28, r20 |
-| Static IR drop | 2.5% top, 0.5% each partition | grid passes (2.7 um straps, r29); lane 0.98% VSS, 0.67% VDD (r28, 5.4 um straps); top 8.52% fed at 16 M9 pins (r20), new bump-fed mesh estimated at 1.72% | r29, r17, r20 |
+| SLVT share | at most 25% | lane 0.44%, grid 0.59%, top 1.52%, block 0.61% of cells | r32 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane 14 router markers in one spot, 3 shorts (r28); top DRC: 61 M9 width markers on the supply mesh at the spine and 28 M4 markers at (84, 300) um | r29, r28, r32 |
+| Static IR drop | 2.5% top, 0.5% each partition | top 1.159% fed from the bump array; grid passes; lane 0.98% VSS, 0.67% VDD | r32, r29, r28 |
+| Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 23,793 um2 against 24,951; top 178,609 um2 against 197,402, since it follows the lane's outline | r28, r32 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,022, grid 18,483, top 32,918 | synthesis |
 | Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
 
 ## Status
 
 Signed off: nothing. Each level's verdict:
-- `ltm_grid`: SIGNOFF OPEN in r29 (commit fbc006d, recorded in `runs/signoff.csv`). 27 checks pass,
-  among them slack, routing, DRC, LVS, IR, equivalence and crossings. Open: slew, 3 pins over 320 ps at
-  SS (364.8 ps worst) and 19 at FF (326.8 ps), listed in `signoff/pending`. The record was made with the
-  ECO script of 01e2b2d; rerun with the script of 606954f, the stage gave the same final database (the
-  GDS stage found its inputs unchanged).
-- `ltm_lane`: SIGNOFF OPEN in r28 (fourth run, from commit 98ed002, recorded in `runs/signoff.csv`).
-  20 checks pass, among them rtl
-  (every register proved, the r17 row is gone), equivalence, gate-level simulation, crossings and coverage.
-  Open, each in `signoff/pending`: setup -128.1 ps (cfg_height[0], 16 endpoints) and scan_out[0]
-  -114.0 ps, hold -3.1 ps at FF (1 endpoint), port skew 57.3 ps against 47.05 ps, slew (279 pins at SS,
-  715.7 ps worst on the configuration nets) and one capacitance pin, IR 0.98%, the die area against the
-  frozen outline, and 14 router markers, all but one in one spot of the south channel, that give 3
-  shorts in LVS and DRC markers. The third sign-off run ended SIGNOFF FAIL only because the routing
-  check's shorts item had no pending row, which now covers the whole check.
-- `ltm_top`: rebuilt (r30) on the partitions' global-route views (`make VIEW_SOURCE=6_grt ltm_top-final`)
-  with the new trunk, BUFx6f port buffers, chains ending beside their pins and repair at global route:
-  -337.9 ps and -88.7 ps hold before that repair, -234.6 ps and +2.3 ps after it, no overflow. Its
-  detailed route had not finished at this commit (2,517 markers after 14 rounds, r30), so its sign-off, the
-  flat checks (`scripts/own_checks_phys.sh`) and the block-level figures above are still those of r20.
+- `ltm_top`: SIGNOFF OPEN in r32 (commit 1ca16ff, recorded in `runs/signoff.csv`, verdict lines in
+  `runs/excerpts/r32_ltm_top_signoff.txt`). 23 checks pass, among them IR drop (1.159% on the bump
+  array), LVS, routing, equivalence, gate-level simulation, crossings, coverage and mutants. Open, each in
+  `signoff/pending`: setup -42.2 ps, hold -2.1 ps at FF (1 endpoint), slew on 635 pins (mostly the scan
+  enable tree), port skew 76.2 ps, clock slew 248.5 ps at TT on 9 pins, DRC (M9 width at the spine and
+  M4 at one spot), the die-area goal, and the partitions' open verdicts.
+- `ltm_grid`: SIGNOFF OPEN in r29 (commit fbc006d). 27 checks pass. Open: slew, 3 pins over 320 ps at
+  SS (364.8 ps worst) and 19 at FF (326.8 ps). Its ECO stage, rerun with the current script at the same
+  thread count, gives a byte-identical database.
+- `ltm_lane`: SIGNOFF OPEN in r28 (commit 98ed002). 20 checks pass. Open: setup -128.1 ps (cfg_height[0])
+  and scan_out[0] -114.0 ps, hold -3.1 ps at FF, port skew 57.3 ps, slew (279 pins at SS), one
+  capacitance pin, IR 0.98%, the die-area goal, and 14 router markers in one spot of the south channel
+  that give 3 shorts.
 
-Closed this round (records `runs/r21_closure.rst`, `runs/r27_repair_at_global_route.rst`):
-- Repair at global route: sizing and threshold swaps on the live routes, hold buffers on the routes
-  read back as SPEF. Every variant that added buffers on estimates came out 445 to 1,048 ps worse once
-  routed (r27).
-- ECO stage: threshold swaps for setup keep every wire; buffers for slew and hold are added only where
-  the extracted routes miss, and then every net is routed again from the guides (routing only the
-  changed nets stops the router with signal 11).
-- Scan chains of the grid and the top end beside their scan_out pins (grid scan_out[2] passes).
-- Partition testbenches for the lane and the grid run in CI and kill 6 of the 10 listed mutant
-  survivors written in by hand; 4 stay listed in `doc/testplan.rst` with their reason.
-- Earlier this round: the lane's 990-load tie net, its unproved registers (no register merging), the
-  shift-mode presetn to apb_pready path (c2fded9), the grid's south-edge markers and short.
+The project's own physical checks (r32, `runs/excerpts/r32_own_checks_phys.txt`) fail on flat timing
+(above) and on the grid's pin pitch at its left and right edges (0.048 um, against 0.096 um), and they
+report 11 unconstrained endpoints in shift mode (first u_apb/register_rst_delay_n). The hand-off check
+(`runs/excerpts/r32_handoff_check.txt`) passes 72 items and fails 32: the top's Liberty model is
+optimistic against flat timing by 10 to 126 ps at SS, so the chip must time the block flat from the
+handed-over netlists and SPEFs.
+
+Closed this round (records `runs/r31_top_on_final_views.rst`):
+- The top is built on the partitions' final views, each corner written in a session of its own.
+- The top's gated branches move up its own tree (register spread at SS 430-675 ps to 432-570 ps on
+  r30's placement), and its placement density is 0.60. Detailed routing then converged in 30 minutes
+  (r30 had not after three and a half hours).
+- The ECO stage repairs the top too: setup -78.0 to -42.2 ps, slew pins 2,376 to 635 (r31 to r32).
+- Mutant survivors: a top run `banks` for the refill arbiter's word-in-bank difference, and equivalence
+  proofs of four lane survivors (`scripts/formal/prove_mutants.py`, in CI). The write-half-1 enable of
+  the lane's prefilter stays undecided.
 
 Open:
-- Lane: its clock tree around the line buffers. M4 is its only east-west clock layer and is blocked
-  over them, so clock nets between gaps detour; two rebuilds with other chain ends and port buffers
-  missed hold by 296 to 360 ps at global route (r28). The lane keeps r24's placement. IR 0.98% (r28).
-- Top: detailed route and everything after it on the rebuilt partitions; setup at global route
-  (-234.6 ps); IR on the bump-fed mesh (estimated 1.72%, r20's routed top read 8.52%).
-- Clock: flat insertion and skew, port skew and clock slew are from r20.
+- Lane: its clock tree around the line buffers (M4 is its only east-west clock layer and is blocked over
+  them), the chain end at scan_out[0], cfg_height, slew, IR, the south-channel markers and its outline.
+- Top: its own tree (port skew, clock slew at far gated sinks), the scan enable tree's slew, the APB
+  outputs, the M9 width markers of the mesh, and flat insertion and skew.
 - Release 1.0: not made, since no level is signed off.
 
 ## Building and testing
@@ -93,8 +91,8 @@ The test command is `bash .ci/run` from the repository root. It installs its Pyt
 `signoff run --only lock,design,bench` and `--only mutants` for every level, the coverage script, synthesis
 of every level, the flow of `ltm_lane` through global placement, the project's simulation checks (refill
 latency, four-state reset, scan shift on the placed lane), `signoff run --early` on every level, the
-floorplan check, the partition testbenches (`scripts/partition_benches.sh`) and the model's tests, and ends with a
-line `N passed, N failed`.
+floorplan check, the partition testbenches (`scripts/partition_benches.sh`), the model's tests and the
+mutant equivalence proofs (`scripts/formal/prove_mutants.py`), and ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
@@ -104,11 +102,12 @@ line `N passed, N failed`.
 | `make LEVEL-final` | extraction, final database, netlist, SPEF and GDS of a level |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDCs of every level in `build/handoff/` |
 | `make handoff-check` | reads every hand-off view back and times the block's model against flat timing |
-| `make LEVEL-eco` | on the extracted routes: slew repair and hold buffers (then every net routed again), and threshold swaps for setup, which keep the wires |
+| `make LEVEL-eco` | on the extracted routes of the grid and the top: slew repair, threshold swaps for setup and hold buffers, then every net routed again; the lane passes through |
 | `make LEVEL-check-floorplan` | holds the placed level to its floorplan and scan targets |
 | `make signoff` | every level to GDS, `signoff run` at every level, then the project's own checks |
 | `scripts/own_checks_sim.sh` | refill latency, four-state reset and scan shift simulations |
 | `scripts/own_checks_phys.sh` | flat timing across the levels, insertion and skew, hold buffers, SLVT share |
+| `python3 scripts/formal/prove_mutants.py` | equivalence proofs of mutant survivors against the RTL |
 | `python3 scripts/coverage.py` | line and branch coverage of the RTL from every bench run, bar 90% |
 | `python3 tests/gen_expected.py` | regenerates the testbench's expected data from the model |
 | `python3 model/fifo_bound.py` | eviction FIFO peak for 12, 16 and 20 bins |
@@ -116,5 +115,5 @@ line `N passed, N failed`.
 A stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
 
 Required tools: `signoff` (the project's sign-off command; only `SIGNOFF PASS` signs a level off), Yosys
-with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with numpy and pytest, and the
+with read_slang, SymbiYosys with Yices and `patch`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with numpy and pytest, and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
