@@ -5,15 +5,17 @@ Albizia-LTM integration
 Albizia-LTM is handed over as one hard block, ``ltm_top``, with its own clock tree,
 power grid and scan chains. It takes four pixel stripes on its west edge, sends four
 tone mapped stripes from its east edge and is programmed over APB on its south edge.
-The block is 351.162 x 562.140 um (r20). It holds four placements of the lane
-partition ``ltm_lane`` (241.866 x 103.680 um, r17), one grid partition ``ltm_grid``
-(73.440 x 220.320 um, r16) and 8 gain banks. Signals are routed on M1 to M7 over the
+The block is 334.098 x 534.600 um (178,608.8 um2, r32), smaller than the frozen
+outline of 351.162 x 562.140 um. It holds four placements of the lane partition
+``ltm_lane`` (224.802 x 105.840 um, r28), one grid partition ``ltm_grid``
+(73.440 x 220.320 um, r29) and 8 gain banks. Signals are routed on M1 to M7 over the
 whole block, and M8 and M9 carry its power mesh.
 
 The ports, the stream protocol, the registers and what each reset does are given in
 the interface description. These notes cover what the chip needs around the block.
-No level is signed off yet, and the figures below are those of the current runs:
-r17 for the lane, r16 for the grid partition and r20 for the top. Every figure with
+No level is signed off yet. The figures below are those of the current hand-off,
+r32 for the top, built on the final views of the lane's r28 and the grid's r29. A
+figure that no current run gives again is marked with the older run it comes from. Every figure with
 an SRAM in its path is an estimate, because the SRAMs have typical-only views.
 
 Pins
@@ -21,7 +23,7 @@ Pins
 
 Positions are the pin centres along the edge from the block's origin, in um (y on
 the west and east edges, x on the south edge). The table is written from
-``build/ltm_top/final.odb`` by ``scripts/handoff_pins.py`` (r20). No pin is on the
+``build/ltm_top/final.odb`` by ``scripts/handoff_pins.py`` (r32). No pin is on the
 north edge. Lanes 0 and 1 are in the north and lanes 2 and 3 in the south, so each
 stripe's input and output pins face each other across the block.
 
@@ -34,59 +36,60 @@ stripe's input and output pins face each other across the block.
      - Layer
      - Ports
    * - west
-     - 496.6 to 500.3
+     - 468.0 to 471.7
      - M4
      - pix_in_data[35:0]; pix_in_eol[0]; pix_in_ready[0]; pix_in_sof[0]; pix_in_valid[0]
    * - west
-     - 381.0 to 384.7
+     - 350.3 to 354.0
      - M4
      - pix_in_data[71:36]; pix_in_eol[1]; pix_in_ready[1]; pix_in_sof[1]; pix_in_valid[1]
    * - west
-     - 319.1
+     - 287.2
      - M4
      - clk
    * - west
-     - 281.1
+     - 267.3
      - M4
      - rst_n
    * - west
-     - 177.7 to 181.4
+     - 180.9 to 184.7
      - M4
      - pix_in_data[107:72]; pix_in_eol[2]; pix_in_ready[2]; pix_in_sof[2]; pix_in_valid[2]
    * - west
-     - 62.1 to 65.8
+     - 63.2 to 67.0
      - M4
      - pix_in_data[143:108]; pix_in_eol[3]; pix_in_ready[3]; pix_in_sof[3]; pix_in_valid[3]
    * - east
-     - 496.6 to 500.3
+     - 467.9 to 471.6
      - M4
      - pix_out_data[35:0]; pix_out_eol[0]; pix_out_ready[0]; pix_out_sof[0]; pix_out_valid[0]
    * - east
-     - 381.0 to 384.7
+     - 350.2 to 353.9
      - M4
      - pix_out_data[71:36]; pix_out_eol[1]; pix_out_ready[1]; pix_out_sof[1]; pix_out_valid[1]
    * - east
-     - 177.7 to 181.4
+     - 180.9 to 184.7
      - M4
      - pix_out_data[107:72]; pix_out_eol[2]; pix_out_ready[2]; pix_out_sof[2]; pix_out_valid[2]
    * - east
-     - 62.1 to 65.8
+     - 63.1 to 66.9
      - M4
      - pix_out_data[143:108]; pix_out_eol[3]; pix_out_ready[3]; pix_out_sof[3]; pix_out_valid[3]
    * - south
-     - 265.8 to 280.4
+     - 248.7 to 263.3
      - M5
      - apb_paddr[11:0]; apb_penable; apb_prdata[31:0]; apb_pready; apb_psel; apb_pslverr;
        apb_pstrb[3:0]; apb_pwdata[31:0]; apb_pwrite; pclk; presetn; scan_en;
        scan_in[37:14], scan_in[7:0]; scan_out[37:14], scan_out[7:0]; test_mode
    * - south
-     - 318.6 to 321.2
+     - 325.5 to 326.6
      - M5
      - scan_in[13:8]; scan_out[13:8]
 
-In r20 the supplies are 16 VDD and 16 VSS straps on M9, each 1.6 um wide and running
-the full height of the block (y 0.261 to 561.879 um), at a pitch of 21.6 um from
-x = 5.47 um (VSS) and x = 7.87 um (VDD). They change with the bump array (see Power).
+In r32 the supplies are 31 VDD and 32 VSS straps on M9, each 4.4 um wide and running
+the full height of the block (y 0.261 to 534.339 um). Each net's straps are 10.8 um
+apart, centred from x = 2.62 um (VSS) and x = 8.02 um (VDD), as in the handed-over
+LEF. The bumps sit between them (see Power).
 
 Clocks
 ======
@@ -100,12 +103,12 @@ Clocks
      - ``shift``
      - Uncertainty (setup, hold)
    * - ``clk``
-     - west, y = 319.1 um, M4
+     - west, y = 287.2 um, M4
      - 941 ps (1.0625 GHz)
      - 10 ns
      - 28 ps, 8 ps
    * - ``pclk``
-     - south, x = 274.4 um, M5
+     - south, x = 257.3 um, M5
      - 5 ns
      - 10 ns
      - 28 ps, 8 ps
@@ -129,23 +132,26 @@ and ``pclk`` likewise.
      - SS
      - FF
    * - ``clk``
-     - 569.1 ps
-     - 359.2 ps
+     - 548.0 ps
+     - 334.0 ps
    * - ``pclk``
-     - 364.4 ps
-     - 236.3 ps
+     - 347.0 ps
+     - 228.0 ps
 
-These figures come from flat timing of all levels in the hand-off check on r16, r17
-and r20, with an ideal edge at the port. The top's sign-off times it with a BUFx4 driver on the port and counts from
-the top's own registers, which puts the mean ``clk`` arrival at 625.0 ps at SS
-(r20, written as a comment in the handed-over ``func`` SDC).
+These figures come from the top's sign-off of r32, which times the block with a
+BUFx4 driver on each clock port and the partitions' r28 and r29 views. The
+handed-over ``func`` SDC gives the SS figures in a comment and counts the port
+budgets from the register nearest them. The r32 hand-off check does not report a
+mean arrival in flat timing. The last flat figures with an ideal edge at the port
+are from the hand-off check on r16, r17 and r20 (569.1 and 359.2 ps for ``clk``,
+364.4 and 236.3 ps for ``pclk``, at SS and FF).
 
 Insertion delay and skew
 ------------------------
 
 The plan allows 595 ps of insertion delay and 100 ps of skew over the block, at SS
-with derates. Flat timing of r20 with the partitions' r16 and r17 netlists and
-parasitics (``scripts/flat_timing.sh``, in the ``func`` mode) measures far more:
+with derates. Flat timing of r32 with the partitions' r28 and r29 netlists and
+parasitics (``scripts/flat_timing.sh``, in the ``func`` mode) measures more:
 
 .. list-table::
    :header-rows: 1
@@ -155,13 +161,16 @@ parasitics (``scripts/flat_timing.sh``, in the ``func`` mode) measures far more:
      - Earliest sink
      - Skew
    * - SS
-     - 854.0 ps
-     - 414.3 ps
-     - 439.7 ps
+     - 663.2 ps
+     - 391.0 ps
+     - 272.2 ps
    * - FF
-     - 563.3 ps
-     - 283.6 ps
-     - 279.7 ps
+     - 404.7 ps
+     - 249.2 ps
+     - 155.5 ps
+
+The latest sinks are in the top's curve point registers (``u_config``) and the
+earliest in ``u_lane0``.
 
 The insertion and skew in the ``shift`` mode are not yet measured.
 
@@ -170,7 +179,7 @@ Partition clock latency
 
 Each partition's SDC sets a source latency of 225 ps on its ``clk`` pin in both
 modes, the top of the 215 to 225 ps window that the plan gives the trunk. The plan
-gives the tree inside a partition 250 to 290 ps. Flat timing of r20 measures:
+gives the tree inside a partition 250 to 290 ps. Flat timing of r32 measures:
 
 .. list-table::
    :header-rows: 1
@@ -180,29 +189,30 @@ gives the tree inside a partition 250 to 290 ps. Flat timing of r20 measures:
      - Port to ``clk`` pin, FF
      - Mean inside, from the ``clk`` pin, SS and FF
    * - ``u_lane0``
-     - 251.3 to 296.5 ps
-     - 158.7 to 190.2 ps
-     - 314.7 ps, 197.3 ps (r17)
+     - 143.1 to 180.4 ps
+     - 96.4 to 125.4 ps
+     - 310.2 ps, 196.7 ps (r28)
    * - ``u_lane1``
-     - 273.6 to 321.3 ps
-     - 168.9 to 201.3 ps
-     - 314.7 ps, 197.3 ps (r17)
+     - 166.1 to 205.7 ps
+     - 104.6 to 133.7 ps
+     - 310.2 ps, 196.7 ps (r28)
    * - ``u_lane2``
-     - 267.6 to 314.2 ps
-     - 169.1 to 201.6 ps
-     - 314.7 ps, 197.3 ps (r17)
+     - 164.4 to 203.7 ps
+     - 103.2 to 132.2 ps
+     - 310.2 ps, 196.7 ps (r28)
    * - ``u_lane3``
-     - 242.0 to 285.9 ps
-     - 156.8 to 188.0 ps
-     - 314.7 ps, 197.3 ps (r17)
+     - 148.4 to 186.4 ps
+     - 100.7 to 130.2 ps
+     - 310.2 ps, 196.7 ps (r28)
    * - ``u_grid``
-     - 291.7 to 345.1 ps
-     - 206.6 to 247.2 ps
-     - 241.8 ps, 164.3 ps (r16)
+     - 309.9 to 367.2 ps
+     - 228.2 to 273.0 ps
+     - 232.0 ps, 162.5 ps (r29)
 
 The trunk figures are the earliest and latest arrival at the cells on each
-partition's ``clk`` pin, with derates. The inner means are those that the partition
-views were written with.
+partition's ``clk`` pin, with derates. The inner means are those of the partition
+views, taken as the difference between the register and pin arrivals that the top's
+clock tree stage reports for each partition (``build/ltm_top/logs/5_cts.log``).
 
 Port timing
 ===========
@@ -245,9 +255,10 @@ The block is timed with a BUFx4 driver on each input and 10 fF on each output.
 Minimum input and output delays are 0. ``rst_n`` and ``presetn`` are asynchronous and
 carry no budget, and ``scan_en`` and ``test_mode`` are static in each mode.
 
-At r20 the top on the partitions' views misses setup by 43.3 ps on
-``pix_in_valid[3]`` into ``u_lane3`` and the output budget by 13.9 ps on
-``pix_out_valid[1]``, so the pixel budgets above do not yet hold.
+At r32 the top on the partitions' views misses setup by 42.2 ps at SS on
+``pix_out_ready[0]`` into ``u_lane0`` (11 endpoints), so the pixel input budget
+above does not yet hold. The output budgets are met in the top's r32 sign-off, by
+7.2 ps at SS on ``scan_out[14]``.
 
 Partition ports
 ---------------
@@ -261,8 +272,9 @@ lane's pixel ports face the top's ports and get 400 ps in and 542 ps out on
 ``pix_in_*`` and ``pix_in_ready``, and 578 ps out and 436 ps in on ``pix_out_*`` and
 ``pix_out_ready``.
 
-Flat timing across the partition pins, from the hand-off check on r16, r17 and r20,
-gives the worst slack of all instances with 28 and 8 ps of uncertainty:
+Flat timing across the partition pins, from the hand-off check on r32 with the
+lane's r28 and the grid's r29, gives the worst slack of all instances with 28 and
+8 ps of uncertainty:
 
 .. list-table::
    :header-rows: 1
@@ -273,57 +285,58 @@ gives the worst slack of all instances with 28 and 8 ps of uncertainty:
      - Setup, FF
      - Hold, FF
    * - lane evictions to grid (``acc_*``)
-     - -1.8 ps
-     - 466.2 ps
-     - 350.6 ps
-     - 256.3 ps
+     - 127.1 ps
+     - 280.3 ps
+     - 425.9 ps
+     - 136.4 ps
    * - grid ``acc?_ready`` to lanes
-     - 144.6 ps
-     - 297.1 ps
-     - 421.4 ps
-     - 194.3 ps
-   * - lane refill requests
-     - 149.8 ps
-     - 58.5 ps
-     - 455.2 ps
-     - 19.0 ps
-   * - lane refill responses
-     - 149.5 ps
-     - 58.8 ps
-     - 506.8 ps
-     - 20.6 ps
-   * - lane configuration inputs
-     - 58.5 ps
-     - 108.9 ps
-     - 378.0 ps
-     - 2.5 ps
-   * - lane status outputs
+     - 28.9 ps
      - 419.6 ps
-     - 148.6 ps
-     - 563.8 ps
-     - 106.2 ps
+     - 354.2 ps
+     - 271.6 ps
+   * - lane refill requests
+     - 159.1 ps
+     - 101.3 ps
+     - 463.6 ps
+     - 39.8 ps
+   * - lane refill responses
+     - 215.1 ps
+     - 145.6 ps
+     - 511.5 ps
+     - 73.1 ps
+   * - lane configuration inputs
+     - 7.2 ps
+     - 121.9 ps
+     - 300.4 ps
+     - 77.2 ps
+   * - lane status outputs
+     - 574.6 ps
+     - 63.0 ps
+     - 691.5 ps
+     - 31.9 ps
    * - grid gain bank inputs
-     - -60.5 ps
-     - 319.5 ps
-     - 302.2 ps
-     - 165.4 ps
+     - 12.9 ps
+     - 191.5 ps
+     - 374.1 ps
+     - 33.1 ps
    * - grid gain bank outputs
-     - 301.5 ps
-     - -64.6 ps
-     - 498.4 ps
-     - -36.3 ps
+     - 337.9 ps
+     - -13.4 ps
+     - 532.6 ps
+     - 25.5 ps
    * - grid configuration inputs
-     - 198.1 ps
-     - 222.1 ps
-     - 442.6 ps
-     - 119.3 ps
+     - 341.5 ps
+     - 125.9 ps
+     - 576.5 ps
+     - 40.3 ps
    * - grid status outputs
-     - 473.4 ps
-     - 191.8 ps
-     - 598.3 ps
-     - 140.3 ps
+     - 418.1 ps
+     - 266.1 ps
+     - 531.0 ps
+     - 216.3 ps
 
-Setup and hold of the whole block in flat timing of r20:
+Setup and hold of the whole block in flat timing of r32, with the lane's r28 and the
+grid's r29 netlists and parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -334,23 +347,26 @@ Setup and hold of the whole block in flat timing of r20:
      - Hold WNS
    * - ``func``
      - SS
-     - -113.4 ps
-     - -83.7 ps
+     - -52.5 ps
+     - -37.7 ps
    * - ``func``
      - FF
-     - 154.2 ps
-     - -125.6 ps
+     - 80.6 ps
+     - -3.2 ps
    * - ``shift``
      - SS
-     - -836.3 ps
-     - -83.7 ps
+     - 3,687.6 ps
+     - -32.2 ps
    * - ``shift``
      - FF
-     - -608.4 ps
-     - -125.6 ps
+     - 4,130.4 ps
+     - -3.2 ps
 
-The worst setup and hold paths lie inside the lane. The ``shift`` setup miss is
-``presetn`` to ``apb_pready`` through the test bypass.
+The worst setup path at SS runs from the lane's last scan flop
+(``u_lane0/owned_last[7]``) to ``scan_out[14]``. The worst hold path at SS starts at
+``scan_in[2]`` and ends on ``u_config/g_point[46].u_entry/stored[22]/SI``. In the
+``shift`` mode the flat sessions also report 11 problems in ``check_setup``, the
+first on ``u_apb/register_rst_delay_n``.
 
 Resets
 ======
@@ -409,26 +425,30 @@ Every flop is a scan flop. The chains are stitched by location after placement:
      - 5
      - [4:0]
      - ``clk``
-     - 932
-     - r20
+     - 935 at most
+     - r32
    * - top
      - 3
      - [7:5]
      - ``pclk``
-     - 738
-     - r20
+     - 935 at most
+     - r32
    * - grid partition
      - 6
      - [13:8]
      - ``clk``
-     - 610 to 611
-     - r16
+     - 611 at most
+     - r29
    * - lane 0 to lane 3
      - 6 each
      - [19:14], [25:20], [31:26], [37:32]
      - ``clk``
-     - 1,280 to 1,281
-     - r17
+     - 1,270
+     - r28
+
+The physical checks of r32 give the longest chain of each level (6,889 scan flops in
+the top's 8 chains, 3,663 in the grid's 6 and 7,620 in each lane's 6). They do not
+give the top's chains by clock.
 
 No chain mixes ``clk`` and ``pclk`` flops or ends on the first flop of a
 synchronizer. The ASAP7 scan flop has an inverting output, so a chain can invert its
@@ -453,35 +473,51 @@ of the chip grid up to the bumps must be counted outside these figures.
      - Limit
      - Run
    * - top
-     - 8.52%
-     - 8.27%
+     - 1.06%
+     - 1.16%
      - 2.5%
-     - r20
+     - r32
    * - lane
-     - 0.86%
-     - 0.97%
+     - 0.67%
+     - 0.98%
      - 0.5%
-     - r17
+     - r28
    * - grid partition
      - 0.76%
      - 0.58%
      - 0.5%
-     - r16
+     - r16 (not yet read for r29)
 
 The analysis takes 108 mW for the SRAMs at 12 bins (4.0 mW per 256x128, 2.5 mW per
 256x64 and 2.0 mW per 128x64), which are planning values, and the logic power from
 the workload run's activity.
 
-Bump array and IR sources (current state, to be updated)
---------------------------------------------------------
+Bump array and IR sources
+-------------------------
 
-The bump array over the block is being designed. Sign-off of r20 feeds the top's mesh
-along the full length of its 16 VDD and 16 VSS M9 strap pins, with no bump
-positions, and the top's 8.52% drop rests on that assumption. The flow has since
-been given a mesh for a 54 um bump array, with the bumps as sources in the top's
-sign-off configuration (``scripts/ir_bumps.py``), but no routed run has it yet. This
-section will be replaced by the bump map, the M9 straps under it and the IR figures
-computed from them.
+The top's mesh is fed from an array of 60 bumps with 16 um pads on a 54 um pitch,
+written by ``scripts/ir_bumps.py``. The bumps alternate between VDD and VSS in both
+directions, and the bump at the lower left is VDD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump centres
+     - Positions (um)
+   * - columns (x)
+     - 32.32 to 302.32, 6 columns
+   * - rows (y)
+     - 35.112 to 521.112, 10 rows
+
+Every bump centre lies midway between a VSS and a VDD M9 strap, so each pad covers
+6.5 um of strap of either net. The sign-off of r32 takes the 720 feed points of each
+net under the pads as ideal sources and finds a static drop of 1.06% (7.39 mV at a
+gain bank of ``u_refill``) on VDD and 1.16% (8.11 mV in ``u_grid``) on VSS.
+
+Note that ``scripts/ir_bumps.py`` still lays the array out over the frozen outline
+(351.162 x 562.140 um). Every bump of it lies inside the r32 die, with the last pads
+ending at x = 310.32 um and y = 529.112 um, so the array needs no change for the
+smaller block.
 
 What the chip must not do
 =========================
@@ -540,13 +576,41 @@ sign-off record.
 The handed-over SDCs fix the port budgets' reference register, the one nearest the
 mean arrival at SS. They read back in OpenSTA with the netlist and SPEF and give the
 same worst setup and hold slack at SS as the project SDC in both modes (hand-off
-check on r16, r17 and r20).
+check on r32, with the lane's r28 and the grid's r29). The top's folder of r32 holds
+the nine files above, and seven of them are copies of the files in
+``build/ltm_top``.
 
-The top's timing model is optimistic against flat timing of all levels. With every
-port 0 ps outside the clock edge at the port, its input setup and hold requirements
-are up to 73.7 ps and 51.4 ps too small and its minimum clock-to-output up to
-169.3 ps too large at SS (52.9 ps, 34.1 ps and 92.0 ps at FF). Part of it comes
-from the partitions' views (up to 51.6 ps of setup requirement at SS), and the rest
-also shows on paths in the top's own logic, where the views play no part. The chip
-must time the block flat from the handed-over netlists and SPEFs, or add these
-figures as margin, until the model is corrected. ``make handoff-check`` fails on it.
+The top's timing model is optimistic against flat timing of all levels, on every
+port group at SS and FF. With every port 0 ps outside the clock edge at the port, the
+hand-off check on r32 finds the worst differences below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model figure
+     - Optimistic by, SS
+     - Optimistic by, FF
+     - Worst port group
+   * - input setup requirement, too small
+     - 83.4 ps
+     - 59.4 ps
+     - scan inputs on ``clk``
+   * - input hold requirement, too small
+     - 39.4 ps
+     - 26.2 ps
+     - pixel and APB inputs (SS), APB inputs (FF)
+   * - maximum clock-to-output, too small
+     - 51.9 ps
+     - 38.1 ps
+     - scan outputs on ``clk``
+   * - minimum clock-to-output, too large
+     - 125.5 ps
+     - 69.5 ps
+     - APB outputs (SS), scan outputs on ``clk`` (FF)
+
+Part of it comes from the partitions' views (up to 60.7 ps of setup requirement at
+SS, on the scan inputs on ``clk``). The rest also shows on the APB ports and the
+``pclk`` scan ports, where the views play no part. The chip must time the block flat
+from the handed-over netlists and SPEFs, or add these figures as margin, until the
+model is corrected. ``make handoff-check`` fails on it (72 checks passed, 32 failed
+on r32).
