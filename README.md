@@ -85,6 +85,9 @@ Open:
   outputs, the M9 width markers of the mesh, and flat insertion and skew.
 - Release 1.0: not made, since no level is signed off.
 
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 753 s on 15 cores on a fresh clone of 1f9044c; later
+commits change documents only.
+
 ## Building and testing
 
 The test command is `bash .ci/run` from the repository root. It installs its Python packages, then runs
