@@ -1,7 +1,8 @@
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/lib/corners.tcl
-read_corner_stage 6_route
+set round $::env(ECO_ROUND)
+read_corner_stage [expr {$round == 1 ? "6_route" : "6_eco"}]
 set block [ord::get_db_block]
 
 # The lane passes through unchanged. Routed again from new guides it did not converge (366 markers after
@@ -10,9 +11,11 @@ set block [ord::get_db_block]
 # slew, setup and hold are repaired at global route instead. The database is written ahead of extraction,
 # which drops the router's patches (16,744 M2 minimum-area markers).
 if {$level eq "ltm_lane"} {
-  write_db $out/6_eco.odb
-  estimate_parasitics -placement
-  report_stage 6_eco
+  if {$round == 1} {
+    write_db $out/6_eco.odb
+    estimate_parasitics -placement
+    report_stage 6_eco
+  }
   exit
 }
 
@@ -20,12 +23,26 @@ if {$level eq "ltm_lane"} {
 # Repair works on the routed wires, extracted as the final stage does, at both corners.
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 file mkdir $out/eco
-write_spef $out/eco/6_route.spef
+set spef $out/eco/[expr {$round == 1 ? "6_route" : "6_eco"}].spef
+write_spef $spef
 foreach corner $view_corners {
-  read_spef -corner $corner $out/eco/6_route.spef
+  read_spef -corner $corner $spef
 }
-report_timing_stage 6_eco_before
-report_hold_stage 6_eco_before
+
+# SECOND ROUND
+# Nets that the first round made or split were judged on estimates, and some routed longer, around the
+# RAMs. A second round, in a session of its own, repairs them on their extracted wires, and runs only
+# while slew misses remain. In the first round's session the router's placement estimate, once made,
+# stopped the next repair with EST-0104.
+if {$round == 2} {
+  set slew_pins [sta::max_slew_violation_count]
+  puts "6_eco: the first round left $slew_pins pins over their slew limit"
+  if {$slew_pins == 0} {
+    exit
+  }
+}
+report_timing_stage 6_eco_${round}_before
+report_hold_stage 6_eco_${round}_before
 
 
 # STATE BEFORE
@@ -64,9 +81,22 @@ set nets_before [net_state]
 # With scan_en and test_mode free, since repair leaves constant nets alone and the scan enable's tree is
 # one of the nets that routing took over the slew limit. It runs ahead of the threshold swaps: after them
 # it stopped on the grid with RSZ-0074, a swapped cell's net having no complete global route.
+# The nets that repair creates have no extracted parasitics and are timed with the wire load model (EST-0027),
+# so in r32 a new wire buffer took 102 clock gates' test enables and routed to 473 ps. A second pass on
+# placement estimates of every net buffers those, and the extracted parasitics are then read again for the
+# rest of the stage. The live global routes are no help here: read from the routed database they are
+# incomplete, and the estimate stopped with EST-0104.
+# The margin is 30%, since the re-route that follows can lengthen a long net, and a wire-bound net reads
+# slower at FF than at SS. A scan enable net with 81 loads, left alone by a second round at 20%, routed
+# to 313 ps at SS and 334 ps at FF (r33).
 unset_case_analysis [get_ports {scan_en test_mode}]
 remove_fillers
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 10
+foreach corner $view_corners {
+  read_spef -corner $corner $spef
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # SETUP
@@ -75,12 +105,13 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -setup_margin 10 -max_iterations 200
 
 # HOLD
-# Buffers only where the extracted routes still miss, with scan_en and test_mode free as before.
+# Buffers only where the routes still miss, with scan_en and test_mode free as before. A 5 ps margin left
+# one of the top's paths at -2.1 ps at FF after the re-route (r32).
 unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "6_eco: worst hold slack %.1f ps with scan_en and test_mode free" $hold_worst]
 if {$hold_worst < 0} {
-  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  repair_timing -hold -hold_margin 10 -allow_setup_violations
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
