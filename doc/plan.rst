@@ -1066,10 +1066,10 @@ which the bumps feed.
      - 5.4
      - 1.0
    * - M9
-     - 4.4
+     - 1.7
      - 1.0
-     - 10.8
-     - 2.35
+     - 5.4
+     - 1.0
 
 V6 arrays use a cut pitch of 0.078 um and V8 arrays 0.114 um. Offsets count from the
 core's lower-left corner (0.27 um), or from a partition's lower edge, to the centre
@@ -1090,7 +1090,10 @@ The chip must place its power bumps over the block as follows:
   grid partition's middle
 
 Every bump centre then falls midway between a VSS and a VDD M9 strap, so each pad
-covers 6.5 um of strap of its own net. The rows straddle the grid partition's
+covers three 1.7 um straps of its own net. Up to r32 the M9 straps were 4.4 um wide
+on a 10.8 um pitch, which broke the deck's 2 um maximum width (M9.W.5) on every
+strap, and the pads covered 6.5 um of strap. The IR figures below were measured
+with those straps. The rows straddle the grid partition's
 middle by 27 um on either side, and the column at x = 302.32 um runs over its
 centre. signoff takes the bumps as 24 feed points each, on a 2 um grid over the
 part of the bump's own M9 straps under its pad (``scripts/ir_bumps.py``). With 8
@@ -1144,5 +1147,5 @@ its pins as ideal sources, so the drop at a partition's cells is the sum of the 
 
 The top's figures come from the r20 database with the lanes' pins at 1.8 um and the
 grid partition's at 2.7 um, and are estimates until the top is rebuilt on the new
-partitions, whose lanes keep 5.4 um. The new mesh has not been through the DRC deck: the 4.4 um M9 straps and
-the 16-cut V5 arrays under the wide M6 straps are new on this kit.
+partitions, whose lanes keep 5.4 um. In r32 the deck passed the 16-cut V5 arrays under the wide M6 straps and
+flagged every 4.4 um M9 strap (M9.W.5), so M9 now has 1.7 um straps on a 5.4 um pitch.

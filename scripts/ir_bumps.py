@@ -8,14 +8,14 @@ DIE_HEIGHT = 562.140
 CORE_ORIGIN = 0.270                  # pdngen counts strap offsets from the core's lower-left corner
 
 # M9 STRAPS, as in flow/ltm_top/pdn.tcl
-M9_WIDTH = 4.4
+M9_WIDTH = 1.7
 M9_SPACING = 1.0
-M9_PITCH = 10.8
-M9_OFFSET = 2.35
+M9_PITCH = 5.4
+M9_OFFSET = 1.0
 M9_NETS = ("VSS", "VDD")             # pdngen's order within each pair
 
 # BUMP ARRAY
-BUMP_PITCH = 54.0                    # ten M9 half-pitches
+BUMP_PITCH = 54.0                    # twenty M9 half-pitches
 PAD = 16.0
 FIRST_COLUMN = 32.32
 FIRST_ROW = 35.112

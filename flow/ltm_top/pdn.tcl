@@ -1,8 +1,10 @@
 # TOP GRID
 # The mesh is fed from the bump array of scripts/ir_bumps.py. Every bump centre lies midway between a VSS
-# and a VDD M9 strap, so each 16 um pad covers 6.5 um of strap of either net. M8 spreads the current
-# across the M9 straps, and M6 and M7 join it to the partitions' M5 pins and to the top's own straps. The
-# V6 and V8 cut pitches keep pdngen's via arrays inside the deck's spacing rules.
+# and a VDD M9 strap, so each 16 um pad covers three 1.7 um straps of its own net. M9 stays under the deck's
+# 2 um maximum width (M9.W.5), which the 4.4 um straps of r32 broke along their whole length, and 1 um apart
+# (M9.S.8). M8 spreads the current across the M9 straps, and M6 and M7 join it to the partitions' M5 pins
+# and to the top's own straps. The V6 and V8 cut pitches keep pdngen's via arrays inside the deck's spacing
+# rules.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -10,7 +12,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 4.4 -spacing 1.0 -pitch 10.8 -offset 2.35
+add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
