@@ -203,6 +203,52 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 135
 estimate_parasitics -placement
 
+# LONG LEAVES
+# A few leaves reach registers over 100 um from their buffer, such as those of u_config's geometry gate,
+# whose registers stand beside the lanes' configuration pins. Their far sinks reached 248 ps of clock slew
+# at TT against 60 ps (r32). Registers over 40 um from their leaf's buffer get a buffer of their own at
+# their centre.
+set far_limit [expr {40 * $dbu}]
+set long_leaves 0
+foreach net [$block getNets] {
+  if {![string match clknet* [$net getName]]} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set center [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far -location $center -buffer_name clk_far \
+    -net_name clk_far_net
+  incr long_leaves
+}
+estimate_parasitics -placement
+puts "top: $long_leaves clock leaves with far registers given a buffer at them"
+
 # GATED BRANCHES
 # The tree builder gives each gated branch its own subtree below the gate and counts the gate as a leaf, so
 # the registers behind the crossbar's and the write path's gates arrive up to 150 ps after the rest, and
@@ -440,4 +486,62 @@ proc balance_branches {} {
   if {$own_ss < [lindex $target 0] - 30.0 || $own_ff < [lindex $target 1] - 30.0} {
     error "top: the own branch stays more than 30 ps ahead of the lanes"
   }
+
+  # PORT REGISTERS
+  # Registers on paths from and to the ports must arrive within 47 ps of the mean at every corner. In r32 a
+  # refill queue register on a scan port's path arrived 76 ps ahead of it at SS. Own port registers more
+  # than 25 ps ahead at SS get delay buffers in front of their clock pin.
+  set mean [list [mean_clock_arrival clk SS] [mean_clock_arrival clk FF]]
+  set delayed 0
+  foreach name [port_registers] {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name/CLK] vertices] 0] rise]
+    if {![dict exists $arrivals clk SS]} {
+      continue
+    }
+    if {[sta::time_sta_ui [dict get $arrivals clk SS]] < [lindex $mean 0] - 25.0} {
+      incr delayed [delay_until [list $name/CLK] [list pin_arrival $name/CLK] $mean]
+    }
+  }
+  puts [format "top: %d delay buffers ahead of early port registers, mean %.1f / %.1f ps (SS / FF)" $delayed {*}$mean]
+}
+
+# Registers reached from an input port, or reaching an output port, through logic alone. Clock ports, the
+# resets, whose functional paths end at their synchronizers, the test ports that case analysis holds, and
+# paths through the partitions and the banks are left out.
+proc port_registers {} {
+  set registers {}
+  set visited {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk pclk rst_n presetn scan_en test_mode}} {
+      continue
+    }
+    set pending [list $net]
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[dict exists $visited $forward [$net getName]]} {
+        continue
+      }
+      dict set visited $forward [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$forward == [$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master]} {
+          dict set registers [$inst getName] 1
+        } elseif {![[$inst getMaster] isBlock]} {
+          foreach other [$inst getITerms] {
+            if {[$other getNet] ne "NULL" && [$other isOutputSignal] == $forward && [$other isInputSignal] != $forward} {
+              lappend pending [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
 }

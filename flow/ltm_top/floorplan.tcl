@@ -103,6 +103,46 @@ set spine_high [expr {$spine_top / $height}]
 edge_pins left $spine_low $spine_high {clk rst_n}
 edge_pins bottom [expr {($grid_x) / $width}] 0.98 {pclk presetn apb_* scan_* test_mode}
 
+# CONSTANT OUTPUTS
+# Synthesis drives every constant output through a buffer from one shared tie cell, so the placer pulled the
+# buffers of the unused read data bits toward the tie, and their outputs crossed the top at up to 1.46 ns of
+# slew (r32). Each such buffer gets a tie of its own, which the placer keeps beside the pin. The scan
+# outputs are left out, since the chains take them over.
+set tied 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL" || [string match scan_* [$bterm getName]]} {
+    continue
+  }
+  foreach driver [[$bterm getNet] getITerms] {
+    set buffer [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set tie_master ""
+    foreach source [[$input getNet] getITerms] {
+      if {[$source isOutputSignal] && [string match TIE* [[[$source getInst] getMaster] getName]]} {
+        set tie_master [[$source getInst] getMaster]
+      }
+    }
+    if {$tie_master eq ""} {
+      continue
+    }
+    regsub -all {[][]} [$bterm getName] _ name
+    set tie [odb::dbInst_create [ord::get_db_block] $tie_master tie_$name]
+    set tie_net [odb::dbNet_create [ord::get_db_block] tie_net_$name]
+    $input disconnect
+    $input connect $tie_net
+    foreach output [$tie getITerms] {
+      if {[$output isOutputSignal]} {
+        $output connect $tie_net
+      }
+    }
+    incr tied
+  }
+}
+puts "top: $tied constant outputs given ties of their own"
+
 # The placer's target density. At 0.70 (r30) the spine's busiest 10 um bins held 86% cells after placement and
 # 95 to 97% once the tree's and the repairs' buffers were in, and detailed routing began with 54,212
 # markers, against the lane's 16,672 at 0.62; 0.60 leaves room for those buffers.
