@@ -341,3 +341,13 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r31_top_on_final_views.rst``
+   * - r34
+     - ltm_lane
+     - trials to global route on the frozen outline (A: frozen width, derived height; B: frozen width and height); not built further
+     - -206.8 (B)
+     - -15,046 (B)
+     - -3.8 (B)
+     - 0
+     - 
+     - 
+     - ``r34_lane_frozen_outline.rst``
