@@ -100,9 +100,10 @@ foreach corner $view_corners {
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # SETUP
-# Only threshold swaps, to SLVT on the critical cells. The L and SL cells differ only in their implant
-# layers, so the wires stay as they are.
-repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -setup_margin 10 -max_iterations 200
+# Threshold swaps to SLVT on the critical cells, and larger sizes. Every net is routed again once anything
+# changed, so a new size costs no extra route. The slew repair's BUFx2 wire buffers on one of the grid's
+# outputs left it at -17.5 ps with swaps alone, and at -14.2 ps with sizes too (r33).
+repair_timing -setup -sequence vt_swap,sizeup -skip_last_gasp -skip_pin_swap -setup_margin 10 -max_iterations 200
 
 # HOLD
 # Buffers only where the routes still miss, with scan_en and test_mode free as before. A 5 ps margin left
