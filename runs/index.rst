@@ -341,6 +341,16 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r31_top_on_final_views.rst``
+   * - r33
+     - ltm_grid
+     - ECO stage on r29's route: two slew passes, second round in its own session, 30% margin; sign-off recorded
+     - -18.0
+     - -77.9
+     - +8.9
+     - 0
+     - 0
+     - 
+     - ``r33_grid_eco_slew.rst``
    * - r34
      - ltm_lane
      - trials to global route on the frozen outline (A: frozen width, derived height; B: frozen width and height); not built further
