@@ -18,15 +18,15 @@ in `doc/integration.rst`, the design review in `doc/design_review.rst` and the t
 No level is signed off, and this is not a release. Timing is at SS with 5% OCV and 28 ps setup
 uncertainty, 941 ps, on extracted parasitics of the routed databases unless said otherwise. The SRAM views
 are typical only, so every figure with a macro in its path is an estimate. The figures come from the sign-off
-runs of the grid (r29, commit fbc006d), the lane (r28, commit 98ed002) and the top (r32, commit 1ca16ff,
-built on the lane's and the grid's final views), and from `scripts/own_checks_phys.sh` on those three
-databases (r32), unless a row names another run.
+runs of the grid (r33, flow at commit 08d535a, sign-off at 5d15f54), the lane (r28, commit 98ed002) and
+the top (r32, commit 1ca16ff, built on the lane's r28 and the grid's r29 final views), and from
+`scripts/own_checks_phys.sh` on the r28, r29 and r32 databases, unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +0.13 ps; lane -128.1 ps (cfg_height[0], 16 endpoints) and -114.0 ps on scan_out[0]; top -42.2 ps on its partitions' views (pix_out_ready[0] into u_lane0, 11 endpoints); flat -52.5 ps (u_lane0's scan chain end to scan_out[14]) | r29, r28, r32 |
-| Hold, every corner and mode | no miss | grid +4.3 ps; lane -3.1 ps at FF (1 endpoint); top -2.1 ps at FF (1 endpoint); flat -37.7 ps at SS from scan_in[2], -3.2 ps at FF | r29, r28, r32 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level; shift setup passes at the top (3,600 ps of slack at SS) | r29, r28, r32 |
+| Main clock, setup | 941 ps at SS | grid -18.0 ps on 7 of 224 output endpoints (gain_wr_data[27]); lane -128.1 ps (cfg_height[0], 16 endpoints) and -114.0 ps on scan_out[0]; top -42.2 ps on its partitions' views (pix_out_ready[0] into u_lane0, 11 endpoints); flat -52.5 ps (u_lane0's scan chain end to scan_out[14]) | r33, r28, r32 |
+| Hold, every corner and mode | no miss | grid +8.5 ps; lane -3.1 ps at FF (1 endpoint); top -2.1 ps at FF (1 endpoint); flat -37.7 ps at SS from scan_in[2], -3.2 ps at FF | r33, r28, r32 |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level; shift setup passes at the top (3,600 ps of slack at SS) | r33, r28, r32 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
@@ -38,8 +38,8 @@ databases (r32), unless a row names another run.
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the top's output budgets pass in sign-off | r32 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.44%, grid 0.59%, top 1.52%, block 0.61% of cells | r32 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane 14 router markers in one spot, 3 shorts (r28); top DRC: 61 M9 width markers on the supply mesh at the spine and 28 M4 markers at (84, 300) um | r29, r28, r32 |
-| Static IR drop | 2.5% top, 0.5% each partition | top 1.159% fed from the bump array; grid passes; lane 0.98% VSS, 0.67% VDD | r32, r29, r28 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane 14 router markers in one spot, 3 shorts (r28); top DRC: 61 M9 width markers, one on each 4.4 um M9 strap of the supply mesh, and 28 M4 markers at (84, 300) um | r33, r28, r32 |
+| Static IR drop | 2.5% top, 0.5% each partition | top 1.159% fed from the bump array; grid passes; lane 0.98% VSS, 0.67% VDD | r32, r33, r28 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 23,793 um2 against 24,951; top 178,609 um2 against 197,402, since it follows the lane's outline | r28, r32 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,022, grid 18,483, top 32,918 | synthesis |
 | Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
@@ -53,9 +53,10 @@ Signed off: nothing. Each level's verdict:
   `signoff/pending`: setup -42.2 ps, hold -2.1 ps at FF (1 endpoint), slew on 635 pins (mostly the scan
   enable tree), port skew 76.2 ps, clock slew 248.5 ps at TT on 9 pins, DRC (M9 width at the spine and
   M4 at one spot), the die-area goal, and the partitions' open verdicts.
-- `ltm_grid`: SIGNOFF OPEN in r29 (commit fbc006d). 27 checks pass. Open: slew, 3 pins over 320 ps at
-  SS (364.8 ps worst) and 19 at FF (326.8 ps). Its ECO stage, rerun with the current script at the same
-  thread count, gives a byte-identical database.
+- `ltm_grid`: SIGNOFF OPEN in r33 (flow at 08d535a, sign-off at 5d15f54, verdict lines in
+  `runs/excerpts/r33_ltm_grid_signoff.txt`). 28 checks pass, slew among them now at every corner. Open:
+  setup at SS misses by 18.0 ps on 7 output endpoints (u_filter/write_gains_n[27] to gain_wr_data[27]),
+  where the ECO's slew repair put two BUFx2 wire buffers.
 - `ltm_lane`: SIGNOFF OPEN in r28 (commit 98ed002). 20 checks pass. Open: setup -128.1 ps (cfg_height[0])
   and scan_out[0] -114.0 ps, hold -3.1 ps at FF, port skew 57.3 ps, slew (279 pins at SS), one
   capacitance pin, IR 0.98%, the die-area goal, and 14 router markers in one spot of the south channel
@@ -63,30 +64,45 @@ Signed off: nothing. Each level's verdict:
 
 The project's own physical checks (r32, `runs/excerpts/r32_own_checks_phys.txt`) fail on flat timing
 (above) and on the grid's pin pitch at its left and right edges (0.048 um, against 0.096 um), and they
-report 11 unconstrained endpoints in shift mode (first u_apb/register_rst_delay_n). The hand-off check
+report 11 unconstrained endpoints in shift mode (explained below). The hand-off check
 (`runs/excerpts/r32_handoff_check.txt`) passes 72 items and fails 32: the top's Liberty model is
 optimistic against flat timing by 10 to 126 ps at SS, so the chip must time the block flat from the
 handed-over netlists and SPEFs.
 
-Closed this round (records `runs/r31_top_on_final_views.rst`):
-- The top is built on the partitions' final views, each corner written in a session of its own.
-- The top's gated branches move up its own tree (register spread at SS 430-675 ps to 432-570 ps on
-  r30's placement), and its placement density is 0.60. Detailed routing then converged in 30 minutes
-  (r30 had not after three and a half hours).
-- The ECO stage repairs the top too: setup -78.0 to -42.2 ps, slew pins 2,376 to 635 (r31 to r32).
-- Mutant survivors: a top run `banks` for the refill arbiter's word-in-bank difference, and equivalence
-  proofs of four lane survivors (`scripts/formal/prove_mutants.py`, in CI). The write-half-1 enable of
-  the lane's prefilter stays undecided.
+Closed this round (records `runs/r33_grid_eco_slew.rst`, `runs/r34_lane_frozen_outline.rst`):
+- The ECO stage found why its slew repair missed: the nets it made had no parasitics and were timed with
+  the wire load model. It now repairs in two passes (extracted wires, then placement estimates of every
+  net) at a 30% margin, runs a second round in a session of its own while slew misses remain, sizes
+  cells up as well as swapping thresholds, and repairs hold at a 10 ps margin. The grid's slew passes at
+  every corner (r33), where r29 had 3 pins over at SS and 19 at FF.
+- The top's M9 straps are 1.7 um wide on a 5.4 um pitch, inside the deck's 2 um maximum (every 4.4 um
+  strap of r32 broke it); each constant output gets its own tie; long clock leaves get a buffer at their
+  far registers; early port registers get delay buffers. These are built in the top's r35, which runs
+  on the grid's r33 views.
+- The lane on its frozen outline was taken to global route twice (r34): the congestion goes (159
+  overflows to none), but hold at global route opens to -98.5 ps and setup after repair to -206.8 ps,
+  so the lane stays at r28.
+- The 11 unconstrained endpoints of the flat shift-mode check are the D pins of the reset synchronizers'
+  first stages and of the partitions' reset pin registers, which rst_n and presetn reach under
+  set_max_delay alone in the shift SDC.
+
+Earlier rounds (records `runs/r31_top_on_final_views.rst` and before) built the top on the partitions'
+final views, moved the top's gated branches up its own tree, set its placement density to 0.60, made
+the ECO stage repair the top, and added the mutant equivalence proofs to CI.
 
 Open:
 - Lane: its clock tree around the line buffers (M4 is its only east-west clock layer and is blocked over
-  them), the chain end at scan_out[0], cfg_height, slew, IR, the south-channel markers and its outline.
-- Top: its own tree (port skew, clock slew at far gated sinks), the scan enable tree's slew, the APB
-  outputs, the M9 width markers of the mesh, and flat insertion and skew.
+  them), the input hold budgets that load its input paths with hold buffers, the chain end at
+  scan_out[0], cfg_height, slew, IR, the south-channel markers and its outline (r34).
+- Grid: setup on 7 output endpoints after the ECO's re-route, and its edge pin pitch in the floorplan
+  check. Each full re-route of the ECO moves a few slew or setup misses rather than removing them.
+- Top: r35 is in progress; until it is recorded the top's figures are r32's. The top's setup miss on
+  pix_out_ready into the lanes is not in its wiring, which takes the data to the lane's pin 34 ps
+  after the port: the 376 ps input budget, the lane's clock at its pin and the setup in its timing
+  model leave -42.2 ps (r32), so the budgets of the two levels must be brought together.
 - Release 1.0: not made, since no level is signed off.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 753 s on 15 cores on a fresh clone of 1f9044c; later
-commits change documents only.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 892 s on 15 cores on a fresh clone of 5d15f54.
 
 ## Building and testing
 
