@@ -361,3 +361,13 @@ placed standard-cell and macro area up to r12.
      - 
      - 
      - ``r34_lane_frozen_outline.rst``
+   * - r35
+     - ltm_top
+     - rebuild on the grid's r33 views with the new mesh, long-leaf and port-register buffers; the new ECO stage broke timing; not signed off
+     - -508.8
+     - -5,993
+     - -19.4
+     - 0
+     - 0
+     - 
+     - ``r35_top_eco_regression.rst``

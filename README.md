@@ -76,9 +76,12 @@ Closed this round (records `runs/r33_grid_eco_slew.rst`, `runs/r34_lane_frozen_o
   cells up as well as swapping thresholds, and repairs hold at a 10 ps margin. The grid's slew passes at
   every corner (r33), where r29 had 3 pins over at SS and 19 at FF.
 - The top's M9 straps are 1.7 um wide on a 5.4 um pitch, inside the deck's 2 um maximum (every 4.4 um
-  strap of r32 broke it); each constant output gets its own tie; long clock leaves get a buffer at their
-  far registers; early port registers get delay buffers. These are built in the top's r35, which runs
-  on the grid's r33 views.
+  strap of r32 broke it); long clock leaves get a buffer at their far registers; early port registers
+  get delay buffers. These were built in the top's r35 on the grid's r33 views
+  (`runs/r35_top_eco_regression.rst`). The new ECO stage took that top from -83.2 ps after routing to
+  -508.8 ps, with u_apb nets at 1.3 to 1.7 ns of slew, so r35 was not signed off and the top's record
+  stays r32. Each constant output's own tie did not help: the placer skips pins, and the ties stayed
+  433 um from theirs.
 - The lane on its frozen outline was taken to global route twice (r34): the congestion goes (159
   overflows to none), but hold at global route opens to -98.5 ps and setup after repair to -206.8 ps,
   so the lane stays at r28.
@@ -96,7 +99,8 @@ Open:
   scan_out[0], cfg_height, slew, IR, the south-channel markers and its outline (r34).
 - Grid: setup on 7 output endpoints after the ECO's re-route, and its edge pin pitch in the floorplan
   check. Each full re-route of the ECO moves a few slew or setup misses rather than removing them.
-- Top: r35 is in progress; until it is recorded the top's figures are r32's. The top's setup miss on
+- Top: the ECO stage on the top (r35 regressed, see above), the constant outputs' ties placed at their
+  pins, and every r32 row in `signoff/pending`. The top's setup miss on
   pix_out_ready into the lanes is not in its wiring, which takes the data to the lane's pin 34 ps
   after the port: the 376 ps input budget, the lane's clock at its pin and the setup in its timing
   model leave -42.2 ps (r32), so the budgets of the two levels must be brought together.
@@ -121,7 +125,7 @@ mutant equivalence proofs (`scripts/formal/prove_mutants.py`), and ends with a l
 | `make LEVEL-final` | extraction, final database, netlist, SPEF and GDS of a level |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDCs of every level in `build/handoff/` |
 | `make handoff-check` | reads every hand-off view back and times the block's model against flat timing |
-| `make LEVEL-eco` | on the extracted routes of the grid and the top: slew repair, threshold swaps for setup and hold buffers, then every net routed again; the lane passes through |
+| `make LEVEL-eco` | on the extracted routes of the grid and the top: slew repair in two passes, threshold swaps and upsizing for setup, hold buffers, every net routed again, and a second round in its own session while slew misses remain; the lane passes through |
 | `make LEVEL-check-floorplan` | holds the placed level to its floorplan and scan targets |
 | `make signoff` | every level to GDS, `signoff run` at every level, then the project's own checks |
 | `scripts/own_checks_sim.sh` | refill latency, four-state reset and scan shift simulations |
