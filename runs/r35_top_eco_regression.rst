@@ -78,4 +78,6 @@ new mesh (below). The top's record stays r32, on the grid's r29 views.
 Mesh
 ====
 
-See the DRC and IR lines at the end of this record.
+``signoff run --only ir,drc`` on r35's final database, fed from the same bump array at the new feed
+points, passed IR: a worst static drop of 1.17% on VDD and 1.37% on VSS (the analysis logs), against 2.5%
+and r32's 1.159%: the narrower M9 straps cost about 0.2 points.
