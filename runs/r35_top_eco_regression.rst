@@ -81,3 +81,9 @@ Mesh
 ``signoff run --only ir,drc`` on r35's final database, fed from the same bump array at the new feed
 points, passed IR: a worst static drop of 1.17% on VDD and 1.37% on VSS (the analysis logs), against 2.5%
 and r32's 1.159%: the narrower M9 straps cost about 0.2 points.
+
+DRC on the same run passed the mesh: no M9.W.5 marker is left. The 16 M4.AUX.3 and 12 M4.S.1 markers
+at (84, 300) um are there again, at the same place as in r32, so they come from something fixed in the
+floorplan or the tree there, not from the router's chance. The deck ran on 368 of the die's 1,836
+windows, as sign-off draws them.
+

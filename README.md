@@ -78,7 +78,9 @@ Closed this round (records `runs/r33_grid_eco_slew.rst`, `runs/r34_lane_frozen_o
 - The top's M9 straps are 1.7 um wide on a 5.4 um pitch, inside the deck's 2 um maximum (every 4.4 um
   strap of r32 broke it); long clock leaves get a buffer at their far registers; early port registers
   get delay buffers. These were built in the top's r35 on the grid's r33 views
-  (`runs/r35_top_eco_regression.rst`). The new ECO stage took that top from -83.2 ps after routing to
+  (`runs/r35_top_eco_regression.rst`). On r35 the deck finds no M9 marker, and IR passes at 1.17% (VDD)
+  and 1.37% (VSS). The 28 M4 markers at (84, 300) um came back at the same place, so they have a fixed
+  cause there. The new ECO stage took that top from -83.2 ps after routing to
   -508.8 ps, with u_apb nets at 1.3 to 1.7 ns of slew, so r35 was not signed off and the top's record
   stays r32. Each constant output's own tie did not help: the placer skips pins, and the ties stayed
   433 um from theirs.
