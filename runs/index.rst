@@ -371,3 +371,13 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r35_top_eco_regression.rst``
+   * - r36
+     - ltm_grid
+     - ECO stage with buffering moves in its setup repair, on r29's route; SIGNOFF PASS
+     - +1.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 
+     - ``r36_grid_eco_buffering.rst``

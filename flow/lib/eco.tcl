@@ -100,10 +100,13 @@ foreach corner $view_corners {
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # SETUP
-# Threshold swaps to SLVT on the critical cells, and larger sizes. Every net is routed again once anything
-# changed, so a new size costs no extra route. The slew repair's BUFx2 wire buffers on one of the grid's
-# outputs left it at -17.5 ps with swaps alone, and at -14.2 ps with sizes too (r33).
-repair_timing -setup -sequence vt_swap,sizeup -skip_last_gasp -skip_pin_swap -setup_margin 10 -max_iterations 200
+# Threshold swaps to SLVT, larger sizes, and buffering: buffers taken off a critical path or put on one,
+# and a critical pin's load split from the rest. Every net is routed again once anything changed, so none of
+# these costs an extra route. With swaps and sizes alone the grid's outputs stayed 14 to 18 ps short
+# (r33): a weak register drove four loads and two BUFx2 wire buffers from the slew repair; with the
+# buffering moves the grid's final slack was +2.0 ps (r36).
+repair_timing -setup -sequence unbuffer,vt_swap,sizeup,buffer,split -skip_last_gasp -skip_pin_swap \
+  -setup_margin 10 -max_iterations 200
 
 # HOLD
 # Buffers only where the routes still miss, with scan_en and test_mode free as before. A 5 ps margin left
