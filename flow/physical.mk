@@ -32,10 +32,12 @@ build/$(1)/2_pdn.odb: build/$(1)/1_floorplan.odb $(PHYSICAL_LIB) flow/lib/pdn.tc
   constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/2_pdn.stamp,$$^,$$(call openroad_stage,$(1),,2_pdn,flow/lib/pdn.tcl))
 
-build/$(1)/3_scan.odb: build/$(1)/2_pdn.odb $(PHYSICAL_LIB) flow/lib/place.tcl constraints/$(1).func.sdc
+build/$(1)/3_scan.odb: build/$(1)/2_pdn.odb $(PHYSICAL_LIB) flow/lib/place.tcl $(wildcard flow/$(1)/place.tcl) \
+  constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/3_scan.stamp,$$^,$$(call openroad_stage,$(1),STAGE=3_scan,3_scan,flow/lib/place.tcl))
 
-build/$(1)/4_place.odb: build/$(1)/3_scan.odb $(PHYSICAL_LIB) flow/lib/place.tcl constraints/$(1).func.sdc
+build/$(1)/4_place.odb: build/$(1)/3_scan.odb $(PHYSICAL_LIB) flow/lib/place.tcl $(wildcard flow/$(1)/place.tcl) \
+  constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/4_place.stamp,$$^,$$(call openroad_stage,$(1),STAGE=4_place,4_place,flow/lib/place.tcl))
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) $(OPENROAD) -gui -no_init -no_splash scripts/layout_picture.tcl \
 	  > build/$(1)/logs/picture.log 2>&1 < /dev/null

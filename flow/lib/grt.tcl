@@ -25,8 +25,13 @@ report_hold_stage 6_grt_before
 # The top has no RAM walls, and its long nets between partitions, which reached 2 ns of slew at global
 # route, are buffered here as well. On a trial of r26's top, sizing alone left the refill queue's paths at
 # -168 ps.
+# The top's slew repair runs with scan_en and test_mode free, as at placement: under case analysis it left
+# the scan enable tree alone, and with the APB block in its own fence 731 scan enable pins read up to 427 ps
+# on the global routes (r37 trial).
 if {$level eq "ltm_top"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -skip_gate_cloning -setup_margin 20 -max_iterations 200
 } else {
   repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin 20 -max_iterations 200

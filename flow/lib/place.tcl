@@ -35,6 +35,11 @@ if {$stage eq "3_scan"} {
 check_constraints 4_place
 global_placement -timing_driven -routability_driven -incremental -density [floorplan_setting placement_density] \
   -skip_io
+if {$level eq "ltm_top"} {
+  source flow/ltm_top/place.tcl
+  place_constant_outputs
+  remove_fences
+}
 estimate_parasitics -placement
 
 # REPAIR

@@ -143,6 +143,47 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "top: $tied constant outputs given ties of their own"
 
+# FENCES
+# Two fences hold parts of the top's own logic during global placement only: the place stage takes them
+# away before repair, so that repair and clock buffers, which join no group, can stand anywhere.
+proc fence {name box patterns} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set fenced 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr fenced
+        break
+      }
+    }
+  }
+  if {$fenced == 0} {
+    error "top: fence $name holds no cell"
+  }
+  puts [format "top: %d cells in fence %s, (%.1f, %.1f) to (%.1f, %.1f) um" $fenced $name {*}$box]
+}
+
+# The APB block goes south of the grid, where the plan puts it. Left to the placer, which runs with -skip_io
+# so that no pin pulls on it, it sat at (206, 265) um in the spine with the configuration block, and the
+# spine's east end, x 200 to 245 um, held the placement's 609 overflow and the routes that the ECO's
+# re-route took 400 um round (r35). A strip along the south edge stays outside it for the APB pins' port
+# buffers. The curve points follow the APB block of themselves, with which they share 2,046 nets.
+fence apb_fence [list [expr {$grid_x + 2.0}] [expr {$edge_margin + 12.0}] [expr {$width - $edge_margin}] \
+  [expr {$spine_bottom - 2.0}]] {u_apb/* u_apb_reset/*}
+
+# The geometry registers drive the lanes' configuration pins, which sit 36 to 51 um from each lane's west
+# end on its spine-side edge. Pulled east with the APB block, they missed by 130 ps at global route: they
+# are held above the first two bank pairs' inner banks, between the pairs' pin channels, under lane 1's pins.
+set bank_top [expr {$bank_y + $bank_height}]
+fence geometry_fence [list [expr {$edge_margin + $pair_gap / 2 + $bank_width + $bank_channel}] \
+  [expr {$bank_top + 1.0}] [expr {$edge_margin + 3 * $pair_gap / 2 + $pair_width + $bank_width}] \
+  [expr {$spine_top + $channel - 1.0}]] {u_config/u_geometry/*}
+
 # The placer's target density. At 0.70 (r30) the spine's busiest 10 um bins held 86% cells after placement and
 # 95 to 97% once the tree's and the repairs' buffers were in, and detailed routing began with 54,212
 # markers, against the lane's 16,672 at 0.62; 0.60 leaves room for those buffers.
