@@ -710,7 +710,12 @@ edge, and a die lying on its long side could not stack four of them.
   that their pin edges share channels, with the crossbar and refill registers.
 * East column, about 65 um wide: the grid partition in the north (about 65 x 300
   um), and the APB block, reset synchronizers and curve registers in the south, next
-  to the APB pins.
+  to the APB pins. The placer, which skips pins, does not put them there of itself:
+  a fence holds the APB block there during global placement, and the curve
+  registers, which share 2,046 nets with it, follow (r37).
+* The geometry registers, whose outputs go to every lane's configuration pins, are
+  fenced in the spine above the inner banks of the first two bank pairs, under lane
+  1's configuration pins, during global placement (r37).
 * ``clk`` and ``rst_n`` enter on the west edge at the spine. ``pclk``,
   ``presetn``, APB and scan enter on the south edge. Pixel inputs are on the west
   edge and outputs on the east edge.

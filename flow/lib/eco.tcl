@@ -89,13 +89,19 @@ set nets_before [net_state]
 # The margin is 30%, since the re-route that follows can lengthen a long net, and a wire-bound net reads
 # slower at FF than at SS. A scan enable net with 81 loads, left alone by a second round at 20%, routed
 # to 313 ps at SS and 334 ps at FF (r33).
+# The top has no estimate pass. On the top, the session whose repair had used placement estimates ended
+# its incremental global route with congestion (GRT-0115), and the re-route left nets at up to 4.3 ns
+# of slew between pins a few tens of um apart, where the first pass alone (r32) had not (r35, r37).
+# There the second round does the estimate pass's work on the first round's extracted wires.
 unset_case_analysis [get_ports {scan_en test_mode}]
 remove_fillers
 repair_design -slew_margin 30 -cap_margin 10
-estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 10
-foreach corner $view_corners {
-  read_spef -corner $corner $spef
+if {$level ne "ltm_top"} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 30 -cap_margin 10
+  foreach corner $view_corners {
+    read_spef -corner $corner $spef
+  }
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -105,8 +111,14 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # these costs an extra route. With swaps and sizes alone the grid's outputs stayed 14 to 18 ps short
 # (r33): a weak register drove four loads and two BUFx2 wire buffers from the slew repair; with the
 # buffering moves the grid's final slack was +2.0 ps (r36).
-repair_timing -setup -sequence unbuffer,vt_swap,sizeup,buffer,split -skip_last_gasp -skip_pin_swap \
-  -setup_margin 10 -max_iterations 200
+# On the top the buffering moves stay out: in r37's second round a new buffer's net had no complete global
+# route, and the stage stopped with GRT-0703.
+if {$level eq "ltm_top"} {
+  set setup_moves vt_swap,sizeup
+} else {
+  set setup_moves unbuffer,vt_swap,sizeup,buffer,split
+}
+repair_timing -setup -sequence $setup_moves -skip_last_gasp -skip_pin_swap -setup_margin 10 -max_iterations 200
 
 # HOLD
 # Buffers only where the routes still miss, with scan_en and test_mode free as before. A 5 ps margin left
