@@ -381,3 +381,13 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r36_grid_eco_buffering.rst``
+   * - r37
+     - ltm_top
+     - rebuild on the grid's r36 views with the APB and geometry fences; clean route; two ECO runs broke timing in their re-route (-2,842 and -3,053 ps); not signed off; figures of the extracted route
+     - -45.9
+     - -284.6
+     - -43.7
+     - 0
+     - 0
+     - 
+     - ``r37_top_fences.rst``

@@ -15,18 +15,19 @@ in `doc/integration.rst`, the design review in `doc/design_review.rst` and the t
 
 ## Targets and results
 
-No level is signed off, and this is not a release. Timing is at SS with 5% OCV and 28 ps setup
-uncertainty, 941 ps, on extracted parasitics of the routed databases unless said otherwise. The SRAM views
-are typical only, so every figure with a macro in its path is an estimate. The figures come from the sign-off
-runs of the grid (r33, flow at commit 08d535a, sign-off at 5d15f54), the lane (r28, commit 98ed002) and
-the top (r32, commit 1ca16ff, built on the lane's r28 and the grid's r29 final views), and from
-`scripts/own_checks_phys.sh` on the r28, r29 and r32 databases, unless a row names another run.
+One level is signed off: the grid (r36, SIGNOFF PASS). The lane and the top are not, and this is not a
+release. Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the
+routed databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in
+its path is an estimate. The figures come from the sign-off runs of the grid (r36, commit 26dec2c), the
+lane (r28, commit 98ed002) and the top (r32, commit 1ca16ff, built on the lane's r28 and the grid's r29
+final views), and from `scripts/own_checks_phys.sh` on the r28, r29 and r32 databases, unless a row names
+another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid -18.0 ps on 7 of 224 output endpoints (gain_wr_data[27]); lane -128.1 ps (cfg_height[0], 16 endpoints) and -114.0 ps on scan_out[0]; top -42.2 ps on its partitions' views (pix_out_ready[0] into u_lane0, 11 endpoints); flat -52.5 ps (u_lane0's scan chain end to scan_out[14]) | r33, r28, r32 |
-| Hold, every corner and mode | no miss | grid +8.5 ps; lane -3.1 ps at FF (1 endpoint); top -2.1 ps at FF (1 endpoint); flat -37.7 ps at SS from scan_in[2], -3.2 ps at FF | r33, r28, r32 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level; shift setup passes at the top (3,600 ps of slack at SS) | r33, r28, r32 |
+| Main clock, setup | 941 ps at SS | grid +1.3 ps; lane -128.1 ps (cfg_height[0], 16 endpoints) and -114.0 ps on scan_out[0]; top -42.2 ps on its partitions' views (pix_out_ready[0] into u_lane0, 11 endpoints); flat -52.5 ps (u_lane0's scan chain end to scan_out[14]) | r36, r28, r32 |
+| Hold, every corner and mode | no miss | grid +8.7 ps; lane -3.1 ps at FF (1 endpoint); top -2.1 ps at FF (1 endpoint); flat -37.7 ps at SS from scan_in[2], -3.2 ps at FF | r36, r28, r32 |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level; shift setup passes at the top (3,600 ps of slack at SS) | r36, r28, r32 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
@@ -38,25 +39,26 @@ the top (r32, commit 1ca16ff, built on the lane's r28 and the grid's r29 final v
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the top's output budgets pass in sign-off | r32 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.44%, grid 0.59%, top 1.52%, block 0.61% of cells | r32 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane 14 router markers in one spot, 3 shorts (r28); top DRC: 61 M9 width markers, one on each 4.4 um M9 strap of the supply mesh, and 28 M4 markers at (84, 300) um | r33, r28, r32 |
-| Static IR drop | 2.5% top, 0.5% each partition | top 1.159% fed from the bump array; grid passes; lane 0.98% VSS, 0.67% VDD | r32, r33, r28 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane 14 router markers in one spot, 3 shorts (r28); top DRC: 61 M9 width markers, one on each 4.4 um M9 strap of the supply mesh, and 28 M4 markers at (84, 300) um | r36, r28, r32 |
+| Static IR drop | 2.5% top, 0.5% each partition | top 1.159% fed from the bump array; grid passes; lane 0.98% VSS, 0.67% VDD | r32, r36, r28 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 23,793 um2 against 24,951; top 178,609 um2 against 197,402, since it follows the lane's outline | r28, r32 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,022, grid 18,483, top 32,918 | synthesis |
 | Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
 
 ## Status
 
-Signed off: nothing. Each level's verdict:
+Signed off: the grid. Each level's verdict:
 - `ltm_top`: SIGNOFF OPEN in r32 (commit 1ca16ff, recorded in `runs/signoff.csv`, verdict lines in
   `runs/excerpts/r32_ltm_top_signoff.txt`). 23 checks pass, among them IR drop (1.159% on the bump
   array), LVS, routing, equivalence, gate-level simulation, crossings, coverage and mutants. Open, each in
   `signoff/pending`: setup -42.2 ps, hold -2.1 ps at FF (1 endpoint), slew on 635 pins (mostly the scan
   enable tree), port skew 76.2 ps, clock slew 248.5 ps at TT on 9 pins, DRC (M9 width at the spine and
   M4 at one spot), the die-area goal, and the partitions' open verdicts.
-- `ltm_grid`: SIGNOFF OPEN in r33 (flow at 08d535a, sign-off at 5d15f54, verdict lines in
-  `runs/excerpts/r33_ltm_grid_signoff.txt`). 28 checks pass, slew among them now at every corner. Open:
-  setup at SS misses by 18.0 ps on 7 output endpoints (u_filter/write_gains_n[27] to gain_wr_data[27]),
-  where the ECO's slew repair put two BUFx2 wire buffers.
+- `ltm_grid`: **SIGNOFF PASS** in r36 (commit 26dec2c, verdict lines in
+  `runs/excerpts/r36_ltm_grid_signoff.txt`, figures in `runs/signoff.csv`). All 28 checks pass: setup
+  +1.3 ps and hold +8.7 ps at their worst corners, no slew or capacitance miss, IR, DRC, LVS,
+  equivalence, gate-level simulation and mutants. The setup margin is thin (1.3 ps on the 663 ps output
+  budget), and the paths through its RAMs are estimates on typical-only views.
 - `ltm_lane`: SIGNOFF OPEN in r28 (commit 98ed002). 20 checks pass. Open: setup -128.1 ps (cfg_height[0])
   and scan_out[0] -114.0 ps, hold -3.1 ps at FF, port skew 57.3 ps, slew (279 pins at SS), one
   capacitance pin, IR 0.98%, the die-area goal, and 14 router markers in one spot of the south channel
@@ -69,46 +71,46 @@ report 11 unconstrained endpoints in shift mode (explained below). The hand-off 
 optimistic against flat timing by 10 to 126 ps at SS, so the chip must time the block flat from the
 handed-over netlists and SPEFs.
 
-Closed this round (records `runs/r33_grid_eco_slew.rst`, `runs/r34_lane_frozen_outline.rst`):
-- The ECO stage found why its slew repair missed: the nets it made had no parasitics and were timed with
-  the wire load model. It now repairs in two passes (extracted wires, then placement estimates of every
-  net) at a 30% margin, runs a second round in a session of its own while slew misses remain, sizes
-  cells up as well as swapping thresholds, and repairs hold at a 10 ps margin. The grid's slew passes at
-  every corner (r33), where r29 had 3 pins over at SS and 19 at FF.
-- The top's M9 straps are 1.7 um wide on a 5.4 um pitch, inside the deck's 2 um maximum (every 4.4 um
-  strap of r32 broke it); long clock leaves get a buffer at their far registers; early port registers
-  get delay buffers. These were built in the top's r35 on the grid's r33 views
-  (`runs/r35_top_eco_regression.rst`). On r35 the deck finds no M9 marker, and IR passes at 1.17% (VDD)
-  and 1.37% (VSS). The 28 M4 markers at (84, 300) um came back at the same place, so they have a fixed
-  cause there. The new ECO stage took that top from -83.2 ps after routing to
-  -508.8 ps, with u_apb nets at 1.3 to 1.7 ns of slew, so r35 was not signed off and the top's record
-  stays r32. Each constant output's own tie did not help: the placer skips pins, and the ties stayed
-  433 um from theirs.
-- The lane on its frozen outline was taken to global route twice (r34): the congestion goes (159
-  overflows to none), but hold at global route opens to -98.5 ps and setup after repair to -206.8 ps,
-  so the lane stays at r28.
-- The 11 unconstrained endpoints of the flat shift-mode check are the D pins of the reset synchronizers'
-  first stages and of the partitions' reset pin registers, which rst_n and presetn reach under
-  set_max_delay alone in the shift SDC.
+Closed this round (records `runs/r36_grid_eco_buffering.rst`, `runs/r37_top_fences.rst`):
+- The grid signs off (r36). Its 7 output endpoints missed by 18.0 ps because a weak register drove
+  four loads and two BUFx2 wire buffers, and the ECO's setup repair could only swap thresholds and size
+  cells. It may now also take buffers off a path, put them on one and split a pin's loads; two rounds
+  took the grid to +1.3 ps at sign-off.
+- The top's congestion had a cause in its floorplan. The placer, which skips pins, had put the APB
+  block (1,442 um2) in the spine's east end with the configuration block, where the placement had 609
+  overflows. A fence now holds the APB block, during global placement only, in the empty column under
+  the grid, where the plan puts it, and a second fence holds the geometry registers under lane 1's
+  configuration pins. Each constant output's tie and buffer are put at its pin, and the scan enable tree
+  is repaired at global route. In r37 placement has no overflow, global route ends at -52.2 ps
+  (r35: -67.5), the detailed route is clean and the extracted route is at -45.9 ps / -284.6 ps (r35:
+  -83.2 / -898), with no constant output over its slew limit.
 
-Earlier rounds (records `runs/r31_top_on_final_views.rst` and before) built the top on the partitions'
-final views, moved the top's gated branches up its own tree, set its placement density to 0.60, made
-the ECO stage repair the top, and added the mutant equivalence proofs to CI.
+Earlier rounds (records `runs/r33_grid_eco_slew.rst` to `runs/r35_top_eco_regression.rst` and before)
+made the ECO's slew repair work on new nets, gave the top a mesh inside the deck's M9 width limit
+(1.7 um straps; IR 1.17% and 1.37% on r35), took the lane to global route on its frozen outline (r34:
+no overflow, but hold -98.5 ps), found the 11 unconstrained shift-mode endpoints to be the reset
+synchronizers' first stages under set_max_delay, built the top on the partitions' final views, moved
+the top's gated branches up its own tree, set its placement density to 0.60, and added the mutant
+equivalence proofs to CI.
 
 Open:
+- Top: the ECO stage. On r37's clean route it broke timing twice (-2,842 and -3,053 ps after the
+  re-route, nets up to 4.4 ns of slew), with and without the slew pass on placement estimates, so that
+  pass was not the cause. In both runs the ECO's incremental global route ended with congestion, and
+  the detailed router followed its detours: a net with three pins within 28 um was routed over 624 um
+  of M2 and M3 through the die's edge margin and a lane channel. A full global route of every net after
+  the incremental one is on trial; until it works, `make` builds a top whose ECO fails, and the top's
+  record stays r32 (every r32 row in `signoff/pending`). Also open there: the top's setup on
+  pix_out_ready into the lanes, where the 376 ps input budget, the lane's clock at its pin and the setup
+  in its timing model leave -42.2 ps (r32), so the budgets of the two levels must be brought together.
 - Lane: its clock tree around the line buffers (M4 is its only east-west clock layer and is blocked over
-  them), the input hold budgets that load its input paths with hold buffers, the chain end at
-  scan_out[0], cfg_height, slew, IR, the south-channel markers and its outline (r34).
-- Grid: setup on 7 output endpoints after the ECO's re-route, and its edge pin pitch in the floorplan
-  check. Each full re-route of the ECO moves a few slew or setup misses rather than removing them.
-- Top: the ECO stage on the top (r35 regressed, see above), the constant outputs' ties placed at their
-  pins, and every r32 row in `signoff/pending`. The top's setup miss on
-  pix_out_ready into the lanes is not in its wiring, which takes the data to the lane's pin 34 ps
-  after the port: the 376 ps input budget, the lane's clock at its pin and the setup in its timing
-  model leave -42.2 ps (r32), so the budgets of the two levels must be brought together.
-- Release 1.0: not made, since no level is signed off.
+  them), the input hold budgets that load its input paths with hold buffers, cfg_height (a hold buffer
+  and a BUFx2 port buffer drive 51.7 fF under the line buffers, and an OR5x1 then takes 365 ps), the
+  chain end at scan_out[0], slew, IR, the south-channel markers and its outline (r34).
+- Grid: its edge pin pitch in the floorplan check; its setup margin of 1.3 ps.
+- Release 1.0: not made, since the lane and the top are not signed off.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 892 s on 15 cores on a fresh clone of 5d15f54.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 786 s on 15 cores on a fresh clone of a46d1df.
 
 ## Building and testing
 
@@ -127,7 +129,7 @@ mutant equivalence proofs (`scripts/formal/prove_mutants.py`), and ends with a l
 | `make LEVEL-final` | extraction, final database, netlist, SPEF and GDS of a level |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDCs of every level in `build/handoff/` |
 | `make handoff-check` | reads every hand-off view back and times the block's model against flat timing |
-| `make LEVEL-eco` | on the extracted routes of the grid and the top: slew repair in two passes, threshold swaps and upsizing for setup, hold buffers, every net routed again, and a second round in its own session while slew misses remain; the lane passes through |
+| `make LEVEL-eco` | on the extracted routes of the grid and the top: slew repair (on the grid in two passes, the second on placement estimates), setup repair by threshold swaps and sizes (on the grid also by buffering and load splitting), hold buffers, every net routed again, and a second round in its own session while slew misses remain; the lane passes through |
 | `make LEVEL-check-floorplan` | holds the placed level to its floorplan and scan targets |
 | `make signoff` | every level to GDS, `signoff run` at every level, then the project's own checks |
 | `scripts/own_checks_sim.sh` | refill latency, four-state reset and scan shift simulations |
