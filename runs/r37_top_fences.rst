@@ -175,8 +175,31 @@ round, ``u_refill/u_arbiter/_0170_`` joins a register's QN at (169.8, 284.3) um,
 So the estimate pass was not the cause: without it (r37b) the same nets broke the same way, and the
 first round's results differ by little. What both runs share with r35, and r32 did not have, is an
 incremental global route that ended with congestion; the detailed router then followed its detours. The
-route stage's own global route of the same placement had no overflow. The next trial, running at the
-time of this record, adds a full global route of every net after the incremental one, as the global
-route stage does.
+route stage's own global route of the same placement had no overflow.
+
+r37c, in a scratch tree with 14 threads, repeated r37b and added a full global route of every net after
+the incremental one, as the global route stage does (``flow/lib/eco.tcl``, top only). That route took
+2.5 minutes and needed 11 of its extra iterations, and ended with no overflow in its final table. (The
+stage's line ``6_eco_reroute: 307 congested regions, total overflow 322`` is read from the router's
+congestion file, which is written before the extra iterations: it is not the final state.) The
+detailed route ended with no marker, and the first round's extracted result was sane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - setup WNS / TNS (ps)
+     - hold (ps)
+     - slew pins
+   * - the route (r37)
+     - -45.9 / -284.6
+     - -43.7
+     - 244
+   * - r37c, ECO round 1
+     - -49.7 / -257.4 (scan_out[14] from u_lane0)
+     - -22.7
+     - 132, up to 667 ps on crossbar inputs
+
+Round 2 was running when this record was written, and no sign-off has run on r37c.
 
 The top's record stays r32.

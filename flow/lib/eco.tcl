@@ -216,6 +216,16 @@ if {$changed_nets > 0 && !$rerouted} {
 source flow/lib/fill_route.tcl
 if {$rerouted} {
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco.congestion.rpt
+  # The top's routes come from a full global route of every net, as at the global route stage. From the
+  # incremental route alone, which ended with congestion (GRT-0115), the detailed router took a net of
+  # three pins within 28 um 624 um round on M2 and M3 through the west edge and lane 1's channels, to
+  # 4.4 ns of slew (r37).
+  if {$level eq "ltm_top"} {
+    file delete -force $reports/6_eco_reroute.congestion.rpt
+    global_route -congestion_iterations 20 -congestion_report_file $reports/6_eco_reroute.congestion.rpt \
+      -allow_congestion -verbose
+    report_congestion 6_eco_reroute
+  }
   fill_and_route 6_eco
 } else {
   set open_nets 0
