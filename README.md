@@ -98,9 +98,11 @@ Open:
   re-route, nets up to 4.4 ns of slew), with and without the slew pass on placement estimates, so that
   pass was not the cause. In both runs the ECO's incremental global route ended with congestion, and
   the detailed router followed its detours: a net with three pins within 28 um was routed over 624 um
-  of M2 and M3 through the die's edge margin and a lane channel. A full global route of every net after
-  the incremental one is on trial; until it works, `make` builds a top whose ECO fails, and the top's
-  record stays r32 (every r32 row in `signoff/pending`). Also open there: the top's setup on
+  of M2 and M3 through the die's edge margin and a lane channel. The ECO now adds a full global route of
+  every net after the incremental one on the top (r37c): its first round ends with no route marker at
+  -49.7 ps, hold -22.7 ps and 132 slew pins, against -45.9 ps, -43.7 ps and 244 before the ECO. Its
+  second round, final stage and sign-off have not run to the end, so the top's record stays r32 (every
+  r32 row in `signoff/pending`). Also open there: the top's setup on
   pix_out_ready into the lanes, where the 376 ps input budget, the lane's clock at its pin and the setup
   in its timing model leave -42.2 ps (r32), so the budgets of the two levels must be brought together.
 - Lane: its clock tree around the line buffers (M4 is its only east-west clock layer and is blocked over
@@ -110,7 +112,8 @@ Open:
 - Grid: its edge pin pitch in the floorplan check; its setup margin of 1.3 ps.
 - Release 1.0: not made, since the lane and the top are not signed off.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 786 s on 15 cores on a fresh clone of a46d1df.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 786 s on 15 cores on a fresh clone of a46d1df; later
+commits change the ECO stage and documents only.
 
 ## Building and testing
 
