@@ -200,6 +200,38 @@ detailed route ended with no marker, and the first round's extracted result was 
      - -22.7
      - 132, up to 667 ps on crossbar inputs
 
-Round 2 was running when this record was written, and no sign-off has run on r37c.
+The second round (129 slew pins repaired, 235 hold buffers) ended its detailed route with 8 markers
+after 20 iterations, and the final stage read -53.0 ps / -434.7 ps and hold -18.2 ps. A sign-off run
+of ten checks only, without DRC, IR and the logic checks (so no sign-off), on that final database
+(verdict lines in ``runs/excerpts/r37c_ltm_top_signoff_only.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r32 (sign-off)
+     - r37c (ten checks)
+   * - setup, SS
+     - -42.2 ps, 11 endpoints
+     - -22.7 ps, 37 endpoints (u_clk_reset/stage2 to u_grid/gain_wr_ready); output -11.2 ps on scan_out[14]
+   * - hold, FF
+     - -2.1 ps, 1 endpoint
+     - -18.2 ps, 49 endpoints (crossbar slot to reader registers); -5.7 ps at TT, 1 endpoint
+   * - slew pins over 320 ps, SS / FF
+     - 635 / 777
+     - 52 / 2, worst 582 ps at u_refill/u_crossbar/_09476_/A
+   * - clock slew at TT
+     - 9 pins, 248.5 ps
+     - none
+   * - port skew, SS
+     - 76.2 ps
+     - 259.2 ps: u_refill/u_crossbar/g_reader[3].u_data/stored[154] 781.5 ps against a mean of 522.2 ps
+   * - routing, LVS
+     - clean
+     - 3 markers (two shorts) at (136.2 to 137.0, 248.4 to 250.3) um, so LVS fails
+
+r37c is better than r32 on slew and setup and worse on hold, port skew and routing. Every wire,
+the clock's too, is routed again in the ECO, and one port register's clock now arrives 259 ps late,
+which points at a rerouted clock net; this was not read further. r37c is not the top's record.
 
 The top's record stays r32.

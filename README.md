@@ -100,9 +100,11 @@ Open:
   the detailed router followed its detours: a net with three pins within 28 um was routed over 624 um
   of M2 and M3 through the die's edge margin and a lane channel. The ECO now adds a full global route of
   every net after the incremental one on the top (r37c): its first round ends with no route marker at
-  -49.7 ps, hold -22.7 ps and 132 slew pins, against -45.9 ps, -43.7 ps and 244 before the ECO. Its
-  second round, final stage and sign-off have not run to the end, so the top's record stays r32 (every
-  r32 row in `signoff/pending`). Also open there: the top's setup on
+  -49.7 ps, hold -22.7 ps and 132 slew pins, against -45.9 ps, -43.7 ps and 244 before the ECO. After
+  its second round, ten sign-off checks without DRC (no sign-off run) read setup -22.7 ps, hold -18.2 ps
+  at FF (49 endpoints), 52 slew pins at SS (r32: 635), port skew 259.2 ps at one register whose clock
+  arrives late, and 3 route markers with two shorts at (136.5, 249) um (`runs/r37_top_fences.rst`). So
+  the top's record stays r32 (every r32 row in `signoff/pending`). Also open there: the top's setup on
   pix_out_ready into the lanes, where the 376 ps input budget, the lane's clock at its pin and the setup
   in its timing model leave -42.2 ps (r32), so the budgets of the two levels must be brought together.
 - Lane: its clock tree around the line buffers (M4 is its only east-west clock layer and is blocked over
