@@ -114,8 +114,7 @@ Open:
 - Grid: its edge pin pitch in the floorplan check; its setup margin of 1.3 ps.
 - Release 1.0: not made, since the lane and the top are not signed off.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 786 s on 15 cores on a fresh clone of a46d1df; later
-commits change the ECO stage and documents only.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 659 s on 15 cores on a fresh clone of 0be4969.
 
 ## Building and testing
 
