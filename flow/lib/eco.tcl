@@ -220,13 +220,18 @@ if {$rerouted} {
   # incremental route alone, which ended with congestion (GRT-0115), the detailed router took a net of
   # three pins within 28 um 624 um round on M2 and M3 through the west edge and lane 1's channels, to
   # 4.4 ns of slew (r37).
+  # That full route must end with no overflow: without -allow_congestion the global router stops the
+  # stage otherwise. Its congestion report file is not read, since the router writes it ahead of its extra
+  # iterations: in r37c it listed 307 regions where the final table had none.
+  # The detailed router gets 40 iterations on the top: in r37c's second round it went from 8 markers to 3
+  # over its last five of 20, at the crossbar.
   if {$level eq "ltm_top"} {
-    file delete -force $reports/6_eco_reroute.congestion.rpt
-    global_route -congestion_iterations 20 -congestion_report_file $reports/6_eco_reroute.congestion.rpt \
-      -allow_congestion -verbose
-    report_congestion 6_eco_reroute
+    global_route -congestion_iterations 30 -verbose
+    puts "6_eco: the full global route ended with no overflow"
+    fill_and_route 6_eco 40
+  } else {
+    fill_and_route 6_eco
   }
-  fill_and_route 6_eco
 } else {
   set open_nets 0
   foreach net [$block getNets] {

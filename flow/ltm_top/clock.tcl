@@ -254,6 +254,10 @@ puts "top: $long_leaves clock leaves with far registers given a buffer at them"
 # the registers behind the crossbar's and the write path's gates arrive up to 150 ps after the rest, and
 # the shift paths into them need hundreds of hold buffers. A gate whose registers arrive more than 25 ps
 # after the own tree's mean at SS is moved up the tree, one buffer level at a time, while that helps.
+# Every buffer of the own tree counts as a level, the long-leaf buffers above included: in r37 the moves
+# stopped at those, and two crossbar readers' registers arrived 100 and 236 ps after the mean at SS
+# (u_refill/u_crossbar/g_reader[3], 765.1 ps against 528.7 ps after the tree). A buffer left with no
+# load by a move is removed.
 proc gated_registers {net} {
   set sinks {}
   set pending [list $net]
@@ -294,6 +298,7 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 set own_mean [mean_clock_arrival clk SS]
 set lifted 0
+set vacated {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -309,7 +314,7 @@ foreach inst [$block getInsts] {
   }
   set late [expr {[mean_arrival_ss $sinks] - $own_mean}]
   set moves 0
-  while {$late > 25.0 && $moves < 3} {
+  while {$late > 25.0 && $moves < 6} {
     set net [$clock_pin getNet]
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -317,12 +322,14 @@ foreach inst [$block getInsts] {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+        || [regexp {^clk_(trunk|branch|pin)} [$driver getName]]} {
       break
     }
     set parent [[$driver findITerm A] getNet]
     $clock_pin disconnect
     $clock_pin connect $parent
+    lappend vacated [$net getName]
     estimate_parasitics -placement
     set new_late [expr {[mean_arrival_ss $sinks] - $own_mean}]
     if {$new_late >= $late} {
@@ -336,7 +343,28 @@ foreach inst [$block getInsts] {
     incr lifted
   }
 }
-puts [format "top: %d gate moves up the own tree, own mean %.1f ps at SS" $lifted $own_mean]
+set removed 0
+while {[llength $vacated] > 0} {
+  set net [$block findNet [lindex $vacated 0]]
+  set vacated [lrange $vacated 1 end]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  if {$input ne "NULL"} {
+    lappend vacated [$input getName]
+  }
+  incr removed
+}
+estimate_parasitics -placement
+puts [format "top: %d gate moves up the own tree, %d buffers left without load removed, own mean %.1f ps at SS" \
+  $lifted $removed $own_mean]
 
 # BALANCE
 # Called once the RAMs hang on the own tree. A partition's registers see its pin arrival plus the insertion
