@@ -555,7 +555,11 @@ beside each partition pin ends each branch. Repeaters go in on nets longer than
 135 um, which is more than a lane's crossing. The partitions' clock pins all face the
 spine, and each branch is then delayed so that the partition's registers, not its
 pin, arrive with the latest. The top's own branch and the gain banks are balanced to
-the lanes' register arrival, where most hold-critical paths start and end.
+the lanes' register arrival, where most hold-critical paths start and end. A clock
+gate of the top whose registers arrive more than 25 ps after the own tree's mean at
+SS is fed from higher up the own tree, one buffer level at a time while that helps,
+at most six levels and never from the trunk's buffers; a long-leaf buffer counts as a
+level (``runs/r38_top_gated_branches.rst``).
 
 In a partition the tree builder puts each clock gate at a leaf of the root's tree
 and builds the gated subtree below it. The deepest gated subtree (``clk_pipe`` in the

@@ -391,3 +391,13 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r37_top_fences.rst``
+   * - r38
+     - ltm_top
+     - rebuild from the tree with the gated branches lifted past the long-leaf buffers, on the lane's r28 and the grid's r36 views; both ECO rounds; sign-off (SIGNOFF FAIL, 23 checks pass); a hold stage after the ECO was tried and stopped in the router (DRT-1231)
+     - -8.1
+     - -8.9
+     - -13.3
+     - 0
+     - 0
+     - 
+     - ``r38_top_gated_branches.rst``

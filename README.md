@@ -7,7 +7,7 @@ built in ASAP7 from three levels: the stripe lane `ltm_lane` (hardened once, pla
 partition `ltm_grid` and the top `ltm_top` with the gain banks, the refill crossbar and the APB registers.
 `LUMA_BINS` is 12, so the block holds 36 SRAM macros.
 
-![Block after detailed routing and the ECO stage (r32)](runs/pictures/ltm_top_final.png)
+![Block after detailed routing and the ECO stage (r38)](runs/pictures/ltm_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, integration notes
 in `doc/integration.rst`, the design review in `doc/design_review.rst` and the test plan in
@@ -19,41 +19,43 @@ One level is signed off: the grid (r36, SIGNOFF PASS). The lane and the top are 
 release. Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the
 routed databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in
 its path is an estimate. The figures come from the sign-off runs of the grid (r36, commit 26dec2c), the
-lane (r28, commit 98ed002) and the top (r32, commit 1ca16ff, built on the lane's r28 and the grid's r29
-final views), and from `scripts/own_checks_phys.sh` on the r28, r29 and r32 databases, unless a row names
+lane (r28, commit 98ed002) and the top (r38, commit fe61c51, built on the lane's r28 and the grid's r36
+final views), and from `scripts/own_checks_phys.sh` on the r28, r36 and r38 databases, unless a row names
 another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +1.3 ps; lane -128.1 ps (cfg_height[0], 16 endpoints) and -114.0 ps on scan_out[0]; top -42.2 ps on its partitions' views (pix_out_ready[0] into u_lane0, 11 endpoints); flat -52.5 ps (u_lane0's scan chain end to scan_out[14]) | r36, r28, r32 |
-| Hold, every corner and mode | no miss | grid +8.7 ps; lane -3.1 ps at FF (1 endpoint); top -2.1 ps at FF (1 endpoint); flat -37.7 ps at SS from scan_in[2], -3.2 ps at FF | r36, r28, r32 |
+| Main clock, setup | 941 ps at SS | grid +1.3 ps; lane -128.1 ps (cfg_height[0], 16 endpoints) and -114.0 ps on scan_out[0]; top -8.1 ps on its partitions' views (scan_in[14] into u_lane0, 2 endpoints) and -4.2 ps on scan_out[14]; flat -52.5 ps (u_lane0's scan chain end to scan_out[14]) | r36, r28, r32 |
+| Hold, every corner and mode | no miss | grid +8.7 ps; lane -3.1 ps at FF (1 endpoint); top -13.3 ps at FF (4 endpoints, one scan link into the crossbar), -10.4 ps at TT, -3.7 ps at SS; flat -37.7 ps at SS from scan_in[2], -3.2 ps at FF | r36, r28, r32 |
 | APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level; shift setup passes at the top (3,600 ps of slack at SS) | r36, r28, r32 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
-| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | lane pins 216.1 to 217.9 ps, grid pin 290.0 ps at SS after the top's tree; lane registers 310 ps after their pin; lane port skew 57.3 ps and top port skew 76.2 ps against 47.05 ps | r32, r28 |
+| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | lane pins 217.1 to 219.0 ps, grid pin 291.1 ps at SS after the top's tree (placement estimates); lane registers 310 ps after their pin; lane port skew 57.3 ps and top port skew 56.3 ps at SS against 47.05 ps | r38, r28 |
 | Insertion delay, skew (flat) | at most 595 ps, 100 ps | 663.2 ps and 272.2 ps at SS, 404.7 ps and 155.5 ps at FF (r20: 854.0 / 439.7 and 563.3 / 279.7 ps) | r32 |
 | Hold buffers | under 10% of cell area | lane 7.56%, grid 2.25%, top 4.09%, block 6.57% | r32 |
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the top's output budgets pass in sign-off | r32 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.44%, grid 0.59%, top 1.52%, block 0.61% of cells | r32 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane 14 router markers in one spot, 3 shorts (r28); top DRC: 61 M9 width markers, one on each 4.4 um M9 strap of the supply mesh, and 28 M4 markers at (84, 300) um | r36, r28, r32 |
-| Static IR drop | 2.5% top, 0.5% each partition | top 1.159% fed from the bump array; grid passes; lane 0.98% VSS, 0.67% VDD | r32, r36, r28 |
-| Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 23,793 um2 against 24,951; top 178,609 um2 against 197,402, since it follows the lane's outline | r28, r32 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane 14 router markers in one spot, 3 shorts (r28); top DRC: 28 M4 markers at (84, 231 to 235) um, no M9 marker | r36, r28, r38 |
+| Static IR drop | 2.5% top, 0.5% each partition | top 1.37% fed from the bump array; grid passes; lane 0.98% VSS, 0.67% VDD | r38, r36, r28 |
+| Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 23,793 um2 against 24,951; top 178,609 um2 against 197,402, since it follows the lane's outline | r28, r38 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,022, grid 18,483, top 32,918 | synthesis |
 | Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
 
 ## Status
 
 Signed off: the grid. Each level's verdict:
-- `ltm_top`: SIGNOFF OPEN in r32 (commit 1ca16ff, recorded in `runs/signoff.csv`, verdict lines in
-  `runs/excerpts/r32_ltm_top_signoff.txt`). 23 checks pass, among them IR drop (1.159% on the bump
-  array), LVS, routing, equivalence, gate-level simulation, crossings, coverage and mutants. Open, each in
-  `signoff/pending`: setup -42.2 ps, hold -2.1 ps at FF (1 endpoint), slew on 635 pins (mostly the scan
-  enable tree), port skew 76.2 ps, clock slew 248.5 ps at TT on 9 pins, DRC (M9 width at the spine and
-  M4 at one spot), the die-area goal, and the partitions' open verdicts.
+- `ltm_top`: SIGNOFF FAIL in r38 (commit fe61c51, recorded in `runs/signoff.csv`, verdict lines in
+  `runs/excerpts/r38_ltm_top_signoff.txt`). 23 checks pass, among them slew and capacitance at every
+  corner, clock slew, IR drop (1.37% on the bump array), LVS, routing, equivalence, gate-level
+  simulation, crossings, coverage and mutants. Open, each in `signoff/pending`: setup -8.1 ps (2
+  endpoints) and an output -4.2 ps, both on lane 0's scan chain ports; hold -13.3 ps at FF, -10.4 ps at
+  TT and -3.7 ps at SS on one scan link; port skew 56.3 ps at SS; 28 M4 DRC markers at one spot; the
+  die-area goal, and the lane's open verdict. The check `electrical` and one row of `clocks` fail only
+  because r32's pending rows for slew had nothing left under them; those rows are removed.
 - `ltm_grid`: **SIGNOFF PASS** in r36 (commit 26dec2c, verdict lines in
   `runs/excerpts/r36_ltm_grid_signoff.txt`, figures in `runs/signoff.csv`). All 28 checks pass: setup
   +1.3 ps and hold +8.7 ps at their worst corners, no slew or capacitance miss, IR, DRC, LVS,
@@ -71,19 +73,20 @@ report 11 unconstrained endpoints in shift mode (explained below). The hand-off 
 optimistic against flat timing by 10 to 126 ps at SS, so the chip must time the block flat from the
 handed-over netlists and SPEFs.
 
-Closed this round (records `runs/r36_grid_eco_buffering.rst`, `runs/r37_top_fences.rst`):
-- The grid signs off (r36). Its 7 output endpoints missed by 18.0 ps because a weak register drove
-  four loads and two BUFx2 wire buffers, and the ECO's setup repair could only swap thresholds and size
-  cells. It may now also take buffers off a path, put them on one and split a pin's loads; two rounds
-  took the grid to +1.3 ps at sign-off.
-- The top's congestion had a cause in its floorplan. The placer, which skips pins, had put the APB
-  block (1,442 um2) in the spine's east end with the configuration block, where the placement had 609
-  overflows. A fence now holds the APB block, during global placement only, in the empty column under
-  the grid, where the plan puts it, and a second fence holds the geometry registers under lane 1's
-  configuration pins. Each constant output's tie and buffer are put at its pin, and the scan enable tree
-  is repaired at global route. In r37 placement has no overflow, global route ends at -52.2 ps
-  (r35: -67.5), the detailed route is clean and the extracted route is at -45.9 ps / -284.6 ps (r35:
-  -83.2 / -898), with no constant output over its slew limit.
+Closed this round (record `runs/r38_top_gated_branches.rst`):
+- The top's late crossbar readers had a cause in its tree. The step that lifts a late clock gate up the
+  own tree stopped at the long-leaf buffers, so readers 3 and 0 kept their registers 236 and 100 ps after
+  the mean at SS, and their chains start at scan ports. Every own-tree buffer now counts as a level; the
+  latest register after the tree went from 821.5 to 614.9 ps, hold buffers from 5,036 to 3,564 before
+  the ECO, and the extracted route from -45.9 ps / -284.6 ps and hold -43.7 ps (r37) to -2.9 ps / -2.9 ps
+  and hold -23.3 ps.
+- The top's ECO (two rounds, each with a full global route that now must end without overflow) ends with
+  no route marker, and sign-off reads (r32, then r38): setup -42.2 ps, then -8.1 ps; slew 635 pins, then
+  none; clock slew at TT 248.5 ps, then a pass; port skew 76.2 ps, then 56.3 ps; DRC 89 markers, then 28.
+  Hold is worse: -2.1 ps, then -13.3 ps at FF.
+- r36 and r37 (previous round): the grid signs off, with buffering moves in its ECO's setup repair; the
+  top's APB block and geometry registers are fenced during global placement, which took its placement
+  overflow from 609 to 0.
 
 Earlier rounds (records `runs/r33_grid_eco_slew.rst` to `runs/r35_top_eco_regression.rst` and before)
 made the ECO's slew repair work on new nets, gave the top a mesh inside the deck's M9 width limit
@@ -94,19 +97,12 @@ the top's gated branches up its own tree, set its placement density to 0.60, and
 equivalence proofs to CI.
 
 Open:
-- Top: the ECO stage. On r37's clean route it broke timing twice (-2,842 and -3,053 ps after the
-  re-route, nets up to 4.4 ns of slew), with and without the slew pass on placement estimates, so that
-  pass was not the cause. In both runs the ECO's incremental global route ended with congestion, and
-  the detailed router followed its detours: a net with three pins within 28 um was routed over 624 um
-  of M2 and M3 through the die's edge margin and a lane channel. The ECO now adds a full global route of
-  every net after the incremental one on the top (r37c): its first round ends with no route marker at
-  -49.7 ps, hold -22.7 ps and 132 slew pins, against -45.9 ps, -43.7 ps and 244 before the ECO. After
-  its second round, ten sign-off checks without DRC (no sign-off run) read setup -22.7 ps, hold -18.2 ps
-  at FF (49 endpoints), 52 slew pins at SS (r32: 635), port skew 259.2 ps at one register whose clock
-  arrives late, and 3 route markers with two shorts at (136.5, 249) um (`runs/r37_top_fences.rst`). So
-  the top's record stays r32 (every r32 row in `signoff/pending`). Also open there: the top's setup on
-  pix_out_ready into the lanes, where the 376 ps input budget, the lane's clock at its pin and the setup
-  in its timing model leave -42.2 ps (r32), so the budgets of the two levels must be brought together.
+- Top: hold. Each ECO round repairs hold to +10 ps, and its re-route of every net, clock nets too,
+  takes up to 31 ps of that back at FF; the worst link is inside the crossbar, where a gated tree's
+  long-leaf buffer puts some registers 70 ps after their siblings at FF. A stage that mends the last
+  misses and routes only their nets stopped in the router with DRT-1231 on an unchanged scan flop's pin,
+  three times (r38). Also open: scan_in[14] and scan_out[14] (the lane's chain end and 390 ps of wire to
+  the ports), port skew at SS from u_config's curve registers, and 28 M4 markers at (84, 233) um.
 - Lane: its clock tree around the line buffers (M4 is its only east-west clock layer and is blocked over
   them), the input hold budgets that load its input paths with hold buffers, cfg_height (a hold buffer
   and a BUFx2 port buffer drive 51.7 fF under the line buffers, and an OR5x1 then takes 365 ps), the
