@@ -25,20 +25,20 @@ another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +1.3 ps; lane -128.1 ps (cfg_height[0], 16 endpoints) and -114.0 ps on scan_out[0]; top -8.1 ps on its partitions' views (scan_in[14] into u_lane0, 2 endpoints) and -4.2 ps on scan_out[14]; flat -52.5 ps (u_lane0's scan chain end to scan_out[14]) | r36, r28, r32 |
-| Hold, every corner and mode | no miss | grid +8.7 ps; lane -3.1 ps at FF (1 endpoint); top -13.3 ps at FF (4 endpoints, one scan link into the crossbar), -10.4 ps at TT, -3.7 ps at SS; flat -37.7 ps at SS from scan_in[2], -3.2 ps at FF | r36, r28, r32 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level; shift setup passes at the top (3,600 ps of slack at SS) | r36, r28, r32 |
+| Main clock, setup | 941 ps at SS | grid +1.3 ps; lane -128.1 ps (cfg_height[0], 16 endpoints) and -114.0 ps on scan_out[0]; top -8.1 ps on its partitions' views (scan_in[14] into u_lane0, 2 endpoints) and -4.2 ps on scan_out[14]; flat -38.2 ps (scan_in[14] into u_lane0's input registers) | r36, r28, r38 |
+| Hold, every corner and mode | no miss | grid +8.7 ps; lane -3.1 ps at FF (1 endpoint); top -13.3 ps at FF (4 endpoints, one scan link into the crossbar), -10.4 ps at TT, -3.7 ps at SS; flat -13.3 ps at FF, -7.2 ps at SS in shift mode | r36, r28, r38 |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level; shift setup passes at the top (3,778 ps of slack at SS, flat) | r36, r28, r38 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
 | Clock to partition pins, inside partitions | at most 225 ps, 290 ps | lane pins 217.1 to 219.0 ps, grid pin 291.1 ps at SS after the top's tree (placement estimates); lane registers 310 ps after their pin; lane port skew 57.3 ps and top port skew 56.3 ps at SS against 47.05 ps | r38, r28 |
-| Insertion delay, skew (flat) | at most 595 ps, 100 ps | 663.2 ps and 272.2 ps at SS, 404.7 ps and 155.5 ps at FF (r20: 854.0 / 439.7 and 563.3 / 279.7 ps) | r32 |
-| Hold buffers | under 10% of cell area | lane 7.56%, grid 2.25%, top 4.09%, block 6.57% | r32 |
-| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the top's output budgets pass in sign-off | r32 |
+| Insertion delay, skew (flat) | at most 595 ps, 100 ps | 626.3 ps and 258.0 ps at SS, 392.9 ps and 164.2 ps at FF (r20: 854.0 / 439.7 and 563.3 / 279.7 ps) | r38 |
+| Hold buffers | under 10% of cell area | lane 7.56%, grid 2.59%, top 4.32%, block 6.63% | r38 |
+| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the top's output budgets miss by 4.2 ps at SS on scan_out[14] in sign-off | r38 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst` |
-| SLVT share | at most 25% | lane 0.44%, grid 0.59%, top 1.52%, block 0.61% of cells | r32 |
+| SLVT share | at most 25% | lane 0.44%, grid 1.49%, top 2.14%, block 0.78% of cells | r38 |
 | Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane 14 router markers in one spot, 3 shorts (r28); top DRC: 28 M4 markers at (84, 231 to 235) um, no M9 marker | r36, r28, r38 |
 | Static IR drop | 2.5% top, 0.5% each partition | top 1.37% fed from the bump array; grid passes; lane 0.98% VSS, 0.67% VDD | r38, r36, r28 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 23,793 um2 against 24,951; top 178,609 um2 against 197,402, since it follows the lane's outline | r28, r38 |
@@ -66,12 +66,13 @@ Signed off: the grid. Each level's verdict:
   capacitance pin, IR 0.98%, the die-area goal, and 14 router markers in one spot of the south channel
   that give 3 shorts.
 
-The project's own physical checks (r32, `runs/excerpts/r32_own_checks_phys.txt`) fail on flat timing
+The project's own physical checks (r38, `runs/excerpts/r38_own_checks_phys.txt`) fail on flat timing
 (above) and on the grid's pin pitch at its left and right edges (0.048 um, against 0.096 um), and they
-report 11 unconstrained endpoints in shift mode (explained below). The hand-off check
-(`runs/excerpts/r32_handoff_check.txt`) passes 72 items and fails 32: the top's Liberty model is
-optimistic against flat timing by 10 to 126 ps at SS, so the chip must time the block flat from the
-handed-over netlists and SPEFs.
+report 11 unconstrained endpoints in shift mode (explained below). Flat setup misses on scan_in[14]
+into lane 0, on the reset synchronizer's output into the grid and on pix_out_ready into the lanes
+(-38.2 ps, 1,206 ps in all). The hand-off check (`runs/excerpts/r38_handoff_check.txt`) passes 72 items
+and fails 32: the top's Liberty model is optimistic against flat timing by 11.5 to 134.7 ps at SS, so
+the chip must time the block flat from the handed-over netlists and SPEFs.
 
 Closed this round (record `runs/r38_top_gated_branches.rst`):
 - The top's late crossbar readers had a cause in its tree. The step that lifts a late clock gate up the
@@ -102,7 +103,10 @@ Open:
   long-leaf buffer puts some registers 70 ps after their siblings at FF. A stage that mends the last
   misses and routes only their nets stopped in the router with DRT-1231 on an unchanged scan flop's pin,
   three times (r38). Also open: scan_in[14] and scan_out[14] (the lane's chain end and 390 ps of wire to
-  the ports), port skew at SS from u_config's curve registers, and 28 M4 markers at (84, 233) um.
+  the ports), port skew at SS from u_config's curve registers, and 28 M4 markers at (84, 233) um. In
+  flat timing pix_out_ready still misses into the lanes (-28.9 ps into u_lane2), where the 376 ps input
+  budget and the lane's own input budget must be brought together, and so does the reset
+  synchronizer's output into the grid (-34.0 ps).
 - Lane: its clock tree around the line buffers (M4 is its only east-west clock layer and is blocked over
   them), the input hold budgets that load its input paths with hold buffers, cfg_height (a hold buffer
   and a BUFx2 port buffer drive 51.7 fF under the line buffers, and an OR5x1 then takes 365 ps), the
