@@ -5,25 +5,27 @@ Albizia-LTM integration
 Albizia-LTM is handed over as one hard block, ``ltm_top``, with its own clock tree,
 power grid and scan chains. It takes four pixel stripes on its west edge, sends four
 tone mapped stripes from its east edge and is programmed over APB on its south edge.
-The block is 334.098 x 534.600 um (178,608.8 um2, r32), smaller than the frozen
+The block is 334.098 x 534.600 um (178,608.8 um2, r38), smaller than the frozen
 outline of 351.162 x 562.140 um. It holds four placements of the lane partition
 ``ltm_lane`` (224.802 x 105.840 um, r28), one grid partition ``ltm_grid``
-(73.440 x 220.320 um, r29) and 8 gain banks. Signals are routed on M1 to M7 over the
+(73.440 x 220.320 um, r36) and 8 gain banks. Signals are routed on M1 to M7 over the
 whole block, and M8 and M9 carry its power mesh.
 
 The ports, the stream protocol, the registers and what each reset does are given in
 the interface description. These notes cover what the chip needs around the block.
-No level is signed off yet. The figures below are those of the current hand-off,
-r32 for the top, built on the final views of the lane's r28 and the grid's r29. A
-figure that no current run gives again is marked with the older run it comes from. Every figure with
-an SRAM in its path is an estimate, because the SRAMs have typical-only views.
+Only the grid partition is signed off (r36, SIGNOFF PASS). The top's sign-off of
+r38 ends in SIGNOFF FAIL and the lane's of r28 in SIGNOFF OPEN, and there is no
+release. The figures below are those of the current hand-off, r38 for the top,
+built on the final views of the lane's r28 and the grid's r36. A figure that no
+current run gives again is marked with the older run it comes from. Every figure
+with an SRAM in its path is an estimate, because the SRAMs have typical-only views.
 
 Pins
 ====
 
 Positions are the pin centres along the edge from the block's origin, in um (y on
 the west and east edges, x on the south edge). The table is written from
-``build/ltm_top/final.odb`` by ``scripts/handoff_pins.py`` (r32). No pin is on the
+``build/ltm_top/final.odb`` by ``scripts/handoff_pins.py`` (r38). No pin is on the
 north edge. Lanes 0 and 1 are in the north and lanes 2 and 3 in the south, so each
 stripe's input and output pins face each other across the block.
 
@@ -86,9 +88,9 @@ stripe's input and output pins face each other across the block.
      - M5
      - scan_in[13:8]; scan_out[13:8]
 
-In r32 the supplies are 31 VDD and 32 VSS straps on M9, each 4.4 um wide and running
-the full height of the block (y 0.261 to 534.339 um). Each net's straps are 10.8 um
-apart, centred from x = 2.62 um (VSS) and x = 8.02 um (VDD), as in the handed-over
+In r38 the supplies are 62 VDD and 63 VSS straps on M9, each 1.7 um wide and running
+the full height of the block (y 0.261 to 534.339 um). Each net's straps are 5.4 um
+apart, centred from x = 1.27 um (VSS) and x = 3.97 um (VDD), as in the handed-over
 LEF. The bumps sit between them (see Power).
 
 Clocks
@@ -132,25 +134,24 @@ and ``pclk`` likewise.
      - SS
      - FF
    * - ``clk``
-     - 548.0 ps
-     - 334.0 ps
+     - 497.1 ps
+     - 301.8 ps
    * - ``pclk``
-     - 347.0 ps
-     - 228.0 ps
+     - 240.3 ps
+     - 152.6 ps
 
-These figures come from the top's sign-off of r32, which times the block with a
-BUFx4 driver on each clock port and the partitions' r28 and r29 views. The
+These figures come from the top's sign-off of r38, which times the block with a
+BUFx4 driver on each clock port and the partitions' r28 and r36 views. The
 handed-over ``func`` SDC gives the SS figures in a comment and counts the port
-budgets from the register nearest them. The r32 hand-off check does not report a
-mean arrival in flat timing. The last flat figures with an ideal edge at the port
-are from the hand-off check on r16, r17 and r20 (569.1 and 359.2 ps for ``clk``,
-364.4 and 236.3 ps for ``pclk``, at SS and FF).
+budgets from the register nearest them. Flat timing in the hand-off check of r38,
+with an ideal edge at the port and no driver, gives a mean arrival of 471.4 and
+300.1 ps for ``clk`` and 220.4 and 144.6 ps for ``pclk``, at SS and FF.
 
 Insertion delay and skew
 ------------------------
 
 The plan allows 595 ps of insertion delay and 100 ps of skew over the block, at SS
-with derates. Flat timing of r32 with the partitions' r28 and r29 netlists and
+with derates. Flat timing of r38 with the partitions' r28 and r36 netlists and
 parasitics (``scripts/flat_timing.sh``, in the ``func`` mode) measures more:
 
 .. list-table::
@@ -161,16 +162,17 @@ parasitics (``scripts/flat_timing.sh``, in the ``func`` mode) measures more:
      - Earliest sink
      - Skew
    * - SS
-     - 663.2 ps
-     - 391.0 ps
-     - 272.2 ps
+     - 626.3 ps
+     - 368.3 ps
+     - 258.0 ps
    * - FF
-     - 404.7 ps
-     - 249.2 ps
-     - 155.5 ps
+     - 392.9 ps
+     - 228.8 ps
+     - 164.2 ps
 
-The latest sinks are in the top's curve point registers (``u_config``) and the
-earliest in ``u_lane0``.
+At SS the latest sinks are in the top's curve point registers (``u_config``). At FF
+they are in ``u_lane1``. The earliest sinks at both corners are in the top's refill
+queue of lane 2 (``u_refill/g_lane[2].u_queue``).
 
 The insertion and skew in the ``shift`` mode are not yet measured.
 
@@ -179,7 +181,7 @@ Partition clock latency
 
 Each partition's SDC sets a source latency of 225 ps on its ``clk`` pin in both
 modes, the top of the 215 to 225 ps window that the plan gives the trunk. The plan
-gives the tree inside a partition 250 to 290 ps. Flat timing of r32 measures:
+gives the tree inside a partition 250 to 290 ps. Flat timing of r38 measures:
 
 .. list-table::
    :header-rows: 1
@@ -189,30 +191,30 @@ gives the tree inside a partition 250 to 290 ps. Flat timing of r32 measures:
      - Port to ``clk`` pin, FF
      - Mean inside, from the ``clk`` pin, SS and FF
    * - ``u_lane0``
-     - 143.1 to 180.4 ps
-     - 96.4 to 125.4 ps
+     - 143.2 to 180.5 ps
+     - 96.4 to 125.3 ps
      - 310.2 ps, 196.7 ps (r28)
    * - ``u_lane1``
-     - 166.1 to 205.7 ps
-     - 104.6 to 133.7 ps
+     - 168.9 to 208.7 ps
+     - 106.6 to 136.0 ps
      - 310.2 ps, 196.7 ps (r28)
    * - ``u_lane2``
-     - 164.4 to 203.7 ps
-     - 103.2 to 132.2 ps
+     - 159.6 to 198.6 ps
+     - 99.2 to 127.8 ps
      - 310.2 ps, 196.7 ps (r28)
    * - ``u_lane3``
-     - 148.4 to 186.4 ps
-     - 100.7 to 130.2 ps
+     - 148.2 to 186.1 ps
+     - 100.8 to 130.3 ps
      - 310.2 ps, 196.7 ps (r28)
    * - ``u_grid``
-     - 309.9 to 367.2 ps
-     - 228.2 to 273.0 ps
-     - 232.0 ps, 162.5 ps (r29)
+     - 270.3 to 323.5 ps
+     - 196.9 to 238.1 ps
+     - 232.6 ps, 163.1 ps (r36)
 
 The trunk figures are the earliest and latest arrival at the cells on each
 partition's ``clk`` pin, with derates. The inner means are those of the partition
 views, taken as the difference between the register and pin arrivals that the top's
-clock tree stage reports for each partition (``build/ltm_top/logs/5_cts.log``).
+clock tree stage of r38 reports for each partition (``build/ltm_top/logs/5_cts.log``).
 
 Port timing
 ===========
@@ -255,10 +257,13 @@ The block is timed with a BUFx4 driver on each input and 10 fF on each output.
 Minimum input and output delays are 0. ``rst_n`` and ``presetn`` are asynchronous and
 carry no budget, and ``scan_en`` and ``test_mode`` are static in each mode.
 
-At r32 the top on the partitions' views misses setup by 42.2 ps at SS on
-``pix_out_ready[0]`` into ``u_lane0`` (11 endpoints), so the pixel input budget
-above does not yet hold. The output budgets are met in the top's r32 sign-off, by
-7.2 ps at SS on ``scan_out[14]``.
+In the top's r38 sign-off, on the partitions' views, the pixel budgets are met at
+SS, by 9.9 ps on ``pix_out_ready[2]`` into ``u_lane2`` and by 3.5 ps on
+``pix_out_data[40]``. Scan chain 14 misses its budgets at SS, by 8.1 ps from
+``scan_in[14]`` into ``u_lane0`` and by 4.2 ps from ``u_lane0`` to ``scan_out[14]``.
+Flat timing of r38 misses the pixel input budget by 28.9 ps at SS on
+``pix_out_ready[2]`` into ``u_lane2``, so that budget does not yet hold for the
+block as a whole.
 
 Partition ports
 ---------------
@@ -272,8 +277,8 @@ lane's pixel ports face the top's ports and get 400 ps in and 542 ps out on
 ``pix_in_*`` and ``pix_in_ready``, and 578 ps out and 436 ps in on ``pix_out_*`` and
 ``pix_out_ready``.
 
-Flat timing across the partition pins, from the hand-off check on r32 with the
-lane's r28 and the grid's r29, gives the worst slack of all instances with 28 and
+Flat timing across the partition pins, from the hand-off check on r38 with the
+lane's r28 and the grid's r36, gives the worst slack of all instances with 28 and
 8 ps of uncertainty:
 
 .. list-table::
@@ -285,58 +290,62 @@ lane's r28 and the grid's r29, gives the worst slack of all instances with 28 an
      - Setup, FF
      - Hold, FF
    * - lane evictions to grid (``acc_*``)
-     - 127.1 ps
-     - 280.3 ps
-     - 425.9 ps
-     - 136.4 ps
+     - 80.1 ps
+     - 331.9 ps
+     - 394.1 ps
+     - 177.9 ps
    * - grid ``acc?_ready`` to lanes
-     - 28.9 ps
-     - 419.6 ps
-     - 354.2 ps
-     - 271.6 ps
+     - 95.9 ps
+     - 365.4 ps
+     - 397.8 ps
+     - 239.3 ps
    * - lane refill requests
-     - 159.1 ps
-     - 101.3 ps
-     - 463.6 ps
-     - 39.8 ps
+     - 145.4 ps
+     - 191.7 ps
+     - 444.2 ps
+     - 101.4 ps
    * - lane refill responses
-     - 215.1 ps
-     - 145.6 ps
-     - 511.5 ps
-     - 73.1 ps
+     - 349.1 ps
+     - 64.7 ps
+     - 592.2 ps
+     - 38.5 ps
    * - lane configuration inputs
-     - 7.2 ps
-     - 121.9 ps
-     - 300.4 ps
-     - 77.2 ps
+     - 32.1 ps
+     - 86.8 ps
+     - 314.8 ps
+     - 40.7 ps
    * - lane status outputs
-     - 574.6 ps
-     - 63.0 ps
-     - 691.5 ps
-     - 31.9 ps
+     - 525.6 ps
+     - 169.4 ps
+     - 671.3 ps
+     - 91.2 ps
    * - grid gain bank inputs
-     - 12.9 ps
-     - 191.5 ps
-     - 374.1 ps
-     - 33.1 ps
+     - -34.0 ps
+     - 191.0 ps
+     - 328.7 ps
+     - 45.1 ps
    * - grid gain bank outputs
-     - 337.9 ps
-     - -13.4 ps
-     - 532.6 ps
-     - 25.5 ps
+     - 263.3 ps
+     - 2.1 ps
+     - 480.6 ps
+     - 27.2 ps
    * - grid configuration inputs
-     - 341.5 ps
-     - 125.9 ps
-     - 576.5 ps
-     - 40.3 ps
+     - 294.0 ps
+     - 191.2 ps
+     - 542.4 ps
+     - 79.4 ps
    * - grid status outputs
-     - 418.1 ps
-     - 266.1 ps
-     - 531.0 ps
-     - 216.3 ps
+     - 327.5 ps
+     - 378.7 ps
+     - 493.2 ps
+     - 293.9 ps
 
-Setup and hold of the whole block in flat timing of r32, with the lane's r28 and the
-grid's r29 netlists and parasitics:
+The setup miss on the grid's gain bank inputs is on ``gain_wr_ready``. Its flat path
+at SS starts at the top's reset synchronizer (``u_clk_reset/stage2``) and ends on
+``u_grid/u_filter/write_col[3]``.
+
+Setup and hold of the whole block in flat timing of r38, with the lane's r28 and the
+grid's r36 netlists and parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -347,25 +356,27 @@ grid's r29 netlists and parasitics:
      - Hold WNS
    * - ``func``
      - SS
-     - -52.5 ps
-     - -37.7 ps
+     - -38.2 ps
+     - -3.7 ps
    * - ``func``
      - FF
-     - 80.6 ps
-     - -3.2 ps
+     - 113.3 ps
+     - -13.3 ps
    * - ``shift``
      - SS
-     - 3,687.6 ps
-     - -32.2 ps
+     - 3,778.0 ps
+     - -7.2 ps
    * - ``shift``
      - FF
-     - 4,130.4 ps
-     - -3.2 ps
+     - 4,169.8 ps
+     - -13.3 ps
 
-The worst setup path at SS runs from the lane's last scan flop
-(``u_lane0/owned_last[7]``) to ``scan_out[14]``. The worst hold path at SS starts at
-``scan_in[2]`` and ends on ``u_config/g_point[46].u_entry/stored[22]/SI``. In the
-``shift`` mode the flat sessions also report 11 problems in ``check_setup``, the
+The worst setup path at SS runs from ``scan_in[14]`` to the first scan flop of
+lane 0 (``u_lane0/u_input/tail_data[21]/SI``). The worst hold path in the ``func``
+mode, and at FF in the ``shift`` mode, is a scan link from
+``u_config/cfg_lcurve_data[6]`` to ``u_refill/u_crossbar/g_reader[4].u_data/stored[112]/SI``.
+In the ``shift`` mode at SS it runs from ``apb_pwdata[15]`` into ``u_apb``. The
+flat sessions of the ``shift`` mode also report 11 problems in ``check_setup``, the
 first on ``u_apb/register_rst_delay_n``.
 
 Resets
@@ -426,19 +437,19 @@ Every flop is a scan flop. The chains are stitched by location after placement:
      - [4:0]
      - ``clk``
      - 935 at most
-     - r32
+     - r38
    * - top
      - 3
      - [7:5]
      - ``pclk``
      - 935 at most
-     - r32
+     - r38
    * - grid partition
      - 6
      - [13:8]
      - ``clk``
      - 611 at most
-     - r29
+     - r36
    * - lane 0 to lane 3
      - 6 each
      - [19:14], [25:20], [31:26], [37:32]
@@ -446,9 +457,10 @@ Every flop is a scan flop. The chains are stitched by location after placement:
      - 1,270
      - r28
 
-The physical checks of r32 give the longest chain of each level (6,889 scan flops in
-the top's 8 chains, 3,663 in the grid's 6 and 7,620 in each lane's 6). They do not
-give the top's chains by clock.
+The physical checks of r38 give the scan flops and the longest chain of each level:
+6,889 flops in the top's 8 chains (longest 935), 3,663 in the grid's 6 (longest 611)
+and 7,620 in each lane's 6 (longest 1,270). They do not give the top's chains by
+clock.
 
 No chain mixes ``clk`` and ``pclk`` flops or ends on the first flop of a
 synchronizer. The ASAP7 scan flop has an inverting output, so a chain can invert its
@@ -473,20 +485,20 @@ of the chip grid up to the bumps must be counted outside these figures.
      - Limit
      - Run
    * - top
-     - 1.06%
-     - 1.16%
+     - 1.19%
+     - 1.37%
      - 2.5%
-     - r32
+     - r38
    * - lane
      - 0.67%
      - 0.98%
      - 0.5%
      - r28
    * - grid partition
-     - 0.76%
-     - 0.58%
+     - 0.24%
+     - 0.23%
      - 0.5%
-     - r16 (not yet read for r29)
+     - r36
 
 The analysis takes 108 mW for the SRAMs at 12 bins (4.0 mW per 256x128, 2.5 mW per
 256x64 and 2.0 mW per 128x64), which are planning values, and the logic power from
@@ -510,12 +522,13 @@ directions, and the bump at the lower left is VDD.
      - 35.112 to 521.112, 10 rows
 
 Every bump centre lies midway between a VSS and a VDD M9 strap, so each pad covers
-6.5 um of strap of either net. The sign-off of r32 takes the 720 feed points of each
-net under the pads as ideal sources and finds a static drop of 1.06% (7.39 mV at a
-gain bank of ``u_refill``) on VDD and 1.16% (8.11 mV in ``u_grid``) on VSS.
+three whole straps of either net and feeds the three of its own. The sign-off of r38
+takes the 720 feed points of each net under the pads as ideal sources and finds a
+static drop of 1.19% (8.32 mV at a gain bank of ``u_refill``) on VDD and 1.37%
+(9.57 mV in ``u_grid``) on VSS.
 
 Note that ``scripts/ir_bumps.py`` still lays the array out over the frozen outline
-(351.162 x 562.140 um). Every bump of it lies inside the r32 die, with the last pads
+(351.162 x 562.140 um). Every bump of it lies inside the r38 die, with the last pads
 ending at x = 310.32 um and y = 529.112 um, so the array needs no change for the
 smaller block.
 
@@ -576,13 +589,13 @@ sign-off record.
 The handed-over SDCs fix the port budgets' reference register, the one nearest the
 mean arrival at SS. They read back in OpenSTA with the netlist and SPEF and give the
 same worst setup and hold slack at SS as the project SDC in both modes (hand-off
-check on r32, with the lane's r28 and the grid's r29). The top's folder of r32 holds
+check on r38, with the lane's r28 and the grid's r36). The top's folder of r38 holds
 the nine files above, and seven of them are copies of the files in
 ``build/ltm_top``.
 
 The top's timing model is optimistic against flat timing of all levels, on every
 port group at SS and FF. With every port 0 ps outside the clock edge at the port, the
-hand-off check on r32 finds the worst differences below:
+hand-off check on r38 finds the worst differences below:
 
 .. list-table::
    :header-rows: 1
@@ -592,25 +605,25 @@ hand-off check on r32 finds the worst differences below:
      - Optimistic by, FF
      - Worst port group
    * - input setup requirement, too small
-     - 83.4 ps
-     - 59.4 ps
+     - 80.5 ps
+     - 54.7 ps
      - scan inputs on ``clk``
    * - input hold requirement, too small
-     - 39.4 ps
-     - 26.2 ps
-     - pixel and APB inputs (SS), APB inputs (FF)
+     - 40.1 ps
+     - 26.9 ps
+     - scan inputs on ``clk``
    * - maximum clock-to-output, too small
-     - 51.9 ps
-     - 38.1 ps
+     - 50.3 ps
+     - 36.4 ps
      - scan outputs on ``clk``
    * - minimum clock-to-output, too large
-     - 125.5 ps
-     - 69.5 ps
-     - APB outputs (SS), scan outputs on ``clk`` (FF)
+     - 134.7 ps
+     - 70.8 ps
+     - APB outputs
 
-Part of it comes from the partitions' views (up to 60.7 ps of setup requirement at
+Part of it comes from the partitions' views (up to 60.1 ps of setup requirement at
 SS, on the scan inputs on ``clk``). The rest also shows on the APB ports and the
 ``pclk`` scan ports, where the views play no part. The chip must time the block flat
 from the handed-over netlists and SPEFs, or add these figures as margin, until the
 model is corrected. ``make handoff-check`` fails on it (72 checks passed, 32 failed
-on r32).
+on r38).
