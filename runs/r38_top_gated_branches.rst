@@ -171,6 +171,11 @@ clock's wires stay, was tried on r38's ``6_eco.odb`` in a scratch tree (the scri
   nets), and again with a free site on each side of every new buffer, while its marker count rose to
   10,064. The pin's cell is not new and did not move; why it has no access point was not found.
 
+A second trial gave the top's last ECO round a hold margin of 30 ps in place of 10 ps, in a scratch
+tree from r38's route. Its first round matched r38's. Its second repaired 6,203 endpoints with 10,141
+hold buffers, which would take the top far over the bound of 10% of cell area for hold buffers (4.32% in
+r38), and it was stopped before its route.
+
 So the ECO stage is the top's last step, as before.
 
 Open
