@@ -185,4 +185,6 @@ Open
 - scan_in[14] and scan_out[14]: both run between lane 0's chain pins and ports about 390 ps of wire
   away, and the lane's own chain end (its scan_out[0] miss) takes 706 ps.
 - Port skew at SS: u_config/g_point[12]'s registers arrive 56 ps after the mean.
-- M4 markers at (84, 231 to 235) um.
+- M4 markers at (84, 231 to 235) um. They lie inside u_lane2, 0.3 to 4.6 um from its spine-side edge at
+  x = 72 um in the lane's own coordinates, which is where the lane's r28 sign-off reports its own M4
+  markers. The top's DRC runs on sampled windows, so r32 found them in lane 1 instead.

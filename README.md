@@ -39,7 +39,7 @@ another run.
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the top's output budgets miss by 4.2 ps at SS on scan_out[14] in sign-off | r38 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.44%, grid 1.49%, top 2.14%, block 0.78% of cells | r38 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane 14 router markers in one spot, 3 shorts (r28); top DRC: 28 M4 markers at (84, 231 to 235) um, no M9 marker | r36, r28, r38 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane 14 router markers in one spot, 3 shorts (r28); top DRC: 28 M4 markers at (84, 231 to 235) um, which are the lane's own south-channel markers inside u_lane2, and no M9 marker | r36, r28, r38 |
 | Static IR drop | 2.5% top, 0.5% each partition | top 1.37% fed from the bump array; grid passes; lane 0.98% VSS, 0.67% VDD | r38, r36, r28 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 23,793 um2 against 24,951; top 178,609 um2 against 197,402, since it follows the lane's outline | r28, r38 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,022, grid 18,483, top 32,918 | synthesis |
@@ -53,7 +53,7 @@ Signed off: the grid. Each level's verdict:
   corner, clock slew, IR drop (1.37% on the bump array), LVS, routing, equivalence, gate-level
   simulation, crossings, coverage and mutants. Open, each in `signoff/pending`: setup -8.1 ps (2
   endpoints) and an output -4.2 ps, both on lane 0's scan chain ports; hold -13.3 ps at FF, -10.4 ps at
-  TT and -3.7 ps at SS on one scan link; port skew 56.3 ps at SS; 28 M4 DRC markers at one spot; the
+  TT and -3.7 ps at SS on one scan link; port skew 56.3 ps at SS; 28 M4 DRC markers at one spot inside lane 2, the lane's own; the
   die-area goal, and the lane's open verdict. The check `electrical` and one row of `clocks` fail only
   because r32's pending rows for slew had nothing left under them; those rows are removed.
 - `ltm_grid`: **SIGNOFF PASS** in r36 (commit 26dec2c, verdict lines in
@@ -103,7 +103,7 @@ Open:
   long-leaf buffer puts some registers 70 ps after their siblings at FF. A stage that mends the last
   misses and routes only their nets stopped in the router with DRT-1231 on an unchanged scan flop's pin,
   three times (r38). Also open: scan_in[14] and scan_out[14] (the lane's chain end and 390 ps of wire to
-  the ports), port skew at SS from u_config's curve registers, and 28 M4 markers at (84, 233) um. In
+  the ports), port skew at SS from u_config's curve registers, and 28 M4 markers at (84, 233) um, which lie inside u_lane2 at the lane's own south-channel markers. In
   flat timing pix_out_ready still misses into the lanes (-28.9 ps into u_lane2), where the 376 ps input
   budget and the lane's own input budget must be brought together, and so does the reset
   synchronizer's output into the grid (-34.0 ps).
