@@ -176,6 +176,32 @@ tree from r38's route. Its first round matched r38's. Its second repaired 6,203 
 hold buffers, which would take the top far over the bound of 10% of cell area for hold buffers (4.32% in
 r38), and it was stopped before its route.
 
+A third trial went back to the tree. Each long-leaf buffer was fed from the net above its leaf, so that
+its registers pass one buffer level, as their leaf's other registers do (scratch tree, 8 threads, from
+r38's placement to the extracted route; the change is not committed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - r38
+     - trial
+   * - tree: hold buffers, setup WNS (ps)
+     - 2,914, -243.2
+     - 3,138, -192.9
+   * - global route: setup WNS / TNS (ps), hold buffers
+     - -56.6 / -203.1, 650
+     - -37.2 / -37.2, 945
+   * - extracted route: setup WNS / TNS (ps)
+     - -2.9 / -2.9
+     - -16.7 / -34.6
+   * - extracted route: hold WNS / TNS (ps)
+     - -23.3 / -240.4 (reader 3's own scan links)
+     - -33.6 / -47.1 (scan_in[4] at SS; reader 3's worst link -2.0 ps)
+
+The readers' own links nearly close, and the total hold miss falls to a fifth, but the worst miss moves
+to the scan inputs and setup after the route is worse, so the trial was not carried through the ECO.
+
 So the ECO stage is the top's last step, as before.
 
 Open
