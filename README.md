@@ -114,7 +114,7 @@ Open:
 - Grid: its edge pin pitch in the floorplan check; its setup margin of 1.3 ps.
 - Release 1.0: not made, since the lane and the top are not signed off.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 546 s on 15 cores on a fresh clone of 3d4fcf5.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 548 s on 15 cores on a fresh clone of 8f8100e.
 
 ## Building and testing
 
