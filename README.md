@@ -102,7 +102,9 @@ Open:
   takes up to 31 ps of that back at FF; the worst link is inside the crossbar, where a gated tree's
   long-leaf buffer puts some registers 70 ps after their siblings at FF. A stage that mends the last
   misses and routes only their nets stopped in the router with DRT-1231 on an unchanged scan flop's pin,
-  three times (r38). Also open: scan_in[14] and scan_out[14] (the lane's chain end and 390 ps of wire to
+  three times (r38). Feeding each long-leaf buffer from the net above its leaf took hold TNS after the
+  route from -240.4 to -47.1 ps, but left scan_in[4] at -33.6 ps and setup at -16.7 ps (a trial to the
+  route, not in the flow). Also open: scan_in[14] and scan_out[14] (the lane's chain end and 390 ps of wire to
   the ports), port skew at SS from u_config's curve registers, and 28 M4 markers at (84, 233) um, which lie inside u_lane2 at the lane's own south-channel markers. In
   flat timing pix_out_ready still misses into the lanes (-28.9 ps into u_lane2), where the 376 ps input
   budget and the lane's own input budget must be brought together, and so does the reset
