@@ -312,3 +312,84 @@ before that build.
      - should fix
      - Listed as open misses with their figures.
      - partition and top sign-off clocks items, flat insertion report
+
+Lane outline and tree review
+============================
+
+The lane moved to its frozen outline, its M5 straps to 2.7 um, its chains to end at
+their pins, and its clock tree was split by zones (``runs/r39_lane_zones.rst``). A
+reviewer who had no part in the change read the requirements, the plan, the
+constraints and the clock, floorplan and scan scripts, and probed trial L10, the tree
+before the root gates. Findings 1, 2, 6 and 9 were fixed before the lane was routed
+(finding 6 in the top's clock script, before the top was rebuilt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 28 23
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - In L10 the lane's registers arrived 389 to 462 ps after the clk pin at SS,
+       against the plan's 250 to 290 ps, since the zone branches of ``clk_step`` added
+       a level that the tree builder matched elsewhere with delay buffers.
+     - must fix
+     - ``clk_step`` and ``clk_pipe`` hang on the root ahead of the zone buffers. The
+       mean arrival on the global routes fell by 42 ps, below the tree without zones.
+     - lane views' mean insertion, flat insertion report
+   * - 2
+     - Line buffers 2 and 3 were clocked about 150 ps before the earliest register,
+       against the 15 ps allowed, since they hung beside the moved gate.
+     - must fix
+     - In the lane a net that drives only gates is no leaf for a RAM. The line
+       buffers now arrive 635 to 656 ps, inside the registers' spread.
+     - flat skew report, lane sign-off clocks
+   * - 3
+     - Moving ``u_prefilter/u_gate_step`` into the north strip is safe for its enable
+       (setup +120.8 ps, hold +423.9 ps at SS in L10).
+     - note
+     - None needed.
+     - lane sign-off setup and hold in both modes
+   * - 4
+     - The plan's new figures had no record in the repository, and the global-route
+       result rested on one trial while two near neighbours failed badly.
+     - must fix
+     - ``runs/r39_lane_zones.rst`` lists every trial with its figures.
+     - ``runs/index.rst``
+   * - 5
+     - The 2.7 um straps had no IR figure on the new layout, and the tree puts more
+       clock cells in the strips, near the RAMs.
+     - must fix
+     - The lane's sign-off runs IR on the routed lane.
+     - lane sign-off ``ir``
+   * - 6
+     - With the wider lane the trunk's hub sits about 38 um west of the lanes' clk
+       pins, so the branches of lanes 0 and 3 would be about 166 um long and get a
+       repeater that can land on lane 1 or 2.
+     - should fix
+     - Those branches start under their pins and cross straight.
+     - top clock stage, flat insertion report
+   * - 7
+     - At the frozen height the nets past the line buffers take about 67% of the
+       strips' tracks, against the plan's 60%.
+     - should fix (plan)
+     - The plan states that a global route without overflow stands for the rule on
+       this outline.
+     - lane global route
+   * - 8
+     - Port skew and the hold-buffer share of the new tree are not yet reported; the
+       reviewer counted 8.2% hold buffers in L10.
+     - note
+     - Both are in the lane's sign-off and the hold-buffer script.
+     - lane sign-off clocks, ``scripts/own_checks_phys.sh``
+   * - 9
+     - Plan text: the lane's tree paragraph still gave 320 ps and an unmade change,
+       the zone buffers were said to sit near the clk pin, M4 was said to cross no
+       wall, the drop table said the lanes keep 5.4 um, and the port budgets said
+       every minimum delay is 0.
+     - should fix
+     - Each passage rewritten.
+     - next plan review

@@ -563,11 +563,11 @@ level (``runs/r38_top_gated_branches.rst``).
 
 In a partition the tree builder puts each clock gate at a leaf of the root's tree
 and builds the gated subtree below it. The deepest gated subtree (``clk_pipe`` in the
-lane, 1,655 registers) then sets the insertion of every register, and the builder
-delays the ungated branches by up to eight buffers to match. The lane's tree is
-therefore about 320 ps at placement, 30 ps over its maximum, for any sink cluster
-size we tried (see the run records). Driving the large gates from the root, ahead of
-the register tree, is the planned change.
+lane, 1,567 registers) then sets the insertion of every register, and the builder
+delays the ungated branches by up to eight buffers to match. Up to r28 the lane's
+tree was therefore about 320 ps at placement, 30 ps over its maximum, for any sink
+cluster size we tried. Since r39 the lane's gates of more than 500 registers hang on
+the root ahead of its zone buffers (see "Lane tree by zones").
 
 A macro clock pin may arrive at most 15 ps before the flops that launch its inputs.
 With the macros' 50 ps hold (55 ps with the 10% derate of a typical-only view) and
@@ -578,6 +578,41 @@ Each partition SDC sets its clock source latency from this table and its port
 budgets against the mean clock arrival. Flat timing on the final netlists and
 parasitics of all levels proves the budgets. The insertion and skew figures come
 from our own script on that flat timing, at SS and FF.
+
+Lane tree by zones
+------------------
+
+On the frozen outline the lane's register tree had nets from the second controller
+channel to the east zone that arrived up to 97 ps later on the global routes than on
+the tree builder's estimate, and the prefilter's gated tree (``clk_step``, 511
+registers in three zones) up to 87 ps, so the registers' spread at SS went from 82
+ps on the estimate to 163 ps on the global routes. Hold at global route then opened
+to -98 ps before repair, and setup after repair to -180 ps, led by hold buffers on
+the pixel inputs (r39 trials). The tree is therefore split by zones before it is built:
+
+* The root's sinks in each zone go to a zone buffer of their own (BUFx16f, which the
+  tree builder does not take for one of its buffers and so treats like a gate) in
+  the south strip, the ``clk`` pin's side, under the middle of the zone's sinks.
+* A clock gate whose sinks lie in more than one zone moves into the strip nearer
+  it, under the middle of its sinks, with one zone buffer beside it for each zone,
+  its own included, so that every branch of its tree has the same shape.
+* That gate and every gate of more than 500 registers hang on the root ahead of the
+  zone buffers, since their subtrees are the deepest and set the insertion.
+* The tree builder then builds each zone's subtree inside its zone and the root
+  tree along the strip, and balances them as it balances gates.
+* A RAM hangs on the tree beside the nearest leaf that drives registers, never
+  beside a gate.
+
+With the zones the registers' mean arrival at SS on the global routes is 597 ps from
+the ``clk`` port of the lane's own constraints (225 ps of source latency included),
+against 611 ps without them, their spread from the 1st to the 99th percentile is 83
+ps against 163 ps, and the lane ends global route at +22.5 ps with hold at +8.5 ps
+(r39). Splitting every gated net with sinks on both sides of a wall, the accumulator
+included, added 187 delay buffers and needed more hold buffers than repair allows
+(RSZ-0060). Buffering only the other zones of a gate left its own zone 40 ps late on
+the global routes, and without the root gates the mean arrival was 639 ps, with two
+line buffers hung beside the moved gate 180 ps before the registers. All are in the
+r39 record.
 
 Partition port budgets
 ----------------------
@@ -598,11 +633,15 @@ out. The top's wire from the west edge gets 24 ps, so the lane has 400 ps on
 ``pix_in_*`` and 542 ps on ``pix_in_ready``. The wire across the east column gets 60
 ps, so the lane has 578 ps on ``pix_out_*`` and 436 ps on ``pix_out_ready``.
 
-All minimum input and output delays are 0 against the mean arrival. For the near
-lanes' ``refill_rsp_*`` and ``cfg_*`` inputs this is the hold budget. It assumes that
-the top's launching flops, which lie in the same 51 ps window, are clocked at most
-20 ps before the lane's mean arrival, and that their clock-to-output and wire give
-at least 20 ps at FF. The lane repairs any hold beyond that inside its own boundary,
+The minimum input and output delays are 0 against the mean arrival, except on the
+lanes' ``refill_rsp_*``, ``cfg_*``, ``lane_index`` and ``rst_n`` inputs, which are
+held from -10 ps. That is their hold budget. It assumes that the top's launching
+flops are clocked at most 25 ps before the lane's mean arrival, and that their
+clock-to-output and wire give at least 15 ps at FF. The assumption does not hold
+everywhere: in r38 the earliest of those inputs reached a lane's pin 19.6 ps before
+the lane's mean arrival at FF (``refill_rsp_slot``, ``cfg_start`` at -16.2 ps), and
+``pix_in_*``, which comes from the top's ports, at -18.1 ps against its budget of 0.
+The flat hold check across both levels decides. The lane repairs any hold beyond that inside its own boundary,
 and flat hold timing at FF across both levels checks the assumption.
 
 Resets
@@ -670,6 +709,10 @@ All flops are scan flops. Chains hold at most 1,500 flops, never mix ``clk`` and
 ``pclk`` flops, and never end on the first flop of a synchronizer. Flops behind a
 clock gate share the chain rules of their root clock. The chains are stitched by
 location after placement, and in the RTL the ``scan_out`` ports are tied to 0.
+At every level the flop nearest a chain's ``scan_out`` pin becomes its last flop,
+so that the functional path from that flop to the pin is short; the lane has done
+so since r39, after its ``scan_out[0]`` had missed its 663 ps budget by 114 ps from
+a last flop far from the pin (r28). Every level's ports get BUFx6f port buffers.
 
 .. list-table::
    :header-rows: 1
@@ -750,6 +793,26 @@ line buffers in a trial placement, derives the height from that count by the sam
 rule, and prints the derivation. The width then follows from the cell and macro
 area at 52% utilization. On the first synthesis it counted 322 nets, which gives
 12.49 um of strip and a lane of 96.66 um.
+
+Up to r28 the lane took the derived outline, 224.802 x 105.840 um, which left 159
+overflows at global route and 14 router markers in the south strip beside the third
+line buffer. Since r39 it takes the outline frozen at RTL freeze, 241.866 x 103.680
+um, and the derivation is only reported beside it (105.840 um on the frozen
+netlist). The extra 17 um of width go to the east zone, and placement and global
+route end with no overflow (``runs/r39_lane_zones.rst``). The top's outline, which
+follows the lane's, is then its frozen 351.162 x 562.140 um.
+
+The walls divide the lane into four clock zones: west of the first line buffer,
+the two controller channels, and the rest east of the last line buffer (the
+accumulator, only 34 um tall, is passed above and below). Clock nets are routed on
+M4 and M5 only, M5 runs north to south, and the RAMs block M4, so a clock net
+between two zones goes round through a strip, which the tree builder's straight wire
+estimate does not see.
+
+At the frozen height the nets past the line buffers take about 67% of the strips'
+east-west tracks by the derivation's count, not 60%. The lane's global route without
+overflow stands for the rule on this outline (r39). Section "Lane tree by zones" gives the tree that
+follows from it.
 
 Grid
 ----
@@ -1021,10 +1084,12 @@ The via stacks from the rails to each strap take M3 and M4 tracks along the whol
 strap, and the lane's routing did not stand the closer pitches. On the lane's
 placed and clock-tree database, global routing missed setup by 116 ps at 5.4 um,
 by 490 ps at 2.7 um and by 1,020 ps at 1.8 um, with the clock skew at 457 to 662 ps,
-although no gcell overflowed. The lane therefore keeps 5.4 um and misses its 0.5%
-(0.97% in r17), and the grid partition, whose routing was clean at 2.7 um, takes
-2.7 um. Feeding the lane's hot spots through narrower straps or by moving its two
-accumulator clock buffers apart are the next steps.
+although no gcell overflowed. The lane therefore kept 5.4 um and missed its 0.5%
+(0.97% in r17, 0.98% in r28), and the grid partition, whose routing was clean at 2.7
+um, took 2.7 um. On its frozen outline (since r39) the lane routes globally with no
+overflow at 2.7 um, with setup at global route no worse than at 5.4 um (-179.5
+against -206.8 ps in the r39 trials before the tree was built by zones), so both
+partitions now take 2.7 um.
 
 Top mesh
 --------
@@ -1156,5 +1221,6 @@ its pins as ideal sources, so the drop at a partition's cells is the sum of the 
 
 The top's figures come from the r20 database with the lanes' pins at 1.8 um and the
 grid partition's at 2.7 um, and are estimates until the top is rebuilt on the new
-partitions, whose lanes keep 5.4 um. In r32 the deck passed the 16-cut V5 arrays under the wide M6 straps and
+partitions. The lanes' own figure is r17's at 5.4 um; since r39 they have 2.7 um
+straps, and their sign-off gives the new figure. In r32 the deck passed the 16-cut V5 arrays under the wide M6 straps and
 flagged every 4.4 um M9 strap (M9.W.5), so M9 now has 1.7 um straps on a 5.4 um pitch.

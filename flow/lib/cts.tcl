@@ -26,7 +26,11 @@ foreach inst [$block getInsts] {
 # TREE
 source flow/$level/clock.tcl
 
-# Leaves of the tree under a net: nets that drive a register or a block rather than another tree buffer
+# Leaves of the tree under a net: nets that drive a register or a block rather than another tree buffer.
+# A level's clock script may rule that a net driving only clock gates is no leaf.
+if {![info exists gate_nets_are_leaves]} {
+  set gate_nets_are_leaves 1
+}
 proc tree_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -39,13 +43,14 @@ proc tree_leaves {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
           }
         }
-      } else {
+      } elseif {$::gate_nets_are_leaves || ![string match ICG* $master]} {
         incr sinks
       }
     }

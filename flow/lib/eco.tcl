@@ -5,20 +5,6 @@ set round $::env(ECO_ROUND)
 read_corner_stage [expr {$round == 1 ? "6_route" : "6_eco"}]
 set block [ord::get_db_block]
 
-# The lane passes through unchanged. Routed again from new guides it did not converge (366 markers after
-# 9 rounds in r28, 309 at the end in r24), and threshold swaps alone need the global router in incremental
-# mode, whose end then took the wires off 23 of its nets, while without it the swap stopped the tool. Its
-# slew, setup and hold are repaired at global route instead. The database is written ahead of extraction,
-# which drops the router's patches (16,744 M2 minimum-area markers).
-if {$level eq "ltm_lane"} {
-  if {$round == 1} {
-    write_db $out/6_eco.odb
-    estimate_parasitics -placement
-    report_stage 6_eco
-  }
-  exit
-}
-
 # PARASITICS
 # Repair works on the routed wires, extracted as the final stage does, at both corners.
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
@@ -122,12 +108,14 @@ repair_timing -setup -sequence $setup_moves -skip_last_gasp -skip_pin_swap -setu
 
 # HOLD
 # Buffers only where the routes still miss, with scan_en and test_mode free as before. A 5 ps margin left
-# one of the top's paths at -2.1 ps at FF after the re-route (r32).
+# one of the top's paths at -2.1 ps at FF after the re-route (r32). The lane's re-route, clock nets
+# included, took 29 ps of a 10 ps margin back at FF (r39), so the lane keeps 30 ps.
+set eco_hold_margin [expr {$level eq "ltm_lane" ? 30 : 10}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "6_eco: worst hold slack %.1f ps with scan_en and test_mode free" $hold_worst]
 if {$hold_worst < 0} {
-  repair_timing -hold -hold_margin 10 -allow_setup_violations
+  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

@@ -67,10 +67,12 @@ proc read_stage {stage} {
 
 # PARTITION STRAPS
 # The partitions' M5 supply straps in um: offset from the core, width, spacing and pitch of each net. The
-# via stacks under them take M3 and M4 tracks, and in the lane a pitch of 2.7 or 1.8 um left global
-# routes that missed setup by 490 to 1,020 ps, against 116 ps at 5.4 um, so the lane keeps 5.4. The
-# floorplan keeps the edge pins clear of the straps, by more than the few nanometres that pdngen moves one.
-set partition_straps [list 1.5 0.12 0.072 [expr {$level eq "ltm_lane" ? 5.4 : 2.7}]]
+# via stacks under them take M3 and M4 tracks. On the lane's derived outline a pitch of 2.7 um left global
+# routes that missed setup by 490 ps, against 116 ps at 5.4 um, and the lane kept 5.4 um and missed its
+# IR drop (0.98%). On its frozen outline the lane routes globally with no overflow at 2.7 um as well, with
+# timing no worse than at 5.4 um (r39), so both partitions take 2.7 um. The floorplan keeps the edge pins
+# clear of the straps, by more than the few nanometres that pdngen moves one.
+set partition_straps [list 1.5 0.12 0.072 2.7]
 set strap_clearance 0.216
 
 # RC

@@ -46,14 +46,10 @@ estimate_parasitics -placement
 # Case analysis makes scan_en a constant, and repair leaves constant nets alone. The case analysis is
 # lifted while repair builds the scan enable's buffer tree, and put back as the functional mode has it.
 # Port buffers are BUFx6f, since from a BUFx2 the lane's configuration inputs, which run under the RAMs to
-# logic 100 um away, reached 205 ps of slew at global route. The lane itself keeps the smallest buffer,
-# for the reason given with its scan chains.
+# logic 100 um away, reached 205 ps of slew at global route, and from a BUFx2 and a hold buffer cfg_height
+# missed setup by 128 ps in the lane's r28 sign-off.
 unset_case_analysis [get_ports {scan_en test_mode}]
-if {$level eq "ltm_lane"} {
-  buffer_ports -inputs -outputs
-} else {
-  buffer_ports -inputs -outputs -buffer_cell BUFx6f_ASAP7_75t_L
-}
+buffer_ports -inputs -outputs -buffer_cell BUFx6f_ASAP7_75t_L
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

@@ -206,9 +206,7 @@ proc stitch_scan_chains {chain_count report_file} {
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
       error "scan: no port pair scan_in/scan_out\[$index\]"
     }
-    if {$::level ne "ltm_lane"} {
-      set members [end_near_port $members $scan_out]
-    }
+    set members [end_near_port $members $scan_out]
     set in_net [$scan_in getNet]
     if {$in_net eq "NULL"} {
       set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
@@ -258,8 +256,9 @@ proc stitch_scan_chains {chain_count report_file} {
 
 # The chain's last flop drives scan_out in every mode, so the flop nearest the port is moved to the end.
 # Its output then reaches the port over a short wire, and the chain takes one long hop in shift instead.
-# The lane keeps its chains as they were: the placement that came with the change gave its clock tree
-# leaf nets around the line buffers that missed hold by 360 ps at global route (r28).
+# The lane, whose scan_out[0] missed its budget by 114 ps from a flop far from its pin (r28), does so too
+# since its tree is built by zones: before that, the placement that came with the change gave its tree
+# leaf nets around the line buffers that missed hold by 360 ps at global route (r28, r39).
 proc end_near_port {members port} {
   lassign [lrange [$port getFirstPinLocation] 1 2] port_x port_y
   set best -1

@@ -8,6 +8,7 @@ set controller_channel 14.0      ;# between the two buffers of a pair
 set accumulator_gap 12.0         ;# from the last line buffer to the accumulator
 set east_zone_min 40.0           ;# slice, curve, blend and apply
 set block_keepout {2.0 2.0}
+set frozen_outline {241.866 103.680}  ;# um, at RTL freeze
 
 # LINE BUFFER PAIRS
 # Each pair stands on either side of its controller with both pin edges facing it, and the two pairs
@@ -141,13 +142,22 @@ if {$fitting eq {}} {
 } else {
   set height [tcl::mathfunc::min {*}$fitting]
 }
-set width [lane_width $height]
+set derived_height $height
+set derived_width [lane_width $height]
+puts $derivation [format "derived_height_um %.3f" $height]
+puts $derivation [format "derived_width_um %.3f" $derived_width]
+
+# OUTLINE
+# The lane takes the outline frozen at RTL freeze (plan, "Floorplan"). The derivation above is kept as a
+# report: on r28's netlist it asked for 105.840 um, and a trial at the frozen 103.680 um had no overflow at
+# placement or global route, where r28's derived 224.802 x 105.840 um had 159 (r34).
+lassign $frozen_outline width height
 puts $derivation [format "lane_height_um %.3f" $height]
 puts $derivation [format "lane_width_um %.3f" $width]
 puts $derivation [format "std_cell_area_um2 %.1f" $std_area]
 puts $derivation [format "ram_area_um2 %.1f" $ram_area]
 close $derivation
-puts [format "lane height: %.3f um, width %.3f um" $height $width]
+puts [format "lane outline: %.3f x %.3f um (derived %.3f x %.3f um)" $width $height $derived_width $derived_height]
 
 # FLOORPLAN
 place_lane $width $height

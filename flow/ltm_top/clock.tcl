@@ -115,10 +115,16 @@ set trunk_net [odb::dbNet_create $block clk_trunk]
 add_buffer clk_trunk_root $root_x $root_y $clk_net $trunk_net
 set hub_net [odb::dbNet_create $block clk_hub_net]
 add_buffer clk_trunk_hub $hub_x $hub_y $trunk_net $hub_net
+# The own tree's root buffers stand beside the hub, so that the hub's net stays short. Left where the tree
+# builder put them, on the frozen outline they made that net long enough for a repeater, which then took
+# the own tree behind it with the branches (r39).
 foreach iterm [$clk_net getITerms] {
   if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clk_trunk_root"} {
     $iterm disconnect
     $iterm connect $hub_net
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setLocation [expr {round(($hub_x + 12.0) * $dbu)}] [expr {round($hub_y * $dbu)}]
+    }
   }
 }
 
