@@ -108,14 +108,14 @@ repair_timing -setup -sequence $setup_moves -skip_last_gasp -skip_pin_swap -setu
 
 # HOLD
 # Buffers only where the routes still miss, with scan_en and test_mode free as before. A 5 ps margin left
-# one of the top's paths at -2.1 ps at FF after the re-route (r32). The lane's re-route, clock nets
-# included, took 29 ps of a 10 ps margin back at FF (r39), so the lane keeps 30 ps.
-set eco_hold_margin [expr {$level eq "ltm_lane" ? 30 : 10}]
+# one of the top's paths at -2.1 ps at FF after the re-route (r32). A 30 ps margin on the lane took 2,721
+# buffers, moved 15,342 cells in legalization, and its re-route stood at 24,547 markers after three
+# rounds (r39), so every level keeps 10 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "6_eco: worst hold slack %.1f ps with scan_en and test_mode free" $hold_worst]
 if {$hold_worst < 0} {
-  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+  repair_timing -hold -hold_margin 10 -allow_setup_violations
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
