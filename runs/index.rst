@@ -401,3 +401,13 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r38_top_gated_branches.rst``
+   * - r39
+     - ltm_lane
+     - frozen outline, clock tree split by zones, 2.7 um straps, chains ending at their pins, BUFx6f port buffers, ECO no longer passed through; 12 trials to global route; sign-off SIGNOFF OPEN, 26 checks pass, hold and port skew open
+     - +14.4
+     - 0
+     - -19.0
+     - 0
+     - 0
+     - 
+     - ``r39_lane_zones.rst``
