@@ -19,29 +19,29 @@ One level is signed off: the grid (r36, SIGNOFF PASS). The lane and the top are 
 release. Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the
 routed databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in
 its path is an estimate. The figures come from the sign-off runs of the grid (r36, commit 26dec2c), the
-lane (r28, commit 98ed002) and the top (r38, commit fe61c51, built on the lane's r28 and the grid's r36
+lane (r39, flow at 003c507) and the top (r38, commit fe61c51, built on the lane's r28 and the grid's r36
 final views), and from `scripts/own_checks_phys.sh` on the r28, r36 and r38 databases, unless a row names
-another run.
+another run. The top's record and the flat figures therefore still rest on the lane's r28.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +1.3 ps; lane -128.1 ps (cfg_height[0], 16 endpoints) and -114.0 ps on scan_out[0]; top -8.1 ps on its partitions' views (scan_in[14] into u_lane0, 2 endpoints) and -4.2 ps on scan_out[14]; flat -38.2 ps (scan_in[14] into u_lane0's input registers) | r36, r28, r38 |
-| Hold, every corner and mode | no miss | grid +8.7 ps; lane -3.1 ps at FF (1 endpoint); top -13.3 ps at FF (4 endpoints, one scan link into the crossbar), -10.4 ps at TT, -3.7 ps at SS; flat -13.3 ps at FF, -7.2 ps at SS in shift mode | r36, r28, r38 |
+| Main clock, setup | 941 ps at SS | grid +1.3 ps; lane +14.4 ps, every output inside its budget (r28: -128.1 ps on cfg_height[0], -114.0 ps on scan_out[0]); top -8.1 ps on its partitions' views (scan_in[14] into u_lane0, 2 endpoints) and -4.2 ps on scan_out[14]; flat -38.2 ps (scan_in[14] into u_lane0's input registers) | r36, r39, r38 |
+| Hold, every corner and mode | no miss | grid +8.7 ps; lane -19.0 ps at FF (13 endpoints, a scan hop into the prefilter's gated tree), -15.0 ps at TT, -4.6 ps at SS; top -13.3 ps at FF (4 endpoints, one scan link into the crossbar), -10.4 ps at TT, -3.7 ps at SS; flat -13.3 ps at FF, -7.2 ps at SS in shift mode | r36, r39, r38 |
 | APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level; shift setup passes at the top (3,778 ps of slack at SS, flat) | r36, r28, r38 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
-| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | lane pins 217.1 to 219.0 ps, grid pin 291.1 ps at SS after the top's tree (placement estimates); lane registers 310 ps after their pin; lane port skew 57.3 ps and top port skew 56.3 ps at SS against 47.05 ps | r38, r28 |
+| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | lane pins 217.1 to 219.0 ps, grid pin 291.1 ps at SS after the top's tree (placement estimates); lane registers 335.2 ps after their pin at SS (r28: 310.2 ps); lane port skew 51.7 ps (TT and FF pass) and top port skew 56.3 ps at SS against 47.05 ps | r38, r39 |
 | Insertion delay, skew (flat) | at most 595 ps, 100 ps | 626.3 ps and 258.0 ps at SS, 392.9 ps and 164.2 ps at FF (r20: 854.0 / 439.7 and 563.3 / 279.7 ps) | r38 |
 | Hold buffers | under 10% of cell area | lane 7.56%, grid 2.59%, top 4.32%, block 6.63% | r38 |
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the top's output budgets miss by 4.2 ps at SS on scan_out[14] in sign-off | r38 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.44%, grid 1.49%, top 2.14%, block 0.78% of cells | r38 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane 14 router markers in one spot, 3 shorts (r28); top DRC: 28 M4 markers at (84, 231 to 235) um, which are the lane's own south-channel markers inside u_lane2, and no M9 marker | r36, r28, r38 |
-| Static IR drop | 2.5% top, 0.5% each partition | top 1.37% fed from the bump array; grid passes; lane 0.98% VSS, 0.67% VDD | r38, r36, r28 |
-| Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 23,793 um2 against 24,951; top 178,609 um2 against 197,402, since it follows the lane's outline | r28, r38 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane routed with no marker, DRC and LVS pass (r39; r28 had 14 markers and 3 shorts); top DRC: 28 M4 markers at (84, 231 to 235) um, which are the lane's own south-channel markers inside u_lane2, and no M9 marker | r36, r39, r38 |
+| Static IR drop | 2.5% top, 0.5% each partition | top 1.37% fed from the bump array; grid passes; lane 0.46% on 2.7 um straps (r28: 0.98% on 5.4 um) | r38, r36, r39 |
+| Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2, its frozen outline (r28: 23,793); top 178,609 um2 against 197,402 in r38, which followed the lane's r28 outline | r39, r38 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,022, grid 18,483, top 32,918 | synthesis |
 | Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
 
@@ -61,10 +61,11 @@ Signed off: the grid. Each level's verdict:
   +1.3 ps and hold +8.7 ps at their worst corners, no slew or capacitance miss, IR, DRC, LVS,
   equivalence, gate-level simulation and mutants. The setup margin is thin (1.3 ps on the 663 ps output
   budget), and the paths through its RAMs are estimates on typical-only views.
-- `ltm_lane`: SIGNOFF OPEN in r28 (commit 98ed002). 20 checks pass. Open: setup -128.1 ps (cfg_height[0])
-  and scan_out[0] -114.0 ps, hold -3.1 ps at FF, port skew 57.3 ps, slew (279 pins at SS), one
-  capacitance pin, IR 0.98%, the die-area goal, and 14 router markers in one spot of the south channel
-  that give 3 shorts.
+- `ltm_lane`: SIGNOFF OPEN in r39 (flow at 003c507, verdict lines in
+  `runs/excerpts/r39_ltm_lane_signoff.txt`, figures in `runs/signoff.csv`). 26 checks pass (r28: 20),
+  among them setup (+14.4 ps), slew and capacitance at every corner, routing, DRC, LVS, IR (0.46%) and
+  the die-area goal. Open, each in `signoff/pending`: hold -19.0 ps at FF (13 endpoints) and port skew
+  51.7 ps at SS, both in the prefilter's gated tree.
 
 The project's own physical checks (r38, `runs/excerpts/r38_own_checks_phys.txt`) fail on flat timing
 (above) and on the grid's pin pitch at its left and right edges (0.048 um, against 0.096 um), and they
@@ -74,23 +75,26 @@ into lane 0, on the reset synchronizer's output into the grid and on pix_out_rea
 and fails 32: the top's Liberty model is optimistic against flat timing by 11.5 to 134.7 ps at SS, so
 the chip must time the block flat from the handed-over netlists and SPEFs.
 
-Closed this round (record `runs/r38_top_gated_branches.rst`):
-- The top's late crossbar readers had a cause in its tree. The step that lifts a late clock gate up the
-  own tree stopped at the long-leaf buffers, so readers 3 and 0 kept their registers 236 and 100 ps after
-  the mean at SS, and their chains start at scan ports. Every own-tree buffer now counts as a level; the
-  latest register after the tree went from 821.5 to 614.9 ps, hold buffers from 5,036 to 3,564 before
-  the ECO, and the extracted route from -45.9 ps / -284.6 ps and hold -43.7 ps (r37) to -2.9 ps / -2.9 ps
-  and hold -23.3 ps.
-- The top's ECO (two rounds, each with a full global route that now must end without overflow) ends with
-  no route marker, and sign-off reads (r32, then r38): setup -42.2 ps, then -8.1 ps; slew 635 pins, then
-  none; clock slew at TT 248.5 ps, then a pass; port skew 76.2 ps, then 56.3 ps; DRC 89 markers, then 28.
-  Hold is worse: -2.1 ps, then -13.3 ps at FF.
-- r36 and r37 (previous round): the grid signs off, with buffering moves in its ECO's setup repair; the
-  top's APB block and geometry registers are fenced during global placement, which took its placement
-  overflow from 609 to 0.
+Closed this round (record `runs/r39_lane_zones.rst`):
+- The lane's hold and setup on its frozen outline had a cause in its clock tree. The line buffers wall
+  the lane off, clock nets (M4 and M5) cross between the walls only through a strip above or below
+  them, and the tree builder estimates straight wires: on the global routes the register tree arrived
+  up to 97 ps later than estimated and the registers spread over 163 ps. The tree is now split by zones
+  (a zone buffer per zone in the strip, the prefilter's gate moved into the north strip, the two largest
+  gates on the root, RAMs hung only beside register leaves). Global route went from -179.5 ps to +22.5
+  ps with hold +8.5 ps, in 12 recorded trials.
+- The lane takes its frozen outline (241.866 x 103.680 um), 2.7 um straps, chains that end at their
+  pins and BUFx6f port buffers, and its ECO no longer passes through: its route and the ECO's re-route
+  both end with no marker. Its sign-off went from 20 to 26 checks passed; setup from -128.1 to +14.4 ps,
+  slew from 279 pins to none, IR from 0.98% to 0.46%, and routing, DRC and LVS pass. Hold went from -3.1
+  to -19.0 ps at FF: the ECO's re-route of every net takes 29 ps of its 10 ps margin back, and a 30 ps
+  margin left a re-route that did not converge.
+- The plan's clock and floorplan sections were reviewed for the change; the findings and their fixes
+  are in `doc/design_review.rst` ("Lane outline and tree review").
 
-Earlier rounds (records `runs/r33_grid_eco_slew.rst` to `runs/r35_top_eco_regression.rst` and before)
-made the ECO's slew repair work on new nets, gave the top a mesh inside the deck's M9 width limit
+Earlier rounds (records `runs/r38_top_gated_branches.rst` and before) moved the top's late clock
+gates past its long-leaf buffers (r38: top setup -8.1 ps, slew none, port skew 56.3 ps), signed the grid
+off with buffering in its ECO (r36), fenced the top's APB block (r37), made the ECO's slew repair work on new nets, gave the top a mesh inside the deck's M9 width limit
 (1.7 um straps; IR 1.17% and 1.37% on r35), took the lane to global route on its frozen outline (r34:
 no overflow, but hold -98.5 ps), found the 11 unconstrained shift-mode endpoints to be the reset
 synchronizers' first stages under set_max_delay, built the top on the partitions' final views, moved
@@ -109,14 +113,15 @@ Open:
   flat timing pix_out_ready still misses into the lanes (-28.9 ps into u_lane2), where the 376 ps input
   budget and the lane's own input budget must be brought together, and so does the reset
   synchronizer's output into the grid (-34.0 ps).
-- Lane: its clock tree around the line buffers (M4 is its only east-west clock layer and is blocked over
-  them), the input hold budgets that load its input paths with hold buffers, cfg_height (a hold buffer
-  and a BUFx2 port buffer drive 51.7 fF under the line buffers, and an OR5x1 then takes 365 ps), the
-  chain end at scan_out[0], slew, IR, the south-channel markers and its outline (r34).
+- Lane: hold (-19.0 ps at FF after the ECO's re-route) and port skew at SS (51.7 ps), both in the
+  prefilter's gated tree, whose branches still arrive up to 51 ps later on the global routes than
+  estimated; its mean insertion of 335.2 ps at SS, over the plan's 290 ps.
 - Grid: its edge pin pitch in the floorplan check; its setup margin of 1.3 ps.
 - Release 1.0: not made, since the lane and the top are not signed off.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 548 s on 15 cores on a fresh clone of 8f8100e.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 596 s on 15 cores on a fresh clone of 4cafc19, which
+holds this round's flow changes to the lane; later commits change the ECO's comment and hold margin
+back to 10 ps, records and documents.
 
 ## Building and testing
 
@@ -135,7 +140,7 @@ mutant equivalence proofs (`scripts/formal/prove_mutants.py`), and ends with a l
 | `make LEVEL-final` | extraction, final database, netlist, SPEF and GDS of a level |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDCs of every level in `build/handoff/` |
 | `make handoff-check` | reads every hand-off view back and times the block's model against flat timing |
-| `make LEVEL-eco` | on the extracted routes of the grid and the top: slew repair (on the grid in two passes, the second on placement estimates), setup repair by threshold swaps and sizes (on the grid also by buffering and load splitting), hold buffers, every net routed again, and a second round in its own session while slew misses remain; the lane passes through |
+| `make LEVEL-eco` | on the extracted routes of every level: slew repair (on the partitions in two passes, the second on placement estimates), setup repair by threshold swaps and sizes (on the partitions also by buffering and load splitting), hold buffers at a 10 ps margin, every net routed again, and a second round in its own session while slew misses remain |
 | `make LEVEL-check-floorplan` | holds the placed level to its floorplan and scan targets |
 | `make signoff` | every level to GDS, `signoff run` at every level, then the project's own checks |
 | `scripts/own_checks_sim.sh` | refill latency, four-state reset and scan shift simulations |
