@@ -320,8 +320,8 @@ The lane moved to its frozen outline, its M5 straps to 2.7 um, its chains to end
 their pins, and its clock tree was split by zones (``runs/r39_lane_zones.rst``). A
 reviewer who had no part in the change read the requirements, the plan, the
 constraints and the clock, floorplan and scan scripts, and probed trial L10, the tree
-before the root gates. Findings 1, 2, 6 and 9 were fixed before the lane was routed
-(finding 6 in the top's clock script, before the top was rebuilt).
+before the root gates. Findings 1, 2 and 9 were fixed before the lane was routed. The fix
+tried for finding 6 stopped the top's tree stage and was taken out, so it stays open.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +370,9 @@ before the root gates. Findings 1, 2, 6 and 9 were fixed before the lane was rou
        pins, so the branches of lanes 0 and 3 would be about 166 um long and get a
        repeater that can land on lane 1 or 2.
      - should fix
-     - Those branches start under their pins and cross straight.
+     - Not made. With the branch buffers under their pins the hub's net grew long
+       enough for a repeater, which took the own tree's root behind it, and the tree
+       stage stopped (r40). The branches start at the hub as before.
      - top clock stage, flat insertion report
    * - 7
      - At the frozen height the nets past the line buffers take about 67% of the

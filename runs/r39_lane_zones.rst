@@ -57,8 +57,7 @@ Change
 - ``flow/lib/kit.tcl``: the lane's M5 straps at 2.7 um, as the grid's.
 - ``flow/lib/scan.tcl``, ``flow/lib/place.tcl``: the lane's chains end on the flop nearest their
   ``scan_out`` pins, and its port buffers are BUFx6f, as at the other levels.
-- ``flow/ltm_top/clock.tcl``: the branches of lanes 0 and 3 start under their pins, since the wider lane
-  put its clk pin 38 um east of the trunk's hub.
+- ``flow/ltm_top/clock.tcl``: the own tree's root buffers stand beside the trunk's hub (r40).
 
 Trials
 ======
