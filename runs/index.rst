@@ -411,3 +411,13 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r39_lane_zones.rst``
+   * - r40
+     - ltm_top
+     - rebuilt on the lane's r39 and the grid's r36 views, at the frozen outline; own tree's root beside the hub; both ECO rounds; sign-off SIGNOFF FAIL, 23 checks pass (DRC and die area now pass; slew and port skew from gate moves)
+     - -8.2
+     - -14.0
+     - -22.1
+     - 0
+     - 0
+     - 
+     - ``r40_top_on_frozen_lane.rst``

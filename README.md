@@ -7,7 +7,7 @@ built in ASAP7 from three levels: the stripe lane `ltm_lane` (hardened once, pla
 partition `ltm_grid` and the top `ltm_top` with the gain banks, the refill crossbar and the APB registers.
 `LUMA_BINS` is 12, so the block holds 36 SRAM macros.
 
-![Block after detailed routing and the ECO stage (r38)](runs/pictures/ltm_top_final.png)
+![Block after detailed routing and the ECO stage (r40)](runs/pictures/ltm_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, integration notes
 in `doc/integration.rst`, the design review in `doc/design_review.rst` and the test plan in
@@ -19,43 +19,43 @@ One level is signed off: the grid (r36, SIGNOFF PASS). The lane and the top are 
 release. Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the
 routed databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in
 its path is an estimate. The figures come from the sign-off runs of the grid (r36, commit 26dec2c), the
-lane (r39, flow at 003c507) and the top (r38, commit fe61c51, built on the lane's r28 and the grid's r36
-final views), and from `scripts/own_checks_phys.sh` on the r28, r36 and r38 databases, unless a row names
-another run. The top's record and the flat figures therefore still rest on the lane's r28.
+lane (r39, flow at 003c507) and the top (r40, flow at 003c507, built on the lane's r39 and the grid's
+r36 final views), and from `scripts/own_checks_phys.sh` on the r28, r36 and r38 databases, unless a row
+names another run. The flat figures, hold-buffer and SLVT shares and the hand-off check were not rerun
+on r39 and r40, so they still rest on r28 and r38.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +1.3 ps; lane +14.4 ps, every output inside its budget (r28: -128.1 ps on cfg_height[0], -114.0 ps on scan_out[0]); top -8.1 ps on its partitions' views (scan_in[14] into u_lane0, 2 endpoints) and -4.2 ps on scan_out[14]; flat -38.2 ps (scan_in[14] into u_lane0's input registers) | r36, r39, r38 |
-| Hold, every corner and mode | no miss | grid +8.7 ps; lane -19.0 ps at FF (13 endpoints, a scan hop into the prefilter's gated tree), -15.0 ps at TT, -4.6 ps at SS; top -13.3 ps at FF (4 endpoints, one scan link into the crossbar), -10.4 ps at TT, -3.7 ps at SS; flat -13.3 ps at FF, -7.2 ps at SS in shift mode | r36, r39, r38 |
+| Main clock, setup | 941 ps at SS | grid +1.3 ps; lane +14.4 ps, every output inside its budget (r28: -128.1 ps on cfg_height[0], -114.0 ps on scan_out[0]); top -8.2 ps on its partitions' views (u_refill/u_write_data into gain bank 0, 1 endpoint), every output inside its budget (r38: -8.1 ps and -4.2 ps on scan_out[14]); flat (r38) -38.2 ps (scan_in[14] into u_lane0's input registers) | r36, r39, r40 |
+| Hold, every corner and mode | no miss | grid +8.7 ps; lane -19.0 ps at FF (13 endpoints, a scan hop into the prefilter's gated tree), -15.0 ps at TT, -4.6 ps at SS; top -22.1 ps at FF (55 endpoints), -16.3 ps at TT, -6.6 ps at SS; flat (r38) -13.3 ps at FF, -7.2 ps at SS in shift mode | r36, r39, r40 |
 | APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level; shift setup passes at the top (3,778 ps of slack at SS, flat) | r36, r28, r38 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
-| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | lane pins 217.1 to 219.0 ps, grid pin 291.1 ps at SS after the top's tree (placement estimates); lane registers 335.2 ps after their pin at SS (r28: 310.2 ps); lane port skew 51.7 ps (TT and FF pass) and top port skew 56.3 ps at SS against 47.05 ps | r38, r39 |
+| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | lane pins 217.1 to 219.0 ps, grid pin 291.1 ps at SS after the top's tree (placement estimates); lane registers 335.2 ps after their pin at SS (r28: 310.2 ps); lane port skew 51.7 ps (TT and FF pass) and top port skew 93.7 ps at SS (r38: 56.3 ps) against 47.05 ps | r38, r39, r40 |
 | Insertion delay, skew (flat) | at most 595 ps, 100 ps | 626.3 ps and 258.0 ps at SS, 392.9 ps and 164.2 ps at FF (r20: 854.0 / 439.7 and 563.3 / 279.7 ps) | r38 |
 | Hold buffers | under 10% of cell area | lane 7.56%, grid 2.59%, top 4.32%, block 6.63% | r38 |
-| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; the top's output budgets miss by 4.2 ps at SS on scan_out[14] in sign-off | r38 |
+| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every output of the top inside its budget in sign-off | r40 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 52.7%, grid 52.8% at floorplan; 11.88 um channels | `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.44%, grid 1.49%, top 2.14%, block 0.78% of cells | r38 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane routed with no marker, DRC and LVS pass (r39; r28 had 14 markers and 3 shorts); top DRC: 28 M4 markers at (84, 231 to 235) um, which are the lane's own south-channel markers inside u_lane2, and no M9 marker | r36, r39, r38 |
-| Static IR drop | 2.5% top, 0.5% each partition | top 1.37% fed from the bump array; grid passes; lane 0.46% on 2.7 um straps (r28: 0.98% on 5.4 um) | r38, r36, r39 |
-| Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2, its frozen outline (r28: 23,793); top 178,609 um2 against 197,402 in r38, which followed the lane's r28 outline | r39, r38 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | grid and top routed with no marker, LVS passes at both; lane routed with no marker, DRC and LVS pass (r39; r28 had 14 markers and 3 shorts); top routed with no marker, DRC and LVS pass (r38 had 28 M4 markers inside u_lane2, the lane's own) | r36, r39, r40 |
+| Static IR drop | 2.5% top, 0.5% each partition | top 1.92% fed from the bump array (r38: 1.37%); grid passes; lane 0.46% on 2.7 um straps (r28: 0.98% on 5.4 um) | r40, r36, r39 |
+| Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines (r28 and r38: 23,793 and 178,609 um2) | r39, r40 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,022, grid 18,483, top 32,918 | synthesis |
 | Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
 
 ## Status
 
 Signed off: the grid. Each level's verdict:
-- `ltm_top`: SIGNOFF FAIL in r38 (commit fe61c51, recorded in `runs/signoff.csv`, verdict lines in
-  `runs/excerpts/r38_ltm_top_signoff.txt`). 23 checks pass, among them slew and capacitance at every
-  corner, clock slew, IR drop (1.37% on the bump array), LVS, routing, equivalence, gate-level
-  simulation, crossings, coverage and mutants. Open, each in `signoff/pending`: setup -8.1 ps (2
-  endpoints) and an output -4.2 ps, both on lane 0's scan chain ports; hold -13.3 ps at FF, -10.4 ps at
-  TT and -3.7 ps at SS on one scan link; port skew 56.3 ps at SS; 28 M4 DRC markers at one spot inside lane 2, the lane's own; the
-  die-area goal, and the lane's open verdict. The check `electrical` and one row of `clocks` fail only
-  because r32's pending rows for slew had nothing left under them; those rows are removed.
+- `ltm_top`: SIGNOFF FAIL in r40 (flow at 003c507, built on the lane's r39 and the grid's r36 views,
+  recorded in `runs/signoff.csv`, verdict lines in `runs/excerpts/r40_ltm_top_signoff.txt`). 23 checks
+  pass, among them DRC, routing, LVS, IR (1.92%), capacitance, equivalence, gate-level simulation and
+  mutants; the die-area goal now passes. Open, each in `signoff/pending`: setup -8.2 ps (1 endpoint into a
+  gain bank), hold -22.1 ps at FF (55 endpoints), slew (36 pins at u_config's clock gates) and port skew
+  (93.7 ps at SS), and the lane's open verdict. The checks `drc` and `goals` read FAIL in that run only
+  because r38's rows had nothing left under them; those rows are removed.
 - `ltm_grid`: **SIGNOFF PASS** in r36 (commit 26dec2c, verdict lines in
   `runs/excerpts/r36_ltm_grid_signoff.txt`, figures in `runs/signoff.csv`). All 28 checks pass: setup
   +1.3 ps and hold +8.7 ps at their worst corners, no slew or capacitance miss, IR, DRC, LVS,
@@ -89,6 +89,10 @@ Closed this round (record `runs/r39_lane_zones.rst`):
   slew from 279 pins to none, IR from 0.98% to 0.46%, and routing, DRC and LVS pass. Hold went from -3.1
   to -19.0 ps at FF: the ECO's re-route of every net takes 29 ps of its 10 ps margin back, and a 30 ps
   margin left a re-route that did not converge.
+- The top, rebuilt on the new lane (record `runs/r40_top_on_frozen_lane.rst`), takes its frozen outline;
+  its DRC passes, since the lane's south-strip markers are gone, and so does its die-area goal. The
+  trunk's hub needed the own tree's root beside it: left where the tree builder put it, it drew a
+  repeater that took the own tree behind the branches, and the tree stage stopped.
 - The plan's clock and floorplan sections were reviewed for the change; the findings and their fixes
   are in `doc/design_review.rst` ("Lane outline and tree review").
 
@@ -102,17 +106,13 @@ the top's gated branches up its own tree, set its placement density to 0.60, and
 equivalence proofs to CI.
 
 Open:
-- Top: hold. Each ECO round repairs hold to +10 ps, and its re-route of every net, clock nets too,
-  takes up to 31 ps of that back at FF; the worst link is inside the crossbar, where a gated tree's
-  long-leaf buffer puts some registers 70 ps after their siblings at FF. A stage that mends the last
-  misses and routes only their nets stopped in the router with DRT-1231 on an unchanged scan flop's pin,
-  three times (r38). Feeding each long-leaf buffer from the net above its leaf took hold TNS after the
-  route from -240.4 to -47.1 ps, but left scan_in[4] at -33.6 ps and setup at -16.7 ps (a trial to the
-  route, not in the flow). Also open: scan_in[14] and scan_out[14] (the lane's chain end and 390 ps of wire to
-  the ports), port skew at SS from u_config's curve registers, and 28 M4 markers at (84, 233) um, which lie inside u_lane2 at the lane's own south-channel markers. In
-  flat timing pix_out_ready still misses into the lanes (-28.9 ps into u_lane2), where the 376 ps input
-  budget and the lane's own input budget must be brought together, and so does the reset
-  synchronizer's output into the grid (-34.0 ps).
+- Top: the tree step's gate moves (84 on the taller spine) hung 31 of u_config's clock gates on one
+  BUFx8, which gives the slew misses (506 ps) and the port skew (93.7 ps at SS); the moves need a load
+  bound. Hold (-22.1 ps at FF): each ECO round repairs it to +10 ps and its re-route of every net, clock
+  nets too, takes that back. The hold repairs at the tree and global route put in 2.9 and 5.6 times r38's
+  buffers, which set the worst setup at global route (-103.2 ps); the ECO brings it to -8.2 ps.
+  Feeding long-leaf buffers from the net above their leaf (a trial on r38, not in the flow) is still the
+  lead for hold. The flat checks and hand-off views were not rerun on r40.
 - Lane: hold (-19.0 ps at FF after the ECO's re-route) and port skew at SS (51.7 ps), both in the
   prefilter's gated tree, whose branches still arrive up to 51 ps later on the global routes than
   estimated; its mean insertion of 335.2 ps at SS, over the plan's 290 ps.
