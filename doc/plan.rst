@@ -559,7 +559,10 @@ the lanes' register arrival, where most hold-critical paths start and end. A clo
 gate of the top whose registers arrive more than 25 ps after the own tree's mean at
 SS is fed from higher up the own tree, one buffer level at a time while that helps,
 at most six levels and never from the trunk's buffers; a long-leaf buffer counts as a
-level (``runs/r38_top_gated_branches.rst``).
+level (``runs/r38_top_gated_branches.rst``). The own tree's root buffers stand beside the
+hub, so that the hub's net stays short of the repeater length (r40). A gate move is bounded
+only by the arrival it gains; in r40 the moves hung 31 clock gates on one BUFx8 and broke
+the slew limit, so they need a load bound as well.
 
 In a partition the tree builder puts each clock gate at a leaf of the root's tree
 and builds the gated subtree below it. The deepest gated subtree (``clk_pipe`` in the
