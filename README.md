@@ -55,7 +55,8 @@ Signed off: the grid. Each level's verdict:
   mutants; the die-area goal now passes. Open, each in `signoff/pending`: setup -8.2 ps (1 endpoint into a
   gain bank), hold -22.1 ps at FF (55 endpoints), slew (36 pins at u_config's clock gates) and port skew
   (93.7 ps at SS), and the lane's open verdict. The checks `drc` and `goals` read FAIL in that run only
-  because r38's rows had nothing left under them; those rows are removed.
+  because r38's rows had nothing left under them; those rows are removed, and a run of slack, clocks,
+  electrical and levels with the new rows reads OPEN in each (`runs/excerpts/r40_pending_rows_check.txt`).
 - `ltm_grid`: **SIGNOFF PASS** in r36 (commit 26dec2c, verdict lines in
   `runs/excerpts/r36_ltm_grid_signoff.txt`, figures in `runs/signoff.csv`). All 28 checks pass: setup
   +1.3 ps and hold +8.7 ps at their worst corners, no slew or capacitance miss, IR, DRC, LVS,
@@ -116,7 +117,9 @@ Open:
 - Lane: hold (-19.0 ps at FF after the ECO's re-route) and port skew at SS (51.7 ps), both in the
   prefilter's gated tree, whose branches still arrive up to 51 ps later on the global routes than
   estimated; its mean insertion of 335.2 ps at SS, over the plan's 290 ps.
-- Grid: its edge pin pitch in the floorplan check; its setup margin of 1.3 ps.
+- Grid: its edge pin pitch in the floorplan check; its setup margin of 1.3 ps. Its stages are stale by
+  content, since scripts it shares changed this round without a change for the grid, so a clean `make`
+  rebuilds it; it was not rebuilt here, and r36 stands.
 - Release 1.0: not made, since the lane and the top are not signed off.
 
 CI (`bash .ci/run`) ended 17 passed, 0 failed in 596 s on 15 cores on a fresh clone of 4cafc19, which
