@@ -122,9 +122,8 @@ Open:
   rebuilds it; it was not rebuilt here, and r36 stands.
 - Release 1.0: not made, since the lane and the top are not signed off.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 596 s on 15 cores on a fresh clone of 4cafc19, which
-holds this round's flow changes to the lane; later commits change the ECO's comment and hold margin
-back to 10 ps, records and documents.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 575 s on 15 cores on a fresh clone of 1a6aaf6; later
+commits change only the README.
 
 ## Building and testing
 
