@@ -70,7 +70,7 @@ set nets_before [net_state]
 # The nets that repair creates have no extracted parasitics and are timed with the wire load model (EST-0027),
 # so in r32 a new wire buffer took 102 clock gates' test enables and routed to 473 ps. A second pass on
 # placement estimates of every net buffers those, and the extracted parasitics are then read again for the
-# rest of the stage. The live global routes are no help here: read from the routed database they are
+# nets that the repair left alone (below). The live global routes are no help here: read from the routed database they are
 # incomplete, and the estimate stopped with EST-0104.
 # The margin is 30%, since the re-route that follows can lengthen a long net, and a wire-bound net reads
 # slower at FF than at SS. A scan enable net with 81 loads, left alone by a second round at 20%, routed
@@ -78,18 +78,52 @@ set nets_before [net_state]
 # The top has no estimate pass. On the top, the session whose repair had used placement estimates ended
 # its incremental global route with congestion (GRT-0115), and the re-route left nets at up to 4.3 ns
 # of slew between pins a few tens of um apart, where the first pass alone (r32) had not (r35, r37).
-# There the second round does the estimate pass's work on the first round's extracted wires.
+# There the second round does the estimate pass's work on the first round's extracted wires. The top's
+# nets that the repair split or made are still estimated from placement below, with no repair on them.
 unset_case_analysis [get_ports {scan_en test_mode}]
 remove_fillers
 repair_design -slew_margin 30 -cap_margin 10
 if {$level ne "ltm_top"} {
   estimate_parasitics -placement
   repair_design -slew_margin 30 -cap_margin 10
-  foreach corner $view_corners {
-    read_spef -corner $corner $spef
-  }
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# NETS THAT THE SLEW REPAIR SPLIT OR MADE
+# A net that the repair split keeps its name and its driver, and the extracted parasitics read above still
+# describe its old wire to every load. In r39 the lane's repair buffered the far load of a scan flop's
+# output; hold repair then still saw 19 fF and 55 ps on that output, where the routed net had 1.1 fF and
+# 27.5 ps, and after the re-route the scan hop into the prefilter missed hold by 19 ps at FF. A net made by
+# the repair has no extracted parasitics at all, and reading a parasitics file drops every estimate. So
+# the extracted file is read again without the split nets, and each split or new net is estimated from
+# its placement. The repairs below estimate the nets they change in the same way.
+set nets_now [net_state]
+set split_nets {}
+set new_nets {}
+dict for {name pins} $nets_now {
+  if {![dict exists $nets_before $name]} {
+    lappend new_nets $name
+  } elseif {[dict get $nets_before $name] ne $pins} {
+    lappend split_nets $name
+  }
+}
+set kept_spef [file rootname $spef]_kept.spef
+set handle [open $out/eco/split_nets.txt w]
+puts $handle [join $split_nets "\n"]
+close $handle
+puts [exec python3 flow/lib/spef_except.py $spef $kept_spef $out/eco/split_nets.txt]
+estimate_parasitics -placement
+foreach corner $view_corners {
+  read_spef -corner $corner $kept_spef
+}
+foreach name [concat $split_nets $new_nets] {
+  set net [get_nets -quiet $name]
+  if {[llength $net] != 1} {
+    error "6_eco: net $name not found for its estimate"
+  }
+  est::estimate_parasitic_net $net
+}
+puts "6_eco: [llength $split_nets] nets split and [llength $new_nets] made by the slew repair, timed on placement estimates"
 
 # SETUP
 # Threshold swaps to SLVT, larger sizes, and buffering: buffers taken off a critical path or put on one,
