@@ -560,9 +560,12 @@ gate of the top whose registers arrive more than 25 ps after the own tree's mean
 SS is fed from higher up the own tree, one buffer level at a time while that helps,
 at most six levels and never from the trunk's buffers; a long-leaf buffer counts as a
 level (``runs/r38_top_gated_branches.rst``). The own tree's root buffers stand beside the
-hub, so that the hub's net stays short of the repeater length (r40). A gate move is bounded
-only by the arrival it gains; in r40 the moves hung 31 clock gates on one BUFx8 and broke
-the slew limit, so they need a load bound as well.
+hub, so that the hub's net stays short of the repeater length (r40). A gate move is kept
+only while every load of the net it joins stays within 90 ps of slew at SS on placement
+estimates, 1.5 times the 60 ps that sign-off allows a register's clock pin at TT. Without
+that bound the moves hung 31 clock gates on one BUFx8 in r40 and broke the slew limit;
+with it, 2 moves are kept and 10 refused, and hold repair after the tree needs 3,331
+buffers instead of 8,314 (``runs/r41_eco_split_nets.rst``).
 
 In a partition the tree builder puts each clock gate at a leaf of the root's tree
 and builds the gated subtree below it. The deepest gated subtree (``clk_pipe`` in the

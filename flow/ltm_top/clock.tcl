@@ -264,6 +264,23 @@ puts "top: $long_leaves clock leaves with far registers given a buffer at them"
 # stopped at those, and two crossbar readers' registers arrived 100 and 236 ps after the mean at SS
 # (u_refill/u_crossbar/g_reader[3], 765.1 ps against 528.7 ps after the tree). A buffer left with no
 # load by a move is removed.
+# A move is kept only while every load of the net it joins stays within 90 ps of slew at SS on placement
+# estimates, 1.5 times the 60 ps that sign-off allows a register's clock pin at TT. Without that bound, on
+# the taller spine of the frozen outline, 84 moves hung 31 of u_config's gates on one BUFx8 whose net spans
+# 68 x 61 um, and its gates' clock pins read 506 ps of slew in sign-off, with port skew 93.7 ps at SS (r40).
+set gate_move_slew_limit 90.0
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
 proc gated_registers {net} {
   set sinks {}
   set pending [list $net]
@@ -304,6 +321,7 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 set own_mean [mean_clock_arrival clk SS]
 set lifted 0
+set bounded 0
 set vacated {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -338,7 +356,11 @@ foreach inst [$block getInsts] {
     lappend vacated [$net getName]
     estimate_parasitics -placement
     set new_late [expr {[mean_arrival_ss $sinks] - $own_mean}]
-    if {$new_late >= $late} {
+    set parent_slew [worst_load_slew $parent]
+    if {$parent_slew > $gate_move_slew_limit} {
+      incr bounded
+    }
+    if {$new_late >= $late || $parent_slew > $gate_move_slew_limit} {
       $clock_pin disconnect
       $clock_pin connect $net
       estimate_parasitics -placement
@@ -369,8 +391,8 @@ while {[llength $vacated] > 0} {
   incr removed
 }
 estimate_parasitics -placement
-puts [format "top: %d gate moves up the own tree, %d buffers left without load removed, own mean %.1f ps at SS" \
-  $lifted $removed $own_mean]
+puts [format "top: %d gate moves up the own tree, %d refused by the slew bound, %d buffers left without load removed, own mean %.1f ps at SS" \
+  $lifted $bounded $removed $own_mean]
 
 # BALANCE
 # Called once the RAMs hang on the own tree. A partition's registers see its pin arrival plus the insertion
