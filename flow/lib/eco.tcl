@@ -14,6 +14,12 @@ write_spef $spef
 foreach corner $view_corners {
   read_spef -corner $corner $spef
 }
+# The port budgets count from the register nearest the tree's mean arrival, which the SDC finds when it is
+# read. Read with the database, before any parasitics, it found one on unloaded clock wires: on the lane in
+# r41 that register arrived 16.5 ps after the mean at FF on the routes, and the flow read hold from
+# cfg_width[8] at +7.5 ps where sign-off read -5.6 ps. So the SDC is read again on the extracted wires.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # SECOND ROUND
 # Nets that the first round made or split were judged on estimates, and some routed longer, around the

@@ -15,6 +15,9 @@ write_spef $out/final.spef
 foreach corner $view_corners {
   read_spef -corner $corner $out/final.spef
 }
+# As in the ECO, the SDC finds its reference register for the port budgets on the extracted wires.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # REPORTS
 report_stage final
