@@ -114,6 +114,7 @@ set zone_buffers 0
 
 # GATES ACROSS ZONES
 set root_gates {}
+set strip_gates {}
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -141,6 +142,7 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {round([lindex $xs [expr {[llength $xs] / 2}]] * $dbu)}] [expr {round($strip_y * $dbu)}]
   split_by_zone $net $zones $strip_y {}
   lappend root_gates [$inst getName]
+  lappend strip_gates [$inst getName]
   incr moved
 }
 
@@ -155,3 +157,34 @@ set gate_nets_are_leaves 0
 
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
   -apply_ndr none -dont_use_dummy_load
+
+# GATES IN THE STRIPS
+# The tree builder balances a gate moved into a strip by delay buffers ahead of it, on its estimate of the
+# gate's subtree, which runs through the strip to a zone buffer for each zone. On the routes that subtree
+# arrived up to 51 ps later than estimated at SS (the prefilter's, r39), and on r41's routes its registers,
+# many of them on port paths, stood 58 ps from the port registers' mean, against a window of 47.05 ps.
+# Such a gate moves up past the delay buffers directly ahead of it once the tree is built, and a delay
+# buffer left without load is removed; called by the clock tree stage after the RAMs are hung. In trial
+# L2 (r41) the gate passed one delay buffer and the latest port register stood 47.3 ps from the mean.
+proc balance_branches {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name $::strip_gates {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    while {1} {
+      set net [$clock_pin getNet]
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![string match delaybuf_* [$driver getName]]} {
+        break
+      }
+      $clock_pin disconnect
+      $clock_pin connect [input_net $driver]
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  puts "lane tree: the gates in the strips moved up past $removed delay buffers"
+}
