@@ -608,6 +608,11 @@ the pixel inputs (r39 trials). The tree is therefore split by zones before it is
   tree along the strip, and balances them as it balances gates.
 * A RAM hangs on the tree beside the nearest leaf that drives registers, never
   beside a gate.
+* Once the tree is built, a gate moved into a strip is fed from above the delay
+  buffers that the tree builder put directly ahead of it. The builder balances it on
+  its estimate, and on the routes the prefilter's registers stood 58 ps from the port
+  registers' mean against a window of 47.05 ps (r41); past one delay buffer they
+  stand within it, and the latest port register, in zone 5, at 47.3 ps (trial L2).
 
 With the zones the registers' mean arrival at SS on the global routes is 597 ps from
 the ``clk`` port of the lane's own constraints (225 ps of source latency included),
