@@ -5,9 +5,9 @@ Albizia-LTM integration
 Albizia-LTM is handed over as one hard block, ``ltm_top``, with its own clock tree,
 power grid and scan chains. It takes four pixel stripes on its west edge, sends four
 tone mapped stripes from its east edge and is programmed over APB on its south edge.
-The block is 334.098 x 534.600 um (178,608.8 um2, r38), smaller than the frozen
-outline of 351.162 x 562.140 um. It holds four placements of the lane partition
-``ltm_lane`` (224.802 x 105.840 um, r28), one grid partition ``ltm_grid``
+The block is 351.162 x 562.140 um (197,402 um2, r42), its frozen outline. It holds
+four placements of the lane partition ``ltm_lane`` (241.866 x 103.680 um, its frozen
+outline, r41), one grid partition ``ltm_grid``
 (73.440 x 220.320 um, r36) and 8 gain banks. Signals are routed on M1 to M7 over the
 whole block, and M8 and M9 carry its power mesh.
 
@@ -25,7 +25,7 @@ Pins
 
 Positions are the pin centres along the edge from the block's origin, in um (y on
 the west and east edges, x on the south edge). The table is written from
-``build/ltm_top/final.odb`` by ``scripts/handoff_pins.py`` (r38). No pin is on the
+``build/ltm_top/final.odb`` by ``scripts/handoff_pins.py`` (r42). No pin is on the
 north edge. Lanes 0 and 1 are in the north and lanes 2 and 3 in the south, so each
 stripe's input and output pins face each other across the block.
 
@@ -38,58 +38,56 @@ stripe's input and output pins face each other across the block.
      - Layer
      - Ports
    * - west
-     - 468.0 to 471.7
+     - 62.1 to 65.8
      - M4
-     - pix_in_data[35:0]; pix_in_eol[0]; pix_in_ready[0]; pix_in_sof[0]; pix_in_valid[0]
+     - pix_in_data[143:108]; pix_in_eol[3]; pix_in_ready[3]; pix_in_sof[3]; pix_in_valid[3]
    * - west
-     - 350.3 to 354.0
-     - M4
-     - pix_in_data[71:36]; pix_in_eol[1]; pix_in_ready[1]; pix_in_sof[1]; pix_in_valid[1]
-   * - west
-     - 287.2
-     - M4
-     - clk
-   * - west
-     - 267.3
-     - M4
-     - rst_n
-   * - west
-     - 180.9 to 184.7
+     - 177.7 to 181.4
      - M4
      - pix_in_data[107:72]; pix_in_eol[2]; pix_in_ready[2]; pix_in_sof[2]; pix_in_valid[2]
    * - west
-     - 63.2 to 67.0
+     - 281.1
      - M4
-     - pix_in_data[143:108]; pix_in_eol[3]; pix_in_ready[3]; pix_in_sof[3]; pix_in_valid[3]
-   * - east
-     - 467.9 to 471.6
+     - rst_n
+   * - west
+     - 319.1
      - M4
-     - pix_out_data[35:0]; pix_out_eol[0]; pix_out_ready[0]; pix_out_sof[0]; pix_out_valid[0]
-   * - east
-     - 350.2 to 353.9
+     - clk
+   * - west
+     - 381.0 to 384.7
      - M4
-     - pix_out_data[71:36]; pix_out_eol[1]; pix_out_ready[1]; pix_out_sof[1]; pix_out_valid[1]
+     - pix_in_data[71:36]; pix_in_eol[1]; pix_in_ready[1]; pix_in_sof[1]; pix_in_valid[1]
+   * - west
+     - 496.6 to 500.3
+     - M4
+     - pix_in_data[35:0]; pix_in_eol[0]; pix_in_ready[0]; pix_in_sof[0]; pix_in_valid[0]
    * - east
-     - 180.9 to 184.7
+     - 62.1 to 65.8
+     - M4
+     - pix_out_data[143:108]; pix_out_eol[3]; pix_out_ready[3]; pix_out_sof[3]; pix_out_valid[3]
+   * - east
+     - 177.7 to 181.4
      - M4
      - pix_out_data[107:72]; pix_out_eol[2]; pix_out_ready[2]; pix_out_sof[2]; pix_out_valid[2]
    * - east
-     - 63.1 to 66.9
+     - 381.0 to 384.7
      - M4
-     - pix_out_data[143:108]; pix_out_eol[3]; pix_out_ready[3]; pix_out_sof[3]; pix_out_valid[3]
+     - pix_out_data[71:36]; pix_out_eol[1]; pix_out_ready[1]; pix_out_sof[1]; pix_out_valid[1]
+   * - east
+     - 496.6 to 500.3
+     - M4
+     - pix_out_data[35:0]; pix_out_eol[0]; pix_out_ready[0]; pix_out_sof[0]; pix_out_valid[0]
    * - south
-     - 248.7 to 263.3
+     - 265.8 to 280.4
      - M5
-     - apb_paddr[11:0]; apb_penable; apb_prdata[31:0]; apb_pready; apb_psel; apb_pslverr;
-       apb_pstrb[3:0]; apb_pwdata[31:0]; apb_pwrite; pclk; presetn; scan_en;
-       scan_in[37:14], scan_in[7:0]; scan_out[37:14], scan_out[7:0]; test_mode
+     - apb_paddr[11:0]; apb_penable; apb_prdata[31:0]; apb_pready; apb_psel; apb_pslverr; apb_pstrb[3:0]; apb_pwdata[31:0]; apb_pwrite; pclk; presetn; scan_en; scan_in[37:14], scan_in[7:0]; scan_out[37:14], scan_out[7:0]; test_mode
    * - south
-     - 325.5 to 326.6
+     - 342.6 to 343.6
      - M5
      - scan_in[13:8]; scan_out[13:8]
 
-In r38 the supplies are 62 VDD and 63 VSS straps on M9, each 1.7 um wide and running
-the full height of the block (y 0.261 to 534.339 um). Each net's straps are 5.4 um
+In r42 the supplies are 65 VDD and 65 VSS straps on M9, each 1.7 um wide and running
+the full height of the block (y 0.261 to 561.879 um). Each net's straps are 5.4 um
 apart, centred from x = 1.27 um (VSS) and x = 3.97 um (VDD), as in the handed-over
 LEF. The bumps sit between them (see Power).
 
@@ -105,12 +103,12 @@ Clocks
      - ``shift``
      - Uncertainty (setup, hold)
    * - ``clk``
-     - west, y = 287.2 um, M4
+     - west, y = 319.1 um, M4
      - 941 ps (1.0625 GHz)
      - 10 ns
      - 28 ps, 8 ps
    * - ``pclk``
-     - south, x = 257.3 um, M5
+     - south, x = 274.4 um, M5
      - 5 ns
      - 10 ns
      - 28 ps, 8 ps
@@ -151,7 +149,7 @@ Insertion delay and skew
 ------------------------
 
 The plan allows 595 ps of insertion delay and 100 ps of skew over the block, at SS
-with derates. Flat timing of r38 with the partitions' r28 and r36 netlists and
+with derates. Flat timing of r42 with the partitions' r41 and r36 netlists and
 parasitics (``scripts/flat_timing.sh``, in the ``func`` mode) measures more:
 
 .. list-table::
@@ -162,17 +160,21 @@ parasitics (``scripts/flat_timing.sh``, in the ``func`` mode) measures more:
      - Earliest sink
      - Skew
    * - SS
-     - 626.3 ps
-     - 368.3 ps
-     - 258.0 ps
+     - 689.0 ps
+     - 378.6 ps
+     - 310.3 ps
    * - FF
-     - 392.9 ps
-     - 228.8 ps
-     - 164.2 ps
+     - 434.6 ps
+     - 247.3 ps
+     - 187.3 ps
 
-At SS the latest sinks are in the top's curve point registers (``u_config``). At FF
-they are in ``u_lane1``. The earliest sinks at both corners are in the top's refill
-queue of lane 2 (``u_refill/g_lane[2].u_queue``).
+At SS the latest sinks are in the top's curve point registers (``u_config``, behind
+clock gates that arrive late, see the top's port skew below) and at FF in the
+crossbar's reader 4 (``u_refill/u_crossbar/g_reader[4]``). The earliest sinks are
+the grid's RAM clock pins at SS and the top's refill queue of lane 0 at FF
+(``u_refill/g_lane[0].u_queue``). By group at SS, the lanes' registers arrive at 591.0
+to 612.8 ps, the grid's at 512.2 ps latest, the top's own at 407.2 to 689.0 ps and
+the gain banks at 428.4 to 515.1 ps.
 
 The insertion and skew in the ``shift`` mode are not yet measured.
 
@@ -181,7 +183,7 @@ Partition clock latency
 
 Each partition's SDC sets a source latency of 225 ps on its ``clk`` pin in both
 modes, the top of the 215 to 225 ps window that the plan gives the trunk. The plan
-gives the tree inside a partition 250 to 290 ps. Flat timing of r38 measures:
+gives the tree inside a partition 250 to 290 ps. Flat timing of r42 measures:
 
 .. list-table::
    :header-rows: 1
@@ -191,30 +193,32 @@ gives the tree inside a partition 250 to 290 ps. Flat timing of r38 measures:
      - Port to ``clk`` pin, FF
      - Mean inside, from the ``clk`` pin, SS and FF
    * - ``u_lane0``
-     - 143.2 to 180.5 ps
-     - 96.4 to 125.3 ps
-     - 310.2 ps, 196.7 ps (r28)
+     - 152.6 to 176.2 ps
+     - 104.2 to 119.2 ps
+     - 333.9 ps, 211.9 ps (r41)
    * - ``u_lane1``
-     - 168.9 to 208.7 ps
-     - 106.6 to 136.0 ps
-     - 310.2 ps, 196.7 ps (r28)
+     - 170.6 to 196.3 ps
+     - 110.0 to 125.5 ps
+     - 333.9 ps, 211.9 ps (r41)
    * - ``u_lane2``
-     - 159.6 to 198.6 ps
-     - 99.2 to 127.8 ps
-     - 310.2 ps, 196.7 ps (r28)
+     - 170.5 to 196.1 ps
+     - 109.9 to 125.4 ps
+     - 333.9 ps, 211.9 ps (r41)
    * - ``u_lane3``
-     - 148.2 to 186.1 ps
-     - 100.8 to 130.3 ps
-     - 310.2 ps, 196.7 ps (r28)
+     - 151.0 to 174.5 ps
+     - 103.0 to 117.9 ps
+     - 333.9 ps, 211.9 ps (r41)
    * - ``u_grid``
-     - 270.3 to 323.5 ps
-     - 196.9 to 238.1 ps
+     - 262.8 to 315.1 ps
+     - 195.9 to 236.9 ps
      - 232.6 ps, 163.1 ps (r36)
 
 The trunk figures are the earliest and latest arrival at the cells on each
-partition's ``clk`` pin, with derates. The inner means are those of the partition
-views, taken as the difference between the register and pin arrivals that the top's
-clock tree stage of r38 reports for each partition (``build/ltm_top/logs/5_cts.log``).
+partition's ``clk`` pin, with derates. The inner means are those that the partition
+views record (``mean_insertion_ps`` beside each view): the lane's is over the plan's
+290 ps. In flat timing the lanes' pins see 151.0 to 196.3 ps at SS, below the 225 ps
+of source latency that their SDCs assume; the trunk's figure in the top's own tree
+stage, on placement estimates, is 220.3 to 222.3 ps (r42).
 
 Port timing
 ===========
@@ -257,13 +261,11 @@ The block is timed with a BUFx4 driver on each input and 10 fF on each output.
 Minimum input and output delays are 0. ``rst_n`` and ``presetn`` are asynchronous and
 carry no budget, and ``scan_en`` and ``test_mode`` are static in each mode.
 
-In the top's r38 sign-off, on the partitions' views, the pixel budgets are met at
-SS, by 9.9 ps on ``pix_out_ready[2]`` into ``u_lane2`` and by 3.5 ps on
-``pix_out_data[40]``. Scan chain 14 misses its budgets at SS, by 8.1 ps from
-``scan_in[14]`` into ``u_lane0`` and by 4.2 ps from ``u_lane0`` to ``scan_out[14]``.
-Flat timing of r38 misses the pixel input budget by 28.9 ps at SS on
-``pix_out_ready[2]`` into ``u_lane2``, so that budget does not yet hold for the
-block as a whole.
+In the top's r42 sign-off, on the partitions' views, every port budget is met at
+every corner and in both modes (36 of 36 slack items). Flat timing of r42 in the
+``func`` mode at SS misses on one path only, inside the block (below), so the pixel
+and APB budgets hold for the block as a whole there; in the ``shift`` mode at SS,
+``scan_in[4]`` misses hold by 15.7 ps into a late curve point register.
 
 Partition ports
 ---------------
@@ -344,8 +346,8 @@ The setup miss on the grid's gain bank inputs is on ``gain_wr_ready``. Its flat 
 at SS starts at the top's reset synchronizer (``u_clk_reset/stage2``) and ends on
 ``u_grid/u_filter/write_col[3]``.
 
-Setup and hold of the whole block in flat timing of r38, with the lane's r28 and the
-grid's r36 netlists and parasitics:
+Setup and hold of the whole block in flat timing of r42, with the lane's r41 and the
+grid's r36 netlists and parasitics (``runs/excerpts/r42_own_checks_phys.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -356,27 +358,26 @@ grid's r36 netlists and parasitics:
      - Hold WNS
    * - ``func``
      - SS
-     - -38.2 ps
-     - -3.7 ps
+     - -9.3 ps
+     - 1.4 ps
    * - ``func``
      - FF
-     - 113.3 ps
-     - -13.3 ps
+     - 154.1 ps
+     - 3.7 ps
    * - ``shift``
      - SS
-     - 3,778.0 ps
-     - -7.2 ps
+     - 3,999.9 ps
+     - -15.7 ps
    * - ``shift``
      - FF
-     - 4,169.8 ps
-     - -13.3 ps
+     - 4,327.9 ps
+     - -1.2 ps
 
-The worst setup path at SS runs from ``scan_in[14]`` to the first scan flop of
-lane 0 (``u_lane0/u_input/tail_data[21]/SI``). The worst hold path in the ``func``
-mode, and at FF in the ``shift`` mode, is a scan link from
-``u_config/cfg_lcurve_data[6]`` to ``u_refill/u_crossbar/g_reader[4].u_data/stored[112]/SI``.
-In the ``shift`` mode at SS it runs from ``apb_pwdata[15]`` into ``u_apb``. The
-flat sessions of the ``shift`` mode also report 11 problems in ``check_setup``, the
+The worst setup path at SS runs from the top's reset synchronizer
+(``u_clk_reset/stage2``) to ``u_grid/u_filter/write_col[3]``. The worst hold path in
+the ``shift`` mode at SS runs from ``scan_in[4]`` to the first flop of chain 4,
+``u_config/g_point[34].u_entry/stored[20]``, one of the late curve point registers, and
+at FF from ``apb_pwdata[22]`` into ``u_apb``'s geometry registers. The flat sessions of the ``shift`` mode also report 11 problems in ``check_setup``, the
 first on ``u_apb/register_rst_delay_n``.
 
 Resets
@@ -437,13 +438,13 @@ Every flop is a scan flop. The chains are stitched by location after placement:
      - [4:0]
      - ``clk``
      - 935 at most
-     - r38
+     - r42
    * - top
      - 3
      - [7:5]
      - ``pclk``
      - 935 at most
-     - r38
+     - r42
    * - grid partition
      - 6
      - [13:8]
@@ -455,12 +456,13 @@ Every flop is a scan flop. The chains are stitched by location after placement:
      - [19:14], [25:20], [31:26], [37:32]
      - ``clk``
      - 1,270
-     - r28
+     - r41
 
-The physical checks of r38 give the scan flops and the longest chain of each level:
+The physical checks of r42 give the scan flops and the longest chain of each level:
 6,889 flops in the top's 8 chains (longest 935), 3,663 in the grid's 6 (longest 611)
-and 7,620 in each lane's 6 (longest 1,270). They do not give the top's chains by
-clock.
+and 7,620 in each lane's 6 (longest 1,270). They do not give the top's chains by clock. The top's chains 3 and 4 start and
+end on ``u_config``'s gated curve point registers, which arrive late (see the top's
+port skew).
 
 No chain mixes ``clk`` and ``pclk`` flops or ends on the first flop of a
 synchronizer. The ASAP7 scan flop has an inverting output, so a chain can invert its
@@ -490,10 +492,10 @@ of the chip grid up to the bumps must be counted outside these figures.
      - 2.5%
      - r38
    * - lane
-     - 0.67%
-     - 0.98%
+     - 0.46%
+     - 0.24%
      - 0.5%
-     - r28
+     - r41
    * - grid partition
      - 0.24%
      - 0.23%
