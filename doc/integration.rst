@@ -14,9 +14,10 @@ whole block, and M8 and M9 carry its power mesh.
 The ports, the stream protocol, the registers and what each reset does are given in
 the interface description. These notes cover what the chip needs around the block.
 Only the grid partition is signed off (r36, SIGNOFF PASS). The top's sign-off of
-r38 ends in SIGNOFF FAIL and the lane's of r28 in SIGNOFF OPEN, and there is no
-release. The figures below are those of the current hand-off, r38 for the top,
-built on the final views of the lane's r28 and the grid's r36. A figure that no
+r42 ends in SIGNOFF OPEN (port skew, slew at 6 pins, and the lane's verdict) and the
+lane's of r41 stands OPEN (hold at input ports, port skew), and there is no release.
+The figures below are those of the current hand-off, r42 for the top, built on the
+final views of the lane's r41 and the grid's r36. A figure that no
 current run gives again is marked with the older run it comes from. Every figure
 with an SRAM in its path is an estimate, because the SRAMs have typical-only views.
 
@@ -132,18 +133,18 @@ and ``pclk`` likewise.
      - SS
      - FF
    * - ``clk``
-     - 497.1 ps
-     - 301.8 ps
+     - 527.3 ps
+     - 323.2 ps
    * - ``pclk``
-     - 240.3 ps
-     - 152.6 ps
+     - 240.7 ps
+     - 153.6 ps
 
-These figures come from the top's sign-off of r38, which times the block with a
-BUFx4 driver on each clock port and the partitions' r28 and r36 views. The
+These figures come from the top's sign-off of r42, which times the block with a
+BUFx4 driver on each clock port and the partitions' r41 and r36 views. The
 handed-over ``func`` SDC gives the SS figures in a comment and counts the port
-budgets from the register nearest them. Flat timing in the hand-off check of r38,
-with an ideal edge at the port and no driver, gives a mean arrival of 471.4 and
-300.1 ps for ``clk`` and 220.4 and 144.6 ps for ``pclk``, at SS and FF.
+budgets from the register nearest them. Flat timing in the hand-off check of r42,
+with an ideal edge at the port and no driver, gives a mean arrival of 492.2 and
+313.9 ps for ``clk`` and 220.3 and 145.3 ps for ``pclk``, at SS and FF.
 
 Insertion delay and skew
 ------------------------
@@ -279,8 +280,8 @@ lane's pixel ports face the top's ports and get 400 ps in and 542 ps out on
 ``pix_in_*`` and ``pix_in_ready``, and 578 ps out and 436 ps in on ``pix_out_*`` and
 ``pix_out_ready``.
 
-Flat timing across the partition pins, from the hand-off check on r38 with the
-lane's r28 and the grid's r36, gives the worst slack of all instances with 28 and
+Flat timing across the partition pins, from the hand-off check on r42 with the
+lane's r41 and the grid's r36, gives the worst slack of all instances with 28 and
 8 ps of uncertainty:
 
 .. list-table::
@@ -292,59 +293,59 @@ lane's r28 and the grid's r36, gives the worst slack of all instances with 28 an
      - Setup, FF
      - Hold, FF
    * - lane evictions to grid (``acc_*``)
-     - 80.1 ps
-     - 331.9 ps
-     - 394.1 ps
-     - 177.9 ps
+     - 41.3 ps
+     - 358.6 ps
+     - 362.5 ps
+     - 200.7 ps
    * - grid ``acc?_ready`` to lanes
-     - 95.9 ps
-     - 365.4 ps
-     - 397.8 ps
-     - 239.3 ps
+     - 144.2 ps
+     - 385.5 ps
+     - 427.3 ps
+     - 253.4 ps
    * - lane refill requests
-     - 145.4 ps
-     - 191.7 ps
-     - 444.2 ps
-     - 101.4 ps
+     - 162.6 ps
+     - 177.4 ps
+     - 449.0 ps
+     - 110.2 ps
    * - lane refill responses
-     - 349.1 ps
-     - 64.7 ps
-     - 592.2 ps
-     - 38.5 ps
+     - 303.3 ps
+     - 98.5 ps
+     - 558.4 ps
+     - 49.3 ps
    * - lane configuration inputs
-     - 32.1 ps
-     - 86.8 ps
-     - 314.8 ps
-     - 40.7 ps
+     - 167.5 ps
+     - 134.6 ps
+     - 459.9 ps
+     - 54.8 ps
    * - lane status outputs
-     - 525.6 ps
-     - 169.4 ps
-     - 671.3 ps
-     - 91.2 ps
+     - 397.4 ps
+     - 172.2 ps
+     - 588.2 ps
+     - 104.7 ps
    * - grid gain bank inputs
-     - -34.0 ps
-     - 191.0 ps
-     - 328.7 ps
-     - 45.1 ps
+     - -9.3 ps
+     - 217.0 ps
+     - 322.2 ps
+     - 98.8 ps
    * - grid gain bank outputs
-     - 263.3 ps
-     - 2.1 ps
-     - 480.6 ps
-     - 27.2 ps
+     - 282.8 ps
+     - 21.5 ps
+     - 510.4 ps
+     - 29.1 ps
    * - grid configuration inputs
-     - 294.0 ps
-     - 191.2 ps
-     - 542.4 ps
-     - 79.4 ps
+     - 226.2 ps
+     - 255.8 ps
+     - 488.8 ps
+     - 116.9 ps
    * - grid status outputs
-     - 327.5 ps
-     - 378.7 ps
-     - 493.2 ps
-     - 293.9 ps
+     - 452.7 ps
+     - 269.0 ps
+     - 564.8 ps
+     - 201.3 ps
 
-The setup miss on the grid's gain bank inputs is on ``gain_wr_ready``. Its flat path
-at SS starts at the top's reset synchronizer (``u_clk_reset/stage2``) and ends on
-``u_grid/u_filter/write_col[3]``.
+The setup miss on the grid's gain bank inputs is on the path from the top's reset
+synchronizer (``u_clk_reset/stage2``) to ``u_grid/u_filter/write_col[3]``, the block's
+worst flat setup path.
 
 Setup and hold of the whole block in flat timing of r42, with the lane's r41 and the
 grid's r36 netlists and parasitics (``runs/excerpts/r42_own_checks_phys.txt``):
@@ -487,10 +488,10 @@ of the chip grid up to the bumps must be counted outside these figures.
      - Limit
      - Run
    * - top
-     - 1.19%
-     - 1.37%
+     - 1.91%
+     - 1.92%
      - 2.5%
-     - r38
+     - r42
    * - lane
      - 0.46%
      - 0.24%
@@ -524,15 +525,13 @@ directions, and the bump at the lower left is VDD.
      - 35.112 to 521.112, 10 rows
 
 Every bump centre lies midway between a VSS and a VDD M9 strap, so each pad covers
-three whole straps of either net and feeds the three of its own. The sign-off of r38
-takes the 720 feed points of each net under the pads as ideal sources and finds a
-static drop of 1.19% (8.32 mV at a gain bank of ``u_refill``) on VDD and 1.37%
-(9.57 mV in ``u_grid``) on VSS.
+three whole straps of either net and feeds the three of its own. The sign-off of r42
+takes the feed points of each net under the pads as ideal sources and finds a static
+drop of 1.91% (13.4 mV in ``u_grid``) on VDD and 1.92% (13.5 mV in ``u_grid``) on
+VSS.
 
-Note that ``scripts/ir_bumps.py`` still lays the array out over the frozen outline
-(351.162 x 562.140 um). Every bump of it lies inside the r38 die, with the last pads
-ending at x = 310.32 um and y = 529.112 um, so the array needs no change for the
-smaller block.
+``scripts/ir_bumps.py`` lays the array out over the frozen outline (351.162 x
+562.140 um), which is the block's outline since r40.
 
 What the chip must not do
 =========================
@@ -591,13 +590,13 @@ sign-off record.
 The handed-over SDCs fix the port budgets' reference register, the one nearest the
 mean arrival at SS. They read back in OpenSTA with the netlist and SPEF and give the
 same worst setup and hold slack at SS as the project SDC in both modes (hand-off
-check on r38, with the lane's r28 and the grid's r36). The top's folder of r38 holds
+check on r42, with the lane's r41 and the grid's r36). The top's folder of r42 holds
 the nine files above, and seven of them are copies of the files in
 ``build/ltm_top``.
 
 The top's timing model is optimistic against flat timing of all levels, on every
 port group at SS and FF. With every port 0 ps outside the clock edge at the port, the
-hand-off check on r38 finds the worst differences below:
+hand-off check on r42 finds the worst differences below:
 
 .. list-table::
    :header-rows: 1
@@ -607,25 +606,25 @@ hand-off check on r38 finds the worst differences below:
      - Optimistic by, FF
      - Worst port group
    * - input setup requirement, too small
-     - 80.5 ps
-     - 54.7 ps
+     - 96.9 ps
+     - 71.1 ps
      - scan inputs on ``clk``
    * - input hold requirement, too small
-     - 40.1 ps
-     - 26.9 ps
+     - 40.9 ps
+     - 26.1 ps
      - scan inputs on ``clk``
    * - maximum clock-to-output, too small
-     - 50.3 ps
-     - 36.4 ps
+     - 40.2 ps
+     - 29.2 ps
      - scan outputs on ``clk``
    * - minimum clock-to-output, too large
-     - 134.7 ps
-     - 70.8 ps
+     - 122.4 ps
+     - 68.9 ps
      - APB outputs
 
-Part of it comes from the partitions' views (up to 60.1 ps of setup requirement at
+Part of it comes from the partitions' views (up to 72.0 ps of setup requirement at
 SS, on the scan inputs on ``clk``). The rest also shows on the APB ports and the
 ``pclk`` scan ports, where the views play no part. The chip must time the block flat
 from the handed-over netlists and SPEFs, or add these figures as margin, until the
 model is corrected. ``make handoff-check`` fails on it (72 checks passed, 32 failed
-on r38).
+on r42, ``runs/excerpts/r42_handoff_check.txt``).

@@ -421,3 +421,23 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r40_top_on_frozen_lane.rst``
+   * - r41
+     - ltm_lane
+     - the ECO's split nets estimated from placement, on r39's route; sign-off SIGNOFF FAIL with the hold row taken out ahead of the run (OPEN with it), 26 checks pass, hold -5.6 ps at FF on input ports and port skew 58.1 ps open; trial L2 (strip gates past their delay buffer, the SDC read again in the ECO): hold and setup pass in sign-off, port skew 47.3 ps and 11 slew pins
+     - +30.7
+     - 0
+     - -5.6
+     - 0
+     - 0
+     - 
+     - ``r41_eco_split_nets.rst``
+   * - r42
+     - ltm_top
+     - rebuilt from the tree on the lane's r41 and the grid's r36 views, gate moves bounded by slew, the new ECO; sign-off SIGNOFF OPEN, 26 checks pass (setup, hold, DRC, IR pass; port skew, 6 slew pins and the lane open)
+     - +10.1
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 
+     - ``r42_top_on_lane_r41.rst``

@@ -70,6 +70,12 @@ parasitics, the SDC chooses ``u_curve/g_point[12].gain[11]`` (0.5 ps from the me
 -6.5 ps on that path, as sign-off does. The ECO and the final stage now read the SDC again after the
 parasitics (commit d512088).
 
+That run's verdict is SIGNOFF FAIL with 26 checks passed (``runs/excerpts/r41_ltm_lane_signoff.txt``):
+slack fails only because its row was out, and clocks is open on port skew (below). With the hold row
+back, a run of slack and clocks (``--only``, its own ``--out``) reads OPEN in both
+(``runs/excerpts/r41_lane_pending_rows_check.txt``). Setup is +30.7 ps at SS, and slew, capacitance,
+routing, DRC, LVS and IR (0.46%) pass.
+
 The new ECO's database took the lane's views and GDS at 5 threads. Its timing views differ; its LEF is
 byte-identical to r39's.
 

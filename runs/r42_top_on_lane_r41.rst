@@ -63,3 +63,52 @@ The ECO now sees the hold that its re-route will give: after its first round r40
 -1.0 ps. Its second round's slew repair made 261 nets, and the hold repair then found -43.8 ps with scan
 free, which its 183 buffers repaired. That round's own re-route of every net left 6 slew pins at the
 grid's inputs, which no third round repairs.
+
+Sign-off
+========
+
+``signoff run -j 10 --record signoff/ltm_top.toml`` on the final database (53 minutes, DRC ending last
+at 52; verdict lines in ``runs/excerpts/r42_ltm_top_signoff.txt``), with the top's setup and hold rows taken
+out of ``signoff/pending`` ahead of the run and the lane's r41 run in ``build/signoff/ltm_lane``:
+SIGNOFF OPEN, 26 checks passed (r40: SIGNOFF FAIL, 23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r40
+     - r42
+   * - setup, worst corner
+     - -8.2 ps (into gain bank 0)
+     - +10.1 ps, every port budget met
+   * - hold at FF, TT, SS
+     - -22.1, -16.3, -6.6 ps (55 endpoints at FF)
+     - +3.7, +12.0, +24.1 ps
+   * - slew
+     - 36 pins at SS, worst 506.1 ps at u_config's clock gates
+     - 6 pins at SS, 2 at TT, 1 at FF, worst 394.0 ps at ``u_grid/acc0_count[6]``
+   * - port skew at SS, TT, FF
+     - 93.7, 76.2, 72.2 ps
+     - 95.2, 78.2, 68.4 ps
+   * - DRC, routing, LVS
+     - pass
+     - pass
+   * - IR drop, VDD and VSS
+     - 1.92%
+     - 1.91%, 1.92% (13.4 and 13.5 mV at ``u_grid``)
+   * - levels
+     - open (lane OPEN)
+     - open (the lane's r41 run reads FAIL, see its record)
+
+The port skew is the top's scan chains' ends: its port registers are the first and last flops of its
+chains, and chains 3 and 4 start and end on ``u_config``'s curve point registers
+(``g_point[34]`` and ``g_point[35]``, ``stored[20]``), whose clock gates arrive about 95 ps after the
+mean at SS. In r40 the gate moves lifted some of those gates and overloaded one buffer; with the slew
+bound they stay where the tree builder put them. The slew pins are the grid's accumulator and scan inputs
+from lane 0's side of the spine; the ECO's second round left them, since no round follows its re-route.
+
+The project's own physical checks on r42 (``runs/excerpts/r42_own_checks_phys.txt``) give flat setup
+-9.3 ps at SS (r38: -38.2 ps), flat hold +1.4 and +3.7 ps in the ``func`` mode and -15.7 ps at SS in the
+``shift`` mode (``scan_in[4]`` into the first flop of chain 4), and flat insertion and skew of 689.0 and
+310.3 ps at SS, over the 595 and 100 ps of the plan; the latest sinks are the same ``u_config``
+registers.
