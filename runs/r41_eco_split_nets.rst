@@ -61,13 +61,13 @@ dae1df4 but for two comment lines in ``eco.tcl``), flow's own figures at SS and 
 
 Sign-off of that database (``signoff run signoff/ltm_lane.toml --record``, commit 7059bd6 with the
 lane's hold row taken out of ``signoff/pending``) read hold at +0.3 ps at SS, -2.0 ps at TT and -5.6 ps
-at FF, on 5 endpoints at FF and 1 at TT, all from input ports: ``cfg_width[8]`` to ``owned_last[8]`` at
+at FF, on 7 endpoints at FF and 1 at TT, all from input ports: ``cfg_width[8]`` to ``owned_last[8]`` at
 FF and ``refill_rsp_data[116]`` into ``u_vertex`` at TT. The flow had read +7.5 ps. The SDC sets the port
 budgets from the register nearest the tree's mean arrival (``at_mean_arrival``), and finds it when it is
 read; the flow read it with the database, before any parasitics, and chose
 ``u_splat/entry[582]``, which on the routes arrives 16.5 ps after the mean at FF. Read again after the
 parasitics, the SDC chooses ``u_curve/g_point[12].gain[11]`` (0.5 ps from the mean) and the flow reads
--6.5 ps on that path, as sign-off does. The ECO and the final stage now read the SDC again after the
+-6.5 ps on that path, against sign-off's -5.6 ps. The ECO and the final stage now read the SDC again after the
 parasitics (commit d512088).
 
 That run's verdict is SIGNOFF FAIL with 26 checks passed (``runs/excerpts/r41_ltm_lane_signoff.txt``):
