@@ -1,4 +1,3 @@
-"""flow/lib/spef_except.py: a listed net leaves the file, the others stay, and an unknown name fails."""
 import pathlib
 import subprocess
 import sys

@@ -1,10 +1,3 @@
-"""Copy a SPEF file without the nets named in a list, so that those nets fall back to estimates.
-
-Used by flow/lib/eco.tcl: the nets that the ECO's slew repair split keep their names, and their extracted
-parasitics would describe wires that no longer exist. Arguments: input SPEF, output SPEF, a file with one
-net name a line. Names compare without their escape characters. Exits with 1 if a listed net is neither in
-the SPEF's name map nor in a D_NET line, since such a name means the list and the SPEF disagree.
-"""
 import sys
 
 
@@ -12,6 +5,8 @@ def plain(name):
     return name.replace("\\", "")
 
 
+# Arguments: input SPEF, output SPEF, a file with one net name a line. A listed net that is in neither the
+# name map nor a D_NET line stops the stage, since the list and the SPEF then disagree.
 def main():
     source, target, names_file = sys.argv[1:4]
     with open(names_file) as handle:
