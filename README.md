@@ -117,8 +117,8 @@ Open:
   ECO stage), so a clean `make` rebuilds it; r36 stands.
 - Release 1.0: not made, since the lane and the top are not signed off.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 808 s on 15 cores on a fresh clone of d6c05ec, while the
-top's sign-off shared the cores; later commits change documents, records and `runs/signoff.csv` only.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 658 s on 15 cores on a fresh clone of 66efe1b, with an
+empty HOME; later commits change only the README.
 The figures above come from the runs named in each row, with the flow at the commits given there.
 
 ## Building and testing
