@@ -723,7 +723,13 @@ location after placement, and in the RTL the ``scan_out`` ports are tied to 0.
 At every level the flop nearest a chain's ``scan_out`` pin becomes its last flop,
 so that the functional path from that flop to the pin is short; the lane has done
 so since r39, after its ``scan_out[0]`` had missed its 663 ps budget by 114 ps from
-a last flop far from the pin (r28). Every level's ports get BUFx6f port buffers.
+a last flop far from the pin (r28). At the top, whose port registers are only its
+chains' first and last flops, both ends are flops behind no clock gate: the flop
+nearest ``scan_in`` starts the chain and the one nearest ``scan_out`` ends it, and a
+chain that lies wholly among gated flops takes two ungated flops of its clock root from
+a neighbouring chain. In r42 chains 3 and 4 started and ended on ``u_config``'s gated
+curve registers, 95 ps after the port registers' mean at SS (r43). Every level's ports
+get BUFx6f port buffers.
 
 .. list-table::
    :header-rows: 1

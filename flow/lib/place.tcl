@@ -23,7 +23,7 @@ if {$stage eq "3_scan"} {
   # SCAN
   # A first placement gives the flops their places, then the chains are stitched by location.
   global_placement -routability_driven -density [floorplan_setting placement_density] -skip_io
-  stitch_scan_chains [floorplan_setting scan_chains] $reports/scan_chains.rpt
+  stitch_scan_chains [floorplan_setting scan_chains] $reports/scan_chains.rpt [expr {$level eq "ltm_top"}]
   write_db $out/3_scan.odb
   estimate_parasitics -placement
   report_stage 3_scan

@@ -110,7 +110,7 @@ proc order_chain {flops dbu} {
 # CHAINS
 # Flops of one clock root are cut into strips of equal count from west to east, one chain a strip. Each root gets
 # chains in proportion to its flops, at least one, so no chain mixes clocks.
-proc stitch_scan_chains {chain_count report_file} {
+proc stitch_scan_chains {chain_count report_file {ends_ungated 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set domains {}
@@ -195,6 +195,9 @@ proc stitch_scan_chains {chain_count report_file} {
 
   # ports by clock root name, then west to east by the first flop so that chain numbers follow the floorplan
   set chains [lsort -command compare_chain_start $chains]
+  if {$ends_ungated} {
+    set chains [lend_ungated_ends $chains $block]
+  }
   set handle [open $report_file w]
   puts $handle [format "%-6s %-6s %6s %10s  %-12s %-12s %s" chain clock flops length_um scan_in scan_out "first_flop last_flop"]
   set lists {}
@@ -206,7 +209,12 @@ proc stitch_scan_chains {chain_count report_file} {
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
       error "scan: no port pair scan_in/scan_out\[$index\]"
     }
-    set members [end_near_port $members $scan_out]
+    if {$ends_ungated} {
+      set members [start_near_port $members $scan_in]
+      set members [concat [lrange $members 0 0] [end_near_port [lrange $members 1 end] $scan_out 1]]
+    } else {
+      set members [end_near_port $members $scan_out]
+    }
     set in_net [$scan_in getNet]
     if {$in_net eq "NULL"} {
       set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
@@ -259,13 +267,128 @@ proc stitch_scan_chains {chain_count report_file} {
 # The lane, whose scan_out[0] missed its budget by 114 ps from a flop far from its pin (r28), does so too
 # since its tree is built by zones: before that, the placement that came with the change gave its tree
 # leaf nets around the line buffers that missed hold by 360 ps at global route (r28, r39).
-proc end_near_port {members port} {
+# On the top, with ends_ungated set, the ends are taken from the flops behind no clock gate wherever a
+# chain has one: the first and last flops of a chain are the top's port registers, and in r42 chains 3
+# and 4 started and ended on u_config's gated registers, which arrived 95 ps after the port registers'
+# mean at SS, against a port skew limit of 47.05 ps.
+proc end_near_port {members port {ungated_only 0}} {
+  set best [nearest_flop $members $port 1 $ungated_only]
+  set keeper [lindex $members $best]
+  return [concat [lreplace $members $best $best] [list $keeper]]
+}
+
+# A chain with fewer than two ungated flops, such as one that lies wholly among u_config's gated curve
+# registers (chain 4 of the top), takes the ungated flops nearest its ports from the other chains of its
+# clock root that have more than two, one for its start and one for its end.
+proc ungated_count {members} {
+  set count 0
+  foreach flop $members {
+    if {![clock_gated [$flop findITerm CLK]] && ![is_sync_first_stage [$flop getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc lend_ungated_ends {chains block} {
+  set count [llength $chains]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $chains $index] root members
+    set ports [list [$block findBTerm "scan_in\[$index\]"] [$block findBTerm "scan_out\[$index\]"]]
+    set need [expr {2 - [ungated_count $members]}]
+    foreach port [lrange $ports [expr {2 - $need}] end] {
+      if {$need <= 0} {
+        break
+      }
+      lassign [lrange [$port getFirstPinLocation] 1 2] port_x port_y
+      set best {}
+      set best_distance 0
+      for {set other 0} {$other < $count} {incr other} {
+        lassign [lindex $chains $other] other_root other_members
+        if {$other == $index || $other_root ne $root || [ungated_count $other_members] <= 2} {
+          continue
+        }
+        set position 0
+        foreach flop $other_members {
+          if {![clock_gated [$flop findITerm CLK]] && ![is_sync_first_stage [$flop getName]]} {
+            lassign [flop_location $flop] x y
+            set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+            if {[llength $best] == 0 || $distance < $best_distance} {
+              set best [list $other $position $flop]
+              set best_distance $distance
+            }
+          }
+          incr position
+        }
+      }
+      if {[llength $best] == 0} {
+        puts "scan: chain $index on $root finds no ungated flop to lend"
+        break
+      }
+      lassign $best other position flop
+      lassign [lindex $chains $other] other_root other_members
+      lset chains $other [list $other_root [lreplace $other_members $position $position]]
+      lappend members $flop
+      lset chains $index [list $root $members]
+      puts "scan: chain $index takes [$flop getName] from chain $other for its ungated ends"
+      incr need -1
+    }
+  }
+  return $chains
+}
+
+proc start_near_port {members port} {
+  set best [nearest_flop $members $port 0 1]
+  set keeper [lindex $members $best]
+  return [concat [list $keeper] [lreplace $members $best $best]]
+}
+
+# A flop is gated when its clock comes through a clock gate.
+proc clock_gated {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Index of the member nearest the port: no synchronizer first stage when it is to end the chain, and
+# an ungated flop when asked and the chain has one.
+proc nearest_flop {members port for_end ungated_only} {
+  if {$ungated_only} {
+    set found 0
+    foreach flop $members {
+      if {![clock_gated [$flop findITerm CLK]] && !($for_end && [is_sync_first_stage [$flop getName]])} {
+        set found 1
+        break
+      }
+    }
+    set ungated_only $found
+  }
   lassign [lrange [$port getFirstPinLocation] 1 2] port_x port_y
   set best -1
   set best_distance 0
   set index 0
   foreach flop $members {
-    if {![is_sync_first_stage [$flop getName]]} {
+    if {!($for_end && [is_sync_first_stage [$flop getName]]) &&
+        !($ungated_only && [clock_gated [$flop findITerm CLK]])} {
       lassign [flop_location $flop] x y
       set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
       if {$best < 0 || $distance < $best_distance} {
@@ -275,8 +398,7 @@ proc end_near_port {members port} {
     }
     incr index
   }
-  set keeper [lindex $members $best]
-  return [concat [lreplace $members $best $best] [list $keeper]]
+  return $best
 }
 
 proc compare_chain_start {first second} {
