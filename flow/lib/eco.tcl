@@ -21,14 +21,16 @@ foreach corner $view_corners {
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# SECOND ROUND
+# LATER ROUNDS
 # Nets that the first round made or split were judged on estimates, and some routed longer, around the
 # RAMs. A second round, in a session of its own, repairs them on their extracted wires, and runs only
 # while slew misses remain. In the first round's session the router's placement estimate, once made,
-# stopped the next repair with EST-0104.
-if {$round == 2} {
+# stopped the next repair with EST-0104. Each round routes every net again, and that re-route left 11
+# scan enable pins of the lane (trial L2) and 6 of the top's nets into the grid (r42) over the limit
+# after the second round, so a third round repairs those in the same way.
+if {$round >= 2} {
   set slew_pins [sta::max_slew_violation_count]
-  puts "6_eco: the first round left $slew_pins pins over their slew limit"
+  puts "6_eco: round [expr {$round - 1}] left $slew_pins pins over their slew limit"
   if {$slew_pins == 0} {
     exit
   }
