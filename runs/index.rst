@@ -441,3 +441,33 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r42_top_on_lane_r41.rst``
+   * - r43
+     - ltm_lane
+     - trials B to E: delay buffers removed after the tree on its global routes (4 rules), in scratch trees from r43's placement; not kept (1,000 to 2,200 more hold buffers, E -24.9 ps at global route)
+     - +15.1 (B)
+     - 0
+     - +5.1 (B)
+     - 0
+     - 
+     - 
+     - ``r43_rebuild_and_tree_trials.rst``
+   * - r43
+     - ltm_grid
+     - rebuilt from synthesis on a new machine, ECO of up to three rounds (two ran); sign-off SIGNOFF PASS, 28 checks
+     - +4.7
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 
+     - ``r43_rebuild_and_tree_trials.rst``
+   * - r43
+     - ltm_lane
+     - rebuilt from synthesis on a new machine (L2's tree), ECO of three rounds; sign-off: only port skew open (47.16 ps against 47.05 ps), hold and slew pass
+     - +27.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 
+     - ``r43_rebuild_and_tree_trials.rst``
