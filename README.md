@@ -41,9 +41,9 @@ df6d4bc) reached its ECO's first round when this README was written, and is not 
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner | r42 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.1% (its frozen outline), grid 52.8% at floorplan; 11.88 um channels | r42 own checks, `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.30%, grid 1.49%, top 2.21%, block 0.70% of cells | r42 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at the grid and the lane, and at the top (r42) | r36, r41, r42 |
-| Static IR drop | 2.5% top, 0.5% each partition | top 1.91% (VDD) and 1.92% (VSS) fed from the bump array; grid passes; lane 0.46% (VDD) and 0.24% (VSS) | r42, r36, r41 |
-| Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines | r41, r42 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at the grid and the lane (r43), and at the top (r42) | r43, r42 |
+| Static IR drop | 2.5% top, 0.5% each partition | top 1.91% (VDD) and 1.92% (VSS) fed from the bump array; grid passes; lane 0.46% (VDD) and 0.24% (VSS) | r42, r43 |
+| Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines | r43, r42 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,022, grid 18,483, top 32,918 | synthesis |
 | Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
 
