@@ -471,3 +471,13 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r43_rebuild_and_tree_trials.rst``
+   * - r44
+     - ltm_top
+     - rebuilt on the r43 views with chain ends on ungated flops, stopped in its ECO's second round (no final database); port registers 23.7 ps from their mean at SS on the extracted route (r42: 95.2 ps in sign-off)
+     - -7.8
+     - 
+     - -2.9
+     - 0
+     - 0
+     - 
+     - ``r44_top_on_r43_views.rst``

@@ -23,7 +23,7 @@ from synthesis in r43 (`runs/r43_rebuild_and_tree_trials.rst`): the grid's and t
 from their r43 sign-off runs (flow at commit 75444aa). The top's figures still come from r42 (tree onward
 at commit d512088, on the lane's r41 and the grid's r36 views), with `scripts/own_checks_phys.sh` and the
 hand-off check on r42's databases; its rebuild on the r43 views (r44, with the scan chain change of
-df6d4bc) reached its ECO's first round when this README was written, and is not a record.
+df6d4bc) was stopped in its ECO and is not a record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,8 +64,10 @@ Signed off: the grid. Each level's verdict:
   checks passing, among them setup and hold at every corner and in both modes, DRC, routing, LVS, IR,
   equivalence, gate-level simulation, mutants and the die-area goal; open were port skew (95.2 ps at SS,
   from scan chains that started and ended on u_config's gated registers), slew (6 pins at the grid's
-  inputs, worst 394 ps at SS) and the lane's verdict. Its rebuild on the r43 views (r44) was in its ECO
-  stage when this README was written: nothing of it is a record.
+  inputs, worst 394 ps at SS) and the lane's verdict. Its rebuild on the r43 views (r44,
+  `runs/r44_top_on_r43_views.rst`) was stopped in its ECO's second round and has no final database: after
+  the first round the flow read -7.8 ps of setup, -2.9 ps of hold and 27 slew pins, and on its extracted
+  route the port registers stood at most 23.7 ps from their mean at SS (r42: 95.2 ps), an estimate.
 
 The project's own physical checks and the hand-off check were last run on r42, r41 and r36
 (`runs/excerpts/r42_own_checks_phys.txt`, `runs/excerpts/r42_handoff_check.txt`), and not on r43: they
@@ -85,16 +87,17 @@ Closed this round (record `runs/r43_rebuild_and_tree_trials.rst`):
   wires (d512088) now in its database.
 - The grid passes sign-off on its rebuilt database, with 4.7 ps of setup (r36: 1.3 ps).
 - The top's scan chains start and end on ungated flops (commit df6d4bc); at placement all 16 ends are
-  ungated, where chains 3 and 4 of r42 ran to u_config's late gated registers. Its effect on the top's
-  port skew is not yet measured.
+  ungated, where chains 3 and 4 of r42 ran to u_config's late gated registers. On r44's extracted route
+  the port registers stand at most 23.7 ps from their mean at SS (r42's sign-off: 95.2 ps); sign-off has
+  not measured it.
 
 Tried and not kept: four rules that removed the lane's delay buffers on the tree's global routes (trials
 B to E in r43). They balanced zone 5, but took 1,000 to 2,200 more hold buffers or lost 46 ps of setup.
 
 Open:
 - Lane: port skew by 0.11 ps at SS (zone 5, the pixel input registers, behind ten delay buffers).
-- Top: rebuild on the r43 views to sign-off (r44 was in its ECO); then its port skew with the new chain
-  ends, the slew at the grid's inputs after the ECO's third round, the block's flat insertion (689.0 ps)
+- Top: rebuild on the r43 views to sign-off (r44 was stopped in its ECO, whose rounds take over an hour
+  each at the top); then its port skew with the new chain ends in sign-off, the slew at the grid's inputs after the ECO's third round, the block's flat insertion (689.0 ps)
   and skew (310.3 ps) at SS, over 595 and 100 ps, and the flat and shift-mode misses above.
 - Grid: its edge pin pitch in the floorplan check.
 - Own checks and the hand-off check on the r43 and r44 databases.
