@@ -13,11 +13,13 @@ whole block, and M8 and M9 carry its power mesh.
 
 The ports, the stream protocol, the registers and what each reset does are given in
 the interface description. These notes cover what the chip needs around the block.
-Only the grid partition is signed off (r36, SIGNOFF PASS). The top's sign-off of
-r42 ends in SIGNOFF OPEN (port skew, slew at 6 pins, and the lane's verdict) and the
-lane's of r41 stands OPEN (hold at input ports, port skew), and there is no release.
-The figures below are those of the current hand-off, r42 for the top, built on the
-final views of the lane's r41 and the grid's r36. A figure that no
+Only the grid partition is signed off (r36, and again on its rebuilt database in
+r43, SIGNOFF PASS). The top's sign-off of r42 ends in SIGNOFF OPEN (port skew, slew
+at 6 pins, and the lane's verdict). The lane's r43 sign-off is OPEN on port skew
+alone (47.16 ps against 47.05 ps); its r41 database, under the r42 top, also missed
+hold at input ports. There is no release. The figures below are those of the current
+hand-off, r42 for the top, built on the final views of the lane's r41 and the grid's
+r36; the top's rebuild on the r43 views (r44) has no final database yet. A figure that no
 current run gives again is marked with the older run it comes from. Every figure
 with an SRAM in its path is an estimate, because the SRAMs have typical-only views.
 
