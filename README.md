@@ -103,8 +103,9 @@ Open:
 - Own checks and the hand-off check on the r43 and r44 databases.
 - Release 1.0: not made, since the lane and the top are not signed off.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 2,016 s on 8 cores (`CI_CORES=8`, the machine busy with
-the lane's ECO) on a fresh clone of 75444aa, with an empty HOME.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 2,833 s on 4 cores (`CI_CORES=4`, the machine busy with
+the top's ECO) on a fresh clone of f106435, with an empty HOME; later commits change only records,
+documents and pictures.
 The figures above come from the runs named in each row, with the flow at the commits given there.
 
 ## Building and testing
