@@ -154,4 +154,10 @@ Stamps
 
 The scan change (``flow/lib/scan.tcl``) is an input of every stage, and it came after the lane's and the
 grid's stages up to the route had run; their code path is unchanged (the new code runs only at the top).
-Their stamps were written as ``make`` computes them, so that the built stages are kept.
+Their stamps were written as ``make`` computes them, so that the built stages are kept. The stamps hold
+the thread count, and a first ``make PHYSICAL_THREADS=7`` for the lane's ECO therefore ran its floorplan
+to placement again with 7 threads before it was stopped in the tree stage: the placed database came out
+byte-identical to the 4-thread one (same checksum as the trials' copies), and the lane's tree, global
+route and route databases are the 4-thread ones. The stamps were written again for 4 threads, and the
+ECO ran with those stages held by ``make -o``. The grid's stamps hold 6 threads, the lane's ECO and final
+stage 7.
