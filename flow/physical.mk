@@ -62,8 +62,11 @@ build/$(1)/6_eco.odb: build/$(1)/6_route.odb $(CORNER_LIB) flow/lib/eco.tcl flow
 	  $$(call openroad_stage,$(1),ECO_ROUND=2,6_eco_2,flow/lib/eco.tcl); \
 	  $$(call openroad_stage,$(1),ECO_ROUND=3,6_eco_3,flow/lib/eco.tcl))
 
-build/$(1)/final.odb: build/$(1)/6_eco.odb $(CORNER_LIB) flow/lib/final.tcl constraints/$(1).func.sdc
-	$$(call stage,build/$(1)/final.stamp,$$^,$$(call openroad_stage,$(1),,final,flow/lib/final.tcl))
+# The final stage, then a session that trims the clock leaves of late port registers (flow/lib/port_trim.tcl).
+build/$(1)/final.odb: build/$(1)/6_eco.odb $(CORNER_LIB) flow/lib/final.tcl flow/lib/port_trim.tcl \
+  constraints/$(1).func.sdc
+	$$(call stage,build/$(1)/final.stamp,$$^,$$(call openroad_stage,$(1),,final,flow/lib/final.tcl); \
+	  $$(call openroad_stage,$(1),,final_trim,flow/lib/port_trim.tcl))
 
 build/$(1)/final.gds: build/$(1)/final.odb $$(GDS_$(1)) scripts/stream_gds.sh
 	$$(call stage,build/$(1)/gds.stamp,$$^,LEVEL=$(1) scripts/stream_gds.sh $$(GDS_$(1)))
