@@ -613,6 +613,13 @@ the pixel inputs (r39 trials). The tree is therefore split by zones before it is
   its estimate, and on the routes the prefilter's registers stood 58 ps from the port
   registers' mean against a window of 47.05 ps (r41); past one delay buffer they
   stand within it, and the latest port register, in zone 5, at 47.3 ps (trial L2).
+* After the ECO, the final stage trims late port registers: any register on a port
+  path whose clock arrives more than 95% of the port window (44.70 ps) after the
+  registers' mean, on the extracted routes at SS or FF, has its leaf clock buffer
+  swapped to the next faster threshold flavor, which keeps its footprint and wires.
+  On the lane five leaves went from LVT to SLVT (four in zone 5, one in zone 3),
+  and the lane's port skew went from 47.16 to 43.00 ps at SS in sign-off (r45).
+  Early registers are not trimmed, and a leaf already on SLVT stays as it is.
 
 With the zones the registers' mean arrival at SS on the global routes is 597 ps from
 the ``clk`` port of the lane's own constraints (225 ps of source latency included),
