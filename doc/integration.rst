@@ -13,13 +13,15 @@ whole block, and M8 and M9 carry its power mesh.
 
 The ports, the stream protocol, the registers and what each reset does are given in
 the interface description. These notes cover what the chip needs around the block.
-Only the grid partition is signed off (r36, and again on its rebuilt database in
-r43, SIGNOFF PASS). The top's sign-off of r42 ends in SIGNOFF OPEN (port skew, slew
-at 6 pins, and the lane's verdict). The lane's r43 sign-off is OPEN on port skew
-alone (47.16 ps against 47.05 ps); its r41 database, under the r42 top, also missed
-hold at input ports. There is no release. The figures below are those of the current
-hand-off, r42 for the top, built on the final views of the lane's r41 and the grid's
-r36; the top's rebuild on the r43 views (r44) has no final database yet. A figure that no
+Both partitions are signed off: the lane in r45 (SIGNOFF PASS, its r43 database with
+the final stage's port trim) and the grid in r43 (SIGNOFF PASS). The top is not signed
+off: its r45 sign-off, on those two partitions' final views, is open on slew (6 pins
+at SS, worst ``scan_out[35]``'s port buffer at 381.2 ps) and on hold, -1.0 ps at FF on
+one scan hop inside the refill crossbar (``runs/r45_port_trim_and_top.rst``). There is
+no release. The project's own flat timing, insertion and skew were measured again on
+the r45 databases (``runs/excerpts/r45_own_checks_phys.txt``): flat setup -25.9 ps at
+SS, insertion 689.5 ps and skew 324.0 ps at SS. The hand-off views and their check
+were last made on r42, built on the lane's r41 and the grid's r36. A figure that no
 current run gives again is marked with the older run it comes from. Every figure
 with an SRAM in its path is an estimate, because the SRAMs have typical-only views.
 
@@ -152,8 +154,9 @@ Insertion delay and skew
 ------------------------
 
 The plan allows 595 ps of insertion delay and 100 ps of skew over the block, at SS
-with derates. Flat timing of r42 with the partitions' r41 and r36 netlists and
-parasitics (``scripts/flat_timing.sh``, in the ``func`` mode) measures more:
+with derates. Flat timing of r45 with the lane's r45 and the grid's r43 netlists and
+parasitics (``scripts/flat_timing.sh``, in the ``func`` mode,
+``runs/excerpts/r45_own_checks_phys.txt``) measures more; the r42 figures are beside:
 
 .. list-table::
    :header-rows: 1
@@ -162,14 +165,20 @@ parasitics (``scripts/flat_timing.sh``, in the ``func`` mode) measures more:
      - Latest sink
      - Earliest sink
      - Skew
+     - r42: latest, earliest, skew
    * - SS
-     - 689.0 ps
-     - 378.6 ps
-     - 310.3 ps
+     - 689.5 ps
+     - 365.5 ps
+     - 324.0 ps
+     - 689.0, 378.6, 310.3 ps
    * - FF
-     - 434.6 ps
-     - 247.3 ps
-     - 187.3 ps
+     - 432.1 ps
+     - 246.3 ps
+     - 185.8 ps
+     - 434.6, 247.3, 187.3 ps
+
+Which sinks are latest and earliest, and the groups below, were read on r42 and not
+again on r45.
 
 At SS the latest sinks are in the top's curve point registers (``u_config``, behind
 clock gates that arrive late, see the top's port skew below) and at FF in the
@@ -349,8 +358,9 @@ The setup miss on the grid's gain bank inputs is on the path from the top's rese
 synchronizer (``u_clk_reset/stage2``) to ``u_grid/u_filter/write_col[3]``, the block's
 worst flat setup path.
 
-Setup and hold of the whole block in flat timing of r42, with the lane's r41 and the
-grid's r36 netlists and parasitics (``runs/excerpts/r42_own_checks_phys.txt``):
+Setup and hold of the whole block in flat timing of r45, with the lane's r45 and the
+grid's r43 netlists and parasitics (``runs/excerpts/r45_own_checks_phys.txt``; r42's in
+``runs/excerpts/r42_own_checks_phys.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -361,20 +371,25 @@ grid's r36 netlists and parasitics (``runs/excerpts/r42_own_checks_phys.txt``):
      - Hold WNS
    * - ``func``
      - SS
-     - -9.3 ps
-     - 1.4 ps
+     - -25.9 ps (r42: -9.3)
+     - 5.4 ps (r42: 1.4)
    * - ``func``
      - FF
-     - 154.1 ps
-     - 3.7 ps
+     - 159.8 ps
+     - -1.0 ps (r42: 3.7)
    * - ``shift``
      - SS
-     - 3,999.9 ps
-     - -15.7 ps
+     - 3,990.2 ps
+     - -9.6 ps (r42: -15.7)
    * - ``shift``
      - FF
-     - 4,327.9 ps
-     - -1.2 ps
+     - 4,319.7 ps
+     - -1.9 ps (r42: -1.2)
+
+In r45 the worst flat setup paths at SS are the top's reset synchronizer into the
+grid's filter (-25.9 and -11.1 ps) and lane 0's accumulator valid into the grid's
+ingress (-6.8 ps); the hold miss at FF in ``func`` is the refill crossbar's scan hop
+that the top's sign-off also reports (-1.0 ps).
 
 The worst setup path at SS runs from the top's reset synchronizer
 (``u_clk_reset/stage2``) to ``u_grid/u_filter/write_col[3]``. The worst hold path in

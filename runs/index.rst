@@ -481,3 +481,23 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r44_top_on_r43_views.rst``
+   * - r45
+     - ltm_lane
+     - r43's database with the final stage's port trim (5 leaf clock buffers of late port registers to SLVT); sign-off SIGNOFF PASS, 29 checks; port skew 43.00 ps at SS (r43: 47.16)
+     - +27.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 
+     - ``r45_port_trim_and_top.rst``
+   * - r45
+     - ltm_top
+     - r44's detailed route, ECO of three rounds and final stage on the lane's and grid's r43 final views; port trim swapped nothing; flow: 6 slew pins, hold -1.0 ps at FF on one scan hop
+     - +22.8
+     - 0
+     - -1.0
+     - 0
+     - 0
+     - 
+     - ``r45_port_trim_and_top.rst``

@@ -87,3 +87,113 @@ was stopped, the row taken out, and the run made again.
      - 34.95
 
 Hold at SS fell by 1.2 ps: registers under the swapped leaves now launch earlier into their neighbours.
+
+Top: ECO and final stage
+========================
+
+The top kept r44's database up to its detailed route (tree and routes built on the lane's views after its
+first ECO round, mean insertion 1.3 ps over the lane's final views at SS, see r44) and ran its ECO again
+from ``6_route.odb`` on the lane's and the grid's r43 final views, with ``PHYSICAL_THREADS=12`` and no
+other physical run beside it: ``make PHYSICAL_THREADS=12 build/ltm_top/final.odb`` with every upstream
+target kept by ``-o``. The final stage then ran with the port trim (``build/ltm_top/final.gds``, 12
+minutes). A clean ``make`` rebuilds the top from its floorplan on the final views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - before: setup, hold (ps), slew pins
+     - slew buffers (nets split, made)
+     - hold buffers
+     - cells changed, nets routed again
+     - wall time
+   * - 1
+     - +1.3, -20.8, (not counted)
+     - 718 (390, 718)
+     - 166
+     - 996, 1,583
+     - 91 min
+   * - 2
+     - -8.3, -2.3, 23
+     - 223 (146, 223)
+     - 35
+     - 357, 623
+     - about 78 min
+   * - 3
+     - +3.7, +0.5, 3
+     - 93 (63, 93)
+     - none (hold +0.5 ps before it)
+     - 94, 160
+     - about 58 min
+   * - final
+     - +22.8, -1.0, 6
+     -
+     -
+     -
+     - 12 min
+
+Every round's detailed route ended with no marker. The port trim found no port register later than 44.70
+ps after the mean and swapped nothing. After the third round the flow reads 6 pins over the 320 ps slew
+limit (worst ``output456/A``, a port buffer's input, at 381.2 ps, then ``u_grid/acc0_sum[4]`` at 340.1
+ps and three more of the grid's accumulator inputs, and one crossbar gate at 322.0 ps) and hold at -1.0 ps
+at FF on one endpoint, ``u_refill/u_crossbar/g_slot[0].u_data/stored[6]`` to
+``g_slot[1].u_data/stored[98]/SI``, a scan hop inside the crossbar. A probe with the FF corner alone
+loaded (final database, ``final.spef``) read the same -0.99 ps.
+
+The hold miss has a cause in the ECO script: a round repairs hold only when its worst hold slack is
+negative, and then to +10 ps. The third round began at +0.5 ps, so it inserted no hold buffer, and its
+re-route of every net took the scan hop to -1.0 ps. Repairing whenever the worst slack is under the 10 ps
+margin would have covered it; that change needs another ECO round of the top (about an hour here) and was
+not made in this run.
+
+Top sign-off
+============
+
+``signoff run -j10 --record signoff/ltm_top.toml`` on the final database, with the lane's r45 and the
+grid's r43 sign-off runs under ``build/signoff``. Ahead of it, ``signoff/pending`` lost the top's port
+skew row (the trim found no late port register, and r44's probe had read 23.7 ps) and its levels row
+(both partitions pass), and its slew row was rewritten and a hold row added from the flow's final report.
+
+The first run (``build/signoff/ltm_top``) passed setup, port skew, routing, LVS, IR, equivalence,
+gate-level simulation, mutants and power, and was open on slew and hold under their rows. It failed the
+macros check, which had no row: the partitions' LEFs in the top's database differ from the handed-over
+views (below). A row for it was added and a second run started with its own folder
+(``signoff run -j8 --record --out build/signoff_r45b/ltm_top``); in it the macros check read OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r42
+     - r45
+   * - setup at SS (ps)
+     - +10.1
+     - +22.8
+   * - hold at SS / TT / FF (ps)
+     - +24.1 / +12.0 / +3.7
+     - +5.4 / +0.5 / -1.0 (one endpoint, in both modes)
+   * - port skew
+     - 95.2 ps at SS, open
+     - passes at every corner
+   * - slew pins over the limit at SS / TT / FF
+     - 6 / 2 / 1
+     - 6 / 1 / 1 (worst ``output456/A``, the input of ``scan_out[35]``'s port buffer, 381.2 ps at SS)
+
+The macros check compares each partition's LEF as the top's database holds it with the handed-over view.
+The top was floorplanned on the partitions' placement views (r44), and the abstracts differ in
+obstructions alone, 516 and 726 items compared with pins and size equal: the final views add SLVTN and
+SLVTP obstructions (the ECO's threshold swaps put SLVT cells into both partitions after placement), and
+the lane's final abstract reaches 0.216 um further north on M1 to M5 and the LVT layers (103.649 against
+103.433 um). r44's record said the placement views carry the same LEF as the final ones; that holds for
+pins and size only. A clean ``make`` places the top on the final views, so the row added for it
+(``ltm_top:macros:lef/*``) names a difference of this run's kept stages, not of the flow.
+
+Own checks
+==========
+
+``scripts/own_checks_phys.sh --jobs 2 --source flow`` on the r45 databases, 20 minutes
+(``runs/excerpts/r45_own_checks_phys.txt``): flat timing fails (func SS setup -25.9 ps from the top's
+reset synchronizer into the grid's filter, r42: -9.3 ps; FF hold -1.0 ps, the crossbar hop; shift hold
+-9.6 ps at SS and -1.9 ps at FF), flat insertion 689.5 ps and skew 324.0 ps at SS, the grid's edge pin
+pitch fails as before; hold buffers (block 6.00% of cell area), SLVT share (0.70% of cells) and the
+lane's and the top's floorplan checks pass.
