@@ -159,6 +159,7 @@ gate-level simulation, mutants and power, and was open on slew and hold under th
 macros check, which had no row: the partitions' LEFs in the top's database differ from the handed-over
 views (below). A row for it was added and a second run started with its own folder
 (``signoff run -j8 --record --out build/signoff_r45b/ltm_top``); in it the macros check read OPEN.
+When this record was written both runs were still in their DRC check, so neither has a verdict line here.
 
 .. list-table::
    :header-rows: 1
