@@ -159,7 +159,10 @@ gate-level simulation, mutants and power, and was open on slew and hold under th
 macros check, which had no row: the partitions' LEFs in the top's database differ from the handed-over
 views (below). A row for it was added and a second run started with its own folder
 (``signoff run -j8 --record --out build/signoff_r45b/ltm_top``); in it the macros check read OPEN.
-When this record was written both runs were still in their DRC check, so neither has a verdict line here.
+The first run was stopped in its DRC check after 125 minutes, once the second had passed its macros
+check under the row; the two DRC checks side by side had slowed both. The second run ended ``SIGNOFF OPEN ltm_top (not signed off): 26 passed; open: macros, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record``
+after 167m30.997s (its DRC check: ``PASS``; verdict lines in
+``runs/excerpts/r45_ltm_top_signoff.txt``, figures in ``runs/signoff.csv``).
 
 .. list-table::
    :header-rows: 1

@@ -66,8 +66,8 @@ Signed off: the lane and the grid. Each level's verdict:
   corner, every port budget, routing, LVS, IR, equivalence, gate-level simulation, mutants and power.
   It fails hold at FF (-1.0 ps, one scan hop inside the refill crossbar, in both modes), slew at 6 pins
   at SS and 1 at TT and FF, and the macros check on the partitions' abstracts, for which a pending row
-  was added after the first run. At this commit neither run had ended: both were in their DRC check, and
-  no verdict line is recorded yet.
+  was added after the first run. The run with that row ended `SIGNOFF OPEN ltm_top (not signed off): 26 passed; open: macros, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record` (verdict lines in
+  `runs/excerpts/r45_ltm_top_signoff.txt`).
 
 The project's own physical checks ran on the r45 databases (`scripts/own_checks_phys.sh --source flow`,
 `runs/excerpts/r45_own_checks_phys.txt`). They fail on flat timing (func SS setup -25.9 ps, from the
