@@ -35,14 +35,14 @@ run on r42.
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
-| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | lane pins 220.3 to 222.3 ps, grid pin 307.3 ps at SS after the top's tree (placement estimates), 151.0 to 196.3 ps and 262.8 to 315.1 ps in flat timing; lane registers 333.5 ps after their pin at SS (mean; plan 290 ps); lane port skew 47.16 ps at SS (r41: 58.1 ps) and top port skew 95.2 ps at SS against 47.05 ps | r42, r43 |
+| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | lane pins 220.3 to 222.3 ps, grid pin 307.3 ps at SS after the top's tree (placement estimates), 151.0 to 196.3 ps and 262.8 to 315.1 ps in flat timing; lane registers 333.5 ps after their pin at SS (mean; plan 290 ps); lane port skew 43.00 ps at SS (r43: 47.16 ps) and top port skew within the 47.05 ps window at every corner (r42: 95.2 ps) | r42, r45 |
 | Insertion delay, skew (flat) | at most 595 ps, 100 ps | 689.5 ps and 324.0 ps at SS, 432.1 ps and 185.8 ps at FF (r42: 689.0 / 310.3 and 434.6 / 187.3 ps) | r45 |
 | Hold buffers | under 10% of cell area | lane 6.69%, grid 2.18%, top 4.77%, block 6.00% | r45 |
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner | r45 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.1% (its frozen outline), grid 52.8% at floorplan; 11.88 um channels | r42 own checks, `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.29%, grid 1.52%, top 2.26%, block 0.70% of cells | r45 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at the grid and the lane (r43), and at the top (r42) | r43, r42 |
-| Static IR drop | 2.5% top, 0.5% each partition | top 1.91% (VDD) and 1.92% (VSS) fed from the bump array; grid passes; lane 0.46% (VDD) and 0.24% (VSS) | r42, r43 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at the grid (r43), the lane and the top (r45) | r43, r45 |
+| Static IR drop | 2.5% top, 0.5% each partition | top passes in r45, fed from the bump array (r42: 1.91% VDD, 1.92% VSS); grid passes; lane 0.46% (VDD) and 0.24% (VSS) | r42, r43 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines | r43, r42 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,022, grid 18,483, top 32,918 | synthesis |
 | Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
