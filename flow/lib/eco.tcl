@@ -28,10 +28,21 @@ set_propagated_clock [all_clocks]
 # stopped the next repair with EST-0104. Each round routes every net again, and that re-route left 11
 # scan enable pins of the lane (trial L2) and 6 of the top's nets into the grid (r42) over the limit
 # after the second round, so a third round repairs those in the same way.
+# At the top a round also runs while hold misses remain: in r45 the third round began at +0.5 ps, and its
+# re-route of every net left one scan hop at -1.0 ps at FF, which no later round repaired.
 if {$round >= 2} {
   set slew_pins [sta::max_slew_violation_count]
   puts "6_eco: round [expr {$round - 1}] left $slew_pins pins over their slew limit"
-  if {$slew_pins == 0} {
+  set hold_open 0
+  if {$level eq "ltm_top"} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set hold_now [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    puts [format "6_eco: round %d left a worst hold slack of %.1f ps with scan_en and test_mode free" \
+      [expr {$round - 1}] $hold_now]
+    set hold_open [expr {$hold_now < 0}]
+  }
+  if {$slew_pins == 0 && !$hold_open} {
     exit
   }
 }
@@ -133,6 +144,17 @@ foreach name [concat $split_nets $new_nets] {
 }
 puts "6_eco: [llength $split_nets] nets split and [llength $new_nets] made by the slew repair, timed on placement estimates"
 
+# At the top the nets that the repair split or made are repaired again on those estimates. Unrepaired, 93 new
+# nets of r45's third round were routed with nothing more, and its re-route left 6 pins over the limit, the
+# worst a wire buffer's net into the port buffer of scan_out[35] at 381 ps. Only the split and new nets are
+# estimated here, not every net as in the estimate pass that the top leaves out (above); nets that this pass
+# makes are estimated from placement as they are made.
+if {$level eq "ltm_top"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 30 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 # SETUP
 # Threshold swaps to SLVT, larger sizes, and buffering: buffers taken off a critical path or put on one,
 # and a critical pin's load split from the rest. Every net is routed again once anything changed, so none of
@@ -153,10 +175,14 @@ repair_timing -setup -sequence $setup_moves -skip_last_gasp -skip_pin_swap -setu
 # one of the top's paths at -2.1 ps at FF after the re-route (r32). A 30 ps margin on the lane took 2,721
 # buffers, moved 15,342 cells in legalization, and its re-route stood at 24,547 markers after three
 # rounds (r39), so every level keeps 10 ps.
+# The lane and the grid repair only when a path misses, as they were signed off (r43, r45). The top repairs
+# whenever a path is inside the margin: its re-route of every net moves hold by a few ps, and in r45 the third
+# round, which began at +0.5 ps and so repaired nothing, ended at -1.0 ps at FF.
+set hold_trigger [expr {$level eq "ltm_top" ? 10 : 0}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "6_eco: worst hold slack %.1f ps with scan_en and test_mode free" $hold_worst]
-if {$hold_worst < 0} {
+if {$hold_worst < $hold_trigger} {
   repair_timing -hold -hold_margin 10 -allow_setup_violations
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
