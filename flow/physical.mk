@@ -114,9 +114,9 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECK_DIR ?= build/handoff_check
 
-build/ltm_top/views/ltm_top.lef build/ltm_top/views/ltm_top_SS.lib build/ltm_top/views/ltm_top_TT.lib \
-  build/ltm_top/views/ltm_top_FF.lib &: build/ltm_top/final.odb $(PHYSICAL_LIB) flow/lib/write_views.tcl \
-  constraints/ltm_top.func.sdc
+build/ltm_top/views/ltm_top.lef $(foreach corner,SS TT FF,build/ltm_top/views/ltm_top_$(corner).lib \
+  build/ltm_top/views/ltm_top_$(corner)_min.lib) &: build/ltm_top/final.odb $(PHYSICAL_LIB) flow/lib/write_views.tcl \
+  flow/lib/derated_arcs.tcl constraints/ltm_top.func.sdc
 	mkdir -p build/ltm_top/views
 	$(call openroad_stage,ltm_top,CORNER=SS VIEW_SOURCE=final,views_SS,flow/lib/write_views.tcl)
 	$(call openroad_stage,ltm_top,CORNER=TT VIEW_SOURCE=final,views_TT,flow/lib/write_views.tcl)
@@ -128,7 +128,8 @@ build/%/final.v build/%/final.spef: build/%/final.odb
 
 # Each copied file as NAME:SOURCE. ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 HANDOFF_FILES = $(1).gds:final.gds $(1).lef:views/$(1).lef $(1).v:final.v $(1).spef:final.spef \
-  $(foreach corner,SS TT FF,$(1)_$(corner).lib:views/$(1)_$(corner).lib)
+  $(foreach corner,SS TT FF,$(1)_$(corner).lib:views/$(1)_$(corner).lib) \
+  $(if $(filter ltm_top,$(1)),$(foreach corner,SS TT FF,$(1)_$(corner)_min.lib:views/$(1)_$(corner)_min.lib))
 handoff_name = $(firstword $(subst :, ,$(1)))
 handoff_source = build/$(2)/$(lastword $(subst :, ,$(1)))
 

@@ -47,9 +47,15 @@ def handoff_files(level):
              f"{level}.spef": f"build/{level}/final.spef"}
     for corner in CORNERS:
         files[f"{level}_{corner}.lib"] = f"build/{level}/views/{level}_{corner}.lib"
+        if level == "ltm_top":
+            files[f"{level}_{corner}_min.lib"] = f"build/{level}/views/{level}_{corner}_min.lib"
     for mode in MODES:
         files[f"{level}.{mode}.sdc"] = None
     return files
+
+
+def model_corners(level):
+    return CORNERS + (tuple(f"{corner}_min" for corner in CORNERS) if level == "ltm_top" else ())
 
 
 def sha256(path):
@@ -184,7 +190,7 @@ def check_ports(args, out):
                + (f", missing: {' '.join(lost[:5])}" if lost else ""))
     else:
         result(out, False, "LEF pins", "no pin list from the LEF session")
-    for corner in CORNERS:
+    for corner in model_corners(args.level):
         lib_pins = os.path.join(args.work, f"{args.level}_{corner}.lib.pins")
         if not os.path.isfile(lib_pins):
             result(out, False, f"Liberty {corner} pins", "no pin list from the Liberty session")
@@ -396,7 +402,7 @@ def check_lef_gds(args, out):
 
 def check_liberty(args, out):
     found = figures(os.path.join(args.work, f"{args.level}.liberty.log"))
-    for corner in CORNERS:
+    for corner in model_corners(args.level):
         cell = found.get(f"{corner}_cell")
         arcs = found.get(f"{corner}_arcs", [])
         roles = dict(zip(arcs[0::2], (int(count) for count in arcs[1::2])))

@@ -2,8 +2,13 @@ set level $::env(LEVEL)
 set folder $::env(HANDOFF_DIR)
 
 # TIMING MODELS
-# Each corner's model must name its own library and hold the block with all its pins and arcs.
-foreach corner {SS TT FF} {
+# Each corner's model must name its own library and hold the block with all its pins and arcs. The block's own
+# model has a second library per corner for min analysis.
+set corners {SS TT FF}
+if {$level eq "ltm_top"} {
+  lappend corners SS_min TT_min FF_min
+}
+foreach corner $corners {
   read_liberty $folder/$level/${level}_$corner.lib
   set cell [get_lib_cells -quiet ${level}_$corner/$level]
   if {$cell eq ""} {

@@ -33,7 +33,8 @@ if {$view eq "flat"} {
   link_design ltm_top
   read_spef $folder/ltm_top/ltm_top.spef
 } else {
-  read_liberty $folder/ltm_top/ltm_top_$corner.lib
+  read_liberty -max $folder/ltm_top/ltm_top_$corner.lib
+  read_liberty -min $folder/ltm_top/ltm_top_${corner}_min.lib
   read_verilog $::env(WRAPPER)
   link_design ltm_top_model
 }

@@ -10,14 +10,21 @@ set views $out/views
 file mkdir $views
 
 # TIMING VIEW CONSTRAINTS
-# The driving cells come out because write_timing_model adds the clock port's driver to every arc. The
-# source latency comes out because the top's own tree supplies it.
+# The driving cells come out because write_timing_model adds the clock port's driver to every arc. The source
+# latency comes out because the top's own tree supplies it. For the block's own model the output loads come
+# out too, because write_timing_model adds the load again through each arc's load axis (10 ps at SS in r45),
+# and so do the port delays, because the derated arcs below are measured from 0 ps at the ports. The
+# partitions' views keep both, as signed off and as the top was built on them (r45, r46).
+set stripped {set_driving_cell|set_clock_latency -source}
+if {$level eq "ltm_top"} {
+  append stripped {|set_load|set_input_delay|set_output_delay}
+}
 set handle [open $::env(SDC)]
 set lines [split [read $handle] "\n"]
 close $handle
 set handle [open $views/$level.views.sdc w]
 foreach line $lines {
-  if {[regexp {^\s*(set_driving_cell|set_clock_latency -source)} $line]} {
+  if {[regexp "^\\s*($stripped)" $line]} {
     continue
   }
   puts $handle $line
@@ -51,3 +58,11 @@ if {$corner eq "SS"} {
 set handle [open $views/${level}_$corner.insertion w]
 puts $handle [format "mean_insertion_ps %.1f" [mean_clock_arrival clk]]
 close $handle
+
+# DERATED ARCS
+# The top's model carries the derates and a second library for min analysis. The partitions' views keep
+# the arcs as written, because the top's SDC derates their clock-to-output arcs and sign-off reads one
+# library per corner. Their setup and hold arcs therefore stay underated.
+if {$level eq "ltm_top"} {
+  source flow/lib/derated_arcs.tcl
+}

@@ -1,0 +1,114 @@
+# write_timing_model takes the SDC's derates out while it times the design, and it gives each output a
+# single clock-to-output arc, from the latest arrival. Each arc is therefore moved by what the derates
+# change at its port, and a second library, read with -min, takes the earliest clock-to-output arrivals.
+set model $views/${level}_$corner.lib
+set handle [open $model]
+set model_lines [split [string trimright [read $handle] "\n"] "\n"]
+close $handle
+set port_clocks {}
+foreach line $model_lines {
+  regexp {^\s*pin\("(.+)"\)} $line -> pin
+  if {[regexp {^\s*related_pin : "(.+)";} $line -> clock_pin]} {
+    dict set port_clocks $pin $clock_pin
+  }
+}
+
+set clock_of {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of [get_full_name $source] $clock
+  }
+}
+dict for {pin clock_pin} $port_clocks {
+  if {[get_property [get_ports $pin] direction] eq "input"} {
+    set_input_delay -clock [dict get $clock_of $clock_pin] 0 [get_ports $pin]
+  }
+}
+
+# Setup and hold requirements grow as the port's slack shrinks. An output's arrivals are read from its paths,
+# since a port has no arrival property. Figures are in ps.
+proc port_figures {port_clocks} {
+  sta::worst_slack_cmd max
+  set figures {}
+  dict for {pin clock_pin} $port_clocks {
+    set port [get_ports $pin]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach edge {rise fall} {
+      if {[get_property $port direction] eq "input"} {
+        set values [list setup [expr {-[get_property $port slack_max_$edge]}] \
+          hold [expr {-[get_property $port slack_min_$edge]}]]
+      } else {
+        set values {}
+        foreach side {max min} {
+          set arrivals {}
+          set paths [$vertex path_iterator $edge $side]
+          while {[$paths has_next]} {
+            lappend arrivals [sta::time_sta_ui [[$paths next] arrival]]
+          }
+          $paths finish
+          if {[llength $arrivals]} {
+            lappend values $side [tcl::mathfunc::$side {*}$arrivals]
+          }
+        }
+      }
+      foreach {figure value} $values {
+        if {abs($value) < 1e9} {
+          dict set figures $pin $edge $figure $value
+        }
+      }
+    }
+  }
+  return $figures
+}
+
+set derated [port_figures $port_clocks]
+unset_timing_derate
+set underated [port_figures $port_clocks]
+
+# Each table of delay or constraint values moves by the shift of its pin, timing type and edge.
+proc write_shifted_library {lines path name shifts} {
+  set handle [open $path w]
+  set pin ""
+  set type ""
+  set edge ""
+  foreach line $lines {
+    regexp {^\s*pin\("(.+)"\)} $line -> pin
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    if {[regexp {^\s*(cell|rise|fall)_(rise|fall|constraint|transition)\(} $line -> first second]} {
+      set edge [expr {$second eq "transition" ? "" : ($first eq "cell" ? $second : $first)}]
+    }
+    if {[regexp {^\s*library \(} $line]} {
+      set line "library ($name) \{"
+    } elseif {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]
+      && [dict exists $shifts $pin $type $edge]} {
+      set shift [dict get $shifts $pin $type $edge]
+      set line $head[join [lmap value [split $numbers ,] {format %.5f [expr {$value + $shift}]}] ,]$tail
+    }
+    puts $handle $line
+  }
+  close $handle
+}
+
+set types {setup {setup_rising setup_falling} hold {hold_rising hold_falling} max {rising_edge falling_edge}}
+set late {}
+set early {}
+dict for {pin edges} $underated {
+  dict for {edge figures} $edges {
+    dict for {figure value} $figures {
+      if {$figure eq "min" || ![dict exists $derated $pin $edge $figure]} {
+        continue
+      }
+      set shift [expr {[dict get $derated $pin $edge $figure] - $value}]
+      set earliest $shift
+      if {$figure eq "max" && [dict exists $derated $pin $edge min]} {
+        set earliest [expr {[dict get $derated $pin $edge min] - $value}]
+      }
+      foreach type [dict get $types $figure] {
+        dict set late $pin $type $edge $shift
+        dict set early $pin $type $edge $earliest
+      }
+    }
+  }
+}
+write_shifted_library $model_lines $model ${level}_$corner $late
+write_shifted_library $model_lines $views/${level}_${corner}_min.lib ${level}_${corner}_min $early
