@@ -501,3 +501,13 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r45_port_trim_and_top.rst``
+   * - r46
+     - ltm_top
+     - r45's ECO database, a fourth ECO round (hold repaired inside the 10 ps margin, slew repair of the nets its repair made, partition masters from the final views) and the final stage; the block's model with derated arcs and min libraries; sign-off SIGNOFF PASS, 29 checks (hold +4.0 ps at FF, no slew miss, macros check passes); every level now signed off
+     - +20.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 
+     - ``r46_top_fourth_round.rst``
