@@ -5,34 +5,49 @@ Albizia-LTM integration
 Albizia-LTM is handed over as one hard block, ``ltm_top``, with its own clock tree,
 power grid and scan chains. It takes four pixel stripes on its west edge, sends four
 tone mapped stripes from its east edge and is programmed over APB on its south edge.
-The block is 351.162 x 562.140 um (197,402 um2, r42), its frozen outline. It holds
-four placements of the lane partition ``ltm_lane`` (241.866 x 103.680 um, its frozen
-outline, r41), one grid partition ``ltm_grid``
-(73.440 x 220.320 um, r36) and 8 gain banks. Signals are routed on M1 to M7 over the
-whole block, and M8 and M9 carry its power mesh.
+The block is 351.162 x 562.140 um (197,402 um2). It holds four placements of the lane
+partition ``ltm_lane`` (241.866 x 103.680 um), one grid partition ``ltm_grid``
+(73.440 x 220.320 um) and 8 gain banks. These are the frozen outlines, as the hand-off
+abstracts of r46 give them. Signals are routed on M1 to M7 over the whole block, and
+M8 and M9 carry its power mesh.
 
 The ports, the stream protocol, the registers and what each reset does are given in
-the interface description. These notes cover what the chip needs around the block.
-Both partitions are signed off: the lane in r45 (SIGNOFF PASS, its r43 database with
-the final stage's port trim) and the grid in r43 (SIGNOFF PASS). The top is not signed
-off: its r45 sign-off, on those two partitions' final views, is open on slew (6 pins
-at SS, worst ``scan_out[35]``'s port buffer at 381.2 ps) and on hold, -1.0 ps at FF on
-one scan hop inside the refill crossbar (``runs/r45_port_trim_and_top.rst``). There is
-no release. The project's own flat timing, insertion and skew were measured again on
-the r45 databases (``runs/excerpts/r45_own_checks_phys.txt``): flat setup -25.9 ps at
-SS, insertion 689.5 ps and skew 324.0 ps at SS. The hand-off views and their check
-were last made on r42, built on the lane's r41 and the grid's r36. A figure that no
-current run gives again is marked with the older run it comes from. Every figure
-with an SRAM in its path is an estimate, because the SRAMs have typical-only views.
+the interface description. These notes cover what the chip needs around the block as
+built in run r46 (``runs/r46_top_fourth_round.rst``): the lane's r45 database, the
+grid's r43 database, and the top's database after its fourth ECO round and final stage,
+with the flow at 0dec511. The lane passed sign-off in r45 and the grid in r43, each
+with SIGNOFF PASS. In r46 the top's flow ends at setup +20.6 ps and hold +4.0 ps, with
+no slew, capacitance or fanout violation, and the top's sign-off ends SIGNOFF PASS as
+well (29 checks passed). Sign-off times the top on the partitions' views.
+
+The design is not signed off, because the project's own checks of r46 fail, and there
+is no release. These items are open:
+
+* Flat setup at SS misses by 26.6 ps, from the top's reset synchronizer into the
+  grid's filter.
+* Flat hold in the ``shift`` mode misses by 9.7 ps at SS and 2.6 ps at FF. Read back
+  with the handed-over ``shift`` SDC, the top misses hold by 27.09 ps at SS on
+  ``scan_in[4]`` (see Hand-off).
+* Flat insertion delay and skew are 696.0 and 325.1 ps at SS, against 595 and 100 ps.
+* The grid's pins at its left and right edges are 0.048 um apart in places, where the
+  project's floorplan check wants 0.096 um.
+* The partitions' timing views are optimistic against flat timing. The top's own
+  timing on them, and the block's Liberty model, are therefore optimistic at some port
+  groups by up to 61.8 ps (see Hand-off).
+
+Every figure with an SRAM in its path is an estimate, because the SRAMs have
+typical-only views. A figure that r46 did not measure again is marked with the run it
+comes from.
 
 Pins
 ====
 
 Positions are the pin centres along the edge from the block's origin, in um (y on
 the west and east edges, x on the south edge). The table is written from
-``build/ltm_top/final.odb`` by ``scripts/handoff_pins.py`` (r42). No pin is on the
-north edge. Lanes 0 and 1 are in the north and lanes 2 and 3 in the south, so each
-stripe's input and output pins face each other across the block.
+the r46 ``build/ltm_top/final.odb`` by ``scripts/handoff_pins.py``, and it is the same
+as in r42, because the pins are fixed in the floorplan. No pin is on the north edge.
+Lanes 0 and 1 are in the north and lanes 2 and 3 in the south, so each stripe's input
+and output pins face each other across the block.
 
 .. list-table::
    :header-rows: 1
@@ -91,10 +106,10 @@ stripe's input and output pins face each other across the block.
      - M5
      - scan_in[13:8]; scan_out[13:8]
 
-In r42 the supplies are 65 VDD and 65 VSS straps on M9, each 1.7 um wide and running
-the full height of the block (y 0.261 to 561.879 um). Each net's straps are 5.4 um
-apart, centred from x = 1.27 um (VSS) and x = 3.97 um (VDD), as in the handed-over
-LEF. The bumps sit between them (see Power).
+The supplies are 65 VDD and 65 VSS straps on M9 in the r46 abstract, each 1.7 um
+wide and running the full height of the block (y 0.261 to 561.879 um). Each net's
+straps are 5.4 um apart, centred from x = 1.27 um (VSS) and x = 3.97 um (VDD). The
+bumps sit between them (see Power).
 
 Clocks
 ======
@@ -137,65 +152,81 @@ and ``pclk`` likewise.
      - SS
      - FF
    * - ``clk``
-     - 527.3 ps
-     - 323.2 ps
+     - 533.9 ps
+     - 328.4 ps
    * - ``pclk``
-     - 240.7 ps
-     - 153.6 ps
+     - 238.6 ps
+     - 151.8 ps
 
-These figures come from the top's sign-off of r42, which times the block with a
-BUFx4 driver on each clock port and the partitions' r41 and r36 views. The
-handed-over ``func`` SDC gives the SS figures in a comment and counts the port
-budgets from the register nearest them. Flat timing in the hand-off check of r42,
-with an ideal edge at the port and no driver, gives a mean arrival of 492.2 and
-313.9 ps for ``clk`` and 220.3 and 145.3 ps for ``pclk``, at SS and FF.
+These figures come from the top's sign-off of r46, which times the block with a BUFx4
+driver on each clock port and the partitions' r45 and r43 views. The top's port
+registers lie within 20.8 ps of the mean on ``clk`` and 85.0 ps on ``pclk`` at SS
+(limits 47.05 and 250 ps). The handed-over ``func`` SDC counts the port budgets from
+the register nearest the mean at SS, and the ``shift`` SDC from a mean of its own (see
+Hand-off). Flat timing in the hand-off check of r46, with an ideal edge at the
+port and no driver, gives a mean arrival of 491.7 and 314.2 ps for ``clk`` and 218.2
+and 143.6 ps for ``pclk``, at SS and FF.
 
 Insertion delay and skew
 ------------------------
 
 The plan allows 595 ps of insertion delay and 100 ps of skew over the block, at SS
-with derates. Flat timing of r45 with the lane's r45 and the grid's r43 netlists and
-parasitics (``scripts/flat_timing.sh``, in the ``func`` mode,
-``runs/excerpts/r45_own_checks_phys.txt``) measures more; the r42 figures are beside:
+with derates. Flat timing of r46 (``scripts/flat_timing.sh`` in the ``func`` mode,
+``runs/excerpts/r46_own_checks_phys.txt``) measures more. By group of sinks:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Latest sink
-     - Earliest sink
-     - Skew
-     - r42: latest, earliest, skew
-   * - SS
-     - 689.5 ps
-     - 365.5 ps
-     - 324.0 ps
-     - 689.0, 378.6, 310.3 ps
-   * - FF
-     - 432.1 ps
-     - 246.3 ps
-     - 185.8 ps
-     - 434.6, 247.3, 187.3 ps
+   * - Sinks
+     - Latest, SS
+     - Earliest, SS
+     - Latest, FF
+     - Earliest, FF
+   * - ``u_lane0``, ``u_lane3``
+     - 586.6 ps
+     - 422.0 ps
+     - 380.8 ps
+     - 270.8 ps
+   * - ``u_lane1``, ``u_lane2``
+     - 605.7 ps
+     - 439.4 ps
+     - 386.3 ps
+     - 275.9 ps
+   * - ``u_grid``
+     - 504.1 ps
+     - 370.9 ps
+     - 344.9 ps
+     - 262.0 ps
+   * - the top's own registers
+     - 696.0 ps
+     - 410.8 ps
+     - 440.7 ps
+     - 250.5 ps
+   * - gain banks
+     - 525.0 ps
+     - 432.7 ps
+     - 329.3 ps
+     - 268.0 ps
+   * - block
+     - 696.0 ps
+     - 370.9 ps
+     - 440.7 ps
+     - 250.5 ps
 
-Which sinks are latest and earliest, and the groups below, were read on r42 and not
-again on r45.
-
-At SS the latest sinks are in the top's curve point registers (``u_config``, behind
-clock gates that arrive late, see the top's port skew below) and at FF in the
-crossbar's reader 4 (``u_refill/u_crossbar/g_reader[4]``). The earliest sinks are
-the grid's RAM clock pins at SS and the top's refill queue of lane 0 at FF
-(``u_refill/g_lane[0].u_queue``). By group at SS, the lanes' registers arrive at 591.0
-to 612.8 ps, the grid's at 512.2 ps latest, the top's own at 407.2 to 689.0 ps and
-the gain banks at 428.4 to 515.1 ps.
-
-The insertion and skew in the ``shift`` mode are not yet measured.
+The skew over the block is 325.1 ps at SS and 190.2 ps at FF (r45: insertion 689.5
+and 432.1 ps, skew 324.0 and 185.8 ps). At SS the latest sinks are the top's curve
+point registers (``u_config/g_point[35]``, behind a clock gate), and at FF the
+crossbar's reader 4 (``u_refill/u_crossbar/g_reader[4]``). The earliest sinks are the
+grid's RAM clock pins at SS and the top's refill queue of lane 0 at FF
+(``u_refill/g_lane[0].u_queue``). Insertion and skew in the ``shift`` mode are not
+measured.
 
 Partition clock latency
 -----------------------
 
 Each partition's SDC sets a source latency of 225 ps on its ``clk`` pin in both
 modes, the top of the 215 to 225 ps window that the plan gives the trunk. The plan
-gives the tree inside a partition 250 to 290 ps. Flat timing of r42 measures:
+gives the tree inside a partition 250 to 290 ps. Flat timing of r46 measures:
 
 .. list-table::
    :header-rows: 1
@@ -205,32 +236,32 @@ gives the tree inside a partition 250 to 290 ps. Flat timing of r42 measures:
      - Port to ``clk`` pin, FF
      - Mean inside, from the ``clk`` pin, SS and FF
    * - ``u_lane0``
-     - 152.6 to 176.2 ps
-     - 104.2 to 119.2 ps
-     - 333.9 ps, 211.9 ps (r41)
+     - 152.1 to 175.4 ps
+     - 103.8 to 118.8 ps
+     - 333.4 ps, 211.7 ps (r45)
    * - ``u_lane1``
-     - 170.6 to 196.3 ps
-     - 110.0 to 125.5 ps
-     - 333.9 ps, 211.9 ps (r41)
+     - 168.9 to 194.2 ps
+     - 108.9 to 124.3 ps
+     - 333.4 ps, 211.7 ps (r45)
    * - ``u_lane2``
-     - 170.5 to 196.1 ps
-     - 109.9 to 125.4 ps
-     - 333.9 ps, 211.9 ps (r41)
+     - 169.1 to 194.4 ps
+     - 109.1 to 124.6 ps
+     - 333.4 ps, 211.7 ps (r45)
    * - ``u_lane3``
-     - 151.0 to 174.5 ps
-     - 103.0 to 117.9 ps
-     - 333.9 ps, 211.9 ps (r41)
+     - 151.5 to 175.0 ps
+     - 103.9 to 119.0 ps
+     - 333.4 ps, 211.7 ps (r45)
    * - ``u_grid``
-     - 262.8 to 315.1 ps
-     - 195.9 to 236.9 ps
-     - 232.6 ps, 163.1 ps (r36)
+     - 255.6 to 307.1 ps
+     - 191.0 to 231.7 ps
+     - 231.9 ps, 162.6 ps (r43)
 
 The trunk figures are the earliest and latest arrival at the cells on each
 partition's ``clk`` pin, with derates. The inner means are those that the partition
-views record (``mean_insertion_ps`` beside each view): the lane's is over the plan's
-290 ps. In flat timing the lanes' pins see 151.0 to 196.3 ps at SS, below the 225 ps
-of source latency that their SDCs assume; the trunk's figure in the top's own tree
-stage, on placement estimates, is 220.3 to 222.3 ps (r42).
+views record (``mean_insertion_ps`` beside each view), and the lane's is over the
+plan's 290 ps. The lanes' pins see 151.5 to 194.4 ps at SS, below the 225 ps of
+source latency that their SDCs assume, and the grid's pin sees up to 307.1 ps, above
+it.
 
 Port timing
 ===========
@@ -273,11 +304,12 @@ The block is timed with a BUFx4 driver on each input and 10 fF on each output.
 Minimum input and output delays are 0. ``rst_n`` and ``presetn`` are asynchronous and
 carry no budget, and ``scan_en`` and ``test_mode`` are static in each mode.
 
-In the top's r42 sign-off, on the partitions' views, every port budget is met at
-every corner and in both modes (36 of 36 slack items). Flat timing of r42 in the
-``func`` mode at SS misses on one path only, inside the block (below), so the pixel
-and APB budgets hold for the block as a whole there; in the ``shift`` mode at SS,
-``scan_in[4]`` misses hold by 15.7 ps into a late curve point register.
+In the top's r46 sign-off, on the partitions' views, every port budget is met at every
+corner and in both modes (36 of 36 slack items). The worst setup there is +20.6 ps at
+SS, the worst hold +4.0 ps at FF (an estimate, into a gain bank), and no pin exceeds
+the 320 ps slew limit. Flat timing of r46 meets every pixel and APB budget in the
+``func`` mode at SS and FF, and misses only inside the block (below). In the ``shift``
+mode at SS it misses hold at four ports (below).
 
 Partition ports
 ---------------
@@ -291,9 +323,8 @@ lane's pixel ports face the top's ports and get 400 ps in and 542 ps out on
 ``pix_in_*`` and ``pix_in_ready``, and 578 ps out and 436 ps in on ``pix_out_*`` and
 ``pix_out_ready``.
 
-Flat timing across the partition pins, from the hand-off check on r42 with the
-lane's r41 and the grid's r36, gives the worst slack of all instances with 28 and
-8 ps of uncertainty:
+Flat timing across the partition pins, from the hand-off check of r46, gives the
+worst slack of all instances with 28 and 8 ps of uncertainty:
 
 .. list-table::
    :header-rows: 1
@@ -304,63 +335,64 @@ lane's r41 and the grid's r36, gives the worst slack of all instances with 28 an
      - Setup, FF
      - Hold, FF
    * - lane evictions to grid (``acc_*``)
-     - 41.3 ps
-     - 358.6 ps
-     - 362.5 ps
-     - 200.7 ps
+     - 6.9 ps
+     - 336.0 ps
+     - 345.3 ps
+     - 189.7 ps
    * - grid ``acc?_ready`` to lanes
-     - 144.2 ps
-     - 385.5 ps
-     - 427.3 ps
-     - 253.4 ps
+     - 111.6 ps
+     - 363.8 ps
+     - 401.4 ps
+     - 235.5 ps
    * - lane refill requests
-     - 162.6 ps
-     - 177.4 ps
-     - 449.0 ps
-     - 110.2 ps
+     - 174.2 ps
+     - 142.5 ps
+     - 463.5 ps
+     - 107.8 ps
    * - lane refill responses
-     - 303.3 ps
-     - 98.5 ps
-     - 558.4 ps
-     - 49.3 ps
+     - 318.8 ps
+     - 109.6 ps
+     - 575.8 ps
+     - 62.2 ps
    * - lane configuration inputs
-     - 167.5 ps
-     - 134.6 ps
-     - 459.9 ps
-     - 54.8 ps
+     - 181.2 ps
+     - 136.5 ps
+     - 465.8 ps
+     - 49.6 ps
    * - lane status outputs
-     - 397.4 ps
-     - 172.2 ps
-     - 588.2 ps
-     - 104.7 ps
+     - 374.8 ps
+     - 107.7 ps
+     - 573.1 ps
+     - 78.4 ps
    * - grid gain bank inputs
-     - -9.3 ps
-     - 217.0 ps
-     - 322.2 ps
-     - 98.8 ps
+     - -26.6 ps
+     - 297.0 ps
+     - 315.4 ps
+     - 140.7 ps
    * - grid gain bank outputs
-     - 282.8 ps
-     - 21.5 ps
-     - 510.4 ps
-     - 29.1 ps
+     - 313.2 ps
+     - 3.0 ps
+     - 520.7 ps
+     - 15.1 ps
    * - grid configuration inputs
-     - 226.2 ps
-     - 255.8 ps
-     - 488.8 ps
-     - 116.9 ps
+     - 220.4 ps
+     - 198.9 ps
+     - 484.7 ps
+     - 94.6 ps
    * - grid status outputs
-     - 452.7 ps
-     - 269.0 ps
-     - 564.8 ps
-     - 201.3 ps
+     - 460.6 ps
+     - 280.8 ps
+     - 569.3 ps
+     - 208.4 ps
 
-The setup miss on the grid's gain bank inputs is on the path from the top's reset
-synchronizer (``u_clk_reset/stage2``) to ``u_grid/u_filter/write_col[3]``, the block's
-worst flat setup path.
+The setup miss on the grid's gain bank inputs is the block's worst flat setup path,
+from the top's reset synchronizer (``u_clk_reset/stage2``) to
+``u_grid/u_filter/write_col[3]``. The 3.0 ps of hold on the gain bank outputs is the
+block's worst flat hold in the ``func`` mode at SS, from
+``u_grid/u_filter/write_gains_n`` into the top's ``u_refill/u_write_data``.
 
-Setup and hold of the whole block in flat timing of r45, with the lane's r45 and the
-grid's r43 netlists and parasitics (``runs/excerpts/r45_own_checks_phys.txt``; r42's in
-``runs/excerpts/r42_own_checks_phys.txt``):
+Setup and hold of the whole block in flat timing of r46, with the lane's r45 and the
+grid's r43 netlists and parasitics (``runs/excerpts/r46_own_checks_phys.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -371,32 +403,56 @@ grid's r43 netlists and parasitics (``runs/excerpts/r45_own_checks_phys.txt``; r
      - Hold WNS
    * - ``func``
      - SS
-     - -25.9 ps (r42: -9.3)
-     - 5.4 ps (r42: 1.4)
+     - -26.6 ps (r45: -25.9)
+     - 3.0 ps (r45: 5.4)
    * - ``func``
      - FF
-     - 159.8 ps
-     - -1.0 ps (r42: 3.7)
+     - 159.7 ps
+     - 4.0 ps (r45: -1.0)
    * - ``shift``
      - SS
-     - 3,990.2 ps
-     - -9.6 ps (r42: -15.7)
+     - 3,990.6 ps
+     - -9.7 ps (r45: -9.6)
    * - ``shift``
      - FF
-     - 4,319.7 ps
-     - -1.9 ps (r42: -1.2)
+     - 4,320.0 ps
+     - -2.6 ps (r45: -1.9)
 
-In r45 the worst flat setup paths at SS are the top's reset synchronizer into the
-grid's filter (-25.9 and -11.1 ps) and lane 0's accumulator valid into the grid's
-ingress (-6.8 ps); the hold miss at FF in ``func`` is the refill crossbar's scan hop
-that the top's sign-off also reports (-1.0 ps).
+Three setup paths miss at SS, all from ``u_clk_reset/stage2`` into the grid's filter
+(``write_col[3]`` at -26.6 ps, ``write_col_n[3]`` at -11.8 ps and ``write_col[4]`` at
+-4.2 ps). Lane 0's accumulator valid into the grid's ingress, which missed in r45,
+now has 6.9 ps. The ``func`` hold at FF is 4.0 ps, from the crossbar's bank address
+into gain bank 1, and is an estimate.
 
-The worst setup path at SS runs from the top's reset synchronizer
-(``u_clk_reset/stage2``) to ``u_grid/u_filter/write_col[3]``. The worst hold path in
-the ``shift`` mode at SS runs from ``scan_in[4]`` to the first flop of chain 4,
-``u_config/g_point[34].u_entry/stored[20]``, one of the late curve point registers, and
-at FF from ``apb_pwdata[22]`` into ``u_apb``'s geometry registers. The flat sessions of the ``shift`` mode also report 11 problems in ``check_setup``, the
-first on ``u_apb/register_rst_delay_n``.
+In the ``shift`` mode at SS hold misses on these paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Hold, SS
+     - Hold, FF
+   * - ``apb_pwdata[22]``
+     - ``u_apb/g_geometry[4]`` and ``[5]`` byte 2, bit 6
+     - -9.7 ps, -7.8 ps
+     - -2.6 ps, -1.8 ps
+   * - ``scan_in[4]``
+     - ``u_sequencer/flag_events[15]``, the first flop of chain 4
+     - -8.4 ps
+     - met
+   * - ``pix_in_sof[2]``
+     - ``u_lane2/u_input/tail_sof`` and ``head_sof``
+     - -1.7 ps, -1.4 ps
+     - met
+   * - ``pix_in_sof[1]``
+     - ``u_lane1/u_input/tail_sof`` and ``head_sof``
+     - -1.5 ps, -1.2 ps
+     - met
+
+The geometry registers sit behind clock gates, so they are clocked about 117 ps after
+the ``pclk`` reference register. Flat timing in the ``shift`` mode also reports 11
+problems in ``check_setup``, the first on ``u_apb/register_rst_delay_n``.
 
 Resets
 ======
@@ -450,37 +506,38 @@ Every flop is a scan flop. The chains are stitched by location after placement:
      - ``scan_in`` and ``scan_out`` bits
      - Clock
      - Flops per chain
-     - Run
+     - Database
    * - top
      - 5
      - [4:0]
      - ``clk``
-     - 935 at most
-     - r42
+     - 937 at most
+     - r46
    * - top
      - 3
      - [7:5]
      - ``pclk``
-     - 935 at most
-     - r42
+     - 937 at most
+     - r46
    * - grid partition
      - 6
      - [13:8]
      - ``clk``
      - 611 at most
-     - r36
+     - r43
    * - lane 0 to lane 3
      - 6 each
      - [19:14], [25:20], [31:26], [37:32]
      - ``clk``
      - 1,270
-     - r41
+     - r45
 
-The physical checks of r42 give the scan flops and the longest chain of each level:
-6,889 flops in the top's 8 chains (longest 935), 3,663 in the grid's 6 (longest 611)
-and 7,620 in each lane's 6 (longest 1,270). They do not give the top's chains by clock. The top's chains 3 and 4 start and
-end on ``u_config``'s gated curve point registers, which arrive late (see the top's
-port skew).
+The physical checks of r46 read these databases and count 6,889 scan flops in the
+top's 8 chains, 3,663 in the grid's 6 and 7,620 in each lane's 6. They do not split
+the top's chains by clock. The 30 partition chains pass from their ``scan_in`` ports
+through the five partitions to their ``scan_out`` ports. Chain 4 starts at
+``u_sequencer/flag_events[15]``, whose ``shift`` hold from ``scan_in[4]`` is open
+(see Port timing).
 
 No chain mixes ``clk`` and ``pclk`` flops or ends on the first flop of a
 synchronizer. The ASAP7 scan flop has an inverting output, so a chain can invert its
@@ -508,17 +565,17 @@ of the chip grid up to the bumps must be counted outside these figures.
      - 1.91%
      - 1.92%
      - 2.5%
-     - r42
+     - r46
    * - lane
      - 0.46%
      - 0.24%
      - 0.5%
-     - r41
+     - r45
    * - grid partition
      - 0.24%
      - 0.23%
      - 0.5%
-     - r36
+     - r43
 
 The analysis takes 108 mW for the SRAMs at 12 bins (4.0 mW per 256x128, 2.5 mW per
 256x64 and 2.0 mW per 128x64), which are planning values, and the logic power from
@@ -528,8 +585,8 @@ Bump array and IR sources
 -------------------------
 
 The top's mesh is fed from an array of 60 bumps with 16 um pads on a 54 um pitch,
-written by ``scripts/ir_bumps.py``. The bumps alternate between VDD and VSS in both
-directions, and the bump at the lower left is VDD.
+written by ``scripts/ir_bumps.py`` over the frozen outline. The bumps alternate
+between VDD and VSS in both directions, and the bump at the lower left is VDD.
 
 .. list-table::
    :header-rows: 1
@@ -542,13 +599,9 @@ directions, and the bump at the lower left is VDD.
      - 35.112 to 521.112, 10 rows
 
 Every bump centre lies midway between a VSS and a VDD M9 strap, so each pad covers
-three whole straps of either net and feeds the three of its own. The sign-off of r42
-takes the feed points of each net under the pads as ideal sources and finds a static
-drop of 1.91% (13.4 mV in ``u_grid``) on VDD and 1.92% (13.5 mV in ``u_grid``) on
-VSS.
-
-``scripts/ir_bumps.py`` lays the array out over the frozen outline (351.162 x
-562.140 um), which is the block's outline since r40.
+three whole straps of either net and feeds the three of its own. The sign-off of r46
+takes the 720 feed points of each net under the pads as ideal sources. The worst drop
+of each net is in ``u_grid``, 13.4 mV on VDD and 13.5 mV on VSS.
 
 What the chip must not do
 =========================
@@ -585,9 +638,15 @@ sign-off record.
        M5 (partitions) or M9 (top)
      - ``write_abstract_lef`` on the final database
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - timing model, one corner each
-     - ``write_timing_model`` on the final database and SPEF, one session per corner, from the
-       functional SDC without driving cells or source latency
+     - timing model, one corner each, the top's with the SDC's derates
+     - ``write_timing_model`` on the final database and SPEF, once per corner, from the
+       functional SDC without driving cells or source latency, and for the top also without
+       output load or port delays. The top's tables are then moved by what the derates change
+       at each port (``flow/lib/derated_arcs.tcl``).
+   * - ``ltm_top_SS_min.lib``, ``ltm_top_TT_min.lib``, ``ltm_top_FF_min.lib``
+     - the top's model for min analysis, with the earliest derated clock-to-output arrivals,
+       read with ``read_liberty -min``
+     - ``flow/lib/derated_arcs.tcl`` in the same run
    * - ``LEVEL.v``
      - final netlist; the top's instantiates ``ltm_lane`` and ``ltm_grid``
      - ``write_verilog`` in the final stage
@@ -604,16 +663,51 @@ sign-off record.
      - hash of every file of the folder
      - ``sha256sum``
 
-The handed-over SDCs fix the port budgets' reference register, the one nearest the
-mean arrival at SS. They read back in OpenSTA with the netlist and SPEF and give the
-same worst setup and hold slack at SS as the project SDC in both modes (hand-off
-check on r42, with the lane's r41 and the grid's r36). The top's folder of r42 holds
-the nine files above, and seven of them are copies of the files in
-``build/ltm_top``.
+In r46 each partition's folder holds its nine files, seven of them copies of the
+files in ``build/LEVEL``, and the top's folder holds twelve, ten of them copies of the
+files in ``build/ltm_top``.
 
-The top's timing model is optimistic against flat timing of all levels, on every
-port group at SS and FF. With every port 0 ps outside the clock edge at the port, the
-hand-off check on r42 finds the worst differences below:
+The handed-over SDCs fix the port budgets' reference register, the one nearest the
+mean arrival at SS. They read back in OpenSTA with the netlist and SPEF and give
+the same worst setup and hold slack at SS as the project SDC in both modes (hand-off
+check of r46). For the top these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+   * - ``func``
+     - 20.62 ps
+     - 26.26 ps
+   * - ``shift``
+     - 4,122.17 ps
+     - -27.09 ps
+
+The ``shift`` hold miss is on ``scan_in[4]`` into the first flop of chain 4, timed on
+the partitions' views. The ``shift`` SDC counts its budgets from the mean arrival in
+that mode, 455.5 ps for ``clk`` and 164.7 ps for ``pclk`` at SS in r46. The top's
+sign-off counts them from the ``func`` reference register and reads +26.3 ps of hold
+in the ``shift`` mode at SS. Flat timing of r46 misses on the same path by 8.4 ps.
+
+The partitions' Liberty views are those of their sign-off (lane r45, grid r43), and
+they have these faults:
+
+* Their setup and hold arcs have no derates. The top's SDC derates their
+  clock-to-output arcs only.
+* Their minimum clock-to-output equals their maximum.
+* The SDC's output load is counted twice, once in the arrival and again through the
+  arc's load axis (about 10 ps at SS).
+* Their inputs were characterized with ideal transitions, so the setup arcs miss the
+  slew that the top's drivers give at the partition pins.
+
+The top timed on these views is therefore optimistic against flat timing of all
+levels, at the ports that reach into a lane or the grid. The block's own model now
+carries the derates, a min library and outputs without the SDC's load, and it equals
+the top timed on the partitions' views within 0.4 ps on every item that fails, so what
+remains is the partitions' share. With every port 0 ps outside the clock edge at the
+port, the hand-off check of r46 finds these worst differences:
 
 .. list-table::
    :header-rows: 1
@@ -621,27 +715,38 @@ hand-off check on r42 finds the worst differences below:
    * - Model figure
      - Optimistic by, SS
      - Optimistic by, FF
-     - Worst port group
+     - Port group
    * - input setup requirement, too small
-     - 96.9 ps
-     - 71.1 ps
+     - 61.8 ps
+     - 44.3 ps
      - scan inputs on ``clk``
+   * - input setup requirement, too small
+     - 50.4 ps
+     - 33.9 ps
+     - pixel inputs
    * - input hold requirement, too small
-     - 40.9 ps
-     - 26.1 ps
+     - 26.7 ps
+     - 16.5 ps
+     - pixel inputs
+   * - input hold requirement, too small
+     - 20.6 ps
+     - 12.3 ps
      - scan inputs on ``clk``
-   * - maximum clock-to-output, too small
-     - 40.2 ps
-     - 29.2 ps
+   * - minimum clock-to-output, too large
+     - 38.0 ps
+     - 19.1 ps
      - scan outputs on ``clk``
    * - minimum clock-to-output, too large
-     - 122.4 ps
-     - 68.9 ps
-     - APB outputs
+     - 37.4 ps
+     - 21.5 ps
+     - pixel outputs
 
-Part of it comes from the partitions' views (up to 72.0 ps of setup requirement at
-SS, on the scan inputs on ``clk``). The rest also shows on the APB ports and the
-``pclk`` scan ports, where the views play no part. The chip must time the block flat
-from the handed-over netlists and SPEFs, or add these figures as margin, until the
-model is corrected. ``make handoff-check`` fails on it (72 checks passed, 32 failed
-on r42, ``runs/excerpts/r42_handoff_check.txt``).
+On the APB ports and the ``pclk`` scan ports, where the partitions' views play no
+part, the model is within 1.3 ps of flat timing, and the maximum clock-to-output of
+every group is within 1.3 ps or pessimistic (r46). On r42 the model was optimistic on
+every port group, by up to 122.4 ps. The chip must time the block flat from the
+handed-over netlists and SPEFs, or add the figures above as margin at those ports.
+``make handoff-check`` fails on these figures (78 checks passed and 12 failed on r46).
+Every other check of the three folders passes, including the read-back of every file
+and the hashes of the partitions' views against the top's sign-off record.
+

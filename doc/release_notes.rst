@@ -67,7 +67,7 @@ typical only, so every figure with a macro in its path is an estimate.
      - r46
    * - flat hold, ``shift`` at SS and FF
      - no miss
-     - -9.7 ps and -2.6 ps, worst ``scan_in[4]`` into ``u_sequencer/flag_events[15]``
+     - -9.7 ps and -2.6 ps, worst ``apb_pwdata[22]`` into ``u_apb``'s geometry registers
      - r46
    * - flat insertion and skew at SS
      - 595 ps, 100 ps
@@ -86,8 +86,9 @@ Listed misses
 =============
 
 - Flat setup at SS, -26.6 ps on the path from the top's reset synchronizer into the grid's filter.
-- Flat hold in the ``shift`` mode, -9.7 ps at SS and -2.6 ps at FF, on ``scan_in[4]`` into the first flop
-  of chain 4, one of the latest registers of the top's tree.
+- Flat hold in the ``shift`` mode, -9.7 ps at SS and -2.6 ps at FF, from ``apb_pwdata[22]`` into
+  ``u_apb``'s geometry registers, and at SS -8.4 ps from ``scan_in[4]`` into the first flop of chain 4
+  (``u_sequencer/flag_events[15]``) and -1.7 ps from ``pix_in_sof[2]``.
 - Flat insertion delay and skew, 696.0 ps and 325.1 ps at SS, against 595 ps and 100 ps.
 - The grid's pins at its left and right edges stand 0.048 um apart, where the floorplan check wants
   0.096 um.

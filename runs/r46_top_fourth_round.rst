@@ -183,8 +183,8 @@ so the registers behind the gates most likely drop out of that mean in the ``shi
 traced further.
 
 The same figures bound how optimistic the top's own timing on the partitions' views is at those ports.
-Flat timing of the block (below) is the reference for them, and it passes at every port budget except in
-the ``shift`` mode at ``scan_in[4]``.
+Flat timing of the block (below) is the reference for them, and it passes at every port budget in the
+``func`` mode; in the ``shift`` mode it misses hold at a few inputs.
 
 Own checks
 ==========
@@ -220,8 +220,10 @@ sign-off (``runs/excerpts/r46_own_checks_phys.txt``):
      - 0.70%
      - 0.72%
 
-Flat setup at SS still misses on the path from the top's reset synchronizer into the grid's filter, and
-flat hold in the ``shift`` mode on ``scan_in[4]`` into the first flop of chain 4, which is clocked late.
+Flat setup at SS still misses on the path from the top's reset synchronizer into the grid's filter. Flat
+hold in the ``shift`` mode misses from ``apb_pwdata[22]`` into ``u_apb``'s geometry registers (-9.7 ps at
+SS, -2.6 ps at FF), from ``scan_in[4]`` into the first flop of chain 4 (-8.4 ps at SS) and from
+``pix_in_sof[1]`` and ``[2]`` (-1.5 and -1.7 ps at SS).
 The ``shift`` sessions still report 11 ``check_setup`` problems from ``u_apb/register_rst_delay_n``. The
 grid's pin pitch at its left and right edges (0.048 um, 0.096 um wanted) still fails the floorplan check.
 None of these was worked on in this run.
