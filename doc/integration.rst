@@ -687,9 +687,12 @@ check of r46). For the top these are:
 
 The ``shift`` hold miss is on ``scan_in[4]`` into the first flop of chain 4, timed on
 the partitions' views. The ``shift`` SDC counts its budgets from the mean arrival in
-that mode, 455.5 ps for ``clk`` and 164.7 ps for ``pclk`` at SS in r46. The top's
-sign-off counts them from the ``func`` reference register and reads +26.3 ps of hold
-in the ``shift`` mode at SS. Flat timing of r46 misses on the same path by 8.4 ps.
+that mode, 455.5 ps for ``clk`` and 164.7 ps for ``pclk`` at SS in r46, against
+533.9 ps for ``clk`` in the ``func`` mode. Read in OpenSTA with the ``shift`` SDC, 961
+``clk`` clock pins carry an arrival into that mean, against 4,673 with the ``func``
+SDC, because OpenSTA passes no clock through a clock gate whose test enable is held at
+1. The top's sign-off reads +26.3 ps of hold in the ``shift`` mode at SS. Flat timing
+of r46 misses on the same path by 8.4 ps.
 
 The partitions' Liberty views are those of their sign-off (lane r45, grid r43), and
 they have these faults:

@@ -99,9 +99,9 @@ Listed misses
   and SPEFs.
 - The handed-over ``shift`` SDC, read in OpenSTA with the block's netlist and SPEF at SS, reads -27.1 ps
   of hold on ``scan_in[4]``, where sign-off passes. Its port budgets count from a register near a mean
-  arrival of 455.5 ps at SS, against 533.9 ps in the ``func`` mode, most likely because OpenSTA passes no
-  clock through a clock gate whose test enable is held at 1 and so leaves the gated registers out of the
-  mean. This was not traced further.
+  arrival of 455.5 ps at SS, against 533.9 ps in the ``func`` mode. OpenSTA passes no clock through a clock
+  gate whose test enable is held at 1, so with the ``shift`` SDC only 961 ``clk`` clock pins carry an
+  arrival into that mean, against 4,673 with the ``func`` SDC.
 - The top's stages up to its detailed route come from r44 and were placed on the partitions' placement
   views. A clean ``make`` builds it from its floorplan on the final views, which was not run.
 

@@ -179,8 +179,10 @@ GDS and Liberty files are the ones the top's sign-off read; and the handed-over 
 SDC's slack at SS in both modes. The top's ``shift`` SDC reads -27.1 ps of hold there, on ``scan_in[4]``,
 against sign-off's pass. Its budgets count from a register near a mean arrival of 455.5 ps at SS, against
 533.9 ps in the ``func`` mode. OpenSTA passes no clock through a clock gate whose test enable is held at 1,
-so the registers behind the gates most likely drop out of that mean in the ``shift`` mode; this was not
-traced further.
+so the registers behind the gates drop out of that mean in the ``shift`` mode: a probe of the final
+database with the arrival measure that the SDC sources counted 961 ``clk`` clock pins with an arrival under the
+``shift`` SDC, against 4,673 under the ``func`` SDC. The fix belongs in how the ``shift`` SDC picks its
+reference, and it was not made.
 
 The same figures bound how optimistic the top's own timing on the partitions' views is at those ports.
 Flat timing of the block (below) is the reference for them, and it passes at every port budget in the

@@ -96,8 +96,8 @@ Open:
   the chip must time the block flat.
 - The handed-over shift SDC read in OpenSTA gives -27.1 ps of hold on `scan_in[4]` at SS, where
   sign-off passes. Its budget reference sits near a mean arrival of 455.5 ps, against 533.9 ps in the
-  func mode, most likely because OpenSTA passes no clock through a clock gate whose test enable is held
-  at 1 (not traced further).
+  func mode: OpenSTA passes no clock through a clock gate whose test enable is held at 1, so only 961
+  of the 4,673 `clk` clock pins of the func mode carry an arrival into that mean.
 - Release 1.0: `make signoff` from a clean checkout at one commit, with the misses above closed.
 
 CI (`bash .ci/run`) ended 17 passed, 0 failed in 1,944 s on 8 cores (`CI_CORES=8`, beside the hand-off
