@@ -133,21 +133,85 @@ if {[llength $partial]} {
 # With clock_tree_built set, the SDC's port budgets count from the mean arrival of the propagated clocks.
 # In the flat design that mean is taken over the registers and macros of every level.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
 
-# With SE held at 1, OpenSTA takes a clock gate's output for a constant and times nothing behind it. In
-# the shift mode the scan_en constant therefore goes on the flops' SE pins instead of the port. The gates'
-# SE pins are then endpoints without a clock, which the constraint check below leaves aside.
+# With SE held at 1, OpenSTA passes no clock through a clock gate (ICG) and times nothing behind it. In the
+# shift mode the scan_en constant therefore goes on the SE pins of the scan flops that the port reaches, in
+# place of the port, and before the SDC counts its port budgets: the mean arrival that they start from then
+# takes in the registers behind the gates, as in the func mode. (Until r46 the constant moved after the
+# budgets, which then counted from 961 of the top's 4,673 clk registers.) The gates' SE pins are endpoints
+# without a clock, and the flops' D pins capture nothing while SE is 1; the constraint check below leaves
+# both aside and counts them.
 set gate_enables {}
+set held_data {}
+set sdc_file $::env(FLAT_SDC)
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"] {
-    dict set gate_enables [get_full_name $pin] 1
+  set handle [open $sdc_file]
+  set sdc_text [read $handle]
+  close $handle
+  set port_constant {(?n)^set_case_analysis 1 \[get_ports scan_en\]$}
+  if {[regexp -all $port_constant $sdc_text] != 1} {
+    error "$sdc_file: no single line 'set_case_analysis 1 \[get_ports scan_en\]' to move to the scan flops"
+  }
+  regsub $port_constant $sdc_text "# scan_en held at 1 on the scan flops' SE pins by scripts/flat_timing.tcl" sdc_text
+  set sdc_file $base.sdc
+  set handle [open $sdc_file w]
+  puts -nonewline $handle $sdc_text
+  close $handle
+  # The scan_en network, traced from the port through its buffers and inverters into every level.
+  set scan_enables {}
+  set other_loads {}
+  set nets [list [list [sta::find_net scan_en] 1]]
+  set seen {}
+  while {[llength $nets]} {
+    set more {}
+    foreach entry $nets {
+      lassign $entry net value
+      set pins [$net connected_pin_iterator]
+      while {[$pins has_next]} {
+        set pin [$pins next]
+        if {[$pin is_hierarchical] || [$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        set name [get_full_name $pin]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        set inst [$pin instance]
+        set cell [get_property $inst ref_name]
+        set lib_pin [get_property $pin lib_pin_name]
+        if {[regexp {^(BUF|HB|INV)} $cell]} {
+          set output [get_pins -of_objects $inst -filter "direction == output"]
+          lappend more [list [$output net] [expr {[string match INV* $cell] ? 1 - $value : $value}]]
+        } elseif {[string match ICG* $cell] && $lib_pin eq "SE"} {
+          dict set gate_enables $name 1
+        } elseif {[string match SDF* $cell] && $lib_pin eq "SE"} {
+          lappend scan_enables $pin $value
+          dict set held_data [get_full_name $inst]/D 1
+        } else {
+          lappend other_loads "$name ($cell)"
+        }
+      }
+      $pins finish
+    }
+    set nets $more
+  }
+  if {![llength $scan_enables]} {
+    error "scan_en reaches no scan flop"
+  }
+  if {[llength $other_loads]} {
+    error "scan_en reaches [llength $other_loads] pins that are neither a scan flop's nor a clock gate's SE, first [lindex $other_loads 0]"
+  }
+  set by_value {}
+  foreach {pin value} $scan_enables {
+    dict lappend by_value $value $pin
+  }
+  dict for {value pins} $by_value {
+    set_case_analysis $value $pins
   }
 }
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 # The top's SDC derates only its own gain banks. The partitions' macros are typical-only as well, so they
 # get the derates of their own SDCs.
@@ -170,13 +234,15 @@ foreach source $::env(FLAT_SPEF_SOURCES) {
   puts $handle "  from     $source"
 }
 puts $handle "partitions $partitions"
-puts $handle "constraints $::env(FLAT_SDC)"
+puts $handle "constraints $::env(FLAT_SDC)[expr {$sdc_file ne $::env(FLAT_SDC) ? ", read as $sdc_file" : ""}]"
 puts $handle [format "cells      %d leaf, %d physical-only, %d without a model" $leaves $physical [llength $unlinked]]
 puts $handle [format "drivers    %d unannotated, %d partially, %d with an open net" \
   [llength $unannotated] [llength $partial] $open_drivers]
 foreach {name pin} [array get ::clock_arrival::chosen] {
   lassign [split $name ,] clock_name reference
-  puts $handle "budgets    $clock_name ports against $reference"
+  lassign [::clock_arrival::measure $clock_name] measured_name registers means
+  puts $handle [format "budgets    %s ports against %s, mean of %d clock pins %.1f ps" $clock_name $reference \
+    [dict size $registers] [sta::time_sta_ui [lindex [dict values $means] 0]]]
 }
 puts $handle ""
 close $handle
@@ -189,9 +255,12 @@ if {"timing" in $checks} {
   close $handle
   set setup_problems {}
   set gates_left_aside 0
+  set data_left_aside 0
   foreach line $setup_lines {
     if {[dict exists $gate_enables [string trim $line]]} {
       incr gates_left_aside
+    } elseif {[dict exists $held_data [string trim $line]]} {
+      incr data_left_aside
     } elseif {![regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line] && [string trim $line] ne ""} {
       lappend setup_problems $line
     }
@@ -220,6 +289,9 @@ if {"timing" in $checks} {
   puts $handle "CHECK_SETUP"
   if {$gates_left_aside} {
     puts $handle "$gates_left_aside clock gate SE pins without a clock left aside (shift mode)"
+  }
+  if {$data_left_aside} {
+    puts $handle "$data_left_aside D pins of scan flops with SE held at 1 left aside (shift mode)"
   }
   puts $handle [expr {[llength $setup_problems] ? [join $setup_problems "\n"] : "clean"}]
   puts $handle ""
