@@ -843,7 +843,13 @@ Grid
 
 The grid partition's RAMs stand in two columns along its west and east edges with
 their pins facing the logic between them. The eviction pins of the four lanes enter
-the west column's gaps on M4, one track apart, since a gap is only 4 um tall. The gain
+the west column on M4, two tracks (0.096 um) apart, as every edge pin of a partition
+stands. Each lane's 64 pins then take 6.1 um of edge, so the west column is not spread
+evenly (an even spread left 3.9 to 6.0 um between the keepouts): lanes 3 and 2 enter below its
+first RAM, over the 12 um south strip, with 4 um between strip and RAM; lanes 1 and 0
+enter in the gap below its last RAM and above that RAM, each 12.1 um (6.1 um of pins,
+2 um keepouts on either side and 2 um of margin); the two middle gaps keep the rest,
+6.0 um each. The east column stays evenly spread. The gain
 pins (406 in all) take the whole south edge on M5, spread over the free tracks so that
 they stand at least two tracks apart and 0.216 um clear of the M5 straps. The clock
 pin sits at the west end of that edge, nearest the spine. Configuration, status, scan

@@ -2,18 +2,18 @@ name,figure,value
 ltm_grid,bench_latency_cycles,1956
 ltm_grid,bench_latency_spread_cycles,0
 ltm_grid,bench_throughput_gpix_s,4.2508
-ltm_grid,cell_area_um2,3265.31
+ltm_grid,cell_area_um2,3293.29
 ltm_grid,core_area_um2,16022
 ltm_grid,die_area_um2,16180.3
 ltm_grid,excepted_endpoints,0
 ltm_grid,exceptions,4
-ltm_grid,hold_slack_ns,0.002845
+ltm_grid,hold_slack_ns,0.003145
 ltm_grid,period_ns,0.941
-ltm_grid,power_mw,30.5257
-ltm_grid,setup_slack_ns,0.004736
+ltm_grid,power_mw,30.5249
+ltm_grid,setup_slack_ns,7.5e-05
 ltm_grid,synth_cells,18392
 ltm_grid,timed_endpoints,16348
-ltm_grid,wire_length_um,221307
+ltm_grid,wire_length_um,226659
 ltm_lane,bench_latency_cycles,1956
 ltm_lane,bench_latency_spread_cycles,0
 ltm_lane,bench_throughput_gpix_s,4.2508

@@ -4,6 +4,9 @@ source flow/lib/corners.tcl
 set round $::env(ECO_ROUND)
 read_corner_stage [expr {$round == 1 ? "6_route" : "6_eco"}]
 set block [ord::get_db_block]
+if {![info exists partition_master_swaps]} {
+  set partition_master_swaps 0
+}
 
 # PARASITICS
 # Repair works on the routed wires, extracted as the final stage does, at both corners.
@@ -32,7 +35,8 @@ set_propagated_clock [all_clocks]
 # re-route of every net left one scan hop at -1.0 ps at FF, which no later round repaired.
 if {$round >= 2} {
   set slew_pins [sta::max_slew_violation_count]
-  puts "6_eco: round [expr {$round - 1}] left $slew_pins pins over their slew limit"
+  puts "6_eco: round [expr {$round - 1}] left $slew_pins pins over their slew limit;\
+    $partition_master_swaps partition instances took their views' abstract in this session"
   set hold_open 0
   if {$level eq "ltm_top"} {
     unset_case_analysis [get_ports {scan_en test_mode}]
@@ -42,7 +46,7 @@ if {$round >= 2} {
       [expr {$round - 1}] $hold_now]
     set hold_open [expr {$hold_now < 0}]
   }
-  if {$slew_pins == 0 && !$hold_open} {
+  if {$slew_pins == 0 && !$hold_open && $partition_master_swaps == 0} {
     exit
   }
 }
@@ -203,7 +207,9 @@ proc unchanged {inst} {
     [footprint [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
 }
 
-set rerouted 0
+# A partition master that took its views' abstract (flow/lib/views.tcl) may have moved its pins, which
+# the routes then miss: every net is routed again. The grid's west pins moved in r47.
+set rerouted [expr {$partition_master_swaps > 0}]
 foreach inst [$block getInsts] {
   if {![unchanged $inst]} {
     set rerouted 1

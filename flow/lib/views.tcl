@@ -1,4 +1,5 @@
 set partition_masters {ltm_lane ltm_grid}
+set partition_master_swaps 0
 
 # PARTITION MASTERS
 # A database keeps the abstracts that it was floorplanned with. The top's r44 database was floorplanned on the
@@ -7,7 +8,8 @@ set partition_masters {ltm_lane ltm_grid}
 # r45. Each session therefore reads the views' LEF into a library of its own and compares size, obstructions
 # and pins with the master in the database. Where they differ, the instances take the views' master and the old
 # library is dropped, so that a stage that routes and writes its database does so against the abstract that
-# is handed over. Where they agree, the library just read is dropped.
+# is handed over, and the ECO routes every net again (flow/lib/eco.tcl). Where they agree, the library just
+# read is dropped.
 proc master_shapes {master} {
   set shapes [list size [$master getWidth] [$master getHeight]]
   foreach box [$master getObstructions] {
@@ -62,6 +64,7 @@ proc sync_partition_master {partition} {
     }
   }
   odb::dbLib_destroy $old_lib
+  incr ::partition_master_swaps $swapped
   set differ [llength [struct_difference $before $after]]
   puts "views: $swapped instances of $partition took the master of build/$partition/views/$partition.lef\
     ($differ shapes differed)"

@@ -3,7 +3,7 @@ set utilization_target 0.52
 set logic_zone 40.0              ;# between the columns, for the memory buses running north and south
 set block_keepout {2.0 2.0}
 set south_strip 12.0             ;# configuration, status and clock logic
-set pin_spacing 1                ;# an eviction bus fills a 4 um gap of the west column
+set pin_spacing 2                ;# two M4 tracks between edge pins, as the floorplan check holds
 
 # RAM COLUMNS
 # The RAMs stand in two columns along the west and east edges, pins facing the logic between them, so no
@@ -36,20 +36,39 @@ puts [format "grid outline: %.3f x %.3f um, %.1f um of logic between the columns
 
 init_outline $width $height
 
-# Each column is spread evenly over the height above the south strip.
+# The east column is spread evenly over the height above the south strip. The west column's gaps are sized
+# for the eviction pins they take at two tracks apart (the floorplan check's pitch): the gap below its last
+# RAM and the space above it hold lanes 1 and 0, 64 pins each (6.1 um of M4) inside the keepouts and a
+# 2 um margin, the space below the first RAM, over the south strip, holds lanes 3 and 2, and the middle gaps
+# take what is left, no less than the keepouts and a routing channel.
+set eviction_gap [expr {64 * 2 * 0.048 + 2 * [lindex $block_keepout 1] + 2.0}]
 set windows {}
 foreach column [list $west_rams $east_rams] orient {MY R0} x [list 0.0 [snap_x [expr {$width - $ram_width}]]] {
   set count [llength $column]
-  set gap [expr {($height - $south_strip - $count * $ram_height) / ($count + 1)}]
-  set y [expr {$south_strip + $gap}]
+  set free [expr {$height - $south_strip - $count * $ram_height}]
+  set even [expr {$free / ($count + 1)}]
+  if {$orient eq "MY"} {
+    # gaps from south to north: over the strip, the middle ones, and the one below the last RAM; the space
+    # above the last RAM is what remains, eviction_gap again
+    set first 4.0
+    set middle [expr {($free - $first - 2 * $eviction_gap) / ($count - 2)}]
+    if {$middle < 2 * [lindex $block_keepout 1] + 1.0} {
+      error "grid: the west column leaves [format %.2f $middle] um between its middle RAMs"
+    }
+    set gaps [concat [list $first] [lrepeat [expr {$count - 2}] $middle] [list $eviction_gap]]
+  } else {
+    set gaps [lrepeat $count $even]
+  }
+  set y $south_strip
   set bottom 0.0
-  foreach ram $column {
+  foreach ram $column gap $gaps {
+    set y [expr {$y + $gap}]
     place_block $ram $x [snap_y $y] $orient
     if {$orient eq "MY"} {
       lappend windows [list $bottom [expr {[snap_y $y] - [lindex $block_keepout 1]}]]
       set bottom [expr {[snap_y $y] + $ram_height + [lindex $block_keepout 1]}]
     }
-    set y [expr {$y + $ram_height + $gap}]
+    set y [expr {$y + $ram_height}]
   }
   if {$orient eq "MY"} {
     lappend windows [list $bottom $height]
@@ -75,8 +94,8 @@ edge_pins bottom 0.01 0.03 {clk}
 # The east RAM column stands flush with the edge and blocks M4, so these pins stay in the south strip.
 edge_pins right 0.01 [expr {($south_strip - 1.0) / $height}] {rst_n cfg_* sts_* scan_* test_mode}
 
-# The pin placer packs a bus on neighbouring tracks, which the 4 um gaps of the west column need but the
-# south edge can't take, so the gain pins are spread by hand over every free M5 track there.
+# The pin placer keeps two tracks between pins; the south edge takes more than the placer's strap exclusions
+# leave, so the gain pins are spread by hand over every free M5 track there, two tracks apart or more.
 lassign $partition_straps strap_offset strap_width strap_spacing strap_pitch
 set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
 set tracks {}
