@@ -13,7 +13,7 @@ GDS_ltm_top := build/ltm_lane/final.gds build/ltm_grid/final.gds
 PHYSICAL_LIB := flow/lib/kit.tcl flow/lib/report.tcl flow/lib/scan.tcl
 CORNER_LIB := $(PHYSICAL_LIB) flow/lib/corners.tcl
 VIEWS_ltm_top := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef \
-  build/$(level)/views/$(level)_SS.lib build/$(level)/views/$(level)_TT.lib build/$(level)/views/$(level)_FF.lib) \
+  $(foreach corner,SS TT FF,build/$(level)/views/$(level)_$(corner).lib build/$(level)/views/$(level)_$(corner)_min.lib)) \
   flow/lib/views.tcl
 
 # A constraint that matches nothing is only a warning in OpenSTA, so each stage's log is searched for those
@@ -92,14 +92,14 @@ $(foreach level,ltm_lane ltm_grid ltm_top,$(eval $(call physical_level,$(level))
 
 # VIEWS
 # Abstract and timing views of a placed partition for the top, one corner per session, from the functional
-# SDC less its driving cells.
+# SDC less its driving cells, and a min library per corner for the top's flow.
 # VIEW_SOURCE = 4_place or 6_grt gives views of a partition not yet routed, so that the top can start early.
 VIEW_SOURCE ?= final
 
 define partition_views
-build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib build/$(1)/views/$(1)_FF.lib &: \
+build/$(1)/views/$(1).lef $(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).lib build/$(1)/views/$(1)_$(corner)_min.lib) &: \
   build/$(1)/$(VIEW_SOURCE).odb \
-  $(PHYSICAL_LIB) flow/lib/write_views.tcl constraints/$(1).func.sdc
+  $(PHYSICAL_LIB) flow/lib/write_views.tcl flow/lib/derated_arcs.tcl constraints/$(1).func.sdc
 	mkdir -p build/$(1)/views
 	$$(call openroad_stage,$(1),CORNER=SS VIEW_SOURCE=$(VIEW_SOURCE),views_SS,flow/lib/write_views.tcl)
 	$$(call openroad_stage,$(1),CORNER=TT VIEW_SOURCE=$(VIEW_SOURCE),views_TT,flow/lib/write_views.tcl)

@@ -89,6 +89,25 @@ proc write_shifted_library {lines path name shifts} {
   close $handle
 }
 
+# A partition's library stays as written. Its min library takes each output's earliest clock-to-output
+# arrival without derates, since the top's SDC derates the partitions' cells: with the single arc from the
+# latest arrival, the top's flow read hold at the grid's gain write outputs about 20 ps better than flat
+# timing did (r47).
+if {$level ne "ltm_top"} {
+  set early {}
+  dict for {pin edges} $underated {
+    dict for {edge figures} $edges {
+      if {[dict exists $figures max] && [dict exists $figures min]} {
+        foreach type {rising_edge falling_edge} {
+          dict set early $pin $type $edge [expr {[dict get $figures min] - [dict get $figures max]}]
+        }
+      }
+    }
+  }
+  write_shifted_library $model_lines $views/${level}_${corner}_min.lib ${level}_${corner}_min $early
+  return
+}
+
 set types {setup {setup_rising setup_falling} hold {hold_rising hold_falling} max {rising_edge falling_edge}}
 set late {}
 set early {}

@@ -91,11 +91,16 @@ foreach partition $partition_masters {
   } else {
     sync_partition_master $partition
   }
+  # The flow times hold on the partitions' earliest clock-to-output arcs, from a second library read with
+  # -min (flow/lib/derated_arcs.tcl). Sign-off reads the first library alone.
   if {[info exists view_corners]} {
     foreach corner $view_corners {
-      read_liberty -corner $corner build/$partition/views/${partition}_$corner.lib
+      read_liberty -corner $corner -max build/$partition/views/${partition}_$corner.lib
+      read_liberty -corner $corner -min build/$partition/views/${partition}_${corner}_min.lib
     }
   } else {
-    read_liberty build/$partition/views/${partition}_[expr {[info exists corner] ? $corner : "SS"}].lib
+    set view_corner [expr {[info exists corner] ? $corner : "SS"}]
+    read_liberty -max build/$partition/views/${partition}_$view_corner.lib
+    read_liberty -min build/$partition/views/${partition}_${view_corner}_min.lib
   }
 }

@@ -62,7 +62,7 @@ close $handle
 # DERATED ARCS
 # The top's model carries the derates and a second library for min analysis. The partitions' views keep
 # the arcs as written, because the top's SDC derates their clock-to-output arcs and sign-off reads one
-# library per corner. Their setup and hold arcs therefore stay underated.
-if {$level eq "ltm_top"} {
-  source flow/lib/derated_arcs.tcl
-}
+# library per corner. Their setup and hold arcs therefore stay underated. A partition's second library,
+# which the top's flow reads for min analysis and sign-off does not, moves only its clock-to-output arcs
+# to the earliest arrival (flow/lib/derated_arcs.tcl).
+source flow/lib/derated_arcs.tcl
