@@ -916,10 +916,16 @@ sign-off runs' netlists and parasitics when every level has them, else on the fl
   hierarchical pins, so a partition's SPEF read with ``-path`` loses every net through
   a partition pin. ``flat_timing.py`` therefore merges the top's SPEF and one copy of
   each partition's SPEF per instance into one file, joining each boundary net at the
-  partition pin. In shift mode OpenSTA takes a clock gate's output for a constant when
-  SE is held at 1, so the flat session sets ``scan_en`` on the flops' SE pins instead
-  of the port. It fails on a cell without a model, a missing partition, an unannotated
-  driver, a ``check_setup`` problem, an ``sta`` error or negative slack.
+  partition pin. In shift mode OpenSTA passes no clock through a clock gate whose SE is
+  held at 1, so the flat session traces ``scan_en`` from the port through its buffers
+  and inverters and sets the constant on the SE pins of the scan flops it reaches, and
+  reads the SDC with its port line taken out, so that the port budgets count from the
+  mean of every register. The clock gates' SE pins and the D pins of the flops whose SE
+  is held are left aside in ``check_setup`` and counted. It fails on a cell without a
+  model, a missing partition, an unannotated driver, a ``check_setup`` problem, an
+  ``sta`` error, negative slack, and in shift mode on an SDC without exactly one
+  ``set_case_analysis 1 [get_ports scan_en]`` line or a ``scan_en`` load that is neither
+  a scan flop's nor a clock gate's SE.
 * ``scripts/clock_insertion.tcl`` takes, in the functional sessions, the latest derated
   arrival at every ``clk`` flop and SRAM clock pin and the earliest, and fails above
   595 ps of insertion or 100 ps of skew, or on a sink that ``clk`` does not reach.
@@ -931,4 +937,6 @@ sign-off runs' netlists and parasitics when every level has them, else on the fl
 Each was seen to fail on a bad input: a missing SPEF, a net deleted from a copy of
 the lane's SPEF (four unannotated drivers), the grid's netlist left out, an SDC line
 that ``sta`` rejects, 4,000 extra hold buffers in a copy of the grid database (10.36%)
-and 8,000 SLVT buffers (27.17% of cells), and a missing database.
+and 8,000 SLVT buffers (27.17% of cells), and a missing database. The shift mode's
+SDC guard was seen to fail on the ``func`` SDC given in its place (r47); the
+``scan_en`` load guard was not tried on a bad netlist.
