@@ -67,14 +67,36 @@ own-checks-phys: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 	scripts/own_checks_phys.sh --jobs 3
 
 # SIGN-OFF
-# Builds every level to GDS and its hand-off views, runs every check at every level, partitions first so
-# that the top finds their runs under build/signoff, then the project's own checks. A level whose layout
-# is missing fails there.
+# Builds every level to GDS and its hand-off views, runs every check at every level, then the project's own
+# checks. Each level's sign-off starts once its layout is built, so that with make -j the partitions' runs go
+# on beside the top's flow; the top's waits for the partitions', since it finds their runs under
+# build/signoff. A level whose layout is missing fails there. Each run's exit status is kept in
+# build/signoff_status and read at the end, so that one failing level does not stop the others.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-levels $(addprefix signoff-,$(LEVELS))
+signoff-levels: $(addprefix signoff-,$(LEVELS))
+
+define signoff_level
+signoff-$(1): $(2)
+	mkdir -p build/signoff_status
+	rm -f build/signoff_status/$(1).rc
+	rc=0; signoff run -j $$(or $$(SIGNOFF_JOBS_$(1)),$$(SIGNOFF_JOBS)) $$(SIGNOFF_FLAGS) signoff/$(1).toml \
+	  > build/signoff_status/$(1).log 2>&1 || rc=$$$$?; echo $$$$rc > build/signoff_status/$(1).rc; \
+	  grep -E "^SIGNOFF" build/signoff_status/$(1).log || true
+endef
+
+$(eval $(call signoff_level,ltm_lane,ltm_lane-final))
+$(eval $(call signoff_level,ltm_grid,ltm_grid-final))
+$(eval $(call signoff_level,ltm_top,ltm_top-final signoff-ltm_lane signoff-ltm_grid))
+
 signoff: synth
 	status=0; \
-	$(MAKE) physical-all handoff || status=1; \
+	$(MAKE) signoff-levels handoff || status=1; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || status=1; \
+	  rc=$$(cat build/signoff_status/$$level.rc 2>/dev/null || echo missing); \
+	  echo "signoff $$level: exit $$rc"; \
+	  [ "$$rc" = 0 ] || status=1; \
 	done; \
 	scripts/own_checks_sim.sh || status=1; \
 	scripts/own_checks_phys.sh || status=1; \

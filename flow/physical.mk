@@ -1,5 +1,7 @@
 # PHYSICAL FLOW
 PHYSICAL_THREADS ?= 4
+# THREADS_LEVEL, where set, gives one level its own thread count (say, the top more once the partitions are
+# built); a stage's stamp takes in the count, since a run repeats exactly only at a fixed one.
 OPENROAD ?= openroad
 PARTITIONS := ltm_lane ltm_grid
 
@@ -18,7 +20,7 @@ VIEWS_ltm_top := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef
 
 # A constraint that matches nothing is only a warning in OpenSTA, so each stage's log is searched for those
 # warnings and the stage fails on any. Arguments: level, stage, script, extra environment.
-openroad_stage = $(2) LEVEL=$(1) NETLIST=$(NETLIST_$(1)) SDC=constraints/$(1).func.sdc THREADS=$(PHYSICAL_THREADS) \
+openroad_stage = $(2) LEVEL=$(1) NETLIST=$(NETLIST_$(1)) SDC=constraints/$(1).func.sdc THREADS=$(or $(THREADS_$(1)),$(PHYSICAL_THREADS)) \
   $(OPENROAD) -no_init -no_splash -exit -log build/$(1)/logs/$(3).log $(4); \
   if grep -E "STA-0(349|361|363|366|471)" build/$(1)/logs/$(3).log; then exit 1; fi
 
