@@ -8,35 +8,38 @@ tone mapped stripes from its east edge and is programmed over APB on its south e
 The block is 351.162 x 562.140 um (197,402 um2). It holds four placements of the lane
 partition ``ltm_lane`` (241.866 x 103.680 um), one grid partition ``ltm_grid``
 (73.440 x 220.320 um) and 8 gain banks. These are the frozen outlines, as the hand-off
-abstracts of r46 give them. Signals are routed on M1 to M7 over the whole block, and
+abstracts of r47 give them. Signals are routed on M1 to M7 over the whole block, and
 M8 and M9 carry its power mesh.
 
 The ports, the stream protocol, the registers and what each reset does are given in
 the interface description. These notes cover what the chip needs around the block as
-built in run r46 (``runs/r46_top_fourth_round.rst``): the lane's r45 database, the
-grid's r43 database, and the top's database after its fourth ECO round and final stage,
-with the flow at 0dec511. The lane passed sign-off in r45 and the grid in r43, each
-with SIGNOFF PASS. In r46 the top's flow ends at setup +20.6 ps and hold +4.0 ps, with
-no slew, capacitance or fanout violation, and the top's sign-off ends SIGNOFF PASS as
-well (29 checks passed). Sign-off times the top on the partitions' views.
+built in run r47 (``runs/r47_grid_pin_pitch.rst``): the lane's r45 database, the
+grid's r47 database (rebuilt from its floorplan with its edge pins two tracks apart),
+and the top's database after a fifth ECO round on the new grid abstract and its final
+stage, with the flow at f05b5d0. The lane passed sign-off in r45 and the grid in r47,
+each with SIGNOFF PASS. In r47 the top's flow ends at setup +28.6 ps and hold +2.5 ps,
+with no slew, capacitance or fanout violation, and the top's sign-off run was
+stopped in its DRC check, before a verdict, when its machine was replaced (r46's top passed with SIGNOFF PASS).
+Sign-off times the top on the partitions' views.
 
-The design is not signed off, because the project's own checks of r46 fail, and there
+The design is not signed off, because the project's own checks of r47 fail, and there
 is no release. These items are open:
 
-* Flat setup at SS misses by 26.6 ps, from the top's reset synchronizer into the
-  grid's filter.
-* Flat hold in the ``shift`` mode misses by 9.7 ps at SS and 2.6 ps at FF. Read back
-  with the handed-over ``shift`` SDC, the top misses hold by 27.09 ps at SS on
-  ``scan_in[4]`` (see Hand-off).
-* Flat insertion delay and skew are 696.0 and 325.1 ps at SS, against 595 and 100 ps.
-* The grid's pins at its left and right edges are 0.048 um apart in places, where the
-  project's floorplan check wants 0.096 um.
+* Flat hold at SS misses by 16.5 ps in both modes, from the grid's ``write_gains_n``
+  registers through its gain write outputs into the top's ``u_refill/u_write_data``
+  (TNS -182.4 ps). At FF it passes (+2.5 ps).
+* Flat insertion delay and skew are 691.4 and 330.4 ps at SS, against 595 and 100 ps.
 * The partitions' timing views are optimistic against flat timing. The top's own
   timing on them, and the block's Liberty model, are therefore optimistic at some port
-  groups by up to 61.8 ps (see Hand-off).
+  groups by up to 61.2 ps (see Hand-off).
+* Read back with the handed-over ``shift`` SDC in OpenSTA, the top misses hold by
+  27.51 ps at SS on ``scan_in[4]`` (see Hand-off).
+
+Flat setup passes at SS (+0.3 ps, r46: -26.6 ps) and FF, and the grid's edge pins now
+stand two tracks apart, as the floorplan check wants.
 
 Every figure with an SRAM in its path is an estimate, because the SRAMs have
-typical-only views. A figure that r46 did not measure again is marked with the run it
+typical-only views. A figure that r47 did not measure again is marked with the run it
 comes from.
 
 Pins
@@ -44,7 +47,7 @@ Pins
 
 Positions are the pin centres along the edge from the block's origin, in um (y on
 the west and east edges, x on the south edge). The table is written from
-the r46 ``build/ltm_top/final.odb`` by ``scripts/handoff_pins.py``, and it is the same
+the r47 ``build/ltm_top/final.odb`` by ``scripts/handoff_pins.py``, and it is the same
 as in r42, because the pins are fixed in the floorplan. No pin is on the north edge.
 Lanes 0 and 1 are in the north and lanes 2 and 3 in the south, so each stripe's input
 and output pins face each other across the block.
@@ -152,27 +155,27 @@ and ``pclk`` likewise.
      - SS
      - FF
    * - ``clk``
-     - 533.9 ps
-     - 328.4 ps
+     - 533.9 ps (r46)
+     - 328.4 ps (r46)
    * - ``pclk``
-     - 238.6 ps
-     - 151.8 ps
+     - 238.6 ps (r46)
+     - 151.8 ps (r46)
 
-These figures come from the top's sign-off of r46, which times the block with a BUFx4
-driver on each clock port and the partitions' r45 and r43 views. The top's port
-registers lie within 20.8 ps of the mean on ``clk`` and 85.0 ps on ``pclk`` at SS
-(limits 47.05 and 250 ps). The handed-over ``func`` SDC counts the port budgets from
-the register nearest the mean at SS, and the ``shift`` SDC from a mean of its own (see
-Hand-off). Flat timing in the hand-off check of r46, with an ideal edge at the
-port and no driver, gives a mean arrival of 491.7 and 314.2 ps for ``clk`` and 218.2
-and 143.6 ps for ``pclk``, at SS and FF.
+These figures come from the top's sign-off of r46 (r47's was stopped before its
+report), which times the block with a BUFx4 driver on each clock port and the
+partitions' views. The top's port registers lay within 20.8 ps of the mean on ``clk``
+and 85.0 ps on ``pclk`` at SS in r46 (limits 47.05 and 250 ps). The handed-over ``func`` SDC counts the port
+budgets from the register nearest the mean at SS (526.1 ps for ``clk``), and the
+``shift`` SDC from a mean of its own (see Hand-off). Flat timing in the hand-off check
+of r47, with an ideal edge at the port and no driver, gives a mean arrival of 489.1 and
+311.7 ps for ``clk`` and 218.0 and 143.5 ps for ``pclk``, at SS and FF.
 
 Insertion delay and skew
 ------------------------
 
 The plan allows 595 ps of insertion delay and 100 ps of skew over the block, at SS
-with derates. Flat timing of r46 (``scripts/flat_timing.sh`` in the ``func`` mode,
-``runs/excerpts/r46_own_checks_phys.txt``) measures more. By group of sinks:
+with derates. Flat timing of r47 (``scripts/flat_timing.sh`` in the ``func`` mode,
+``runs/excerpts/r47_own_checks_phys.txt``) measures more. By group of sinks:
 
 .. list-table::
    :header-rows: 1
@@ -183,50 +186,48 @@ with derates. Flat timing of r46 (``scripts/flat_timing.sh`` in the ``func`` mod
      - Latest, FF
      - Earliest, FF
    * - ``u_lane0``, ``u_lane3``
-     - 586.6 ps
-     - 422.0 ps
-     - 380.8 ps
-     - 270.8 ps
+     - 583.8 ps
+     - 419.4 ps
+     - 378.6 ps
+     - 268.7 ps
    * - ``u_lane1``, ``u_lane2``
-     - 605.7 ps
-     - 439.4 ps
-     - 386.3 ps
-     - 275.9 ps
+     - 603.1 ps
+     - 436.8 ps
+     - 384.2 ps
+     - 273.9 ps
    * - ``u_grid``
-     - 504.1 ps
-     - 370.9 ps
-     - 344.9 ps
-     - 262.0 ps
+     - 512.1 ps
+     - 361.0 ps
+     - 341.2 ps
+     - 253.3 ps
    * - the top's own registers
-     - 696.0 ps
-     - 410.8 ps
-     - 440.7 ps
-     - 250.5 ps
+     - 691.4 ps
+     - 404.4 ps
+     - 432.5 ps
+     - 245.6 ps
    * - gain banks
-     - 525.0 ps
-     - 432.7 ps
-     - 329.3 ps
-     - 268.0 ps
+     - 519.9 ps
+     - 426.2 ps
+     - 324.8 ps
+     - 263.2 ps
    * - block
-     - 696.0 ps
-     - 370.9 ps
-     - 440.7 ps
-     - 250.5 ps
+     - 691.4 ps
+     - 361.0 ps
+     - 432.5 ps
+     - 245.6 ps
 
-The skew over the block is 325.1 ps at SS and 190.2 ps at FF (r45: insertion 689.5
-and 432.1 ps, skew 324.0 and 185.8 ps). At SS the latest sinks are the top's curve
-point registers (``u_config/g_point[35]``, behind a clock gate), and at FF the
-crossbar's reader 4 (``u_refill/u_crossbar/g_reader[4]``). The earliest sinks are the
-grid's RAM clock pins at SS and the top's refill queue of lane 0 at FF
-(``u_refill/g_lane[0].u_queue``). Insertion and skew in the ``shift`` mode are not
-measured.
+The skew over the block is 330.4 ps at SS and 186.9 ps at FF (r46: insertion 696.0
+and 440.7 ps, skew 325.1 and 190.2 ps). At SS the latest sinks are the top's curve
+point registers (``u_config/g_point[35]``, behind a clock gate), and the earliest are
+the grid's RAM clock pins; at FF the earliest sinks are the top's own. Insertion and
+skew in the ``shift`` mode are not measured.
 
 Partition clock latency
 -----------------------
 
 Each partition's SDC sets a source latency of 225 ps on its ``clk`` pin in both
 modes, the top of the 215 to 225 ps window that the plan gives the trunk. The plan
-gives the tree inside a partition 250 to 290 ps. Flat timing of r46 measures:
+gives the tree inside a partition 250 to 290 ps. Flat timing of r47 measures:
 
 .. list-table::
    :header-rows: 1
@@ -236,31 +237,31 @@ gives the tree inside a partition 250 to 290 ps. Flat timing of r46 measures:
      - Port to ``clk`` pin, FF
      - Mean inside, from the ``clk`` pin, SS and FF
    * - ``u_lane0``
-     - 152.1 to 175.4 ps
-     - 103.8 to 118.8 ps
+     - 149.3 to 172.6 ps
+     - 101.8 to 116.5 ps
      - 333.4 ps, 211.7 ps (r45)
    * - ``u_lane1``
-     - 168.9 to 194.2 ps
-     - 108.9 to 124.3 ps
+     - 166.3 to 191.6 ps
+     - 107.0 to 122.2 ps
      - 333.4 ps, 211.7 ps (r45)
    * - ``u_lane2``
-     - 169.1 to 194.4 ps
-     - 109.1 to 124.6 ps
+     - 166.5 to 191.8 ps
+     - 107.2 to 122.4 ps
      - 333.4 ps, 211.7 ps (r45)
    * - ``u_lane3``
-     - 151.5 to 175.0 ps
-     - 103.9 to 119.0 ps
+     - 148.9 to 172.2 ps
+     - 101.9 to 116.8 ps
      - 333.4 ps, 211.7 ps (r45)
    * - ``u_grid``
-     - 255.6 to 307.1 ps
-     - 191.0 to 231.7 ps
-     - 231.9 ps, 162.6 ps (r43)
+     - 244.6 to 295.3 ps
+     - 181.3 to 221.2 ps
+     - 244.5 ps, 167.5 ps (r47)
 
 The trunk figures are the earliest and latest arrival at the cells on each
 partition's ``clk`` pin, with derates. The inner means are those that the partition
 views record (``mean_insertion_ps`` beside each view), and the lane's is over the
-plan's 290 ps. The lanes' pins see 151.5 to 194.4 ps at SS, below the 225 ps of
-source latency that their SDCs assume, and the grid's pin sees up to 307.1 ps, above
+plan's 290 ps. The lanes' pins see 148.9 to 191.8 ps at SS, below the 225 ps of
+source latency that their SDCs assume, and the grid's pin sees up to 295.3 ps, above
 it.
 
 Port timing
@@ -307,9 +308,8 @@ carry no budget, and ``scan_en`` and ``test_mode`` are static in each mode.
 In the top's r46 sign-off, on the partitions' views, every port budget is met at every
 corner and in both modes (36 of 36 slack items). The worst setup there is +20.6 ps at
 SS, the worst hold +4.0 ps at FF (an estimate, into a gain bank), and no pin exceeds
-the 320 ps slew limit. Flat timing of r46 meets every pixel and APB budget in the
-``func`` mode at SS and FF, and misses only inside the block (below). In the ``shift``
-mode at SS it misses hold at four ports (below).
+the 320 ps slew limit; r47's flow ends at +28.6 ps and +2.5 ps. Flat timing of r47 meets every pixel, APB and scan budget in
+both modes at SS and FF, and misses only inside the block (below).
 
 Partition ports
 ---------------
@@ -323,7 +323,7 @@ lane's pixel ports face the top's ports and get 400 ps in and 542 ps out on
 ``pix_in_*`` and ``pix_in_ready``, and 578 ps out and 436 ps in on ``pix_out_*`` and
 ``pix_out_ready``.
 
-Flat timing across the partition pins, from the hand-off check of r46, gives the
+Flat timing across the partition pins, from the hand-off check of r47, gives the
 worst slack of all instances with 28 and 8 ps of uncertainty:
 
 .. list-table::
@@ -335,64 +335,66 @@ worst slack of all instances with 28 and 8 ps of uncertainty:
      - Setup, FF
      - Hold, FF
    * - lane evictions to grid (``acc_*``)
-     - 6.9 ps
-     - 336.0 ps
-     - 345.3 ps
-     - 189.7 ps
+     - 0.3 ps
+     - 350.5 ps
+     - 356.8 ps
+     - 200.6 ps
    * - grid ``acc?_ready`` to lanes
-     - 111.6 ps
-     - 363.8 ps
-     - 401.4 ps
-     - 235.5 ps
+     - 86.2 ps
+     - 321.4 ps
+     - 402.0 ps
+     - 214.0 ps
    * - lane refill requests
-     - 174.2 ps
-     - 142.5 ps
-     - 463.5 ps
-     - 107.8 ps
+     - 156.5 ps
+     - 164.8 ps
+     - 449.0 ps
+     - 110.7 ps
    * - lane refill responses
      - 318.8 ps
-     - 109.6 ps
-     - 575.8 ps
-     - 62.2 ps
+     - 103.5 ps
+     - 574.2 ps
+     - 57.5 ps
    * - lane configuration inputs
-     - 181.2 ps
-     - 136.5 ps
-     - 465.8 ps
-     - 49.6 ps
+     - 164.0 ps
+     - 135.5 ps
+     - 458.8 ps
+     - 47.5 ps
    * - lane status outputs
-     - 374.8 ps
-     - 107.7 ps
-     - 573.1 ps
-     - 78.4 ps
+     - 377.3 ps
+     - 116.4 ps
+     - 581.0 ps
+     - 84.6 ps
    * - grid gain bank inputs
-     - -26.6 ps
-     - 297.0 ps
-     - 315.4 ps
-     - 140.7 ps
+     - 14.4 ps
+     - 255.8 ps
+     - 348.6 ps
+     - 112.1 ps
    * - grid gain bank outputs
-     - 313.2 ps
-     - 3.0 ps
-     - 520.7 ps
-     - 15.1 ps
+     - 295.4 ps
+     - -16.5 ps
+     - 518.7 ps
+     - 9.5 ps
    * - grid configuration inputs
-     - 220.4 ps
-     - 198.9 ps
-     - 484.7 ps
-     - 94.6 ps
+     - 262.4 ps
+     - 186.8 ps
+     - 510.0 ps
+     - 92.1 ps
    * - grid status outputs
-     - 460.6 ps
-     - 280.8 ps
-     - 569.3 ps
-     - 208.4 ps
+     - 466.5 ps
+     - 274.4 ps
+     - 580.7 ps
+     - 199.4 ps
 
-The setup miss on the grid's gain bank inputs is the block's worst flat setup path,
-from the top's reset synchronizer (``u_clk_reset/stage2``) to
-``u_grid/u_filter/write_col[3]``. The 3.0 ps of hold on the gain bank outputs is the
-block's worst flat hold in the ``func`` mode at SS, from
-``u_grid/u_filter/write_gains_n`` into the top's ``u_refill/u_write_data``.
+The hold miss on the grid's gain bank outputs is the block's worst flat hold, from
+``u_grid/u_filter/write_gains_n`` into the top's ``u_refill/u_write_data``, at SS in
+both modes. The grid's rebuild (r47) made these outputs about 20 ps faster, and the
+top's ECO, which timed the grid's single clock-to-output arc (its latest), saw no
+miss. Lane 0's evictions into the grid's ingress are the block's worst flat setup
+path. The gain bank inputs, among them ``gain_wr_ready`` from the top's reset
+synchronizer, which missed by 26.6 ps in r46, now have 14.4 ps.
 
-Setup and hold of the whole block in flat timing of r46, with the lane's r45 and the
-grid's r43 netlists and parasitics (``runs/excerpts/r46_own_checks_phys.txt``):
+Setup and hold of the whole block in flat timing of r47, with the lane's r45 and the
+grid's and top's r47 netlists and parasitics (``runs/excerpts/r47_own_checks_phys.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -403,56 +405,35 @@ grid's r43 netlists and parasitics (``runs/excerpts/r46_own_checks_phys.txt``):
      - Hold WNS
    * - ``func``
      - SS
-     - -26.6 ps (r45: -25.9)
-     - 3.0 ps (r45: 5.4)
+     - 0.3 ps (r46: -26.6)
+     - -16.5 ps (r46: 3.0)
    * - ``func``
      - FF
-     - 159.7 ps
-     - 4.0 ps (r45: -1.0)
+     - 158.3 ps
+     - 2.5 ps (r46: 4.0)
    * - ``shift``
      - SS
-     - 3,990.6 ps
-     - -9.7 ps (r45: -9.6)
+     - 3,990.5 ps
+     - -16.5 ps (r46: -9.7)
    * - ``shift``
      - FF
-     - 4,320.0 ps
-     - -2.6 ps (r45: -1.9)
+     - 4,319.9 ps
+     - 2.5 ps (r46: -2.6)
 
-Three setup paths miss at SS, all from ``u_clk_reset/stage2`` into the grid's filter
-(``write_col[3]`` at -26.6 ps, ``write_col_n[3]`` at -11.8 ps and ``write_col[4]`` at
--4.2 ps). Lane 0's accumulator valid into the grid's ingress, which missed in r45,
-now has 6.9 ps. The ``func`` hold at FF is 4.0 ps, from the crossbar's bank address
-into gain bank 1, and is an estimate.
+The hold miss at SS is the same in both modes, on the grid's gain write outputs (above);
+its total is -182.4 ps. The ``func`` hold at FF is 2.5 ps, from the crossbar's bank
+address into gain bank 1, and is an estimate.
 
-In the ``shift`` mode at SS hold misses on these paths:
-
-.. list-table::
-   :header-rows: 1
-
-   * - From
-     - To
-     - Hold, SS
-     - Hold, FF
-   * - ``apb_pwdata[22]``
-     - ``u_apb/g_geometry[4]`` and ``[5]`` byte 2, bit 6
-     - -9.7 ps, -7.8 ps
-     - -2.6 ps, -1.8 ps
-   * - ``scan_in[4]``
-     - ``u_sequencer/flag_events[15]``, the first flop of chain 4
-     - -8.4 ps
-     - met
-   * - ``pix_in_sof[2]``
-     - ``u_lane2/u_input/tail_sof`` and ``head_sof``
-     - -1.7 ps, -1.4 ps
-     - met
-   * - ``pix_in_sof[1]``
-     - ``u_lane1/u_input/tail_sof`` and ``head_sof``
-     - -1.5 ps, -1.2 ps
-     - met
-
-The geometry registers sit behind clock gates, so they are clocked about 117 ps after
-the ``pclk`` reference register. Flat timing in the ``shift`` mode also reports 11
-problems in ``check_setup``, the first on ``u_apb/register_rst_delay_n``.
+In the ``shift`` mode the flat check now counts the port budgets from the mean of every
+register, as in the ``func`` mode (commit 87cc445). With ``scan_en`` held at 1 on the
+port, OpenSTA passes no clock through the kit's clock gates; the check therefore puts
+that constant on the SE pins of the scan flops before the SDC counts its budgets. Until
+r46 it did so only afterwards, and the budgets counted from the ungated registers: the
+``shift`` hold misses of r46 at ``apb_pwdata[22]`` (-9.7 ps), ``scan_in[4]`` (-8.4 ps)
+and ``pix_in_sof[1]`` and ``[2]`` came from that, and on the r46 databases the mended
+check reads +3.0 ps at SS and +4.0 ps at FF. The 11 ``check_setup`` problems of r46
+were D pins of scan flops that capture nothing while SE is 1; the check now leaves them
+aside and counts them, as it does the clock gates' SE pins.
 
 Resets
 ======
@@ -512,19 +493,19 @@ Every flop is a scan flop. The chains are stitched by location after placement:
      - [4:0]
      - ``clk``
      - 937 at most
-     - r46
+     - r47
    * - top
      - 3
      - [7:5]
      - ``pclk``
      - 937 at most
-     - r46
+     - r47
    * - grid partition
      - 6
      - [13:8]
      - ``clk``
      - 611 at most
-     - r43
+     - r47
    * - lane 0 to lane 3
      - 6 each
      - [19:14], [25:20], [31:26], [37:32]
@@ -532,12 +513,12 @@ Every flop is a scan flop. The chains are stitched by location after placement:
      - 1,270
      - r45
 
-The physical checks of r46 read these databases and count 6,889 scan flops in the
+The physical checks of r47 read these databases and count 6,889 scan flops in the
 top's 8 chains, 3,663 in the grid's 6 and 7,620 in each lane's 6. They do not split
 the top's chains by clock. The 30 partition chains pass from their ``scan_in`` ports
 through the five partitions to their ``scan_out`` ports. Chain 4 starts at
-``u_sequencer/flag_events[15]``, whose ``shift`` hold from ``scan_in[4]`` is open
-(see Port timing).
+``u_sequencer/flag_events[15]``; its ``shift`` hold from ``scan_in[4]``, open in r46, is
+met in flat timing with the budgets counted from every register (see Port timing).
 
 No chain mixes ``clk`` and ``pclk`` flops or ends on the first flop of a
 synchronizer. The ASAP7 scan flop has an inverting output, so a chain can invert its
@@ -575,7 +556,7 @@ of the chip grid up to the bumps must be counted outside these figures.
      - 0.24%
      - 0.23%
      - 0.5%
-     - r43
+     - r47
 
 The analysis takes 108 mW for the SRAMs at 12 bins (4.0 mW per 256x128, 2.5 mW per
 256x64 and 2.0 mW per 128x64), which are planning values, and the logic power from
@@ -601,7 +582,7 @@ between VDD and VSS in both directions, and the bump at the lower left is VDD.
 Every bump centre lies midway between a VSS and a VDD M9 strap, so each pad covers
 three whole straps of either net and feeds the three of its own. The sign-off of r46
 takes the 720 feed points of each net under the pads as ideal sources. The worst drop
-of each net is in ``u_grid``, 13.4 mV on VDD and 13.5 mV on VSS.
+of each net is in ``u_grid``, 13.4 mV on VDD and 13.5 mV on VSS (r46).
 
 What the chip must not do
 =========================
@@ -663,14 +644,14 @@ sign-off record.
      - hash of every file of the folder
      - ``sha256sum``
 
-In r46 each partition's folder holds its nine files, seven of them copies of the
+In r47 each partition's folder holds its nine files, seven of them copies of the
 files in ``build/LEVEL``, and the top's folder holds twelve, ten of them copies of the
 files in ``build/ltm_top``.
 
 The handed-over SDCs fix the port budgets' reference register, the one nearest the
 mean arrival at SS. They read back in OpenSTA with the netlist and SPEF and give
 the same worst setup and hold slack at SS as the project SDC in both modes (hand-off
-check of r46). For the top these are:
+check of r47). For the top these are:
 
 .. list-table::
    :header-rows: 1
@@ -679,27 +660,32 @@ check of r46). For the top these are:
      - Setup, SS
      - Hold, SS
    * - ``func``
-     - 20.62 ps
-     - 26.26 ps
+     - 28.63 ps
+     - 14.48 ps
    * - ``shift``
-     - 4,122.17 ps
-     - -27.09 ps
+     - 4,105.51 ps
+     - -27.51 ps
 
 The ``shift`` hold miss is on ``scan_in[4]`` into the first flop of chain 4, timed on
 the partitions' views. The ``shift`` SDC counts its budgets from the mean arrival in
-that mode, 455.5 ps for ``clk`` and 164.7 ps for ``pclk`` at SS in r46, against
-533.9 ps for ``clk`` in the ``func`` mode. Read in OpenSTA with the ``shift`` SDC, 961
-``clk`` clock pins carry an arrival into that mean, against 4,673 with the ``func``
-SDC, because OpenSTA passes no clock through a clock gate whose test enable is held at
-1. The top's sign-off reads +26.3 ps of hold in the ``shift`` mode at SS. Flat timing
-of r46 misses on the same path by 8.4 ps.
+that mode, 448.5 ps for ``clk`` and 164.3 ps for ``pclk`` at SS in r47, against
+526.1 ps for ``clk`` in the ``func`` mode. Read in OpenSTA with the ``shift`` SDC, only
+the registers outside the clock gates carry an arrival into that mean (961 of the
+4,673 ``clk`` clock pins in r46), because OpenSTA passes no clock through a clock gate
+whose test enable is held at 1. The top's sign-off times the gated registers and
+passes ``shift`` hold. To time the ``shift`` mode in OpenSTA, put the ``scan_en``
+constant on the SE pins of the scan flops that the port reaches instead of the port,
+before the budgets are counted, as the project's flat check does
+(``scripts/flat_timing.tcl``); flat timing done that way meets hold on this path.
 
-The partitions' Liberty views are those of their sign-off (lane r45, grid r43), and
+The partitions' Liberty views are those of their sign-off (lane r45, grid r47), and
 they have these faults:
 
 * Their setup and hold arcs have no derates. The top's SDC derates their
   clock-to-output arcs only.
-* Their minimum clock-to-output equals their maximum.
+* Their minimum clock-to-output equals their maximum. Since r47 the top's flow reads a
+  second library per corner with the earliest arcs (``read_liberty -min``); sign-off
+  and the hand-off take the first alone.
 * The SDC's output load is counted twice, once in the arrival and again through the
   arc's load axis (about 10 ps at SS).
 * Their inputs were characterized with ideal transitions, so the setup arcs miss the
@@ -710,7 +696,7 @@ levels, at the ports that reach into a lane or the grid. The block's own model n
 carries the derates, a min library and outputs without the SDC's load, and it equals
 the top timed on the partitions' views within 0.4 ps on every item that fails, so what
 remains is the partitions' share. With every port 0 ps outside the clock edge at the
-port, the hand-off check of r46 finds these worst differences:
+port, the hand-off check of r47 finds these worst differences:
 
 .. list-table::
    :header-rows: 1
@@ -720,24 +706,24 @@ port, the hand-off check of r46 finds these worst differences:
      - Optimistic by, FF
      - Port group
    * - input setup requirement, too small
-     - 61.8 ps
-     - 44.3 ps
+     - 61.2 ps
+     - 43.1 ps
      - scan inputs on ``clk``
    * - input setup requirement, too small
-     - 50.4 ps
-     - 33.9 ps
+     - 50.5 ps
+     - 34.0 ps
      - pixel inputs
    * - input hold requirement, too small
      - 26.7 ps
      - 16.5 ps
      - pixel inputs
    * - input hold requirement, too small
-     - 20.6 ps
-     - 12.3 ps
+     - 20.8 ps
+     - 12.4 ps
      - scan inputs on ``clk``
    * - minimum clock-to-output, too large
-     - 38.0 ps
-     - 19.1 ps
+     - 36.6 ps
+     - 18.5 ps
      - scan outputs on ``clk``
    * - minimum clock-to-output, too large
      - 37.4 ps
@@ -745,11 +731,12 @@ port, the hand-off check of r46 finds these worst differences:
      - pixel outputs
 
 On the APB ports and the ``pclk`` scan ports, where the partitions' views play no
-part, the model is within 1.3 ps of flat timing, and the maximum clock-to-output of
-every group is within 1.3 ps or pessimistic (r46). On r42 the model was optimistic on
+part, the model is within 1.4 ps of flat timing, and the maximum clock-to-output of
+every group is within 1.4 ps or pessimistic (r47). On r42 the model was optimistic on
 every port group, by up to 122.4 ps. The chip must time the block flat from the
 handed-over netlists and SPEFs, or add the figures above as margin at those ports.
-``make handoff-check`` fails on these figures (78 checks passed and 12 failed on r46).
+``make handoff-check`` fails on these figures (12 failed on r47, as on r46; the three items that compare the partitions' views with the top's sign-off record
+failed too, since the top's r47 sign-off never wrote it).
 Every other check of the three folders passes, including the read-back of every file
 and the hashes of the partitions' views against the top's sign-off record.
 

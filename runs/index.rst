@@ -511,3 +511,23 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r46_top_fourth_round.rst``
+   * - r47
+     - ltm_grid
+     - rebuilt from its floorplan with the west RAM column spaced for eviction pins two tracks apart; floorplan check passes; sign-off SIGNOFF PASS, 28 checks
+     - +0.1
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 3,293.3
+     - ``r47_grid_pin_pitch.rst``
+   * - r47
+     - ltm_top
+     - r46's ECO database, a fifth ECO round routing every net again on the grid's r47 abstract, and the final stage; sign-off stopped in its DRC check by a machine replacement, no verdict; flat setup +0.3 ps, flat hold -16.5 ps at SS (grid gain write outputs); flat check's shift-mode budgets mended; derated partition views tried and not kept
+     - +28.6 (flow)
+     - 0
+     - +2.5 (flow)
+     - 0
+     - 0
+     - 
+     - ``r47_grid_pin_pitch.rst``

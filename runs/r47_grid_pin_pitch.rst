@@ -50,7 +50,7 @@ comment-only change of the floorplan script.
 The floorplan check of the grid now passes every item (left edge 256 pins and right edge 50 pins on M4,
 closest 0.096 um apart; utilization 52.8% at the floorplan, 54.5% placed).
 
-Grid sign-off (``signoff run -j3 --record signoff/ltm_grid.toml``, 29 minutes beside the top's ECO):
+Grid sign-off (``signoff run -j3 --record signoff/ltm_grid.toml``, 34 minutes beside the top's ECO):
 **SIGNOFF PASS ltm_grid**, 28 checks (``runs/excerpts/r47_ltm_grid_signoff.txt``). Setup +0.075 ps at SS
 (r43: +4.7 ps), hold +3.1 ps at FF (r43: +2.8 ps), IR drop 0.24% on VDD and 0.23% on VSS, cell area 3,293.3
 um2 (r43: 3,265.3), wire 226,659 um (r43: 221,307). Setup passes by a tenth of a picosecond; the paths
@@ -126,3 +126,115 @@ leave the lanes' pixel inputs 12 ps short at SS, where the top has only an input
 (33.1 ps together) to work with. Landing them would turn the top's sign-off from PASS to FAIL on setup with
 no cell change at the top that can recover it; the cure is in the clock plan (the top's registers' mean
 against the lanes'), so the views were left as signed off.
+
+Top: a fifth ECO round on the new grid
+======================================
+
+The grid's pins moved, so the top's routes to them had to be made again. ``flow/lib/views.tcl`` already
+swaps a partition's master in the top's database for the handed-over abstract where they differ (r46); a
+round of ``flow/lib/eco.tcl`` now routes every net again whenever a master was swapped in its session, and
+a later round runs for that reason too (commit f05b5d0). The fifth round ran alone on r46's
+``6_eco.odb`` with 12 threads (``ECO_ROUND=5`` and the flow's own command line, 56 minutes), then the
+final stage with the port trim and the GDS (``make PHYSICAL_THREADS=12 build/ltm_top/final.gds`` with the
+upstream targets kept by ``-o``, 10 minutes). From the round's log::
+
+  views: 1 instances of ltm_grid took the master of build/ltm_grid/views/ltm_grid.lef (614 shapes differed)
+  6_eco: round 4 left 0 pins over their slew limit; 1 partition instances took their views' abstract in this session
+  6_eco: round 4 left a worst hold slack of -17.9 ps with scan_en and test_mode free
+  6_eco_5_before: worst slack 20.6 ps, total negative slack 0.0 ps
+  [INFO RSZ-0038] Inserted 33 buffers in 22 nets.
+  6_eco: 20 nets split and 33 made by the slew repair, timed on placement estimates
+  [INFO RSZ-0032] Inserted 24 hold buffers.
+  6_eco: 83 cells new, moved or resized, 150 nets to route again
+  6_eco: the full global route ended with no overflow
+
+The figures before the round were read on r46's wires, which no longer met the grid's moved pins. The full
+global route took 2 minutes, and the detailed route ended with no marker. The final stage read setup
++28.6 ps and hold +2.5 ps, and the port trim found no late port register.
+
+Own checks and hand-off
+=======================
+
+``scripts/own_checks_phys.sh --jobs 2 --source flow`` on the r47 databases (lane r45), 18 minutes beside
+the top's sign-off (``runs/excerpts/r47_own_checks_phys.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat figure
+     - r46
+     - r47
+   * - ``func`` SS setup / hold (ps)
+     - -26.6 / +3.0
+     - +0.3 / -16.5
+   * - ``func`` FF setup / hold (ps)
+     - +159.7 / +4.0
+     - +158.3 / +2.5
+   * - ``shift`` SS / FF hold (ps)
+     - -9.7 / -2.6 (+3.0 / +4.0 with the mended check)
+     - -16.5 / +2.5
+   * - ``shift`` constraint problems
+     - 11
+     - none (832 gate SE pins and 11 SE-held D pins left aside)
+   * - insertion / skew at SS (ps, limits 595 / 100)
+     - 696.0 / 325.1
+     - 691.4 / 330.4
+   * - insertion / skew at FF (ps)
+     - 440.7 / 190.2
+     - 432.5 / 186.9
+   * - hold buffers, block (limit 10%)
+     - 6.01%
+     - 6.05%
+   * - SLVT share of cells, block (limit 25%)
+     - 0.72%
+     - 0.72%
+   * - grid floorplan check
+     - FAIL (pin pitch)
+     - PASS
+
+Flat setup now passes at SS. Its worst path is lane 0's accumulator valid into the grid's ingress
+(+0.3 ps). The reset path from ``u_clk_reset/stage2`` into ``u_grid/u_filter/write_col[3]``, the worst of
+r46, reads +14.4 ps (a probe on the check's merged SPEF): the rebuilt grid's part of it arrives 30 ps
+earlier (1,307.0 against 1,337.4 ps) and its clock at the filter 10 ps later.
+
+Flat hold at SS now misses by 16.5 ps in both modes (total -182.4 ps), from the grid's gain write registers
+(``u_grid/u_filter/write_gains_n[61]`` and others) through the grid's output buffers into the top's
+``u_refill/u_write_data``. In r46 the same paths held +3.0 ps. The top's ECO times the grid by its view,
+whose single clock-to-output arc is the latest, so it saw the paths with room to spare and put no buffer
+on them. Read with the partitions' earliest arcs (commit 0a58c07, a probe of the top's final database on
+its partitions' views), the top's own timing finds -1.6 ps at ``u_refill/u_write_data/stored[61]`` at SS,
+and -0.2 ps at two more; the remaining 15 ps between that and flat timing was not traced. No ECO round has
+run with the min libraries.
+
+``make handoff`` from the r47 databases, then ``scripts/handoff_check.sh --jobs 2`` (15 minutes, beside the
+top's sign-off): the 12 model items fail as in r46, within 1.4 ps of r46's figures, and the three items that
+compare the partitions' views with the top's sign-off record failed only because that record was being
+written (``runs/excerpts/r47_handoff_check.txt``). The handed-over ``shift`` SDC reads -27.51 ps of hold at
+SS (r46: -27.09 ps).
+
+Top sign-off
+============
+
+``signoff run -j10 --record signoff/ltm_top.toml`` on the final database, with the lane's r45 and the
+grid's r47 views, beside the grid's sign-off, the own checks, the hand-off check and CI. The run's
+progress lines showed these checks passing: lock, size, placement, structure, design, equiv, grid, bench,
+crossings, coverage, parasitics, electrical, slack (36 of 36 items), corners, sdc, power, macros, gatesim,
+mutants, ir, routing, lvs and rtl; the worst hold was +2.5 ps at FF (an estimate, into a gain bank). About
+two hours in, while its DRC check ran, the machine was replaced, which stopped the run before it wrote a
+verdict or its report, and took the build folder with it. There is no verdict for the top in r47, and no
+figure of its sign-off beyond those lines; ``runs/signoff.csv`` has no row for it. The top's r47 database
+came from r44's placement and five ECO rounds, and cannot be built again by ``make``; the next run builds
+every level from a clean checkout instead.
+
+Not done
+========
+
+- No ECO round has run with the partitions' min libraries, which would take the flat hold miss at the
+  grid's gain write outputs into the top's repair; the remaining 15 ps between the top's own timing and flat
+  timing there was not traced.
+- The top's stages up to its detailed route are still r44's. A clean ``make`` builds it from its floorplan
+  on the final views and runs four rounds, which was not run.
+- The handed-over ``shift`` SDC keeps ``scan_en`` on the port, where OpenSTA times no register behind a
+  clock gate; the hand-off SDC writer was not changed.
+- No release: flat hold at SS and flat insertion and skew fail the project's own checks, and ``make
+  signoff`` from a clean checkout was not run.
