@@ -92,14 +92,27 @@ proc write_shifted_library {lines path name shifts} {
 # A partition's library stays as written. Its min library takes each output's earliest clock-to-output
 # arrival without derates, since the top's SDC derates the partitions' cells: with the single arc from the
 # latest arrival, the top's flow read hold at the grid's gain write outputs about 20 ps better than flat
-# timing did (r47).
+# timing did (r47). The earliest arrival is measured with no load on the outputs: write_timing_model builds
+# each output's arc from the arrival under the SDC's 10 fF and adds the top's load again through the
+# driver's table, which put the top's early arrivals about 10 ps late at SS (r45), the larger part of the
+# 15 ps by which the top's flow on the min libraries still read hold better than flat timing (r47).
 if {$level ne "ltm_top"} {
+  set_load 0 [all_outputs]
+  # OpenSTA keeps each net's reduced parasitics, port load and all, once made, so the parasitics are read
+  # again: without that, the new load changed no arrival (r48, on the grid's 6_grt database, 9.2 ps at SS
+  # at gain_wr_valid once they were).
+  if {$source eq "final"} {
+    read_spef $out/final.spef
+  } else {
+    estimate_parasitics -placement
+  }
+  set unloaded [port_figures $port_clocks]
   set early {}
   dict for {pin edges} $underated {
     dict for {edge figures} $edges {
-      if {[dict exists $figures max] && [dict exists $figures min]} {
+      if {[dict exists $figures max] && [dict exists $unloaded $pin $edge min]} {
         foreach type {rising_edge falling_edge} {
-          dict set early $pin $type $edge [expr {[dict get $figures min] - [dict get $figures max]}]
+          dict set early $pin $type $edge [expr {[dict get $unloaded $pin $edge min] - [dict get $figures max]}]
         }
       }
     }
