@@ -15,15 +15,15 @@ in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the des
 
 ## Targets and results
 
-Every level is signed off on its own final database: the lane (r45), the grid (r47) and the top (r47),
-each SIGNOFF PASS. The block as a whole is not signed off, and this is not a release: the project's own
+The lane (r45) and the grid (r47) are signed off on their own final databases, each SIGNOFF PASS; the
+top's r47 sign-off run was stopped before a verdict, and its r46 database passed. The block as a whole is not signed off, and this is not a release: the project's own
 flat checks of the block fail on hold at SS (the grid's gain write outputs into the top's refill
 registers) and on insertion and skew. Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941
 ps, on extracted parasitics of the routed databases unless said otherwise. The SRAM views are typical
 only, so every figure with a macro in its path is an estimate. The lane's figures come from its r45
 sign-off (flow at ad3f7ec), the grid's from its r47 sign-off (rebuilt from its floorplan, flow at
-f05b5d0), the top's from its r47 sign-off (a fifth ECO round on the new grid, flow at f05b5d0, the top's
-placement kept from r44, see `runs/r47_grid_pin_pitch.rst`), and the flat figures from
+f05b5d0), the top's from its r47 flow (a fifth ECO round on the new grid, flow at f05b5d0, the top's
+placement kept from r44, see `runs/r47_grid_pin_pitch.rst`) and its r46 sign-off, and the flat figures from
 `scripts/own_checks_phys.sh` on those databases (r47).
 
 | Target | Limit | Measured | Run |
@@ -57,9 +57,8 @@ Each level's verdict:
   typical-only views.
 - `ltm_lane`: **SIGNOFF PASS** in r45 (its r43 database with the final stage's port trim, flow at
   ad3f7ec, `runs/excerpts/r45_ltm_lane_signoff.txt`). All 29 checks pass.
-- `ltm_top`: no verdict in r47; **SIGNOFF PASS** in r46 on the grid's r43 database (a fifth ECO round on r46's database against the grid's r47 abstract,
-  which routed every net again, flow at f05b5d0, `runs/excerpts/r47_ltm_top_signoff.txt`, record
-  `runs/r47_grid_pin_pitch.rst`). The r47 sign-off run was stopped in its DRC check, before a verdict, when its machine was replaced; its progress lines had shown every other check passing, and its report went with the machine. Its stages up to its detailed route are r44's, placed on the
+- `ltm_top`: no verdict in r47; **SIGNOFF PASS** in r46 on the grid's r43 database (r47: a fifth ECO round on r46's database against the grid's r47
+  abstract, which routed every net again, flow at f05b5d0, record `runs/r47_grid_pin_pitch.rst`). The r47 sign-off run was stopped in its DRC check, before a verdict, when its machine was replaced; its progress lines had shown every other check passing, and its report went with the machine. Its stages up to its detailed route are r44's, placed on the
   partitions' placement views; a clean `make` builds it from its floorplan on the final views, which has
   not been run.
 
