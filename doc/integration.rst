@@ -22,6 +22,13 @@ with no slew, capacitance or fanout violation, and the top's sign-off run was
 stopped in its DRC check, before a verdict, when its machine was replaced (r46's top passed with SIGNOFF PASS).
 Sign-off times the top on the partitions' views.
 
+The r47 databases were lost with their machine. In r48 (``runs/r48_clean_make.rst``)
+``make signoff`` from a clean checkout at a3618d8 built the lane and the grid again from
+their RTL, and both passed sign-off with the figures given here for r45 and r47. The
+top of r48 is built from its floorplan on those partitions' final views, with min
+libraries that take each output's earliest arrival with no load on it; its flow was stopped in its first ECO round when its machine was replaced, so it has no sign-off and no flat figures.
+The figures below are r47's unless marked.
+
 The design is not signed off, because the project's own checks of r47 fail, and there
 is no release. These items are open:
 

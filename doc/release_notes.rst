@@ -8,6 +8,10 @@ verdict, when its machine was replaced; its r46 database passed. The project's o
 whole block still fail, and ``make signoff`` has not been run from a clean checkout at one commit, as
 a release needs. The block is therefore not signed off as a whole.
 
+In r48 (``runs/r48_clean_make.rst``) ``make signoff`` from a clean checkout at a3618d8 built the lane and
+the grid again from their RTL, and both passed sign-off (27 checks each, ``runs/excerpts/r48_ltm_lane_signoff.txt``
+and ``r48_ltm_grid_signoff.txt``) with the figures of r45 and r47 below. The top's r48 flow was stopped in its first ECO round when its machine was replaced, before its sign-off and the flat checks.
+
 Contents
 ========
 

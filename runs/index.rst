@@ -531,3 +531,33 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r47_grid_pin_pitch.rst``
+   * - r48
+     - ltm_lane
+     - ``make -j4 signoff`` in a clean clone at a3618d8, from synthesis (7 threads); sign-off SIGNOFF PASS, 27 checks, the figures of r45
+     - +27.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 7,510.5
+     - ``r48_clean_make.rst``
+   * - r48
+     - ltm_grid
+     - the same run (8 threads), the figures of r47 at every stage; sign-off SIGNOFF PASS, 27 checks
+     - +0.1
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 3,293.3
+     - ``r48_clean_make.rst``
+   * - r48
+     - ltm_top
+     - the same run (10 threads), from its floorplan on the partitions' final views, with min libraries that take the earliest arrivals with no output load; stopped in ECO round 1 (setup -12.1 ps and hold -4.1 ps before it, setup +12.3 ps after its setup repair) when the machine was replaced; no sign-off
+     - -12.1 (ECO round 1, before repair)
+     - 0
+     - -4.1 (ECO round 1, before repair)
+     - 0
+     - 0
+     - 
+     - ``r48_clean_make.rst``

@@ -15,16 +15,15 @@ in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the des
 
 ## Targets and results
 
-The lane (r45) and the grid (r47) are signed off on their own final databases, each SIGNOFF PASS; the
-top's r47 sign-off run was stopped before a verdict, and its r46 database passed. The block as a whole is not signed off, and this is not a release: the project's own
-flat checks of the block fail on hold at SS (the grid's gain write outputs into the top's refill
-registers) and on insertion and skew. Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941
-ps, on extracted parasitics of the routed databases unless said otherwise. The SRAM views are typical
-only, so every figure with a macro in its path is an estimate. The lane's figures come from its r45
-sign-off (flow at ad3f7ec), the grid's from its r47 sign-off (rebuilt from its floorplan, flow at
-f05b5d0), the top's from its r47 flow (a fifth ECO round on the new grid, flow at f05b5d0, the top's
-placement kept from r44, see `runs/r47_grid_pin_pitch.rst`) and its r46 sign-off, and the flat figures from
-`scripts/own_checks_phys.sh` on those databases (r47).
+The lane and the grid are signed off: `make -j4 signoff` from a clean checkout at a3618d8 (r48, record
+`runs/r48_clean_make.rst`) built both from their RTL and ended SIGNOFF PASS at each, with the figures of
+their r45 and r47 sign-offs. The top's r48 flow was stopped in its first ECO round when its machine was replaced, so the top has no sign-off from a clean checkout; its last SIGNOFF PASS is r46's, on a database that `make` cannot build again. The block as a whole is not signed off, and this is not a
+release. Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the
+routed databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in
+its path is an estimate. The lane's figures come from its r45 and r48 sign-offs, the grid's from its r47
+and r48 sign-offs, the top's from its r47 flow (r44's placement and five ECO rounds, see
+`runs/r47_grid_pin_pitch.rst`) and its r46 sign-off, and the flat figures from
+`scripts/own_checks_phys.sh` on the r47 databases, which were lost with their machine.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,16 +50,13 @@ placement kept from r44, see `runs/r47_grid_pin_pitch.rst`) and its r46 sign-off
 ## Status
 
 Each level's verdict:
-- `ltm_grid`: **SIGNOFF PASS** in r47 (rebuilt from its floorplan with its edge pins two tracks apart,
-  flow at f05b5d0, verdict lines in `runs/excerpts/r47_ltm_grid_signoff.txt`, figures in
-  `runs/signoff.csv`). All 28 checks pass; setup by 0.1 ps. The paths through its RAMs are estimates on
-  typical-only views.
-- `ltm_lane`: **SIGNOFF PASS** in r45 (its r43 database with the final stage's port trim, flow at
-  ad3f7ec, `runs/excerpts/r45_ltm_lane_signoff.txt`). All 29 checks pass.
-- `ltm_top`: no verdict in r47; **SIGNOFF PASS** in r46 on the grid's r43 database (r47: a fifth ECO round on r46's database against the grid's r47
-  abstract, which routed every net again, flow at f05b5d0, record `runs/r47_grid_pin_pitch.rst`). The r47 sign-off run was stopped in its DRC check, before a verdict, when its machine was replaced; its progress lines had shown every other check passing, and its report went with the machine. Its stages up to its detailed route are r44's, placed on the
-  partitions' placement views; a clean `make` builds it from its floorplan on the final views, which has
-  not been run.
+- `ltm_lane`: **SIGNOFF PASS** in r48, built by `make signoff` from a clean checkout at a3618d8
+  (`runs/excerpts/r48_ltm_lane_signoff.txt`; the figures its `--record` wrote were lost with the clone): 27 checks pass, setup +27.8
+  ps, hold +5.9 ps, IR drop 0.46%, port skew 43.0 ps, as in r45.
+- `ltm_grid`: **SIGNOFF PASS** in r48, in the same run (`runs/excerpts/r48_ltm_grid_signoff.txt`): 27
+  checks pass, setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%, as in r47. The paths through its RAMs
+  are estimates on typical-only views.
+- `ltm_top`: no verdict from a clean checkout: its r48 flow was stopped in its first ECO round when its machine was replaced (`runs/r48_clean_make.rst`). Its last SIGNOFF PASS is r46's (29 checks, `runs/excerpts/r46_ltm_top_signoff.txt`), on r44's placement and four ECO rounds; its r47 sign-off was stopped before a verdict.
 
 The project's own physical checks on the r47 databases (`scripts/own_checks_phys.sh --source flow`,
 `runs/excerpts/r47_own_checks_phys.txt`) fail on flat hold at SS, -16.5 ps in both modes from the grid's
@@ -74,7 +70,16 @@ with 15 failed: the 12 model items, and 3 items that compare the partitions' vie
 The 12 model items fail as on r46: the block's model equals the top timed on the partitions' views within
 0.4 ps, and the rest is those views' own error.
 
-Closed this round (record `runs/r47_grid_pin_pitch.rst`):
+Closed in r48 (record `runs/r48_clean_make.rst`):
+- `make signoff` runs each level's sign-off as soon as its GDS is built, with a thread count per level
+  (commit 08269f7), and from a clean checkout it builds the lane and the grid from their RTL to SIGNOFF
+  PASS, with the figures of their last sign-offs.
+- The partitions' min libraries take each output's earliest arrival with no load on it (commit a3618d8):
+  the SDC's 10 fF had been counted in each arc and the top's load added again, which made the top's
+  early arrivals about 10 ps late at SS, the larger part of the 15 ps by which the top's flow read hold
+  better than flat timing at the grid's gain write outputs in r47.
+
+Closed in r47 (record `runs/r47_grid_pin_pitch.rst`):
 - The grid's edge pins stand two tracks apart: its west RAM column is spaced for the eviction pins it
   takes (commit f05b5d0). The grid's floorplan check passes, and the grid is signed off on it.
 - Flat setup at SS passes (+0.3 ps, r46: -26.6 ps). On the reset path from the top's synchronizer into
@@ -86,11 +91,12 @@ Closed this round (record `runs/r47_grid_pin_pitch.rst`):
   corner (commit 0a58c07); sign-off still reads the first.
 
 Open:
-- Block: flat hold -16.5 ps at SS (the grid's gain write outputs into the top's refill write data; the
-  grid's rebuild made those outputs about 20 ps faster, and the top's ECO, which timed the grid's single
-  clock-to-output arc, saw no miss), flat insertion (691.4 ps) and skew (330.4 ps) at SS.
+- Block: flat hold -16.5 ps at SS in r47 (the grid's gain write outputs into the top's refill write data;
+  the grid's rebuild made those outputs about 20 ps faster, and the top's ECO, which timed the grid's
+  single clock-to-output arc, saw no miss). The r48 top is built on the mended min libraries; its flat
+  timing was not measured, since its flow was stopped in ECO round 1. Flat insertion (691.4 ps) and skew (330.4 ps) at SS (r47).
 - The partitions' Liberty views carry no derates in their setup and hold arcs, the SDC's output load
-  twice and ideal input transitions, and sign-off reads no min library for them. The top on them, and so
+  twice (their min libraries no longer, since r48) and ideal input transitions, and sign-off reads no min library for them. The top on them, and so
   the block's model, is optimistic against flat timing by up to 61.2 ps (scan inputs on `clk`, setup at
   SS); the chip must time the block flat. Derating their setup arcs was tried (r47) and not kept: the
   top's own budget reference then leaves the lanes' pixel inputs 12 ps short at SS.
@@ -99,8 +105,9 @@ Open:
   the SDC's budgets count from the mean of the ungated registers (448.5 ps, against 526.1 ps in func).
 - Release 1.0: `make signoff` from a clean checkout at one commit, with the misses above closed.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 3,254 s on 4 cores (`CI_CORES=4`, beside the top's sign-off) on a fresh clone of 0a58c07, with an empty HOME; later commits change only
-records, documents and pictures.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 2,839 s on 4 cores (`CI_CORES=4`, beside the partitions'
+flows of r48) on a fresh clone of a3618d8, with an empty HOME; later commits change only records,
+documents and pictures.
 The figures above come from the runs named in each row, with the flow at the commits given there.
 
 ## Building and testing
@@ -122,7 +129,7 @@ mutant equivalence proofs (`scripts/formal/prove_mutants.py`), and ends with a l
 | `make handoff-check` | reads every hand-off view back and times the block's model against flat timing |
 | `make LEVEL-eco` | on the extracted routes of every level, with the SDC read again on them: slew repair (on the partitions in two passes, the second on placement estimates), the nets it split or made timed on placement estimates, setup repair by threshold swaps and sizes (on the partitions also by buffering and load splitting), hold buffers at a 10 ps margin (at the top whenever a path is inside it, and the nets that the slew repair made repaired again), every net routed again, and up to two more rounds (three at the top), each in its own session, while slew misses (at the top, or hold misses) remain; at the top the partitions' masters follow their views' LEF, and a round in which one changed routes every net again |
 | `make LEVEL-check-floorplan` | holds the placed level to its floorplan and scan targets |
-| `make signoff` | every level to GDS, `signoff run` at every level, then the project's own checks |
+| `make -j4 signoff` | every level to GDS and its hand-off views, each level's `signoff run` as soon as its GDS is built (the top's after the partitions'; `SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`), each run's exit status in `build/signoff_status`, then the project's own checks; `THREADS_LEVEL` gives a level its own thread count (r48 used 7, 8 and 10) |
 | `scripts/own_checks_sim.sh` | refill latency, four-state reset and scan shift simulations |
 | `scripts/own_checks_phys.sh` | flat timing across the levels, insertion and skew, hold buffers, SLVT share |
 | `python3 scripts/formal/prove_mutants.py` | equivalence proofs of mutant survivors against the RTL |
