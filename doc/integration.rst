@@ -27,7 +27,10 @@ The r47 databases were lost with their machine. In r48 (``runs/r48_clean_make.rs
 their RTL, and both passed sign-off with the figures given here for r45 and r47. The
 top of r48 is built from its floorplan on those partitions' final views, with min
 libraries that take each output's earliest arrival with no load on it; its flow was stopped in its first ECO round when its machine was replaced, so it has no sign-off and no flat figures.
-The figures below are r47's unless marked.
+In r49 (``runs/r49_clean_make.rst``) the same command at 5fa5e9a, whose flow is a3618d8's,
+gave the same partitions again, SIGNOFF PASS at each with the lock compared and under
+``signoff run --release``; the top's flow ended its final stage at +7.6 ps of setup and +4.4 ps of
+hold, and its sign-off had not ended when this was written. The figures below are r47's unless marked.
 
 The design is not signed off, because the project's own checks of r47 fail, and there
 is no release. These items are open:

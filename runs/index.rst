@@ -561,3 +561,33 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r48_clean_make.rst``
+   * - r49
+     - ltm_lane
+     - ``make -j4 signoff`` again in a clean clone at 5fa5e9a (flow of a3618d8), lock compared, 7 threads: r48's figures at every stage; sign-off SIGNOFF PASS, 28 checks; ``--release`` SIGNOFF PASS, 29 checks
+     - +27.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 7,510.5
+     - ``r49_clean_make.rst``
+   * - r49
+     - ltm_grid
+     - the same run (8 threads), r48's figures at every stage; sign-off SIGNOFF PASS, 28 checks; ``--release`` SIGNOFF PASS, 29 checks
+     - +0.1
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 3,293.3
+     - ``r49_clean_make.rst``
+   * - r49
+     - ltm_top
+     - the same run (12 threads), from its floorplan on the partitions' final views: four ECO rounds from -12.1 / -4.1, -4.4 / -1.3, +22.1 / -3.0 and +18.7 / +1.9 ps; final stage +7.6 / +4.4 ps; sign-off not ended when recorded
+     - +7.6 (flow)
+     - 0
+     - +4.4 (flow)
+     - 0
+     - 0
+     - 
+     - ``r49_clean_make.rst``

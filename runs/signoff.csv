@@ -22,9 +22,9 @@ ltm_lane,core_area_um2,24890.4
 ltm_lane,die_area_um2,25076.7
 ltm_lane,excepted_endpoints,0
 ltm_lane,exceptions,4
-ltm_lane,hold_slack_ns,0.0067
+ltm_lane,hold_slack_ns,0.005885
 ltm_lane,period_ns,0.941
-ltm_lane,power_mw,30.2381
+ltm_lane,power_mw,30.2487
 ltm_lane,setup_slack_ns,0.027774
 ltm_lane,synth_cells,42885
 ltm_lane,timed_endpoints,32118

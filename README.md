@@ -15,9 +15,10 @@ in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the des
 
 ## Targets and results
 
-The lane and the grid are signed off: `make -j4 signoff` from a clean checkout at a3618d8 (r48, record
-`runs/r48_clean_make.rst`) built both from their RTL and ended SIGNOFF PASS at each, with the figures of
-their r45 and r47 sign-offs. The top's r48 flow was stopped in its first ECO round when its machine was replaced, so the top has no sign-off from a clean checkout; its last SIGNOFF PASS is r46's, on a database that `make` cannot build again. The block as a whole is not signed off, and this is not a
+The lane and the grid are signed off: `make -j4 signoff` from a clean checkout built both from their
+RTL to SIGNOFF PASS twice, at a3618d8 (r48, record `runs/r48_clean_make.rst`) and at 5fa5e9a, whose
+flow is a3618d8's, with the lock compared (r49, record `runs/r49_clean_make.rst`); `signoff run
+--release` passes at both on r49's build. The top's r49 flow, from its floorplan on those partitions' views, ended its final stage at +7.6 ps of setup and +4.4 ps of hold; its sign-off had not ended when this was written, so the top has no verdict from a clean checkout, and its last SIGNOFF PASS is r46's, on a database that `make` cannot build again. The block as a whole is not signed off, and this is not a
 release. Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the
 routed databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in
 its path is an estimate. The lane's figures come from its r45 and r48 sign-offs, the grid's from its r47
@@ -50,13 +51,15 @@ and r48 sign-offs, the top's from its r47 flow (r44's placement and five ECO rou
 ## Status
 
 Each level's verdict:
-- `ltm_lane`: **SIGNOFF PASS** in r48, built by `make signoff` from a clean checkout at a3618d8
-  (`runs/excerpts/r48_ltm_lane_signoff.txt`; the figures its `--record` wrote were lost with the clone): 27 checks pass, setup +27.8
-  ps, hold +5.9 ps, IR drop 0.46%, port skew 43.0 ps, as in r45.
-- `ltm_grid`: **SIGNOFF PASS** in r48, in the same run (`runs/excerpts/r48_ltm_grid_signoff.txt`): 27
-  checks pass, setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%, as in r47. The paths through its RAMs
-  are estimates on typical-only views.
-- `ltm_top`: no verdict from a clean checkout: its r48 flow was stopped in its first ECO round when its machine was replaced (`runs/r48_clean_make.rst`). Its last SIGNOFF PASS is r46's (29 checks, `runs/excerpts/r46_ltm_top_signoff.txt`), on r44's placement and four ECO rounds; its r47 sign-off was stopped before a verdict.
+- `ltm_lane`: **SIGNOFF PASS** in r49, built by `make signoff` from a clean checkout
+  (`runs/excerpts/r49_ltm_lane_signoff.txt`, figures in `runs/signoff.csv`): 28 checks pass, setup +27.8
+  ps, hold +5.9 ps, IR drop 0.46%, port skew 43.0 ps, as in r45 and r48. Under `--release`: SIGNOFF PASS,
+  29 checks (`runs/excerpts/r49_ltm_lane_release.txt`).
+- `ltm_grid`: **SIGNOFF PASS** in r49, in the same run (`runs/excerpts/r49_ltm_grid_signoff.txt`): 28
+  checks pass, setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%, as in r47 and r48. Under `--release`:
+  SIGNOFF PASS, 29 checks (`runs/excerpts/r49_ltm_grid_release.txt`). The paths through its RAMs are
+  estimates on typical-only views.
+- `ltm_top`: no verdict from a clean checkout. Its r48 flow was stopped in its first ECO round when its machine was replaced (`runs/r48_clean_make.rst`); its r49 flow ended its final stage at +7.6 ps setup and +4.4 ps hold, and its sign-off had not ended when this was written (`runs/r49_clean_make.rst`). Its last SIGNOFF PASS is r46's (29 checks, `runs/excerpts/r46_ltm_top_signoff.txt`), on r44's placement and four ECO rounds; its r47 sign-off was stopped before a verdict.
 
 The project's own physical checks on the r47 databases (`scripts/own_checks_phys.sh --source flow`,
 `runs/excerpts/r47_own_checks_phys.txt`) fail on flat hold at SS, -16.5 ps in both modes from the grid's
