@@ -30,7 +30,9 @@ libraries that take each output's earliest arrival with no load on it; its flow 
 In r49 (``runs/r49_clean_make.rst``) the same command at 5fa5e9a, whose flow is a3618d8's,
 gave the same partitions again, SIGNOFF PASS at each with the lock compared and under
 ``signoff run --release``; the top's flow ended its final stage at +7.6 ps of setup and +4.4 ps of
-hold, and its sign-off had not ended when this was written. The figures below are r47's unless marked.
+hold, and its sign-off, which meets setup and hold at every corner, fails on two data pins over the
+slew limit and on clock slew at TT; flat timing of the block misses setup by 30.7 ps and hold by 8.8 ps
+at SS, and the flat insertion and skew at SS are 683.9 and 314.4 ps. The figures below are r47's unless marked.
 
 The design is not signed off, because the project's own checks of r47 fail, and there
 is no release. These items are open:

@@ -13,8 +13,10 @@ the grid again from their RTL, and both passed sign-off (27 checks each, ``runs/
 and ``r48_ltm_grid_signoff.txt``) with the figures of r45 and r47 below. The top's r48 flow was stopped in its first ECO round when its machine was replaced, before its sign-off and the flat checks.
 In r49 (``runs/r49_clean_make.rst``) the same command at 5fa5e9a, whose flow is a3618d8's, gave both
 partitions SIGNOFF PASS again (28 checks each, the lock compared) and SIGNOFF PASS under ``--release``
-(29 checks each); the top's flow ended its final stage at +7.6 ps of setup and +4.4 ps of hold, and its
-sign-off had not ended when this was written.
+(29 checks each); the top's flow ended its final stage at +7.6 ps of setup and +4.4 ps of
+hold, and its sign-off, which meets setup and hold at every corner, fails on two data pins over the
+slew limit and on clock slew at TT; flat timing of the block misses setup by 30.7 ps and hold by 8.8 ps
+at SS, and the flat insertion and skew at SS are 683.9 and 314.4 ps.
 
 Contents
 ========

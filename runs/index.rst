@@ -583,10 +583,10 @@ placed standard-cell and macro area up to r12.
      - ``r49_clean_make.rst``
    * - r49
      - ltm_top
-     - the same run (12 threads), from its floorplan on the partitions' final views: four ECO rounds from -12.1 / -4.1, -4.4 / -1.3, +22.1 / -3.0 and +18.7 / +1.9 ps; final stage +7.6 / +4.4 ps; sign-off not ended when recorded
-     - +7.6 (flow)
+     - the same run (12 threads), from its floorplan on the partitions' final views: four ECO rounds from -12.1 / -4.1, -4.4 / -1.3, +22.1 / -3.0 and +18.7 / +1.9 ps; final stage +7.6 / +4.4 ps; sign-off setup +7.6 ps, hold +4.4 ps at FF, fails on 2 data slew pins and clock slew at TT; flat setup -30.7 ps, hold -8.8 ps at SS, insertion 683.9 ps, skew 314.4 ps
+     - +7.6
      - 0
-     - +4.4 (flow)
+     - +4.4
      - 0
      - 0
      - 

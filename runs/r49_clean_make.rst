@@ -115,5 +115,71 @@ The top's flow, with 12 threads, from its floorplan on the partitions' final vie
 
 The four ECO rounds took from 15:22 to 17:18 (45, 24, 24 and 25 minutes). The top's GDS was written at
 17:20 and its views at 17:21, and its sign-off (``signoff run -j 6 --record``) started at 17:22.
-INTERIM: the top's sign-off, the hand-off and the project's own checks had not ended when this record
-was written; their results are not here.
+Sign-off of the top
+-------------------
+
+``signoff run -j 6 --record`` from 17:22. Every check but ``drc`` had ended when this record was
+written; two had failed, so the verdict is SIGNOFF FAIL whatever ``drc`` gives. ``drc`` had judged 194 of
+its 411 windows at 18:07.
+
+Two checks fail (``runs/excerpts/r49_ltm_top_signoff.txt``):
+
+- ``electrical``: two data pins over the 320 ps slew limit. ``output441/A``, the output buffer of
+  ``scan_out[21]``, has 339.0 ps at SS: its input net comes from ``wire9443``, a BUFx2 that the slew
+  repair placed 46 x 117 um away. ``wire3395/A`` has 326.1 ps at SS (322.6 at TT, 322.4 at FF) at the end
+  of a 143 um vertical wire from ``wire3396``, a BUFx16f. The ECO's fourth round began with two pins over
+  their limit (its log: "round 3 left 2 pins over their slew limit", pins not named), and sign-off finds
+  two: a driver too small for its wire in the first case, a wire too long for one stage in the second.
+- ``clocks``: clock slew at TT 63.95 ps against 60 ps, on 7 of 6,889 clock pins, the worst at
+  ``u_config/g_point[39].u_entry/stored[18]``. The top's flow has no check of clock slew at TT.
+
+Setup and hold pass at every corner in both modes (``slack``, 36 items), as do IR drop, LVS, routing,
+the benches and gate-level simulation.
+
+Flat checks
+-----------
+
+``scripts/own_checks_phys.sh --jobs 3 --source flow`` ran by hand on the flow's final netlists and SPEF
+once the top's final stage had ended, beside its sign-off (``runs/excerpts/r49_own_checks_phys.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+   * - func, SS
+     - -30.7 / -63.1
+     - -8.8 / -10.9
+   * - func, FF
+     - +160.1 / 0
+     - +4.4 / 0
+   * - shift, SS
+     - +3,965.6 / 0
+     - -8.8 / -10.9
+   * - shift, FF
+     - +4,311.4 / 0
+     - +4.4 / 0
+
+- Setup at SS: -30.7 ps from the top's reset synchronizer ``u_clk_reset/stage2`` through
+  ``u_refill/_3542_`` (AND2x4) into the grid's ``u_filter/write_col[3]``. The net from that AND into
+  the grid's input buffer ``u_grid/input476`` has 226.9 ps of slew and 73.3 ps of wire. The grid's
+  Liberty view, by which the top's flow and sign-off time this input, assumes an ideal transition at
+  the pin, so neither saw the miss. This is the class of r46's -26.6 ps on the same path, which the
+  grid's rebuild in r47 had turned to +0.3 ps on r44's top placement. The top placed anew from its
+  floorplan puts the AND farther from the grid's pin.
+- Hold at SS: -8.8 ps from ``scan_in[4]`` into ``u_status/u_status_ack_sync/sync_out`` (SI pin). The
+  port reaches the flop through 35 ps of wire and no buffer. The flat check counts the port's minimum
+  delay from its budget reference at 459.0 ps, and the flop's clock arrives at 565.1 ps. This is the
+  path of r46's -8.4 ps at ``scan_in[4]``.
+- Insertion and skew: 683.9 and 314.4 ps at SS, 415.9 and 172.9 ps at FF, against 595 and 100 ps
+  (r47: 691.4 and 330.4 ps at SS).
+- Hold buffers 6.02% of the block's cell area, SLVT 0.73% of its cells, and the floorplan check of every
+  level: pass.
+
+Not run
+-------
+
+The hand-off (``make handoff``) and its check, and the run's own call of the project's checks after
+the sign-off runs, had not ended when this record was written; the flat figures above come from the
+call by hand on the same build.

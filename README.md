@@ -7,7 +7,7 @@ built in ASAP7 from three levels: the stripe lane `ltm_lane` (hardened once, pla
 partition `ltm_grid` and the top `ltm_top` with the gain banks, the refill crossbar and the APB registers.
 `LUMA_BINS` is 12, so the block holds 36 SRAM macros.
 
-![Block after detailed routing, the ECO stage and the final stage (r47)](runs/pictures/ltm_top_final.png)
+![Block after detailed routing, the ECO stage and the final stage (r49, from a clean checkout)](runs/pictures/ltm_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, integration notes
 in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the design review in
@@ -18,32 +18,33 @@ in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the des
 The lane and the grid are signed off: `make -j4 signoff` from a clean checkout built both from their
 RTL to SIGNOFF PASS twice, at a3618d8 (r48, record `runs/r48_clean_make.rst`) and at 5fa5e9a, whose
 flow is a3618d8's, with the lock compared (r49, record `runs/r49_clean_make.rst`); `signoff run
---release` passes at both on r49's build. The top's r49 flow, from its floorplan on those partitions' views, ended its final stage at +7.6 ps of setup and +4.4 ps of hold; its sign-off had not ended when this was written, so the top has no verdict from a clean checkout, and its last SIGNOFF PASS is r46's, on a database that `make` cannot build again. The block as a whole is not signed off, and this is not a
+--release` passes at both on r49's build. The top's r49 flow, from its floorplan on those partitions' views, met setup and hold
+in sign-off at every corner (+7.6 ps setup at SS, +4.4 ps hold at FF), but its sign-off fails on two
+data pins over the slew limit and on clock slew at TT (`runs/r49_clean_make.rst`), and flat timing of the
+block misses setup by 30.7 ps and hold by 8.8 ps at SS. The block as a whole is not signed off, and this is not a
 release. Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the
 routed databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in
-its path is an estimate. The lane's figures come from its r45 and r48 sign-offs, the grid's from its r47
-and r48 sign-offs, the top's from its r47 flow (r44's placement and five ECO rounds, see
-`runs/r47_grid_pin_pitch.rst`) and its r46 sign-off, and the flat figures from
-`scripts/own_checks_phys.sh` on the r47 databases, which were lost with their machine.
+its path is an estimate. Every level's figures come from r49, one `make signoff` from a clean checkout (the flat figures from
+`scripts/own_checks_phys.sh --source flow` on its build), unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +0.1 ps (r43: +4.7 ps); lane +27.8 ps; top +28.6 ps in its flow's final stage (r47; r46 sign-off: +20.6 ps, every port budget met); flat +0.3 ps, from lane 0's evictions into the grid (r46: -26.6 ps, from the top's reset synchronizer into the grid's filter) | r45, r47 |
-| Hold, every corner and mode | no miss | grid +3.1 ps; lane +5.9 ps at SS, +11.2 ps at TT, +6.7 ps at FF; top +2.5 ps at FF in its flow's final stage (r47; r46 sign-off: +4.0 ps); flat **-16.5 ps at SS** in both modes, from the grid's `write_gains_n` outputs into the top's `u_refill/u_write_data` (r46: +3.0 ps), +2.5 ps at FF; on r46 the shift mode's -9.7 ps came from budgets counted without the registers behind the clock gates, and read with the mended check it is +3.0 ps | r45, r47 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level; shift setup passes at the top (3,990.5 ps of slack at SS, flat) | r45, r47 |
+| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +27.8 ps; top +7.6 ps in sign-off, every port budget met; flat **-30.7 ps**, from the top's reset synchronizer through `u_refill` into the grid's filter, where the grid's view assumes an ideal input transition (r47 on r44's top placement: +0.3 ps) | r49 |
+| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +5.9 ps at SS, +11.2 ps at TT, +6.7 ps at FF; top +4.4 ps at FF in sign-off; flat **-8.8 ps at SS** in both modes, from `scan_in[4]` and `scan_in[2]` into `u_status/u_status_ack_sync` (2 endpoints, TNS -10.9 ps), +4.4 ps at FF; the grid's gain write outputs into the top's refill, -16.5 ps in r47, no longer miss | r49 |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level; shift setup passes (3,965.6 ps of slack at SS, flat) | r49 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
-| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | lane pins 148.9 to 191.8 ps, grid pin 244.6 to 295.3 ps in flat timing at SS (early and late); lane registers 333.5 ps after their pin at SS (mean; plan 290 ps); lane port skew 43.00 ps at SS and top port skew 20.8 ps at SS (r46), within 47.05 ps | r45, r47 |
-| Insertion delay, skew (flat) | at most 595 ps, 100 ps | **691.4 ps and 330.4 ps** at SS, 432.5 ps and 186.9 ps at FF (r46: 696.0 / 325.1 and 440.7 / 190.2 ps) | r47 |
-| Hold buffers | under 10% of cell area | lane 6.69%, grid 2.59%, top 4.87%, block 6.05% | r47 |
-| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner | r47 |
+| Clock to partition pins, inside partitions | at most 225 ps, 290 ps | lane pins 148.9 to 191.8 ps, grid pin 244.6 to 295.3 ps in flat timing at SS (early and late); lane registers 333.5 ps after their pin at SS (mean; plan 290 ps); lane port skew 43.00 ps and grid 17.0 ps at SS (r49), top port skew 20.8 ps at SS (r46), within 47.05 ps | r45, r47, r49 |
+| Insertion delay, skew (flat) | at most 595 ps, 100 ps | **683.9 ps and 314.4 ps** at SS, 415.9 ps and 172.9 ps at FF (r47: 691.4 / 330.4 and 432.5 / 186.9 ps) | r49 |
+| Hold buffers | under 10% of cell area | lane 6.69%, grid 2.59%, top 4.68%, block 6.02% | r49 |
+| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner | r49 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.1% (its frozen outline), grid 52.8% at floorplan; 11.88 um channels; every partition edge pin two tracks (0.096 um) or more from the next | r47 own checks, `doc/plan.rst` |
-| SLVT share | at most 25% | lane 0.29%, grid 1.41%, top 2.44%, block 0.72% of cells | r47 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at every level | r45, r47 |
-| Static IR drop | 2.5% top, 0.5% each partition | top 1.91% (VDD) and 1.92% (VSS) in r46, fed from the bump array; grid 0.24% (VDD) and 0.23% (VSS); lane 0.46% (VDD) and 0.24% (VSS) | r47, r45 |
+| SLVT share | at most 25% | lane 0.29%, grid 1.41%, top 2.49%, block 0.73% of cells | r49 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at the lane and the grid (r49) and LVS at the top (r49), whose DRC last passed in r46 | r46, r49 |
+| Static IR drop | 2.5% top, 0.5% each partition | top 1.91% (VDD), fed from the bump array; grid 0.24%; lane 0.46% | r49 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines | r45, r47 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,022, grid 18,483, top 32,918 | synthesis |
 | Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
@@ -59,19 +60,35 @@ Each level's verdict:
   checks pass, setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%, as in r47 and r48. Under `--release`:
   SIGNOFF PASS, 29 checks (`runs/excerpts/r49_ltm_grid_release.txt`). The paths through its RAMs are
   estimates on typical-only views.
-- `ltm_top`: no verdict from a clean checkout. Its r48 flow was stopped in its first ECO round when its machine was replaced (`runs/r48_clean_make.rst`); its r49 flow ended its final stage at +7.6 ps setup and +4.4 ps hold, and its sign-off had not ended when this was written (`runs/r49_clean_make.rst`). Its last SIGNOFF PASS is r46's (29 checks, `runs/excerpts/r46_ltm_top_signoff.txt`), on r44's placement and four ECO rounds; its r47 sign-off was stopped before a verdict.
+- `ltm_top`: **not signed off**. Its r49 sign-off (`runs/excerpts/r49_ltm_top_signoff.txt`) fails two checks, `electrical` and `clocks`, so its verdict is SIGNOFF FAIL; its `drc` check had not ended when this was written.
+  Setup and hold pass at every corner in both modes, and IR drop (1.91%), LVS, routing, the benches and
+  gate-level simulation pass. `electrical` fails on two data pins over the 320 ps slew limit
+  (`output441/A`, the `scan_out[21]` output buffer, 339.0 ps at SS, fed by a BUFx2 repair buffer 46 x
+  117 um away; `wire3395/A`, 326.1 ps at SS, at the end of a 143 um wire from a BUFx16f); the ECO's
+  fourth round began with two pins over their limit and ended with no slew repair of its own; `clocks` fails on clock slew at TT, 63.95 ps against 60 ps on 7 of 6,889
+  clock pins (worst `u_config/g_point[39].u_entry/stored[18]`). Its last SIGNOFF PASS is r46's, on r44's
+  placement, which `make` cannot build again.
 
-The project's own physical checks on the r47 databases (`scripts/own_checks_phys.sh --source flow`,
-`runs/excerpts/r47_own_checks_phys.txt`) fail on flat hold at SS, -16.5 ps in both modes from the grid's
-`write_gains_n` outputs into the top's `u_refill/u_write_data` (TNS -182.4 ps), and on flat insertion
-691.4 ps and skew 330.4 ps at SS against 595 and 100 ps. Flat setup passes at both corners (+0.3 ps at
-SS), flat hold passes at FF (+2.5 ps), and the shift mode's constraint check is clean. The floorplan
-checks of all three levels, the hold-buffer share and the SLVT share pass.
+The project's own physical checks on r49's build (`scripts/own_checks_phys.sh --source flow`,
+`runs/excerpts/r49_own_checks_phys.txt`) fail on flat timing at SS: setup -30.7 ps (TNS -63.1 ps) from
+the top's reset synchronizer through `u_refill` into the grid's `u_filter`, on a net that reaches the
+grid's pin with 226.9 ps of slew where the grid's view assumes an ideal transition; hold -8.8 ps in both
+modes from `scan_in[4]` and `scan_in[2]` into `u_status/u_status_ack_sync`; and flat insertion 683.9 ps
+and skew 314.4 ps at SS against 595 and 100 ps. Flat timing at FF passes (+160.1 / +4.4 ps) apart from
+its skew (172.9 ps). The floorplan checks of all three levels, the hold-buffer share and the SLVT share
+pass.
 
-The hand-off check on r47 (`scripts/handoff_check.sh`, `runs/excerpts/r47_handoff_check.txt`) ends
+The hand-off check was last run on r47 (`scripts/handoff_check.sh`, `runs/excerpts/r47_handoff_check.txt`) ends
 with 15 failed: the 12 model items, and 3 items that compare the partitions' views with the top's sign-off record, which that run never wrote. Every view reads back in the tool that takes it, and the SDCs give the project SDC's slack.
 The 12 model items fail as on r46: the block's model equals the top timed on the partitions' views within
 0.4 ps, and the rest is those views' own error.
+
+Closed in r49 (record `runs/r49_clean_make.rst`):
+- One `make signoff` from a clean checkout builds every level from its RTL, the top from its floorplan on
+  the partitions' final views, in 5 hours on this machine. The lane and the grid end SIGNOFF PASS (28
+  checks each, the lock compared) and SIGNOFF PASS under `signoff run --release` (29 checks each).
+- Flat hold at the grid's gain write outputs (-16.5 ps at SS in r47) no longer misses: the top is now
+  built on the min libraries of a3618d8.
 
 Closed in r48 (record `runs/r48_clean_make.rst`):
 - `make signoff` runs each level's sign-off as soon as its GDS is built, with a thread count per level
@@ -94,10 +111,12 @@ Closed in r47 (record `runs/r47_grid_pin_pitch.rst`):
   corner (commit 0a58c07); sign-off still reads the first.
 
 Open:
-- Block: flat hold -16.5 ps at SS in r47 (the grid's gain write outputs into the top's refill write data;
-  the grid's rebuild made those outputs about 20 ps faster, and the top's ECO, which timed the grid's
-  single clock-to-output arc, saw no miss). The r48 top is built on the mended min libraries; its flat
-  timing was not measured, since its flow was stopped in ECO round 1. Flat insertion (691.4 ps) and skew (330.4 ps) at SS (r47).
+- The top's sign-off (r49): two data pins over the slew limit and clock slew at TT (above). The ECO's
+  slew repair leaves a small repair buffer on a long wire and a single stage on a 143 um wire; the top's
+  flow does not check clock slew at TT.
+- Flat setup -30.7 ps and flat hold -8.8 ps at SS (r49), and flat insertion (683.9 ps) and skew (314.4
+  ps) at SS. The setup miss is the views' ideal input transition below; the hold miss is the scan inputs'
+  budget reference against the late clock of `u_status`'s synchronizer.
 - The partitions' Liberty views carry no derates in their setup and hold arcs, the SDC's output load
   twice (their min libraries no longer, since r48) and ideal input transitions, and sign-off reads no min library for them. The top on them, and so
   the block's model, is optimistic against flat timing by up to 61.2 ps (scan inputs on `clk`, setup at
