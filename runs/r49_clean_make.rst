@@ -118,9 +118,8 @@ The four ECO rounds took from 15:22 to 17:18 (45, 24, 24 and 25 minutes). The to
 Sign-off of the top
 -------------------
 
-``signoff run -j 6 --record`` from 17:22. Every check but ``drc`` had ended when this record was
-written; two had failed, so the verdict is SIGNOFF FAIL whatever ``drc`` gives. ``drc`` had judged 194 of
-its 411 windows at 18:07.
+``signoff run -j 6 --record`` from 17:22 to 18:30 (DRC 69 minutes of it, over 411 windows):
+**SIGNOFF FAIL ltm_top (not signed off): 27 passed; failed: clocks, electrical**.
 
 Two checks fail (``runs/excerpts/r49_ltm_top_signoff.txt``):
 

@@ -43,7 +43,7 @@ its path is an estimate. Every level's figures come from r49, one `make signoff`
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner | r49 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.1% (its frozen outline), grid 52.8% at floorplan; 11.88 um channels; every partition edge pin two tracks (0.096 um) or more from the next | r47 own checks, `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.29%, grid 1.41%, top 2.49%, block 0.73% of cells | r49 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at the lane and the grid (r49) and LVS at the top (r49), whose DRC last passed in r46 | r46, r49 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at every level | r49 |
 | Static IR drop | 2.5% top, 0.5% each partition | top 1.91% (VDD), fed from the bump array; grid 0.24%; lane 0.46% | r49 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines | r45, r47 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,022, grid 18,483, top 32,918 | synthesis |
@@ -60,7 +60,7 @@ Each level's verdict:
   checks pass, setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%, as in r47 and r48. Under `--release`:
   SIGNOFF PASS, 29 checks (`runs/excerpts/r49_ltm_grid_release.txt`). The paths through its RAMs are
   estimates on typical-only views.
-- `ltm_top`: **not signed off**. Its r49 sign-off (`runs/excerpts/r49_ltm_top_signoff.txt`) fails two checks, `electrical` and `clocks`, so its verdict is SIGNOFF FAIL; its `drc` check had not ended when this was written.
+- `ltm_top`: **not signed off**. Its r49 sign-off (`runs/excerpts/r49_ltm_top_signoff.txt`) fails two checks, `electrical` and `clocks`, and ends **SIGNOFF FAIL ltm_top** (27 checks pass, DRC among them).
   Setup and hold pass at every corner in both modes, and IR drop (1.91%), LVS, routing, the benches and
   gate-level simulation pass. `electrical` fails on two data pins over the 320 ps slew limit
   (`output441/A`, the `scan_out[21]` output buffer, 339.0 ps at SS, fed by a BUFx2 repair buffer 46 x
