@@ -68,16 +68,20 @@ module ltm_lane
 );
 
   // RESET
-  // The reset is registered at the pin, so the top's reset net ends on one flop and its fanout stays
-  // inside the partition. Test mode takes the pin directly, as the top's synchronizers do.
+  // The reset is registered at the pin, so the top's reset net ends on a few flops and its fanout stays
+  // inside the partition. Test mode takes the pin directly, as the top's synchronizers do. The pixel ports'
+  // ready and valid flops also take the pin itself, so that they fall one edge before the lane is reset and
+  // no pixel is transferred on the edge that resets the logic behind it.
   logic rst_pin_q_n;
   logic local_rst_n;
+  logic port_rst_n;
 
   always_ff @(posedge clk) begin
     rst_pin_q_n <= rst_n;
   end
 
   assign local_rst_n = test_mode ? rst_n : rst_pin_q_n;
+  assign port_rst_n = rst_n;
 
   // SCAN
   // Chains are stitched after placement, so the outputs are tied off here.
@@ -174,6 +178,7 @@ module ltm_lane
   ltm_lane_input u_input (
     .clk             (clk),
     .rst_n           (local_rst_n),
+    .port_rst_n      (port_rst_n),
     .pix_in_valid    (pix_in_valid),
     .pix_in_ready    (pix_in_ready),
     .pix_in_data     (pix_in_data),
@@ -469,6 +474,7 @@ module ltm_lane
     .clk            (clk),
     .clk_pipe       (clk_pipe),
     .rst_n          (local_rst_n),
+    .port_rst_n     (port_rst_n),
     .blend          (blend),
     .blend_comp     (blend_comp),
     .b8_global_gain (b8_global_gain),

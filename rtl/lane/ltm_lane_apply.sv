@@ -5,6 +5,7 @@ module ltm_lane_apply
   input  logic                  clk,
   input  logic                  clk_pipe,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,     // one edge ahead of rst_n
 
   input  logic [8:0]            blend,
   input  logic [8:0]            blend_comp,
@@ -115,13 +116,20 @@ module ltm_lane_apply
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pix_out_valid <= 1'b0;
       spare_valid <= 1'b0;
       advance <= 1'b0;
     end else begin
-      pix_out_valid <= out_valid_next;
       spare_valid <= spare_valid_next;
       advance <= ~spare_valid_next;
+    end
+  end
+
+  // Valid falls one edge before the lane takes its reset, so that no pixel is given on that edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      pix_out_valid <= 1'b0;
+    end else begin
+      pix_out_valid <= out_valid_next;
     end
   end
 

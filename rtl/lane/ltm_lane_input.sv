@@ -4,6 +4,7 @@ module ltm_lane_input
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,     // one edge ahead of rst_n
 
   // PIXEL INPUT
   input  logic                  pix_in_valid,
@@ -125,10 +126,17 @@ module ltm_lane_input
     if (!rst_n) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
-      pix_in_ready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
+    end
+  end
+
+  // Ready falls one edge before the lane takes its reset, so that no pixel is taken on that edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      pix_in_ready <= 1'b0;
+    end else begin
       pix_in_ready <= ready_next;
     end
   end
@@ -164,6 +172,9 @@ module ltm_lane_input
   logic                  drop_line_next;
   logic                  skip_sof;
   logic                  skip_sof_next;
+  logic                  skipping;       // dropping the frame of a skipped sof
+  logic                  skipping_next;
+  logic                  arm;
   logic                  frame_complete;
   logic                  frame_complete_next;
   logic [PIXEL_BITS-1:0] last_rgb;
@@ -178,6 +189,10 @@ module ltm_lane_input
   assign line_end = (x == width_last);
   assign sof_ends_frame = head_valid & head_sof & ~first;
 
+  // A discard arms every lane that holds no sof, except one that is still dropping the frame whose sof it
+  // skipped after an earlier discard: that lane's next sof belongs to the frame the others take next.
+  assign arm = frame_discard & (state != HELD) & ~skipping;
+
   always_comb begin
     state_next = state;
     x_next = x;
@@ -187,6 +202,7 @@ module ltm_lane_input
     pad_frame_next = pad_frame;
     drop_line_next = drop_line;
     skip_sof_next = skip_sof;
+    skipping_next = skipping;
     frame_complete_next = frame_complete;
     pop = 1'b0;
     step = 1'b0;
@@ -199,7 +215,7 @@ module ltm_lane_input
     short_frame = 1'b0;
     long_frame = 1'b0;
 
-    if (frame_discard & (state != HELD)) begin
+    if (arm) begin
       skip_sof_next = 1'b1;
     end
 
@@ -228,11 +244,14 @@ module ltm_lane_input
           if (head_sof) begin
             drop_line_next = 1'b0;
             frame_complete_next = 1'b0;
-            if (skip_sof) begin
+            // A sof that meets the discard is skipped like one that comes after it.
+            if (skip_sof | arm) begin
               pop = 1'b1;
               skip_sof_next = 1'b0;
+              skipping_next = 1'b1;
             end else begin
               state_next = HELD;
+              skipping_next = 1'b0;
             end
           end else begin
             pop = 1'b1;
@@ -287,6 +306,7 @@ module ltm_lane_input
               pad_line_next = 1'b1;
             end
             if (line_end & ~head_eol) begin
+              long_line = 1'b1;
               drop_line_next = 1'b1;
             end
           end
@@ -338,6 +358,7 @@ module ltm_lane_input
       pad_frame <= 1'b0;
       drop_line <= 1'b0;
       skip_sof <= 1'b0;
+      skipping <= 1'b0;
       frame_complete <= 1'b0;
     end else begin
       state <= state_next;
@@ -346,6 +367,7 @@ module ltm_lane_input
       pad_frame <= pad_frame_next;
       drop_line <= drop_line_next;
       skip_sof <= skip_sof_next;
+      skipping <= skipping_next;
       frame_complete <= frame_complete_next;
     end
   end

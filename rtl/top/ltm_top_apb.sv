@@ -314,15 +314,23 @@ module ltm_top_apb
     end
   end
 
+  // The first snapshot loaded after a clk reset may have been taken before it, so the engine state is
+  // taken only from the next one. Its flag events are recorded all the same.
+  logic status_fresh;
+
   always_ff @(posedge pclk) begin
     if (!apb_rst_n || clk_in_reset) begin
       status_ack <= 1'b0;
+      status_fresh <= 1'b0;
       frame_in_progress <= 1'b0;
       engine_ready <= 1'b0;
     end else if (status_load) begin
       status_ack <= 1'b1;
-      frame_in_progress <= status_data[FLAG_BITS];
-      engine_ready <= status_data[FLAG_BITS+1];
+      status_fresh <= 1'b1;
+      if (status_fresh) begin
+        frame_in_progress <= status_data[FLAG_BITS];
+        engine_ready <= status_data[FLAG_BITS+1];
+      end
     end else if (!status_request_sync) begin
       status_ack <= 1'b0;
     end

@@ -29,13 +29,15 @@ module ltm_top_status (
   );
 
   // EVENT GATHERING
+  // Events gathered before or during a reset of one domain are still owed to FLAGS, so only both resets
+  // together clear them, which gives the clean start at power-up.
   logic        send;
   logic [16:0] gathered;
 
   assign send = !status_request && !ack_sync && apb_rst_sync_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && !apb_rst_sync_n) begin
       gathered <= '0;
     end else if (send) begin
       gathered <= flag_events;
@@ -45,10 +47,10 @@ module ltm_top_status (
   end
 
   // HANDSHAKE
-  // The request cycles without pause, so the levels are refreshed every round and a reset on either side
-  // needs no resend logic.
+  // The request cycles without pause, so the levels are refreshed every round. Only the pclk reset drops
+  // it, so that the snapshot never changes while the pclk side can still load it.
   always_ff @(posedge clk) begin
-    if (!rst_n || !apb_rst_sync_n) begin
+    if (!apb_rst_sync_n) begin
       status_request <= 1'b0;
     end else if (send) begin
       status_request <= 1'b1;
@@ -57,7 +59,7 @@ module ltm_top_status (
     end
   end
 
-  // The snapshot has no reset, so it stays stable while the pclk side may still sample it after a clk reset.
+  // The snapshot loads only on send, so it is stable from the request until the acknowledge has fallen.
   ltm_top_gated_reg #(.WIDTH(19)) u_snapshot (
     .clk     (clk),
     .scan_en (scan_en),
