@@ -174,8 +174,10 @@ is taken into the clock budget.
      - A reset between two lanes' ``sof`` transfers leaves one lane a frame behind
        for good. The update then mixes two frames and no status shows it.
      - serious
-     - Fixed. A frame starts only when the four ``sof`` transfers lie within 2,047
-       cycles, otherwise it is discarded on all lanes and FLAGS bit 16 is set.
+     - Fixed. A frame starts only when all four lanes hold its ``sof`` within the
+       2,048-cycle sof window. Otherwise it is discarded on all lanes and FLAGS bit
+       16 is set, and after at most two discards all lanes hold the ``sof`` of the
+       same frame.
      - ``+test=sof_skew``, ``+test=resets``
    * - 3
      - A commit during the grid update is copied at once, so half the gain grid uses
