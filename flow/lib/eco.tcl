@@ -24,6 +24,52 @@ foreach corner $view_corners {
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# CLOCK LEAVES
+# Sign-off bounds the slew at the registers' clock pins at TT (60 ps), a corner that the flow does not load.
+# A cell's own transition at SS is about 1.6 times its TT value (BUFx4 into 23 fF: 90.6 and 56.9 ps), so at
+# the top a clock net whose register pins read over 85 ps at SS takes the next drive of its driver, once a
+# round. In r49 seven registers of one u_config leaf read 63.95 ps at TT in sign-off.
+set clock_leaf_limit 85.0
+set drive_ladders {
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  {CKINVDCx5p33 CKINVDCx6p67 CKINVDCx8 CKINVDCx9p33 CKINVDCx10 CKINVDCx11 CKINVDCx12 CKINVDCx14 CKINVDCx16 CKINVDCx20}
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc slow_clock_leaves {} {
+  set leaves {}
+  set nets [dict create]
+  foreach net [get_nets -quiet -of_objects [all_registers -clock_pins]] {
+    dict set nets $net 1
+  }
+  foreach net [dict keys $nets] {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $::clock_leaf_limit} {
+      lappend leaves [list $net $worst]
+    }
+  }
+  return $leaves
+}
+
+proc next_drive {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base vt]} {
+    return ""
+  }
+  foreach ladder $::drive_ladders {
+    set step [lsearch -exact $ladder $base]
+    if {$step >= 0 && $step + 1 < [llength $ladder]} {
+      set next [lindex $ladder [expr {$step + 1}]]_ASAP7_75t_$vt
+      if {[[ord::get_db] findMaster $next] ne "NULL"} {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+
 # LATER ROUNDS
 # Nets that the first round made or split were judged on estimates, and some routed longer, around the
 # RAMs. A second round, in a session of its own, repairs them on their extracted wires, and runs only
@@ -46,7 +92,12 @@ if {$round >= 2} {
       [expr {$round - 1}] $hold_now]
     set hold_open [expr {$hold_now < 0}]
   }
-  if {$slew_pins == 0 && !$hold_open && $partition_master_swaps == 0} {
+  set clock_leaves_open 0
+  if {$level eq "ltm_top"} {
+    set clock_leaves_open [llength [slow_clock_leaves]]
+    puts "6_eco: round [expr {$round - 1}] left $clock_leaves_open clock nets over $clock_leaf_limit ps at their registers"
+  }
+  if {$slew_pins == 0 && !$hold_open && !$clock_leaves_open && $partition_master_swaps == 0} {
     exit
   }
 }
@@ -85,6 +136,30 @@ set_global_routing_layer_adjustment M2-$top_layer 0.15
 global_route -start_incremental -allow_congestion
 set cells_before [cell_state]
 set nets_before [net_state]
+
+if {$level eq "ltm_top"} {
+  set leaf_swaps 0
+  foreach leaf [slow_clock_leaves] {
+    lassign $leaf net worst
+    set name [get_full_name $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts [format "6_eco: clock net %s at %.1f ps has no driving cell pin, left" $name $worst]
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set next [next_drive $master]
+    if {$next eq ""} {
+      puts [format "6_eco: clock net %s at %.1f ps, driver %s has no larger drive, left" $name $worst $master]
+      continue
+    }
+    replace_cell $cell $next
+    incr leaf_swaps
+    puts [format "6_eco: clock net %s at %.1f ps, driver %s from %s to %s" $name $worst [get_full_name $cell] $master $next]
+  }
+  puts "6_eco: $leaf_swaps clock drivers took a larger drive"
+}
 
 # SLEW
 # With scan_en and test_mode free, since repair leaves constant nets alone and the scan enable's tree is
