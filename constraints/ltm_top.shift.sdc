@@ -42,11 +42,25 @@ set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # SCAN
-# The chains of the pclk flops are timed against clk too, and the crossing bounds below cover them.
-set_input_delay {*}$main -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$main -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$main -max 5000 [get_ports {scan_out[*]}]
-set_output_delay {*}$main -min 0 [get_ports {scan_out[*]}]
+# Chains are numbered by clock name, so the top's own chains 0 to 4 hold clk flops and 5 to 7 pclk flops,
+# and the partitions' chains 8 to 37 are all clk. Each port is timed on its chain's clock, which keeps its
+# hold check.
+set main_chains {0 1 2 3 4}
+for {set chain 8} {$chain < 38} {incr chain} {
+  lappend main_chains $chain
+}
+set scan_main [get_ports [lmap chain $main_chains {format "scan_in\[%d\]" $chain}]]
+set scan_main_out [get_ports [lmap chain $main_chains {format "scan_out\[%d\]" $chain}]]
+set scan_apb [get_ports {scan_in[5] scan_in[6] scan_in[7]}]
+set scan_apb_out [get_ports {scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$main -max 5000 $scan_main
+set_input_delay {*}$main -min 0 $scan_main
+set_output_delay {*}$main -max 5000 $scan_main_out
+set_output_delay {*}$main -min 0 $scan_main_out
+set_input_delay {*}$apb -max 5000 $scan_apb
+set_input_delay {*}$apb -min 0 $scan_apb
+set_output_delay {*}$apb -max 5000 $scan_apb_out
+set_output_delay {*}$apb -min 0 $scan_apb_out
 
 # RESETS
 # rst_n is asynchronous at the pin. The test bypass takes it to every clk flop, within half a shift period.
@@ -59,12 +73,13 @@ set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # CROSSINGS BETWEEN CLK AND PCLK
-# The shift clocks come from separate pins with no phase relation. The synchronizers and the scan ports of
-# the pclk chains cross between them, and one shift period bounds every such path.
+# The shift clocks come from separate pins with no phase relation. Only the handshake synchronizers and the
+# data that they qualify cross between them, since no chain mixes clocks, and one shift period bounds every
+# such path.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -to [get_clocks clk]
-# Shift data crossing between the unrelated shift clocks has no hold relation.
+# The held configuration is stable for the synchronizer's delay, so hold is not checked across the crossing.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# clk to pclk carries the acknowledge and status synchronizers, and the scan ports timed against clk.
+# clk to pclk carries the acknowledge, the synchronized reset and status held stable while its request is up.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks pclk]
-# Shift data crossing between the unrelated shift clocks has no hold relation.
+# The status is stable for the synchronizer's delay, so hold is not checked across the crossing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -46,6 +46,9 @@ is no release. These items are open:
   groups by up to 61.2 ps (see Hand-off).
 * Read back with the handed-over ``shift`` SDC in OpenSTA, the top misses hold by
   27.51 ps at SS on ``scan_in[4]`` (see Hand-off).
+* The ``shift`` hold of the ``pclk`` chains' scan ports (chains 5 to 7) has not been
+  measured at any level of timing (see Port timing).
+* Static IR drop has not been analysed at the specification's SRAM power (see Power).
 
 Flat setup passes at SS (+0.3 ps, r46: -26.6 ps) and FF, and the grid's edge pins now
 stand two tracks apart, as the floorplan check wants.
@@ -317,6 +320,13 @@ The block is timed with a BUFx4 driver on each input and 10 fF on each output.
 Minimum input and output delays are 0. ``rst_n`` and ``presetn`` are asynchronous and
 carry no budget, and ``scan_en`` and ``test_mode`` are static in each mode.
 
+In both modes each ``scan_in`` and ``scan_out`` port is timed against the clock of its
+chain, so that ``shift`` hold is checked at both ends of every chain. The ``shift``
+figures of r46 to r49 in these notes (sign-off, flat timing and the hand-off check)
+leave out the hold of the six ports of chains 5 to 7, which those runs timed against
+``clk`` with hold cut between the clocks. The next full run gives their ``shift`` hold
+at SS and FF.
+
 In the top's r46 sign-off, on the partitions' views, every port budget is met at every
 corner and in both modes (36 of 36 slack items). The worst setup there is +20.6 ps at
 SS, the worst hold +4.0 ps at FF (an estimate, into a gain bank), and no pin exceeds
@@ -533,7 +543,10 @@ through the five partitions to their ``scan_out`` ports. Chain 4 starts at
 met in flat timing with the budgets counted from every register (see Port timing).
 
 No chain mixes ``clk`` and ``pclk`` flops or ends on the first flop of a
-synchronizer. The ASAP7 scan flop has an inverting output, so a chain can invert its
+synchronizer, and the ports of each chain are timed against its clock in both modes.
+Chains are numbered by clock name, ``clk`` first. The SDCs take chains 5 to 7 as the
+``pclk`` chains, which holds while the top's flops give ``pclk`` three of its eight
+chains. The ASAP7 scan flop has an inverting output, so a chain can invert its
 data, and the pattern generator must take each chain's polarity from the netlist.
 In ``test_mode`` the reset synchronizers and the partitions' reset registers are
 bypassed and the reset pins act directly, so ``rst_n`` and ``presetn`` must be held
@@ -570,9 +583,50 @@ of the chip grid up to the bumps must be counted outside these figures.
      - 0.5%
      - r47
 
-The analysis takes 108 mW for the SRAMs at 12 bins (4.0 mW per 256x128, 2.5 mW per
-256x64 and 2.0 mW per 128x64), which are planning values, and the logic power from
-the workload run's activity.
+These drops were analysed at the workload's power alone, in which each SRAM counts
+only with its Liberty power under the workload (3.0 mW for a line buffer, see Power
+grid sizing in the plan). The lane's figure is therefore taken 1.0 mW per line buffer
+below the specification's 4.0 mW.
+
+The sign-off configurations add the specification's SRAM power to every macro
+instance (``power.macro_mw``), on top of its Liberty power, so that no macro counts
+below its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size
+     - Added per instance
+     - Instances
+     - Configuration
+   * - ``fakeram_256x128`` (line buffers)
+     - 256x128
+     - 4.0 mW
+     - 4 per lane, 16 in all
+     - ``signoff/ltm_lane.toml``
+   * - ``fakeregfile_128x64`` (accumulator)
+     - 128x64
+     - 2.0 mW
+     - 1 per lane, 4 in all
+     - ``signoff/ltm_lane.toml``
+   * - ``fakeram_256x64`` (count and luma-sum grid)
+     - 256x64
+     - 2.5 mW
+     - 8
+     - ``signoff/ltm_grid.toml``
+   * - ``fakeram7_128x64`` (gain banks)
+     - 128x64
+     - 2.0 mW
+     - 8
+     - ``signoff/ltm_top.toml``
+
+At 12 bins this adds 108 mW for the SRAMs to the logic and Liberty power of the
+workload run's activity. The top counts each partition instance with the power of
+that partition's own sign-off run, added macro power included. Because the Liberty
+power is kept as well, the analysis is pessimistic by it (about 3 to 6 mW per macro).
+No level has been analysed at these powers yet. The drops above are the latest
+measured ones, and the next full run gives the figures at the added power.
 
 Bump array and IR sources
 -------------------------

@@ -6,6 +6,12 @@ synth = "build/ltm_grid/synth.v"
 odb = "build/ltm_grid/final.odb"
 gds = "build/ltm_grid/final.gds"
 
+# POWER
+# The specification's SRAM power for the IR analysis is added to each macro's own Liberty power, so no
+# macro counts below it.
+[power]
+macro_mw.fakeram_256x64 = 2.5        # count and luma-sum grid
+
 # MODES
 [[mode]]
 name = "func"

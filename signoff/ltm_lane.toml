@@ -6,6 +6,13 @@ synth = "build/ltm_lane/synth.v"
 odb = "build/ltm_lane/final.odb"
 gds = "build/ltm_lane/final.gds"
 
+# POWER
+# The specification's SRAM power for the IR analysis is added to each macro's own Liberty power, so no
+# macro counts below it.
+[power]
+macro_mw.fakeram_256x128 = 4.0       # line buffers
+macro_mw.fakeregfile_128x64 = 2.0    # accumulator
+
 # MODES
 [[mode]]
 name = "func"

@@ -8,9 +8,14 @@ odb = "build/ltm_top/final.odb"
 gds = "build/ltm_top/final.gds"
 
 # POWER
+# The specification's SRAM power for the IR analysis is added to each gain bank's own Liberty power, so no
+# bank counts below it. Each partition counts with the power of its own sign-off run, its macros' share
+# included.
+[power]
+macro_mw.fakeram7_128x64 = 2.0        # gain banks
+
 # The chip's bump array over the block, as feed points on the M9 straps under each 16 um pad. The lists
 # are the output of scripts/ir_bumps.py, pasted unchanged.
-[power]
 sources.VDD = [
   # bump at (32.320, 35.112)
   ["M9", 25.570, 28.112], ["M9", 25.570, 30.112], ["M9", 25.570, 32.112], ["M9", 25.570, 34.112], ["M9", 25.570, 36.112], ["M9", 25.570, 38.112], ["M9", 25.570, 40.112], ["M9", 25.570, 42.112],

@@ -18,7 +18,9 @@ in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the des
 The lane and the grid are signed off: `make -j4 signoff` from a clean checkout built both from their
 RTL to SIGNOFF PASS twice, at a3618d8 (r48, record `runs/r48_clean_make.rst`) and at 5fa5e9a, whose
 flow is a3618d8's, with the lock compared (r49, record `runs/r49_clean_make.rst`); `signoff run
---release` passes at both on r49's build. The top's r49 flow, from its floorplan on those partitions' views, met setup and hold
+--release` passes at both on r49's build. Those sign-offs analysed IR drop with each SRAM at its Liberty
+power alone, which leaves each of the lane's line buffers 1.0 mW below the specification's 4.0 mW. IR
+drop at the specification's SRAM power comes from the next full run. The top's r49 flow, from its floorplan on those partitions' views, met setup and hold
 in sign-off at every corner (+7.6 ps setup at SS, +4.4 ps hold at FF), but its sign-off fails on two
 data pins over the slew limit and on clock slew at TT (`runs/r49_clean_make.rst`), and flat timing of the
 block misses setup by 30.7 ps and hold by 8.8 ps at SS. The block as a whole is not signed off, and this is not a
@@ -30,8 +32,8 @@ its path is an estimate. Every level's figures come from r49, one `make signoff`
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +27.8 ps; top +7.6 ps in sign-off, every port budget met; flat **-30.7 ps**, from the top's reset synchronizer through `u_refill` into the grid's filter, where the grid's view assumes an ideal input transition (r47 on r44's top placement: +0.3 ps) | r49 |
-| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +5.9 ps at SS, +11.2 ps at TT, +6.7 ps at FF; top +4.4 ps at FF in sign-off; flat **-8.8 ps at SS** in both modes, from `scan_in[4]` and `scan_in[2]` into `u_status/u_status_ack_sync` (2 endpoints, TNS -10.9 ps), +4.4 ps at FF; the grid's gain write outputs into the top's refill, -16.5 ps in r47, no longer miss | r49 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level; shift setup passes (3,965.6 ps of slack at SS, flat) | r49 |
+| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +5.9 ps at SS, +11.2 ps at TT, +6.7 ps at FF; top +4.4 ps at FF in sign-off; flat **-8.8 ps at SS** in both modes, from `scan_in[4]` and `scan_in[2]` into `u_status/u_status_ack_sync` (2 endpoints, TNS -10.9 ps), +4.4 ps at FF; the grid's gain write outputs into the top's refill, -16.5 ps in r47, no longer miss. **Not measured**: shift hold at `scan_in[7:5]` and `scan_out[7:5]`, the `pclk` chains' ports, which r49 timed against `clk` with hold cut; the shift SDC now times them on `pclk` | r49 |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain; shift setup passes (3,965.6 ps of slack at SS, flat) | r49 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
@@ -44,7 +46,7 @@ its path is an estimate. Every level's figures come from r49, one `make signoff`
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.1% (its frozen outline), grid 52.8% at floorplan; 11.88 um channels; every partition edge pin two tracks (0.096 um) or more from the next | r47 own checks, `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.29%, grid 1.41%, top 2.49%, block 0.73% of cells | r49 |
 | Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at every level | r49 |
-| Static IR drop | 2.5% top, 0.5% each partition | top 1.91% (VDD), fed from the bump array; grid 0.24%; lane 0.46% | r49 |
+| Static IR drop, SRAMs at 4.0 / 2.5 / 2.0 mW | 2.5% top, 0.5% each partition | **not analysed at the specification's SRAM power**; at the workload's Liberty power alone (3.0 mW per line buffer): top 1.91% (VDD), fed from the bump array; grid 0.24%; lane 0.46% | r49 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines | r45, r47 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,022, grid 18,483, top 32,918 | synthesis |
 | Line and branch coverage | at least 90% | 99.4% of lines, 98.9% of branches | `scripts/coverage.py` |
@@ -54,14 +56,15 @@ its path is an estimate. Every level's figures come from r49, one `make signoff`
 Each level's verdict:
 - `ltm_lane`: **SIGNOFF PASS** in r49, built by `make signoff` from a clean checkout
   (`runs/excerpts/r49_ltm_lane_signoff.txt`, figures in `runs/signoff.csv`): 28 checks pass, setup +27.8
-  ps, hold +5.9 ps, IR drop 0.46%, port skew 43.0 ps, as in r45 and r48. Under `--release`: SIGNOFF PASS,
+  ps, hold +5.9 ps, IR drop 0.46% (at the workload's SRAM power), port skew 43.0 ps, as in r45 and r48. Under `--release`: SIGNOFF PASS,
   29 checks (`runs/excerpts/r49_ltm_lane_release.txt`).
 - `ltm_grid`: **SIGNOFF PASS** in r49, in the same run (`runs/excerpts/r49_ltm_grid_signoff.txt`): 28
-  checks pass, setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%, as in r47 and r48. Under `--release`:
+  checks pass, setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24% (at the workload's SRAM power), as in r47 and r48. Under `--release`:
   SIGNOFF PASS, 29 checks (`runs/excerpts/r49_ltm_grid_release.txt`). The paths through its RAMs are
   estimates on typical-only views.
 - `ltm_top`: **not signed off**. Its r49 sign-off (`runs/excerpts/r49_ltm_top_signoff.txt`) fails two checks, `electrical` and `clocks`, and ends **SIGNOFF FAIL ltm_top** (27 checks pass, DRC among them).
-  Setup and hold pass at every corner in both modes, and IR drop (1.91%), LVS, routing, the benches and
+  Setup and hold pass at every corner in both modes (the `pclk` chains' scan ports aside, untimed for
+  shift hold), and IR drop (1.91%, at the workload's SRAM power), LVS, routing, the benches and
   gate-level simulation pass. `electrical` fails on two data pins over the 320 ps slew limit
   (`output441/A`, the `scan_out[21]` output buffer, 339.0 ps at SS, fed by a BUFx2 repair buffer 46 x
   117 um away; `wire3395/A`, 326.1 ps at SS, at the end of a 143 um wire from a BUFx16f); the ECO's
@@ -125,6 +128,10 @@ Open:
 - The handed-over shift SDC read in OpenSTA gives -27.5 ps of hold on `scan_in[4]` at SS, where
   sign-off passes: with `scan_en` held at the port, OpenSTA passes no clock through the clock gates, and
   the SDC's budgets count from the mean of the ungated registers (448.5 ps, against 526.1 ps in func).
+- Shift hold at the `pclk` chains' scan ports (`scan_in[7:5]`, `scan_out[7:5]`) and static IR drop at
+  the specification's SRAM power have not been measured at any level. The shift SDC times those ports
+  against `pclk`, and every level's sign-off adds 4.0 mW per 256x128, 2.5 mW per 256x64 and 2.0 mW per
+  128x64 macro to its Liberty power (108 mW in all); the next full run gives both figures.
 - Release 1.0: `make signoff` from a clean checkout at one commit, with the misses above closed.
 
 CI (`bash .ci/run`) ended 17 passed, 0 failed in 2,839 s on 4 cores (`CI_CORES=4`, beside the partitions'
