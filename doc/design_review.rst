@@ -149,7 +149,7 @@ Second review
 =============
 
 A second reading of the plan found six more cases. Each one held for the plan as it
-then stood. Cases 1, 2, 3, 5 and 6 are fixed as the reviewer suggested, and case 4
+then stood. Cases 1, 2, 3, 5 and 6 are fixed as the review proposed, and case 4
 is taken into the clock budget.
 
 .. list-table::

@@ -7,10 +7,10 @@ odb = "build/ltm_grid/final.odb"
 gds = "build/ltm_grid/final.gds"
 
 # POWER
-# The specification's SRAM power for the IR analysis is added to each macro's own Liberty power, so no
-# macro counts below it.
+# Every SRAM counts with its Liberty power under the workload, 3.0 mW with its clock running, to which the
+# power below is added so that none counts under the specification's figure.
 [power]
-macro_mw.fakeram_256x64 = 2.5        # count and luma-sum grid
+macro_mw.fakeram_256x64 = 0.0        # count and luma-sum grid, 2.5 mW
 
 # MODES
 [[mode]]

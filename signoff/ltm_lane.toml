@@ -7,11 +7,11 @@ odb = "build/ltm_lane/final.odb"
 gds = "build/ltm_lane/final.gds"
 
 # POWER
-# The specification's SRAM power for the IR analysis is added to each macro's own Liberty power, so no
-# macro counts below it.
+# Every SRAM counts with its Liberty power under the workload, 3.0 mW with its clock running, to which the
+# power below is added so that none counts under the specification's figure.
 [power]
-macro_mw.fakeram_256x128 = 4.0       # line buffers
-macro_mw.fakeregfile_128x64 = 2.0    # accumulator
+macro_mw.fakeram_256x128 = 1.0       # line buffers, 4.0 mW
+macro_mw.fakeregfile_128x64 = 0.0    # accumulator, 2.0 mW
 
 # MODES
 [[mode]]

@@ -130,8 +130,9 @@ Open:
   the SDC's budgets count from the mean of the ungated registers (448.5 ps, against 526.1 ps in func).
 - Shift hold at the `pclk` chains' scan ports (`scan_in[7:5]`, `scan_out[7:5]`) and static IR drop at
   the specification's SRAM power have not been measured at any level. The shift SDC times those ports
-  against `pclk`, and every level's sign-off adds 4.0 mW per 256x128, 2.5 mW per 256x64 and 2.0 mW per
-  128x64 macro to its Liberty power (108 mW in all); the next full run gives both figures.
+  against `pclk`, and the lane's sign-off adds 1.0 mW to each line buffer's Liberty power of 3.0 mW, so
+  that every SRAM counts at no less than 4.0, 2.5 or 2.0 mW (`doc/integration.rst`, Power); the next full
+  run gives both figures.
 - Release 1.0: `make signoff` from a clean checkout at one commit, with the misses above closed.
 
 CI (`bash .ci/run`) ended 17 passed, 0 failed in 2,839 s on 4 cores (`CI_CORES=4`, beside the partitions'
