@@ -308,7 +308,6 @@ def normalize_stream(cfg, stream):
         position += 1
 
         if dropping:
-            flags["long_line"] = True
             dropping = not eol
             continue
 
@@ -321,6 +320,8 @@ def normalize_stream(cfg, stream):
             frame.append(line)
             line = []
             dropping = not eol
+            if not eol:
+                flags["long_line"] = True
 
     # A sof inside the frame, or the end of the list, ends it early.
     if line:

@@ -104,7 +104,6 @@ package ltm_tb_scoreboard;
       // The excess of a long last line is dropped as a long line, and only what follows it is a long frame.
       if (y >= height && !dropping) break;
       if (dropping) begin
-        result.long_line = 1;
         dropping = !eol;
         continue;
       end
@@ -119,6 +118,7 @@ package ltm_tb_scoreboard;
         y++;
         x = 0;
         dropping = !eol;
+        if (!eol) result.long_line = 1;
       end
     end
 

@@ -459,12 +459,12 @@ def test_stream_long_line_dropped():
     assert flags["long_line"] and not flags["short_line"]
 
 
-def test_stream_missing_eol_before_sof_is_not_long():
+def test_stream_missing_eol_before_sof_is_long():
     entries = stream_of([[1, 2, 3, 4]]) + stream_of([[20, 21, 22, 23]])
     entries[3] = (4, False, False)
     frame, flags = normalize_stream(tiny(), entries)
     assert frame == [[1, 2, 3, 4]] * 3
-    assert flags["short_frame"] and not flags["long_line"]
+    assert flags["short_frame"] and flags["long_line"]
 
 
 def test_stream_missing_eol_drops_next_line():
