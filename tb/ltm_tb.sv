@@ -268,6 +268,58 @@ module ltm_tb;
     end
   end
 
+  // RESET EDGES
+  // Edge n is the n-th rising clk edge after rst_n falls. A lane may take or give its last pixel on edge 3,
+  // and none from edge 4 until pix_in_ready rises after the release. The power-on reset has no falling edge
+  // and is not counted.
+  bit rst_seen_high = 0;
+  bit reset_counting = 0;
+  int reset_edge = 0;
+  bit reset_reported = 0;
+  bit expect_streaming = 0;              // the next reset comes while every lane streams in and out
+  bit [LANES-1:0] took_at[1:4];
+  bit [LANES-1:0] gave_at[1:4];
+
+  always @(posedge clk) begin
+    bit [LANES-1:0] took;
+    bit [LANES-1:0] gave;
+    took = pix_in_valid & pix_in_ready;
+    gave = pix_out_valid & pix_out_ready;
+    if (!rst_n && rst_seen_high && !reset_counting) begin
+      reset_counting = 1;
+      reset_edge = 0;
+      reset_reported = 0;
+      for (int n = 1; n <= 4; n++) begin
+        took_at[n] = '0;
+        gave_at[n] = '0;
+      end
+    end
+    if (reset_counting) begin
+      reset_edge++;
+      if (rst_n && pix_in_ready != '0) begin
+        reset_counting = 0;
+      end
+    end
+    if (reset_counting && reset_edge <= 4) begin
+      took_at[reset_edge] = took;
+      gave_at[reset_edge] = gave;
+    end
+    if (reset_counting && reset_edge >= 4 && (took | gave) != '0 && !reset_reported) begin
+      fail($sformatf("clk edge %0d after rst_n fell: lanes %04b took and %04b gave a pixel", reset_edge, took, gave));
+      reset_reported = 1;
+    end
+    if (reset_counting && reset_edge == 4 && expect_streaming) begin
+      if ((took_at[1] & took_at[2] & gave_at[1] & gave_at[2]) != '1) begin
+        fail($sformatf("streams not running at rst_n: taken on edges 1 and 2 by lanes %04b and %04b, given %04b and %04b",
+                       took_at[1], took_at[2], gave_at[1], gave_at[2]));
+      end
+      $display("rst_n in mid-frame: lanes %04b took and %04b gave a pixel on edge 3, %04b and %04b on edge 4",
+               took_at[3], gave_at[3], took_at[4], gave_at[4]);
+      expect_streaming = 0;
+    end
+    if (rst_n) rst_seen_high = 1;
+  end
+
   // SCOREBOARD
   Engine engine = new();
   Config active;                         // the engine's copy as the bench expects it
@@ -747,6 +799,7 @@ module ltm_tb;
     send_all(scenario, 1);
     wait_sof(0, 1);
     repeat (scenario.a.width + 300) @(posedge clk);
+    expect_streaming = 1;
     clk_reset();
     wait_ready();
     apb_expect(REG_BLEND, scenario.a.blend);
