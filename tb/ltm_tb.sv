@@ -119,6 +119,11 @@ module ltm_tb;
   int gap_at[LANES][$];                  // entry count at which an input gap starts
   int gap_length[LANES][$];
   int pause[LANES];                      // cycles left in the current gap
+  longint transfers[LANES];              // input transfers since the start of the run
+  longint watch_entry[LANES];            // transfer number to time, -1 for none
+  longint watch_time[LANES];
+  longint watch_cycle[LANES];
+  bit watched[LANES];
 
   // Input position of each lane's frame, counted by the rules of normalize(). After the input transfer that
   // completes a frame's last line, the lane generates its flush line and runs the update before it takes the
@@ -189,6 +194,12 @@ module ltm_tb;
         flushing[s] = 0;
       end
       if (pix_in_valid[s] && pix_in_ready[s]) begin
+        if (transfers[s] == watch_entry[s]) begin
+          watch_time[s] = $time;
+          watch_cycle[s] = cycle;
+          watched[s] = 1;
+        end
+        transfers[s]++;
         track_input(s, current[s]);
         accepted[s].push_back(current[s]);
         accept_time[s].push_back(cycle);
@@ -279,6 +290,8 @@ module ltm_tb;
   bit expect_streaming = 0;              // the next reset comes while every lane streams in and out
   bit [LANES-1:0] took_at[1:4];
   bit [LANES-1:0] gave_at[1:4];
+  int startups = 0;                      // start-ups ended after a counted reset
+  longint startup_end_time = 0;
 
   always @(posedge clk) begin
     bit [LANES-1:0] took;
@@ -298,6 +311,8 @@ module ltm_tb;
       reset_edge++;
       if (rst_n && pix_in_ready != '0) begin
         reset_counting = 0;
+        startups++;
+        startup_end_time = $time;
       end
     end
     if (reset_counting && reset_edge <= 4) begin
@@ -521,6 +536,12 @@ module ltm_tb;
     pslverr_seen = apb_pslverr;
   end
 
+  longint pclk_first_rise = -1;
+
+  always @(posedge pclk) begin
+    if (pclk_first_rise < 0) pclk_first_rise = $time;
+  end
+
   int curve_points = CURVE_POINTS;       // a variable bound keeps the write loop rolled
 
   task automatic apb_access(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobe, output bit [31:0] read_data,
@@ -696,6 +717,11 @@ module ltm_tb;
   // RESETS
   task automatic clk_reset(int cycles = RST_CYCLES);
     @(negedge clk);
+    hold_clk_reset(cycles);
+  endtask
+
+  // Called on a falling clk edge
+  task automatic hold_clk_reset(int cycles = RST_CYCLES);
     rst_n = 0;
     repeat (cycles) @(posedge clk);
     @(negedge clk);
@@ -729,6 +755,48 @@ module ltm_tb;
       @(posedge clk);
       seen |= pix_in_ready;
     end
+  endtask
+
+  // TIMED ENTRIES
+  // Entry index of the next push to a lane whose transfer is timed
+  function automatic void watch(int lane, int index);
+    watch_entry[lane] = queued[lane] + index;
+    watched[lane] = 0;
+  endfunction
+
+  // Returns on a falling clk edge, the first after the transfer when called before it
+  task automatic wait_watched(int lane, int limit, string what);
+    for (int waited = 0; !watched[lane]; waited++) begin
+      if (waited >= limit) begin
+        fail($sformatf("%s: lane %0d did not take the pixel within %0d cycles", what, lane, limit));
+        finish_run();
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic push(int lane, const ref bit [37:0] entries[$]);
+    foreach (entries[i]) source[lane].push_back(entries[i]);
+    queued[lane] += entries.size();
+  endtask
+
+  // The n-th rising pclk edge after time t
+  function automatic longint pclk_edge_after(longint t, int n);
+    return pclk_first_rise + ((t - pclk_first_rise) / PCLK_PS + n) * PCLK_PS;
+  endfunction
+
+  // An access samples its register as it stands after the first rising pclk edge that follows its call, so
+  // the call is placed half a cycle before that edge. A read that cannot start in time samples later.
+  task automatic apb_read_at(longint moment, bit [11:0] address, output bit [31:0] data, output longint sampled);
+    if ($time < moment - PCLK_PS / 2) #(moment - PCLK_PS / 2 - $time);
+    sampled = pclk_edge_after($time, 1);
+    apb_read(address, data);
+  endtask
+
+  task automatic flags_at(longint moment, output bit [31:0] flags);
+    longint sampled;
+    apb_read_at(moment, REG_FLAGS, flags, sampled);
+    if (sampled != moment) fail($sformatf("FLAGS read at %0d ps instead of %0d ps", sampled, moment));
   endtask
 
   // TESTS
@@ -890,6 +958,80 @@ module ltm_tb;
     commit_now(scenario.a);
     send_all(scenario, 6);
     wait_frames(1);
+
+    // Flag events through rst_n alone, at the default geometry
+    clk_reset();
+    wait_ready();
+    foreach (RESET_DELAYS[i]) flag_through_reset(scenario, RESET_DELAYS[i], i % LANES);
+  endtask
+
+  // Cycles from a short line's eol transfer to the fall of rst_n
+  localparam int RESET_DELAYS[16] = '{0, 3, 5, 6, 11, 17, 19, 23, 27, 31, 35, 39, 42, 51, 60, 120};
+
+  bit trial_fell = 0;
+  bit trial_ready = 0;
+  longint trial_fall_time = 0;
+  longint trial_ready_time = 0;
+
+  // Line 0 of the lane ends with eol at x = 10, and rst_n falls the given number of cycles after that
+  // transfer. Its short-line bit must be in FLAGS 20 pclk cycles after the transfer and still be there
+  // after the start-up, and STATUS bit 2 must be 0 from 20 pclk cycles after the fall until the start-up
+  // has ended and 1 after it.
+  task automatic flag_through_reset(Scenario scenario, int delay, int lane);
+    bit [31:0] expected = 32'd1 << (4 * lane);
+    bit [31:0] data;
+    int starts;
+    longint sampled;
+    wait_sent();
+    apb_write(REG_FLAGS, 32'h1FFFF);
+    for (int s = 0; s < LANES; s++) begin
+      bit [37:0] entries[$];
+      for (int n = 0; n < 12 + delay; n++) begin
+        bit first_line = s != lane || n <= 10;
+        entries.push_back({s == lane && n == 10, n == 0, scenario.pixel(0, s, first_line ? n : n - 11, first_line ? 0 : 1)});
+      end
+      if (s == lane) watch(s, 10);
+      push(s, entries);
+    end
+    wait_watched(lane, 2_000, "short line before rst_n");
+    starts = startups;
+    trial_fell = 0;
+    trial_ready = 0;
+    fork
+      begin
+        while (cycle < watch_cycle[lane] + 1 + delay) @(negedge clk);
+        if (cycle != watch_cycle[lane] + 1 + delay) fail($sformatf("rst_n %0d cycles late", cycle - watch_cycle[lane] - 1 - delay));
+        trial_fall_time = $time;
+        trial_fell = 1;
+        hold_clk_reset();
+        wait_ready();
+        trial_ready_time = $time;
+        trial_ready = 1;
+      end
+      begin
+        flags_at(pclk_edge_after(watch_time[lane], 20), data);
+        if (data != expected) begin
+          fail($sformatf("rst_n %0d cycles after a short line on lane %0d: FLAGS %05h 20 pclk cycles after it, expected %05h",
+                         delay, lane, data, expected));
+        end
+        wait (trial_fell);
+        for (longint moment = pclk_edge_after(trial_fall_time, 20); !trial_ready; moment = pclk_edge_after($time, 1)) begin
+          apb_read_at(moment, REG_STATUS, data, sampled);
+          if ((startups == starts || sampled < startup_end_time) && data[2]) begin
+            fail($sformatf("rst_n %0d cycles after a short line: STATUS %08h before the start-up has ended", delay, data));
+          end
+        end
+        apb_read_at(pclk_edge_after(trial_ready_time, 20), REG_STATUS, data, sampled);
+        if (data[2:0] != 3'b100) begin
+          fail($sformatf("rst_n %0d cycles after a short line: STATUS %08h 20 pclk cycles after the start-up", delay, data));
+        end
+      end
+    join
+    apb_read(REG_FLAGS, data);
+    if (data != expected) begin
+      fail($sformatf("rst_n %0d cycles after a short line on lane %0d: FLAGS %05h after the start-up, expected %05h", delay,
+                     lane, data, expected));
+    end
   endtask
 
   task automatic test_commit(Scenario scenario);
@@ -1214,6 +1356,9 @@ module ltm_tb;
     foreach (stall_state[i]) stall_state[i] = seed * 32'h9E3779B1 + i + 1;
     foreach (sof_count[s]) begin
       sof_count[s] = 0;
+      transfers[s] = 0;
+      watch_entry[s] = -1;
+      watched[s] = 0;
       holding[s] = 0;
       skip_frames[s] = 0;
       ready_hold[s] = 0;
