@@ -688,6 +688,18 @@ module ltm_tb;
     end
   endtask
 
+  // Waits for the next frame check and, unlike wait_frames, lets the run go on after a miss.
+  task automatic expect_frame(string what, int limit);
+    int target = frames_checked + 1;
+    for (int waited = 0; frames_checked < target; waited++) begin
+      if (waited >= limit) begin
+        fail($sformatf("%s: no complete output frame within %0d cycles of the last frame sent", what, limit));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
   function automatic bit sources_empty();
     for (int s = 0; s < LANES; s++) begin
       if (source[s].size() > 0 || holding[s]) return 0;
@@ -757,6 +769,19 @@ module ltm_tb;
     end
   endtask
 
+  // Commit after rst_n, which returns the active setting to its defaults. The APB registers keep the
+  // scenario's setting, so only the fields that differ from it are written.
+  task automatic restart(Config settings);
+    clk_reset();
+    wait_ready();
+    wait_sent();
+    apb_write(REG_HEIGHT, settings.height);
+    apb_write(REG_BLEND, settings.blend);
+    apb_write(REG_CTRL, 1);
+    wait_commit_done();
+    active = settings.copy();
+  endtask
+
   // TIMED ENTRIES
   // Entry index of the next push to a lane whose transfer is timed
   function automatic void watch(int lane, int index);
@@ -779,6 +804,15 @@ module ltm_tb;
     foreach (entries[i]) source[lane].push_back(entries[i]);
     queued[lane] += entries.size();
   endtask
+
+  // One frame of the active geometry, entries {eol, sof, data}
+  function automatic void plain_frame(Scenario scenario, int frame, int lane, ref bit [37:0] entries[$]);
+    for (int y = 0; y < active.height; y++) begin
+      for (int x = 0; x < active.width; x++) begin
+        entries.push_back({x == active.width - 1, x == 0 && y == 0, scenario.pixel(frame, lane, x, y)});
+      end
+    end
+  endfunction
 
   // The n-th rising pclk edge after time t
   function automatic longint pclk_edge_after(longint t, int n);
@@ -856,6 +890,41 @@ module ltm_tb;
     apb_expect(REG_FLAGS, flags, 32'h0000FFFF);
     apb_write(REG_FLAGS, 32'h0001FFFF);
     apb_expect(REG_FLAGS, 0, 32'h0000FFFF);
+    if (extended) long_lines(scenario);
+  endtask
+
+  // Lines without eol at x = W-1 in one frame: line 0 of lane 1 with the next sof at once, line 1 of lane 2
+  // with its excess after a pause, and the last line of lane 3 with the next sof at once. The long-line bit
+  // of each lane must be set 20 pclk cycles after the pixel at x = W-1.
+  task automatic long_lines(Scenario scenario);
+    int width = scenario.a.width;
+    int ends[LANES] = '{0, width - 1, 2 * width - 1, scenario.a.height * width - 1};
+    restart(scenario.a);
+    for (int s = 0; s < LANES; s++) begin
+      bit [37:0] entries[$];
+      plain_frame(scenario, 8, s, entries);
+      if (s > 0) entries[ends[s]][37] = 0;
+      if (s == 1) entries = entries[0:width-1];
+      if (s == 2) begin
+        for (int i = 0; i < 16; i++) entries.insert(2 * width + i, {i == 15, 1'b0, gray(256 * i)});
+        gap_at[s].push_back(queued[s] + 2 * width);
+        gap_length[s].push_back(200);
+      end
+      plain_frame(scenario, 9, s, entries);
+      if (s > 0) watch(s, ends[s]);
+      push(s, entries);
+    end
+    for (int s = 1; s < LANES; s++) begin
+      bit [31:0] flags;
+      wait_watched(s, 10_000, "pixel at x = W-1");
+      flags_at(pclk_edge_after(watch_time[s], 20), flags);
+      if (!flags[4 * s + 1]) begin
+        fail($sformatf("FLAGS %05h 20 pclk cycles after lane %0d ended a line at x = W-1 without eol, long line not set",
+                       flags, s));
+      end
+    end
+    expect_frame("lines without eol at x = W-1", 20_000);
+    apb_expect(REG_FLAGS, 32'h00002260);
   endtask
 
   task automatic test_resets(Scenario scenario);
