@@ -120,6 +120,8 @@ module ltm_tb;
   int gap_length[LANES][$];
   int pause[LANES];                      // cycles left in the current gap
   longint transfers[LANES];              // input transfers since the start of the run
+  longint sof_cycle[LANES];              // cycle of the last input sof transfer
+  longint out_sof_cycle[LANES];          // cycle of the last output sof transfer
   longint watch_entry[LANES];            // transfer number to time, -1 for none
   longint watch_time[LANES];
   longint watch_cycle[LANES];
@@ -200,6 +202,7 @@ module ltm_tb;
           watched[s] = 1;
         end
         transfers[s]++;
+        if (current[s][36]) sof_cycle[s] = cycle;
         track_input(s, current[s]);
         accepted[s].push_back(current[s]);
         accept_time[s].push_back(cycle);
@@ -221,6 +224,7 @@ module ltm_tb;
       out_pending[s] = pix_out_valid[s] && !pix_out_ready[s];
       out_last[s] = output_entry;
       if (pix_out_valid[s] && pix_out_ready[s]) begin
+        if (output_entry[36]) out_sof_cycle[s] = cycle;
         produced[s].push_back(output_entry);
         out_count[s] = output_entry[36] ? 1 : out_count[s] + 1;
         if (out_count[s] == active.width * active.height) begin
@@ -805,6 +809,14 @@ module ltm_tb;
     queued[lane] += entries.size();
   endtask
 
+  // Entries not yet offered are taken back, so that they are never sent.
+  function automatic void withdraw();
+    for (int s = 0; s < LANES; s++) begin
+      queued[s] -= source[s].size();
+      source[s].delete();
+    end
+  endfunction
+
   // One frame of the active geometry, entries {eol, sof, data}
   function automatic void plain_frame(Scenario scenario, int frame, int lane, ref bit [37:0] entries[$]);
     for (int y = 0; y < active.height; y++) begin
@@ -813,6 +825,22 @@ module ltm_tb;
       end
     end
   endfunction
+
+  task automatic send_plain(Scenario scenario, int frame, int lane);
+    bit [37:0] entries[$];
+    plain_frame(scenario, frame, lane, entries);
+    push(lane, entries);
+  endtask
+
+  // The first pixels of a frame that the sof window discards
+  localparam int HEAD_PIXELS = 8;
+
+  task automatic send_head(Scenario scenario, int frame, int lane);
+    bit [37:0] entries[$];
+    plain_frame(scenario, frame, lane, entries);
+    entries = entries[0:HEAD_PIXELS-1];
+    push(lane, entries);
+  endtask
 
   // The n-th rising pclk edge after time t
   function automatic longint pclk_edge_after(longint t, int n);
@@ -1311,6 +1339,130 @@ module ltm_tb;
     apb_expect(REG_FLAGS, 32'h00010000, 32'h00010000);
     apb_write(REG_FLAGS, 32'h00010000);
     apb_expect(REG_FLAGS, 32'h0, 32'h00010000);
+
+    lost_frame(scenario);
+    reset_between_sofs(scenario);
+    discard_race(scenario);
+  endtask
+
+  // Stripe 3 without frame 0. Each frame is sent once every source has sent the last one, so that the sofs
+  // of a frame are offered on the same cycle. Lanes 0 to 2 drop frames 0 and 1 at the two discards and
+  // lane 3 drops frame 1 as it is armed by the first, so frame 2 must start on all lanes. Lane 3 has
+  // dropped frame 1 and hunts when the second discard comes. The discarded frames are cut to their first
+  // pixels to keep the run short.
+  task automatic lost_frame(Scenario scenario);
+    Config settings = scenario.a.copy();
+    settings.height = 2;
+    restart(settings);
+    apb_write(REG_FLAGS, 32'h1FFFF);
+    for (int f = 0; f < 3; f++) begin
+      wait_sent(SKEW_LIMIT);
+      for (int s = 0; s < LANES; s++) begin
+        if (f == 2) send_plain(scenario, f, s);
+        else if (f > 0 || s < 3) send_head(scenario, f, s);
+      end
+    end
+    skip_frames = '{2, 2, 2, 1};
+    expect_frame("stripe 3 without frame 0", 10_000);
+    apb_expect(REG_FLAGS, 32'h00010000);
+  endtask
+
+  // rst_n between the sof transfers of lane 0 and lanes 1 to 3, which offer theirs through the reset. At
+  // HEIGHT 4 a frame outlasts the window. Lane 0 drops the rest of frame 0, and then frame 1 as it is armed
+  // by the first discard, and is still dropping it at the second. Lanes 1 to 3 drop frames 0 and 1 at the
+  // two discards, and frame 2 must start on all lanes.
+  task automatic reset_between_sofs(Scenario scenario);
+    restart(scenario.a);
+    apb_write(REG_FLAGS, 32'h1FFFF);
+    watch(0, 0);
+    @(posedge clk);
+    send_plain(scenario, 0, 0);
+    wait_watched(0, 1_000, "sof of lane 0 before rst_n");
+    repeat (100) @(posedge clk);
+    fork
+      clk_reset();
+      begin
+        repeat (8) @(posedge clk);
+        for (int s = 1; s < LANES; s++) send_head(scenario, 0, s);
+      end
+    join
+    wait_ready();
+    apb_write(REG_CTRL, 1);
+    wait_commit_done();
+    active = scenario.a.copy();
+    skip_frames = '{1, 2, 2, 2};
+    for (int f = 1; f < 3; f++) begin
+      wait_sent(SKEW_LIMIT);
+      for (int s = 0; s < LANES; s++) begin
+        if (f == 2 || s == 0) send_plain(scenario, f, s);
+        else send_head(scenario, f, s);
+      end
+    end
+    expect_frame("rst_n between the sof transfers of two lanes", 12_000);
+    apb_expect(REG_FLAGS, 32'h00010000);
+  endtask
+
+  // Lane 0 takes the sof of frame 0 on cycle t and lane s on t + 2,048 + k, with k = 3 j + s in trial j, so
+  // that for some k it reaches its lane with the discard. Frame 0 is cut to its first pixels, and frame 1
+  // follows it at once. Flat frames with R = 100 (f + 1) + j at BLEND 256 pass unchanged through the unity
+  // gains after rst_n, so the first output pixel of each lane names its frame.
+  task automatic discard_race(Scenario scenario);
+    Config settings = scenario.a.copy();
+    settings.height = 2;
+    settings.blend = 256;
+    for (int j = 0; j < 3; j++) begin
+      bit [37:0] frames[$];
+      bit [35:0] expected = rgb(200 + j, 1000, 2000);
+      longint pushed;
+      longint lag;
+      for (int n = 0; n < HEAD_PIXELS; n++) frames.push_back({1'b0, n == 0, rgb(100 + j, 1000, 2000)});
+      for (int n = 0; n < settings.width * settings.height; n++) begin
+        frames.push_back({n % settings.width == settings.width - 1, n == 0, expected});
+      end
+      withdraw();
+      restart(settings);
+      for (int s = 0; s < LANES; s++) watch(s, 0);
+      @(posedge clk);
+      pushed = cycle;
+      push(0, frames);
+      wait_watched(0, 1_000, "sof of lane 0");
+
+      // Each push keeps the delay measured on lane 0 between push and transfer.
+      lag = sof_cycle[0] - pushed;
+      for (int s = 1; s < LANES; s++) begin
+        while (cycle < sof_cycle[0] + SOF_WINDOW + 3 * j + s - lag) @(posedge clk);
+        push(s, frames);
+      end
+      for (int s = 1; s < LANES; s++) begin
+        wait_watched(s, 1_000, "late sof");
+        if (sof_cycle[s] - sof_cycle[0] != SOF_WINDOW + 3 * j + s) begin
+          fail($sformatf("lane %0d took its sof %0d cycles after lane 0, not %0d", s, sof_cycle[s] - sof_cycle[0],
+                         SOF_WINDOW + 3 * j + s));
+        end
+      end
+
+      // Frame 1 on every lane, from the same cycle
+      for (int waited = 0; !frame_ready(1); waited++) begin
+        if (waited >= 10_000) begin
+          fail($sformatf("sofs 2,048 + %0d to %0d cycles late: no output from lanes %0d %0d %0d %0d", 3 * j + 1, 3 * j + 3,
+                         produced[0].size(), produced[1].size(), produced[2].size(), produced[3].size()));
+          break;
+        end
+        @(posedge clk);
+      end
+      for (int s = 0; s < LANES && frame_ready(1); s++) begin
+        int wrong = 0;
+        foreach (produced[s][i]) wrong += int'(produced[s][i][35:0] != expected);
+        if (!produced[s][0][36] || wrong > 0) begin
+          fail($sformatf("sof 2,048 + %0d cycles late: lane %0d starts with R = %0d and %0d of %0d pixels not from frame 1 (R = %0d)",
+                         3 * j + s, s, produced[s][0][35:24], wrong, produced[s].size(), 200 + j));
+        end
+        if (out_sof_cycle[s] != out_sof_cycle[0]) begin
+          fail($sformatf("sof 2,048 + %0d cycles late: lane %0d starts its output on cycle %0d, lane 0 on %0d", 3 * j + s, s,
+                         out_sof_cycle[s], out_sof_cycle[0]));
+        end
+      end
+    end
   endtask
 
   // Register table of the registers test: address, reset value, writable bits and bits compared
