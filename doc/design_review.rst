@@ -178,7 +178,9 @@ is taken into the clock budget.
        2,048-cycle sof window. Otherwise it is discarded on all lanes and FLAGS bit
        16 is set, and after at most two discards all lanes hold the ``sof`` of the
        same frame.
-     - ``+test=sof_skew``, ``+test=resets``
+     - ``+test=sof_skew``: ``rst_n`` held from 100 cycles after lane 0's ``sof``
+       transfer while lanes 1 to 3 offer theirs, at HEIGHT 4, after which frame 2
+       must start on all lanes
    * - 3
      - A commit during the grid update is copied at once, so half the gain grid uses
        the old local curve and FILTER_K and half the new. A copy before the flush

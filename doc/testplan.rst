@@ -22,8 +22,11 @@ Testbench runs
 ==============
 
 Each run is selected with ``+test=NAME``. All runs together must finish in 40 s.
-They do not at present: in the last ``signoff`` bench check of ``ltm_top`` on three
-cores the twelve runs took 43 s in all, of which ``banks`` took 1.8 s.
+They do not at present. In ``signoff run signoff/ltm_top.toml -j 2 --only
+lock,design,bench``, on a machine with a load average of about 12, the twelve runs
+took 54 s in all and 699 us of simulated time. The longest were ``commit`` (14.8 s,
+192 us), ``resets`` (6.0 s, 76 us), ``stream`` (5.2 s, 72 us) and ``sof_skew``
+(4.1 s, 60 us).
 
 .. list-table::
    :header-rows: 1
@@ -57,14 +60,26 @@ cores the twelve runs took 43 s in all, of which ``banks`` took 1.8 s.
      - Short and long lines and frames and a ``sof`` in mid-line, on one lane and
        on all. The last planned frame is also cut on lane 3 in its second line, and a
        fourth frame completes it, so that every lane pads a frame once and then
-       starts a clean one. Checks the output geometry and the FLAGS bits.
+       starts a clean one. Checks the output geometry and the FLAGS bits. After
+       ``rst_n`` and a commit, one more frame ends a line at x = W-1 without
+       ``eol`` on three lanes: line 0 of lane 1 and the last line of lane 3 with the
+       next ``sof`` at once, and line 1 of lane 2 with 16 excess pixels after a
+       200-cycle gap. Each long-line bit must be in FLAGS at the 20th ``pclk`` edge
+       after that pixel, and FLAGS must read 0x02260 after the frame.
      - finding 3
    * - ``resets``
      - Each reset alone in mid-traffic, both together, both release orders with long
        gaps, each reset at its minimum length, ``rst_n`` in mid-frame with valid
        held high, and a transfer offered in the first cycle after each reset ends.
-       Gains after a reset in mid-frame are checked through the next frame.
-     - findings 3, 4 and 5, second review 1 and 2
+       Gains after a reset in mid-frame are checked through the next frame. At the
+       mid-frame ``rst_n`` every lane must take and give a pixel on the first two
+       ``clk`` edges. The run ends with 16 trials at the default geometry, in each of
+       which one lane's line 0 ends with ``eol`` at x = 10 and ``rst_n`` falls 0 to
+       120 cycles later. That short-line bit must be in FLAGS at the 20th ``pclk``
+       edge after the ``eol`` transfer and again after the start-up, and STATUS
+       bit 2 must be 0 from 20 ``pclk`` cycles after ``rst_n`` falls until the
+       start-up has ended and 1 20 ``pclk`` cycles after it.
+     - findings 3, 4 and 5, second review 1
    * - ``commit``
      - A commit during a frame, in blanking and while idle, each taking effect at its
        defined point. A write while a commit is pending is refused, reads still
@@ -80,7 +95,19 @@ cores the twelve runs took 43 s in all, of which ``banks`` took 1.8 s.
    * - ``sof_skew``
      - ``sof`` skews inside the window start the frame. A larger skew discards the
        frame on all lanes, sets FLAGS bit 16, and all lanes restart on the same
-       frame.
+       frame. Three cases follow, in which the discarded frames are cut to their
+       first 8 pixels:
+
+       * At HEIGHT 2 stripe 3 lacks frame 0, and the ``sof`` of each frame is
+         offered to all lanes in one cycle. Frame 2 must start on all lanes after
+         two discards, with FLAGS bit 16 alone.
+       * At HEIGHT 4 ``rst_n`` is held from 100 cycles after the ``sof`` transfer
+         of lane 0, while lanes 1 to 3 offer theirs, and the streams go on. Lane 0
+         is still dropping frame 1 at the second discard, and frame 2 must start on
+         all lanes.
+       * At HEIGHT 2 lane s takes its ``sof`` 2,048 + 3 j + s cycles after lane 0
+         in trial j = 0 to 2, so that one lane's ``sof`` meets the discard. Every
+         lane's output must start in the same cycle with frame 1.
      - second review 2
    * - ``registers``
      - Every register read at its reset value after both resets, written with random
@@ -112,7 +139,19 @@ cores the twelve runs took 43 s in all, of which ``banks`` took 1.8 s.
      -
 
 Throughout each run the testbench also checks that no port accepts a transfer while
-its domain is in reset, and a watchdog ends a run that hangs. Without output stalls
+its domain is in reset, and that no lane takes or gives a pixel from the fourth
+``clk`` edge after ``rst_n`` falls until ``pix_in_ready`` rises again after the
+release. A watchdog ends a run that hangs.
+
+The ``resets`` run fails on the current RTL, and its row stands in
+``signoff/pending``. When ``rst_n`` falls 27 cycles after the short line on lane 0,
+FLAGS reads 0 at the 20th ``pclk`` edge after the ``eol`` transfer (``rst_n 27 cycles
+after a short line on lane 0: FLAGS 00000 20 pclk cycles after it, expected
+00001``), and the bit is set on the 21st. The ``pclk`` side loads no status while it
+sees the ``clk`` domain in reset, so an event that has not reached FLAGS by then
+waits for the end of the reset. A copy of the testbench that watched the FLAGS
+register inside the design, run once on delays of 0 to 79 cycles, found 21 edges at
+27 to 30 cycles and at most 20 at the others. Without output stalls
 it also checks that ``pix_in_ready`` is low from the second cycle after the input
 transfer that completes a frame's last line until the frame's last output pixel,
 while the lane generates its flush line and the update runs. The first cycle is
@@ -372,8 +411,8 @@ What is not covered
 * The refill latency is seen at the ports only through its effect on the image,
   until the refill script exists. The FIFO level is checked by the overflow
   assertion in the lane, which all runs evaluate.
-* The sof window is tested at skews clear of its edge, not at exactly 2,047 and
-  2,048 cycles.
+* The sof window is tested at skews of about 1,500 and 3,000 cycles and of exactly
+  2,049 to 2,057 cycles, not at exactly 2,047 and 2,048 cycles.
 * Full 4,320-line frames are not simulated. The bench runs short frames with the
   real line width, and the eviction and blur cases at the smallest legal cells.
 
