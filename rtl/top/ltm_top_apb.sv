@@ -294,7 +294,7 @@ module ltm_top_apb
   logic [FLAG_BITS-1:0] flag_clear;
   logic [FLAG_BITS-1:0] flag_set;
 
-  assign status_load = status_request_sync && !status_ack && !clk_in_reset;
+  assign status_load = status_request_sync && !status_ack;
   assign flag_set = status_load ? status_data[FLAG_BITS-1:0] : '0;
 
   always_comb begin
@@ -314,25 +314,33 @@ module ltm_top_apb
     end
   end
 
-  // The first snapshot loaded after a clk reset may have been taken before it, so the engine state is
-  // taken only from the next one. Its flag events are recorded all the same.
+  // The clk side holds its request and snapshot through a clk reset, so the handshake and the flag events
+  // go on while the clk domain is in reset, and no event in flight waits for the reset to end. The first
+  // snapshot loaded after a clk reset may have been taken before it, so the engine state is taken only from
+  // the next one.
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n) begin
+      status_ack <= 1'b0;
+    end else if (status_load) begin
+      status_ack <= 1'b1;
+    end else if (!status_request_sync) begin
+      status_ack <= 1'b0;
+    end
+  end
+
   logic status_fresh;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n || clk_in_reset) begin
-      status_ack <= 1'b0;
       status_fresh <= 1'b0;
       frame_in_progress <= 1'b0;
       engine_ready <= 1'b0;
     end else if (status_load) begin
-      status_ack <= 1'b1;
       status_fresh <= 1'b1;
       if (status_fresh) begin
         frame_in_progress <= status_data[FLAG_BITS];
         engine_ready <= status_data[FLAG_BITS+1];
       end
-    end else if (!status_request_sync) begin
-      status_ack <= 1'b0;
     end
   end
 
