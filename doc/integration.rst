@@ -600,31 +600,29 @@ figures, get none:
      - Specification
      - Added per instance
      - Instances
-     - Configuration
    * - ``fakeram_256x128`` (line buffers)
      - 256x128
      - 4.0 mW
      - 1.0 mW
      - 4 per lane, 16 in all
-     - ``signoff/ltm_lane.toml``
    * - ``fakeregfile_128x64`` (accumulator)
      - 128x64
      - 2.0 mW
-     - 0
+     - none
      - 1 per lane, 4 in all
-     - ``signoff/ltm_lane.toml``
    * - ``fakeram_256x64`` (count and luma-sum grid)
      - 256x64
      - 2.5 mW
-     - 0
+     - none
      - 8
-     - ``signoff/ltm_grid.toml``
    * - ``fakeram7_128x64`` (gain banks)
      - 128x64
      - 2.0 mW
-     - 0
+     - none
      - 8
-     - ``signoff/ltm_top.toml``
+
+Only ``signoff/ltm_lane.toml`` sets ``power.macro_mw``, since sign-off takes no entry
+of zero.
 
 The top counts each partition instance with the power of that partition's own sign-off
 run, its added power included. Each level's ``power/instances.tsv`` in its sign-off

@@ -7,10 +7,8 @@ odb = "build/ltm_grid/final.odb"
 gds = "build/ltm_grid/final.gds"
 
 # POWER
-# Every SRAM counts with its Liberty power under the workload, 3.0 mW with its clock running, to which the
-# power below is added so that none counts under the specification's figure.
-[power]
-macro_mw.fakeram_256x64 = 0.0        # count and luma-sum grid, 2.5 mW
+# Each fakeram_256x64 counts with its Liberty power under the workload, 3.0 mW with its clock running, which
+# is above the specification's 2.5 mW, so no power.macro_mw is added here.
 
 # MODES
 [[mode]]

@@ -7,11 +7,10 @@ odb = "build/ltm_lane/final.odb"
 gds = "build/ltm_lane/final.gds"
 
 # POWER
-# Every SRAM counts with its Liberty power under the workload, 3.0 mW with its clock running, to which the
-# power below is added so that none counts under the specification's figure.
+# Each line buffer counts with its Liberty power under the workload, 3.0 mW with its clock running, and the
+# power below brings it to the specification's 4.0 mW. The accumulator's Liberty power is above its 2.0 mW.
 [power]
-macro_mw.fakeram_256x128 = 1.0       # line buffers, 4.0 mW
-macro_mw.fakeregfile_128x64 = 0.0    # accumulator, 2.0 mW
+macro_mw.fakeram_256x128 = 1.0       # line buffers
 
 # MODES
 [[mode]]

@@ -8,11 +8,10 @@ odb = "build/ltm_top/final.odb"
 gds = "build/ltm_top/final.gds"
 
 # POWER
-# Every gain bank counts with its Liberty power under the workload, 3.0 mW with its clock running, to which
-# the power below is added so that none counts under the specification's figure. Each partition counts
-# with the power of its own sign-off run, its macros' share included.
+# Each gain bank counts with its Liberty power under the workload, 3.0 mW with its clock running, which is
+# above the specification's 2.0 mW, so no power.macro_mw is added here. Each partition counts with the
+# power of its own sign-off run, its macros' added power included.
 [power]
-macro_mw.fakeram7_128x64 = 0.0        # gain banks, 2.0 mW
 
 # The chip's bump array over the block, as feed points on the M9 straps under each 16 um pad. The lists
 # are the output of scripts/ir_bumps.py, pasted unchanged.
