@@ -22,11 +22,11 @@ Testbench runs
 ==============
 
 Each run is selected with ``+test=NAME``. All runs together must finish in 40 s.
-They do not at present. In ``signoff run signoff/ltm_top.toml -j 2 --only
-lock,design,bench``, on a machine with a load average of about 12, the twelve runs
-took 54 s in all and 699 us of simulated time. The longest were ``commit`` (14.8 s,
-192 us), ``resets`` (6.0 s, 76 us), ``stream`` (5.2 s, 72 us) and ``sof_skew``
-(4.1 s, 60 us).
+They do not at present. In ``signoff run signoff/ltm_top.toml -j 4 --only
+lock,design,bench`` at 75be702, beside a layout run, the twelve runs took 47 s in all.
+In the same check at 721b7ee on two cores, at a load average of about 12, they took
+54 s and 699 us of simulated time. The longest were ``commit`` (14.8 s, 192 us),
+``resets`` (6.0 s, 76 us), ``stream`` (5.2 s, 72 us) and ``sof_skew`` (4.1 s, 60 us).
 
 .. list-table::
    :header-rows: 1
@@ -141,18 +141,7 @@ took 54 s in all and 699 us of simulated time. The longest were ``commit`` (14.8
 Throughout each run the testbench also checks that no port accepts a transfer while
 its domain is in reset, and that no lane takes or gives a pixel from the fourth
 ``clk`` edge after ``rst_n`` falls until ``pix_in_ready`` rises again after the
-release. A watchdog ends a run that hangs.
-
-The ``resets`` run fails on the current RTL, and its row stands in
-``signoff/pending``. When ``rst_n`` falls 27 cycles after the short line on lane 0,
-FLAGS reads 0 at the 20th ``pclk`` edge after the ``eol`` transfer (``rst_n 27 cycles
-after a short line on lane 0: FLAGS 00000 20 pclk cycles after it, expected
-00001``), and the bit is set on the 21st. The ``pclk`` side loads no status while it
-sees the ``clk`` domain in reset, so an event that has not reached FLAGS by then
-waits for the end of the reset. A copy of the testbench that watched the FLAGS
-register inside the design, run once on delays of 0 to 79 cycles, found 21 edges at
-27 to 30 cycles and at most 20 at the others. Without output stalls
-it also checks that ``pix_in_ready`` is low from the second cycle after the input
+release. A watchdog ends a run that hangs. Without output stalls it also checks that ``pix_in_ready`` is low from the second cycle after the input
 transfer that completes a frame's last line until the frame's last output pixel,
 while the lane generates its flush line and the update runs. The first cycle is
 exempt because the registered ready may still let the skid buffer take one more
