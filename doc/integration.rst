@@ -13,49 +13,33 @@ M8 and M9 carry its power mesh.
 
 The ports, the stream protocol, the registers and what each reset does are given in
 the interface description. These notes cover what the chip needs around the block as
-built in run r47 (``runs/r47_grid_pin_pitch.rst``): the lane's r45 database, the
-grid's r47 database (rebuilt from its floorplan with its edge pins two tracks apart),
-and the top's database after a fifth ECO round on the new grid abstract and its final
-stage, with the flow at f05b5d0. The lane passed sign-off in r45 and the grid in r47,
-each with SIGNOFF PASS. In r47 the top's flow ends at setup +28.6 ps and hold +2.5 ps,
-with no slew, capacitance or fanout violation, and the top's sign-off run was
-stopped in its DRC check, before a verdict, when its machine was replaced (r46's top passed with SIGNOFF PASS).
-Sign-off times the top on the partitions' views.
+built in run r50 (``runs/r50_clean_make.rst``), one ``make signoff`` from a clean
+checkout with the flow, constraints and RTL of c823764. The top's flow of r50 was in
+its ECO when its machine was replaced, so the top's figures are those of earlier runs,
+each named with its run; the partitions' figures are r50's unless another run is named.
 
-The r47 databases were lost with their machine. In r48 (``runs/r48_clean_make.rst``)
-``make signoff`` from a clean checkout at a3618d8 built the lane and the grid again from
-their RTL, and both passed sign-off with the figures given here for r45 and r47. The
-top of r48 is built from its floorplan on those partitions' final views, with min
-libraries that take each output's earliest arrival with no load on it; its flow was stopped in its first ECO round when its machine was replaced, so it has no sign-off and no flat figures.
-In r49 (``runs/r49_clean_make.rst``) the same command at 5fa5e9a, whose flow is a3618d8's,
-gave the same partitions again, SIGNOFF PASS at each with the lock compared and under
-``signoff run --release``; the top's flow ended its final stage at +7.6 ps of setup and +4.4 ps of
-hold, and its sign-off, which meets setup and hold at every corner, fails on two data pins over the
-slew limit and on clock slew at TT; flat timing of the block misses setup by 30.7 ps and hold by 8.8 ps
-at SS, and the flat insertion and skew at SS are 683.9 and 314.4 ps. The figures below are r47's unless marked.
+The design is not signed off, and there is no release. In r50 the grid passes
+sign-off, and the lane fails it:
 
-The design is not signed off, because the project's own checks of r47 fail, and there
-is no release. These items are open:
-
-* Flat hold at SS misses by 16.5 ps in both modes, from the grid's ``write_gains_n``
-  registers through its gain write outputs into the top's ``u_refill/u_write_data``
-  (TNS -182.4 ps). At FF it passes (+2.5 ps).
-* Flat insertion delay and skew are 691.4 and 330.4 ps at SS, against 595 and 100 ps.
+* The lane's static IR drop on VDD is 0.567% against its 0.5%, with each line buffer
+  at the specification's 4.0 mW (see Power).
+* 34 pins of the lane are over the 320 ps slew limit, 31 of them ``SE`` pins on one
+  scan enable branch of 79 loads at FF.
+* The top has no sign-off on the RTL of r50. Its r49 sign-off, on the RTL before
+  r50's mends, fails on two data pins over the slew limit and on clock slew at TT
+  (63.95 ps against 60 ps), and flat timing of r49 misses setup by 30.7 ps and hold
+  by 8.8 ps at SS, with a flat insertion of 683.9 ps and skew of 314.4 ps at SS
+  against 595 and 100 ps.
+* The top's ``shift`` hold at the ports of chains 5 to 7 and its IR drop at the
+  specification's SRAM power have not been measured (see Port timing and Power).
 * The partitions' timing views are optimistic against flat timing. The top's own
   timing on them, and the block's Liberty model, are therefore optimistic at some port
-  groups by up to 61.2 ps (see Hand-off).
-* Read back with the handed-over ``shift`` SDC in OpenSTA, the top misses hold by
-  27.51 ps at SS on ``scan_in[4]`` (see Hand-off).
-* The ``shift`` hold of the ``pclk`` chains' scan ports (chains 5 to 7) has not been
-  measured at any level of timing (see Port timing).
-* Static IR drop has not been analysed at the specification's SRAM power (see Power).
-
-Flat setup passes at SS (+0.3 ps, r46: -26.6 ps) and FF, and the grid's edge pins now
-stand two tracks apart, as the floorplan check wants.
+  groups by up to 61.2 ps in r47 (see Hand-off).
+* Read back with the handed-over ``shift`` SDC in OpenSTA, the top missed hold by
+  27.51 ps at SS on ``scan_in[4]`` in r47 (see Hand-off).
 
 Every figure with an SRAM in its path is an estimate, because the SRAMs have
-typical-only views. A figure that r47 did not measure again is marked with the run it
-comes from.
+typical-only views.
 
 Pins
 ====
@@ -324,8 +308,8 @@ In both modes each ``scan_in`` and ``scan_out`` port is timed against the clock 
 chain, so that ``shift`` hold is checked at both ends of every chain. The ``shift``
 figures of r46 to r49 in these notes (sign-off, flat timing and the hand-off check)
 leave out the hold of the six ports of chains 5 to 7, which those runs timed against
-``clk`` with hold cut between the clocks. The next full run gives their ``shift`` hold
-at SS and FF.
+``clk`` with hold cut between the clocks. No later run has reached the top's sign-off,
+so their ``shift`` hold at SS and FF has not been measured.
 
 In the top's r46 sign-off, on the partitions' views, every port budget is met at every
 corner and in both modes (36 of 36 slack items). The worst setup there is +20.6 ps at
@@ -514,39 +498,37 @@ Every flop is a scan flop. The chains are stitched by location after placement:
      - 5
      - [4:0]
      - ``clk``
-     - 937 at most
-     - r47
+     - 935 at most
+     - r50
    * - top
      - 3
      - [7:5]
      - ``pclk``
-     - 937 at most
-     - r47
+     - 741 at most
+     - r50
    * - grid partition
      - 6
      - [13:8]
      - ``clk``
      - 611 at most
-     - r47
+     - r50
    * - lane 0 to lane 3
      - 6 each
      - [19:14], [25:20], [31:26], [37:32]
      - ``clk``
-     - 1,270
-     - r45
+     - 1,271 at most
+     - r50
 
-The physical checks of r47 read these databases and count 6,889 scan flops in the
-top's 8 chains, 3,663 in the grid's 6 and 7,620 in each lane's 6. They do not split
-the top's chains by clock. The 30 partition chains pass from their ``scan_in`` ports
-through the five partitions to their ``scan_out`` ports. Chain 4 starts at
-``u_sequencer/flag_events[15]``; its ``shift`` hold from ``scan_in[4]``, open in r46, is
-met in flat timing with the budgets counted from every register (see Port timing).
+The scan stages of r50 (``reports/scan_chains.rpt`` of each level) stitch 6,890 flops
+in the top's 8 chains, 4,673 of them on ``clk`` and 2,217 on ``pclk``, 3,663 in the
+grid's 6 and 7,621 in each lane's 6. The 30 partition chains pass from their
+``scan_in`` ports through the five partitions to their ``scan_out`` ports.
 
 No chain mixes ``clk`` and ``pclk`` flops or ends on the first flop of a
 synchronizer, and the ports of each chain are timed against its clock in both modes.
 Chains are numbered by clock name, ``clk`` first. The SDCs take chains 5 to 7 as the
-``pclk`` chains, which holds while the top's flops give ``pclk`` three of its eight
-chains. The ASAP7 scan flop has an inverting output, so a chain can invert its
+``pclk`` chains, as the top's scan report of r50 gives them, which holds while the
+top's flops give ``pclk`` three of its eight chains. The ASAP7 scan flop has an inverting output, so a chain can invert its
 data, and the pattern generator must take each chain's polarity from the netlist.
 In ``test_mode`` the reset synchronizers and the partitions' reset registers are
 bypassed and the reset pins act directly, so ``rst_n`` and ``presetn`` must be held
@@ -568,20 +550,24 @@ of the chip grid up to the bumps must be counted outside these figures.
      - Limit
      - Run
    * - top
-     - 1.91%
-     - 1.92%
+     - not analysed at the specified power; 1.91% at the Liberty power (r49)
+     - 1.92% at the Liberty power (r49)
      - 2.5%
-     - r46
+     - r49
    * - lane
-     - 0.46%
-     - 0.24%
+     - **0.567%**
+     - 0.252%
      - 0.5%
-     - r45
+     - r50
    * - grid partition
-     - 0.24%
-     - 0.23%
+     - 0.242%
+     - 0.230%
      - 0.5%
-     - r47
+     - r50
+
+The lane's worst VDD point lies at the accumulator macro (``u_splat/u_accumulator``, at
+114.3, 67.0 um). Its drop was 0.46% in r49, where each line buffer counted with its
+Liberty power alone (3.0 mW).
 
 Each SRAM must count in the analysis with no less than the specification's power: 4.0 mW
 per 256x128, 2.5 mW per 256x64 and 2.0 mW per 128x64, 108 mW for the 36 macros at 12

@@ -2,21 +2,10 @@
 Albizia-LTM hand-off notes
 =============================
 
-This is the hand-off of run r47, not Release 1.0. The lane and the grid are signed off on their own final
-databases (SIGNOFF PASS in r45 and r47). The top's r47 sign-off run was stopped in its DRC check, before a
-verdict, when its machine was replaced; its r46 database passed. The project's own flat checks of the
-whole block still fail, and ``make signoff`` has not been run from a clean checkout at one commit, as
-a release needs. The block is therefore not signed off as a whole.
-
-In r48 (``runs/r48_clean_make.rst``) ``make signoff`` from a clean checkout at a3618d8 built the lane and
-the grid again from their RTL, and both passed sign-off (27 checks each, ``runs/excerpts/r48_ltm_lane_signoff.txt``
-and ``r48_ltm_grid_signoff.txt``) with the figures of r45 and r47 below. The top's r48 flow was stopped in its first ECO round when its machine was replaced, before its sign-off and the flat checks.
-In r49 (``runs/r49_clean_make.rst``) the same command at 5fa5e9a, whose flow is a3618d8's, gave both
-partitions SIGNOFF PASS again (28 checks each, the lock compared) and SIGNOFF PASS under ``--release``
-(29 checks each); the top's flow ended its final stage at +7.6 ps of setup and +4.4 ps of
-hold, and its sign-off, which meets setup and hold at every corner, fails on two data pins over the
-slew limit and on clock slew at TT; flat timing of the block misses setup by 30.7 ps and hold by 8.8 ps
-at SS, and the flat insertion and skew at SS are 683.9 and 314.4 ps.
+This is the hand-off of run r50 (``runs/r50_clean_make.rst``), not Release 1.0. r50 is one ``make
+signoff`` from a clean checkout with the flow, constraints and RTL of c823764, the lock compared. The grid
+passes sign-off there and the lane fails it, and r50's top flow ended in its ECO when its machine was
+replaced, so the block is not signed off and the top's figures are r49's.
 
 Contents
 ========
@@ -35,17 +24,17 @@ notes, section Hand-off.
      - Flow commit
      - Sign-off
    * - ``ltm_lane``
-     - r45 (r43's routes with the final stage's port trim)
-     - ad3f7ec
-     - SIGNOFF PASS, 29 checks (``runs/excerpts/r45_ltm_lane_signoff.txt``)
+     - r50, from its RTL
+     - c823764
+     - SIGNOFF FAIL, 26 checks pass, ``ir`` and ``electrical`` fail (``runs/excerpts/r50_ltm_lane_signoff.txt``)
    * - ``ltm_grid``
-     - r47 (rebuilt from its floorplan, edge pins two tracks apart)
-     - f05b5d0
-     - SIGNOFF PASS, 28 checks (``runs/excerpts/r47_ltm_grid_signoff.txt``)
+     - r50, from its RTL
+     - c823764
+     - SIGNOFF PASS, 28 checks (``runs/excerpts/r50_ltm_grid_signoff.txt``)
    * - ``ltm_top``
-     - r47 (r44's placement, r46's four ECO rounds and a fifth on the r47 grid)
-     - f05b5d0
-     - no verdict: the sign-off run was stopped in its DRC check, before a verdict, when its machine was replaced
+     - r49, from its floorplan on the partitions' r49 views, RTL before r50's mends; r50's top flow ended in its ECO when its machine was replaced
+     - 5fa5e9a
+     - SIGNOFF FAIL in r49, 27 checks pass, ``electrical`` and ``clocks`` fail (``runs/excerpts/r49_ltm_top_signoff.txt``)
 
 Figures
 =======
@@ -62,36 +51,28 @@ typical only, so every figure with a macro in its path is an estimate.
      - Run
    * - setup, each level in sign-off
      - 941 ps at SS
-     - lane +27.8 ps, grid +0.1 ps, top +28.6 ps (r47 flow)
-     - r45, r47
+     - lane +17.8 ps, grid +0.1 ps, top +7.6 ps (r49)
+     - r50
    * - hold, each level in sign-off
      - no miss
-     - lane +5.9 ps, grid +3.1 ps, top +2.5 ps at FF (r47 flow)
-     - r45, r47
-   * - static IR drop
+     - lane +4.0 ps, grid +3.1 ps at FF, top +4.4 ps at FF (r49)
+     - r50
+   * - static IR drop, SRAMs at no less than their specified power
      - 2.5% top, 0.5% partitions
-     - top 1.91% VDD, 1.92% VSS (r46); lane 0.46%, grid 0.24%
-     - r47, r45
-   * - flat setup, ``func`` at SS
+     - **lane 0.567%** VDD, grid 0.242%, top not analysed at the specified power (r49: 1.91% at the Liberty power)
+     - r50
+   * - slew
+     - 320 ps
+     - **lane: 34 pins over**, worst 335.0 ps at FF; grid none; top: 2 pins over in r49, worst 339.0 ps at SS
+     - r50
+   * - flat setup and hold at SS, both modes
      - no miss
-     - +0.3 ps, from lane 0's evictions into the grid's ingress
-     - r47
-   * - flat hold at SS, both modes
-     - no miss
-     - -16.5 ps, from ``u_grid/u_filter/write_gains_n`` into ``u_refill/u_write_data``; +2.5 ps at FF
-     - r47
+     - **setup -30.7 ps, hold -8.8 ps**
+     - r49
    * - flat insertion and skew at SS
      - 595 ps, 100 ps
-     - 691.4 ps, 330.4 ps
-     - r47
-   * - hold buffers, SLVT share
-     - 10% of area, 25% of cells
-     - 6.05%, 0.72%
-     - r47
-   * - edge pin pitch of the partitions
-     - 0.096 um (floorplan check)
-     - 0.096 um at every edge of every level
-     - r47
+     - **683.9 ps, 314.4 ps**
+     - r49
    * - throughput, latency
      - 4.25 Gpixel/s, 1,960 cycles
      - 4.2508 Gpixel/s, 1,956 cycles on every lane
@@ -100,24 +81,26 @@ typical only, so every figure with a macro in its path is an estimate.
 Listed misses
 =============
 
-- Flat hold at SS, -16.5 ps in both modes (total -182.4 ps), from the grid's gain write registers
-  (``u_grid/u_filter/write_gains_n``) into the top's ``u_refill/u_write_data``. The grid's rebuild made these
-  outputs about 20 ps faster, and the top's ECO timed the grid's single clock-to-output arc, its latest.
-  The top's flow now reads a min library of each partition and sees -1.6 ps there; no ECO round has run
-  on it.
-- Flat insertion delay and skew, 691.4 ps and 330.4 ps at SS, against 595 ps and 100 ps.
+- The lane's static IR drop on VDD, 0.567% against 0.5%, at the accumulator, with each line buffer at
+  the specified 4.0 mW.
+- 34 pins of the lane over the 320 ps slew limit: 31 ``SE`` pins of ``u_splat/entry`` registers at FF on
+  one scan enable branch of 79 loads driven by a BUFx24, and 3 hold buffer inputs in ``u_prefilter`` at
+  SS.
+- The top has no sign-off on the RTL of r50. In r49 its sign-off failed on two data pins over the slew
+  limit and on clock slew at TT (63.95 ps against 60 ps on 7 clock pins of ``u_config``), and flat timing
+  missed setup by 30.7 ps and hold by 8.8 ps at SS, with insertion and skew of 683.9 and 314.4 ps.
+- The top's ``shift`` hold at the scan ports of chains 5 to 7 and its IR drop at the specified SRAM power
+  have not been measured.
 - The partitions' Liberty views carry no derates in their setup and hold arcs, no separate minimum
   clock-to-output in the library that sign-off and the hand-off take, the SDC's output load twice, and
-  ideal transitions at their inputs. The top timed on them, and the block's model, are optimistic against
-  flat timing by up to 61.2 ps (setup requirement of the scan inputs on ``clk`` at SS), so the chip must
-  time the block flat from the handed-over netlists and SPEFs.
-- The handed-over ``shift`` SDC, read in OpenSTA with the block's netlist and SPEF at SS, reads -27.5 ps
-  of hold on ``scan_in[4]``, where sign-off passes. With ``scan_en`` held at the port, OpenSTA passes no
-  clock through the clock gates, and the port budgets count from a register near the mean of the ungated
-  registers (448.5 ps at SS, against 526.1 ps in the ``func`` mode). The integration notes say how to time
-  the mode in OpenSTA.
-- The top's stages up to its detailed route come from r44 and were placed on the partitions' placement
-  views. A clean ``make`` builds it from its floorplan on the final views, which was not run.
+  ideal transitions at their inputs. The top timed on them, and the block's model, were optimistic against
+  flat timing by up to 61.2 ps in r47 (setup requirement of the scan inputs on ``clk`` at SS), so the
+  chip must time the block flat from the handed-over netlists and SPEFs.
+- The handed-over ``shift`` SDC, read in OpenSTA with the block's netlist and SPEF at SS, read -27.5 ps
+  of hold on ``scan_in[4]`` in r47, where sign-off passed. With ``scan_en`` held at the port, OpenSTA
+  passes no clock through the clock gates, and the port budgets count from a register near the mean of
+  the ungated registers. The integration notes say how to time the mode in OpenSTA. The hand-off check
+  was not run on r50.
 
 What Release 1.0 needs
 ======================

@@ -591,3 +591,23 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r49_clean_make.rst``
+   * - r50
+     - ltm_lane
+     - ``make -j4 signoff`` in a clean clone, flow, constraints and RTL of c823764 (mended sof window, lane port reset, long-line flag; line buffers at 4.0 mW for IR), lock compared, 9 threads: three ECO rounds from -2.7 / -2.0, +7.6 / +3.7 and +21.6 / +4.4 ps, final +16.5 / +4.0 ps; sign-off SIGNOFF FAIL on IR drop 0.567% and 34 slew pins
+     - +17.8
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 7,578.1
+     - ``r50_clean_make.rst``
+   * - r50
+     - ltm_grid
+     - the same run (5 threads), r49's figures at every stage; sign-off SIGNOFF PASS, 28 checks, IR drop 0.24%
+     - +0.1
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 3,293.3
+     - ``r50_clean_make.rst``

@@ -173,8 +173,18 @@ Top
 
 The top's flow, with 13 threads, from its floorplan at 05:25 on the partitions' final views of this run:
 ``5_cts`` -7.6 / +2.9 ps, ``6_grt`` -23.0 / +8.5 ps (r49: -21.3 / +2.4 and -14.1 / +6.5 ps), with no
-global-route overflow; detailed route ended at 06:24. ECO round 1 began at -17.8 / -3.3 ps. Its sign-off
-had not ended when this part of the record was written.
+global-route overflow; detailed route ended at 06:24. ECO round 1 began at -17.8 / -3.3 ps, gave no
+clock driver a larger drive, changed 821 cells and routed 1,317 nets again, and ended at about 07:43 at a
+utilization of 64.1%. The machine was replaced during round 2, which ended the run and its build folder,
+so r50 gives the top no verdict and no flat figures.
+
+Lane ECO on a copy
+==================
+
+On a copy of the lane's r50 database after its third ECO round, with 4 threads, a fourth round of
+``flow/lib/eco.tcl`` (``ECO_ROUND=4``) left 3 pins over the slew limit, against the 34 that the third
+round had left; a fifth began at +17.9 / +4.0 ps and had not ended when the machine was replaced. The
+flow was not changed on it: two more lane rounds take about an hour on the path to the top.
 
 CI
 ==
