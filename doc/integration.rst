@@ -14,9 +14,11 @@ M8 and M9 carry its power mesh.
 The ports, the stream protocol, the registers and what each reset does are given in
 the interface description. These notes cover what the chip needs around the block as
 built in run r50 (``runs/r50_clean_make.rst``), one ``make signoff`` from a clean
-checkout with the flow, constraints and RTL of c823764. The top's flow of r50 was in
-its ECO when its machine was replaced, so the top's figures are those of earlier runs,
-each named with its run; the partitions' figures are r50's unless another run is named.
+checkout with the flow, constraints and RTL of c823764, and in r51
+(``runs/r51_clean_make.rst``), the same command from a fresh clone of d617eb4, which
+repeats r50's partitions figure for figure and builds the top to sign-off. The
+partitions' figures are r50's and the top's are r51's where so marked; the others
+come from earlier runs, each named with its run.
 
 The design is not signed off, and there is no release. In r50 the grid passes
 sign-off, and the lane fails it:
@@ -25,13 +27,13 @@ sign-off, and the lane fails it:
   at the specification's 4.0 mW (see Power).
 * 34 pins of the lane are over the 320 ps slew limit, 31 of them ``SE`` pins on one
   scan enable branch of 79 loads at FF.
-* The top has no sign-off on the RTL of r50. Its r49 sign-off, on the RTL before
-  r50's mends, fails on two data pins over the slew limit and on clock slew at TT
-  (63.95 ps against 60 ps), and flat timing of r49 misses setup by 30.7 ps and hold
-  by 8.8 ps at SS, with a flat insertion of 683.9 ps and skew of 314.4 ps at SS
-  against 595 and 100 ps.
-* The top's ``shift`` hold at the ports of chains 5 to 7 and its IR drop at the
-  specification's SRAM power have not been measured (see Port timing and Power).
+* The top's r51 sign-off fails ``electrical`` on 7 pins in ``u_apb`` over the slew
+  limit (452.7 ps at SS); its setup and hold, with the ports of chains 5 to 7 on
+  ``pclk``, pass in both modes at every corner, and so does its IR drop with every
+  macro at no less than its specified power.
+* Flat timing has not been run on r51. On r49, before the RTL mends, it missed setup
+  by 30.7 ps and hold by 8.8 ps at SS, with a flat insertion of 683.9 ps and skew of
+  314.4 ps at SS against 595 and 100 ps.
 * The partitions' timing views are optimistic against flat timing. The top's own
   timing on them, and the block's Liberty model, are therefore optimistic at some port
   groups by up to 61.2 ps in r47 (see Hand-off).
@@ -308,8 +310,8 @@ In both modes each ``scan_in`` and ``scan_out`` port is timed against the clock 
 chain, so that ``shift`` hold is checked at both ends of every chain. The ``shift``
 figures of r46 to r49 in these notes (sign-off, flat timing and the hand-off check)
 leave out the hold of the six ports of chains 5 to 7, which those runs timed against
-``clk`` with hold cut between the clocks. No later run has reached the top's sign-off,
-so their ``shift`` hold at SS and FF has not been measured.
+``clk`` with hold cut between the clocks. The top's r51 sign-off times them on
+``pclk`` and passes setup and hold in both modes at SS, TT and FF.
 
 In the top's r46 sign-off, on the partitions' views, every port budget is met at every
 corner and in both modes (36 of 36 slack items). The worst setup there is +20.6 ps at

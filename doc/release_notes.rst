@@ -4,8 +4,9 @@ Albizia-LTM hand-off notes
 
 This is the hand-off of run r50 (``runs/r50_clean_make.rst``), not Release 1.0. r50 is one ``make
 signoff`` from a clean checkout with the flow, constraints and RTL of c823764, the lock compared. The grid
-passes sign-off there and the lane fails it, and r50's top flow ended in its ECO when its machine was
-replaced, so the block is not signed off and the top's figures are r49's.
+passes sign-off there and the lane fails it. r50's top flow ended in its ECO when its machine was
+replaced. r51 (``runs/r51_clean_make.rst``), the same command from a fresh clone of d617eb4, repeats the
+partitions figure for figure and fails the top's sign-off on slew, so the block is not signed off.
 
 Contents
 ========

@@ -611,3 +611,23 @@ placed standard-cell and macro area up to r12.
      - 0
      - 3,293.3
      - ``r50_clean_make.rst``
+   * - r51
+     - ltm_lane
+     - ``make -j4 signoff`` in a fresh clone of d617eb4 (flow, constraints and RTL of c823764), lock compared, 9 threads: r50's figures at every stage; sign-off SIGNOFF FAIL on IR drop 0.567% and 34 slew pins, as r50
+     - +17.8
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 7,578.1
+     - ``r51_clean_make.rst``
+   * - r51
+     - ltm_grid
+     - the same run (5 threads), r50's figures; SIGNOFF PASS, 28 checks
+     - +0.1
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 3,293.3
+     - ``r51_clean_make.rst``

@@ -15,16 +15,17 @@ in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the des
 
 ## Targets and results
 
-The block is not signed off, and this is not a release. The last full run, r50 (record
-`runs/r50_clean_make.rst`), is one `make -j4 signoff` from a clean checkout whose flow, constraints and
-RTL are those of c823764, with the lock compared. In it the grid ends SIGNOFF PASS and the lane SIGNOFF
-FAIL, on IR drop at the specification's SRAM power and on 34 slew pins. The top's flow of r50 was in its second ECO round when its machine was replaced, so r50 gives the top no
-verdict; the top's figures below are r49's (record `runs/r49_clean_make.rst`), on the RTL before the
-mends of r50 and on partitions whose IR drop was analysed at the SRAMs' Liberty power, and are named as r49.
+The block is not signed off, and this is not a release. The last full run, r51 (record
+`runs/r51_clean_make.rst`), is one `make -j4 signoff` from a fresh clone of d617eb4, with the lock
+compared and nothing changed during the run; its flow, constraints and RTL are those of c823764, as in
+r50 (`runs/r50_clean_make.rst`), whose partitions it repeats figure for figure. The grid ends SIGNOFF
+PASS and the lane SIGNOFF FAIL, on IR drop at the specification's SRAM power and on 34 slew pins. The
+top's sign-off fails `electrical` on 7 slew pins in `u_apb`; its other checks had not all ended when this was committed. Figures marked r49 are
+from the top of r49, on the RTL before the mends, and flat timing has not been run on r51.
 
 Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the routed
 databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in its
-path is an estimate. Every figure comes from r50 unless another run is named.
+path is an estimate. Every figure comes from r50, which r51 repeats at the partitions, unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,22 +51,23 @@ path is an estimate. Every figure comes from r50 unless another run is named.
 
 ## Status
 
-Each level's verdict in r50:
-- `ltm_grid`: **SIGNOFF PASS**, 28 checks (`runs/excerpts/r50_ltm_grid_signoff.txt`, figures in
+Each level's verdict in r51 (r50's partitions gave the same):
+- `ltm_grid`: **SIGNOFF PASS**, 28 checks (`runs/excerpts/r51_ltm_grid_signoff.txt`, figures in
   `runs/signoff.csv`), with r49's figures: setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%. The paths
   through its RAMs are estimates on typical-only views.
 - `ltm_lane`: **SIGNOFF FAIL**, 26 checks pass, `ir` and `electrical` fail
-  (`runs/excerpts/r50_ltm_lane_signoff.txt`). IR drop on VDD is 0.567% against 0.5%, with each line
+  (`runs/excerpts/r51_ltm_lane_signoff.txt`). IR drop on VDD is 0.567% against 0.5%, with each line
   buffer at 4.0 mW (r49: 0.46% at 3.0 mW), the worst at `u_splat/u_accumulator`. 31 `SE` pins of
   `u_splat/entry` registers are over the 320 ps slew limit at FF (worst 335.0 ps), all on one scan
   enable branch of 79 loads driven by a BUFx24, and 3 hold buffer inputs in `u_prefilter` at SS (worst
   330.4 ps). Setup, hold, clock slew (48.3 ps at TT), DRC, LVS, the bench, gate-level simulation and
   mutants pass.
-- `ltm_top`: **no verdict in r50** (above). Its r49 sign-off (`runs/excerpts/r49_ltm_top_signoff.txt`)
-  ends SIGNOFF FAIL on `electrical`, two data pins over the 320 ps slew limit (`output441/A`, 339.0 ps at
-  SS, and `wire3395/A`, 326.1 ps), and on `clocks`, clock slew 63.95 ps at TT against 60 ps on 7 clock
-  pins of `u_config`, with setup and hold met at every corner. Its last SIGNOFF PASS is r46's, on r44's
-  placement, which `make` cannot build again.
+- `ltm_top`: **SIGNOFF FAIL** on `electrical`: 7 pins over the 320 ps slew limit in `func` and 3 in
+  `shift` at every corner, the worst `u_apb/_06264_/B` at 452.7 ps at SS. `slack` (setup and hold in
+  both modes at every corner, the `pclk` chains' scan ports on `pclk`), `clocks`, `ir`, `routing`, the
+  bench and gate-level simulation pass (`runs/r51_clean_make.rst`); the record gives the checks that had
+  not ended when this was committed. r49's sign-off had failed on two other slew pins and on clock slew
+  at TT.
 
 Closed in r50:
 - The sof window: a discard no longer arms a lane that dropped a `sof` after an earlier discard and has
@@ -83,12 +85,13 @@ Closed in r50:
 - IR drop is analysed with every SRAM at no less than its specified power (`doc/integration.rst`, Power).
 
 Open:
-- The lane's IR drop at the specified SRAM power (0.567%) and its 34 slew pins (r50). The lane's straps
-  need to be denser around `u_splat`, and its ECO needs a fanout bound or a fast-corner slew repair. A
-  new lane means a new top.
-- The top's sign-off on the mended RTL: no run has reached it. The top's shift hold at the `pclk`
-  chains' scan ports and its IR drop at the specified SRAM power have not been measured.
-- The top's r49 sign-off fails on two data pins over the slew limit and on clock slew at TT (above).
+- The lane's IR drop at the specified SRAM power (0.567%, r51). It is local: the accumulator's two RAM
+  clock buffers stand on one rail at the row end beside the macro, 1.6 um from the nearest via stack,
+  and the rest of the lane drops at most 0.255% (`runs/r51_clean_make.rst`, Lane IR drop). The fix is
+  in `flow/lib/cts.tcl`'s placement of those buffers, and a new lane means a new top.
+- The lane's 34 slew pins (r51): its ECO's third round leaves a 79-load scan enable branch over the
+  limit at FF. A fourth round on a copy of r50's database left 3 pins.
+- The top's 7 slew pins in `u_apb` (r51): the ECO's fifth and last round began with 4 pins over.
 - Flat timing (r49, `scripts/own_checks_phys.sh --source flow`): setup -30.7 ps and hold -8.8 ps at SS,
   and flat insertion (683.9 ps) and skew (314.4 ps) at SS. The setup miss is the views' ideal input
   transition below; the hold miss is the scan inputs' budget reference against the late clock of
@@ -103,8 +106,12 @@ Open:
   12 model items and 3 items that compare the partitions' views with the top's sign-off record.
 - The top testbench's twelve runs take 47 s in all (at 75be702 on 4 cores), over the 40 s of
   `doc/testplan.rst`.
-- The lane's mutants check lists four survivors (r50), among them the reset state of `u_input` turned
-  from CLEAR into IDLE, with no test that kills them.
+- The lane's mutants check lists four survivors (r50). Two of them, global curve point 44's write stuck at
+  1 and `u_input`'s reset state turned from CLEAR into IDLE, fail all three runs of the lane's partition
+  testbench when written into a copy of the current RTL (`scripts/partition_benches.sh --rtl`), but the
+  mutants check does not run that testbench. The start flag's reset value in `u_vertex` is proved
+  equivalent, and the reset term of `u_prefilter`'s write half 1 clock gate is undecided
+  (`doc/testplan.rst`, Mutant survivors).
 - Release 1.0: `make signoff` from a clean checkout at one commit with SIGNOFF PASS at every level.
 
 CI (`bash .ci/run`) ended 17 passed, 0 failed in 3,083 s on 4 cores (`CI_CORES=4`, beside the top's
