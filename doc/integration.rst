@@ -27,8 +27,8 @@ sign-off, and the lane fails it:
   at the specification's 4.0 mW (see Power).
 * 34 pins of the lane are over the 320 ps slew limit, 31 of them ``SE`` pins on one
   scan enable branch of 79 loads at FF.
-* The top's r51 sign-off fails ``electrical`` on 7 pins in ``u_apb`` over the slew
-  limit (452.7 ps at SS); its setup and hold, with the ports of chains 5 to 7 on
+* The top's r51 sign-off fails ``electrical`` on 7 pins over the slew limit (452.7 ps
+  at SS, on the ``apb_psel`` input buffer's net); its setup and hold, with the ports of chains 5 to 7 on
   ``pclk``, pass in both modes at every corner, and so does its IR drop with every
   macro at no less than its specified power.
 * Flat timing has not been run on r51. On r49, before the RTL mends, it missed setup
@@ -552,10 +552,10 @@ of the chip grid up to the bumps must be counted outside these figures.
      - Limit
      - Run
    * - top
-     - not analysed at the specified power; 1.91% at the Liberty power (r49)
-     - 1.92% at the Liberty power (r49)
+     - 1.92%
+     - 1.93%
      - 2.5%
-     - r49
+     - r51
    * - lane
      - **0.567%**
      - 0.252%

@@ -33,9 +33,9 @@ notes, section Hand-off.
      - c823764
      - SIGNOFF PASS, 28 checks (``runs/excerpts/r50_ltm_grid_signoff.txt``)
    * - ``ltm_top``
-     - r49, from its floorplan on the partitions' r49 views, RTL before r50's mends; r50's top flow ended in its ECO when its machine was replaced
-     - 5fa5e9a
-     - SIGNOFF FAIL in r49, 27 checks pass, ``electrical`` and ``clocks`` fail (``runs/excerpts/r49_ltm_top_signoff.txt``)
+     - r51, from its floorplan on the partitions' r51 views
+     - c823764
+     - SIGNOFF FAIL, 27 checks pass, ``electrical`` (7 slew pins) and ``levels`` fail (``runs/excerpts/r51_ltm_top_signoff.txt``)
 
 Figures
 =======
@@ -52,19 +52,19 @@ typical only, so every figure with a macro in its path is an estimate.
      - Run
    * - setup, each level in sign-off
      - 941 ps at SS
-     - lane +17.8 ps, grid +0.1 ps, top +7.6 ps (r49)
+     - lane +17.8 ps, grid +0.1 ps, top +6.5 ps (r51)
      - r50
    * - hold, each level in sign-off
      - no miss
-     - lane +4.0 ps, grid +3.1 ps at FF, top +4.4 ps at FF (r49)
+     - lane +4.0 ps, grid +3.1 ps at FF, top +7.1 ps (r51)
      - r50
    * - static IR drop, SRAMs at no less than their specified power
      - 2.5% top, 0.5% partitions
-     - **lane 0.567%** VDD, grid 0.242%, top not analysed at the specified power (r49: 1.91% at the Liberty power)
+     - **lane 0.567%** VDD, grid 0.242%, top 1.92% (r51)
      - r50
    * - slew
      - 320 ps
-     - **lane: 34 pins over**, worst 335.0 ps at FF; grid none; top: 2 pins over in r49, worst 339.0 ps at SS
+     - **lane: 34 pins over**, worst 335.0 ps at FF; grid none; **top: 7 pins over** in r51, worst 452.7 ps at SS
      - r50
    * - flat setup and hold at SS, both modes
      - no miss
@@ -87,11 +87,11 @@ Listed misses
 - 34 pins of the lane over the 320 ps slew limit: 31 ``SE`` pins of ``u_splat/entry`` registers at FF on
   one scan enable branch of 79 loads driven by a BUFx24, and 3 hold buffer inputs in ``u_prefilter`` at
   SS.
-- The top has no sign-off on the RTL of r50. In r49 its sign-off failed on two data pins over the slew
-  limit and on clock slew at TT (63.95 ps against 60 ps on 7 clock pins of ``u_config``), and flat timing
-  missed setup by 30.7 ps and hold by 8.8 ps at SS, with insertion and skew of 683.9 and 314.4 ps.
-- The top's ``shift`` hold at the scan ports of chains 5 to 7 and its IR drop at the specified SRAM power
-  have not been measured.
+- 7 pins of the top over the 320 ps slew limit (r51): the two loads in ``u_apb`` of the ``apb_psel``
+  input buffer (452.7 ps at SS), the ``lane_index`` pins of lanes 0 and 3 (346.9 ps) and ``wire3475/A``
+  (326.1 ps).
+- Flat timing has not been run on r51. In r49 it missed setup by 30.7 ps and hold by 8.8 ps at SS, with
+  insertion and skew of 683.9 and 314.4 ps.
 - The partitions' Liberty views carry no derates in their setup and hold arcs, no separate minimum
   clock-to-output in the library that sign-off and the hand-off take, the SDC's output load twice, and
   ideal transitions at their inputs. The top timed on them, and the block's model, were optimistic against

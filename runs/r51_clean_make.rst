@@ -98,9 +98,49 @@ Top
      - +7.1
      - utilization 64.1%, no clock net over 85 ps at its registers
 
-The top's sign-off (``signoff run -j 10 --record``) began at 14:10. When this record was first
-committed it had passed 22 checks, among them ``slack`` (36 of 36, both modes, with the ``pclk``
-chains' scan ports on ``pclk``), ``clocks``, ``ir`` (every macro at no less than its specified power)
-and ``routing``, and failed ``electrical``: 7 pins over the 320 ps slew limit in ``func`` and 3 in
-``shift`` at every corner, the worst ``u_apb/_06264_/B`` and ``u_apb/_07594_/B`` at 452.7 ps at SS.
-The ECO's fifth round had begun with 4 pins over the limit and is the last.
+The top's sign-off (``signoff run -j 10 --record``, ``runs/excerpts/r51_ltm_top_signoff.txt``) ran
+from 14:10 to 15:04 (DRC 28 minutes of it) and ends **SIGNOFF FAIL ltm_top**: 27 checks pass, and
+``electrical`` and ``levels`` fail. ``levels`` fails because the lane's sign-off fails.
+
+``electrical`` finds 7 pins over the 320 ps slew limit in ``func`` and 3 in ``shift``, at every corner
+(``timing/func/SS/max_slew.rpt``)::
+
+    u_apb/_06264_/B          0.320000    0.452717   -0.132717 (VIOLATED)
+    u_apb/_07594_/B          0.320000    0.452683   -0.132683 (VIOLATED)
+    u_lane0/lane_index[0]    0.320000    0.346929   -0.026929 (VIOLATED)
+    u_lane0/lane_index[1]    0.320000    0.346892   -0.026892 (VIOLATED)
+    u_lane3/lane_index[1]    0.320000    0.345999   -0.025999 (VIOLATED)
+    u_lane3/lane_index[0]    0.320000    0.345983   -0.025983 (VIOLATED)
+    wire3475/A               0.320000    0.326136   -0.006136 (VIOLATED)
+
+The first two are the loads in ``u_apb`` of ``net9``, the output of ``input9`` (BUFx6f), the input
+buffer of ``apb_psel``. The ECO's fifth and last round began with 4 pins over the limit.
+
+Setup (+6.5 ps) and hold (+7.1 ps) pass in both modes at SS, TT and FF, with the scan ports of chains
+5 to 7 on ``pclk``, and so do clock slew, IR drop (1.92% on VDD and 1.93% on VSS in
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, every macro at no less than its specified power),
+routing, DRC, LVS, the bench (16 of 16), gate-level simulation, equivalence, crossings and mutants.
+``--record`` wrote the top's figures into ``runs/signoff.csv`` (power 195.68 mW against r49's 179.25).
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - r49 (RTL before the mends)
+     - r51
+   * - ``ltm_grid``
+     - SIGNOFF PASS, IR 0.24% at Liberty power
+     - SIGNOFF PASS, IR 0.24%, every RAM above its specified power
+   * - ``ltm_lane``
+     - SIGNOFF PASS, IR 0.46% at 3.0 mW per line buffer
+     - **SIGNOFF FAIL**, IR 0.567% at 4.0 mW, 34 slew pins
+   * - ``ltm_top``
+     - SIGNOFF FAIL on 2 slew pins and clock slew at TT, ``pclk`` chain ports timed on ``clk``
+     - **SIGNOFF FAIL** on 7 slew pins and ``levels``; clock slew passes, ``pclk`` chain ports timed on ``pclk`` with hold
+
+Not run on r51: flat timing (``scripts/own_checks_phys.sh``), the hand-off check, and the project's
+simulation checks on the layout; the make's closing own checks had not ended when this record was
+written.

@@ -20,7 +20,8 @@ The block is not signed off, and this is not a release. The last full run, r51 (
 compared and nothing changed during the run; its flow, constraints and RTL are those of c823764, as in
 r50 (`runs/r50_clean_make.rst`), whose partitions it repeats figure for figure. The grid ends SIGNOFF
 PASS and the lane SIGNOFF FAIL, on IR drop at the specification's SRAM power and on 34 slew pins. The
-top's sign-off fails `electrical` on 7 slew pins in `u_apb`; its other checks had not all ended when this was committed. Figures marked r49 are
+top ends SIGNOFF FAIL, 27 checks passing, DRC and LVS among them, on `electrical` (7 slew pins) and on
+`levels`, which fails because the lane's sign-off fails. Figures marked r49 are
 from the top of r49, on the RTL before the mends, and flat timing has not been run on r51.
 
 Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the routed
@@ -29,22 +30,22 @@ path is an estimate. Every figure comes from r50, which r51 repeats at the parti
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +17.8 ps; top +7.6 ps in sign-off, every port budget met; flat **-30.7 ps**, from the top's reset synchronizer through `u_refill` into the grid's filter, where the grid's view assumes an ideal input transition (r49) | r50, r49 |
-| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +4.0 ps at FF, +14.7 ps at SS; top +4.4 ps at FF in sign-off; flat **-8.8 ps at SS** in both modes, from `scan_in[4]` and `scan_in[2]` into `u_status/u_status_ack_sync`, +4.4 ps at FF (r49) | r50, r49 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk` since a2c50ad); the top's shift hold at `scan_in[7:5]` and `scan_out[7:5]` not yet measured (r49 timed them on `clk`) | r50, r49 |
+| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +17.8 ps; top +6.5 ps in sign-off (r51), every port budget met; flat **-30.7 ps**, from the top's reset synchronizer through `u_refill` into the grid's filter, where the grid's view assumes an ideal input transition (r49) | r50, r51, r49 |
+| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +4.0 ps at FF, +14.7 ps at SS; top +7.1 ps in sign-off (r51); flat **-8.8 ps at SS** in both modes, from `scan_in[4]` and `scan_in[2]` into `u_status/u_status_ack_sync`, +4.4 ps at FF (r49) | r50, r51, r49 |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk` since a2c50ad); the top's shift setup and hold at `scan_in[7:5]` and `scan_out[7:5]` pass on `pclk` at every corner (r51) | r50, r51, r49 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
-| Clock to partition pins, port skew | at most 225 ps, 290 ps; 47.05 ps | lane port skew 30.2 ps and grid 17.0 ps at SS; top 20.8 ps at SS (r46); lane pins 148.9 to 191.8 ps and grid pin 244.6 to 295.3 ps in flat timing at SS (r49) | r50, r49 |
+| Clock to partition pins, port skew | at most 225 ps, 290 ps; 47.05 ps | lane port skew 30.2 ps and grid 17.0 ps at SS; top 20.8 ps at SS (r46); lane pins 148.9 to 191.8 ps and grid pin 244.6 to 295.3 ps in flat timing at SS (r49) | r50, r51, r49 |
 | Insertion delay, skew (flat) | at most 595 ps, 100 ps | **683.9 ps and 314.4 ps** at SS, 415.9 ps and 172.9 ps at FF | r49 |
 | Hold buffers | under 10% of cell area | lane 6.69%, grid 2.59%, top 4.68%, block 6.02% | r49 |
-| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner (r49) | r50, r49 |
+| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner (r51) | r50, r51, r49 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.9% and grid 54.5% at placement; 11.88 um channels; every partition edge pin two tracks (0.096 um) or more from the next | r50, `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.29%, grid 1.41%, top 2.49%, block 0.73% of cells | r49 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | lane and grid routed with no marker, DRC and LVS pass; top routed with no marker, DRC and LVS pass (r49) | r50, r49 |
-| Static IR drop, SRAMs at 4.0 / 2.5 / 2.0 mW | 2.5% top, 0.5% each partition | **lane 0.567%** (VDD), with each line buffer at 4.0 mW; grid 0.24%, every RAM at its Liberty 2.99 mW; top not analysed at the specified SRAM power (r49: 1.91% on VDD at the Liberty power, fed from the bump array) | r50, r49 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | lane and grid routed with no marker, DRC and LVS pass; top routed with no marker, DRC and LVS pass (r51) | r50, r51, r49 |
+| Static IR drop, SRAMs at 4.0 / 2.5 / 2.0 mW | 2.5% top, 0.5% each partition | **lane 0.567%** (VDD), with each line buffer at 4.0 mW; grid 0.24%, every RAM at its Liberty 2.99 mW; top 1.92% on VDD and 1.93% on VSS, every macro at no less than its specified power, fed from the bump array (r51) | r50, r51, r49 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines | r50 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,274, grid 18,483, top 32,846 | synthesis |
 | Line and branch coverage | at least 90% | 99.7% of lines, 98.3% of branches (lane sign-off) | r50 |
@@ -62,12 +63,13 @@ Each level's verdict in r51 (r50's partitions gave the same):
   enable branch of 79 loads driven by a BUFx24, and 3 hold buffer inputs in `u_prefilter` at SS (worst
   330.4 ps). Setup, hold, clock slew (48.3 ps at TT), DRC, LVS, the bench, gate-level simulation and
   mutants pass.
-- `ltm_top`: **SIGNOFF FAIL** on `electrical`: 7 pins over the 320 ps slew limit in `func` and 3 in
-  `shift` at every corner, the worst `u_apb/_06264_/B` at 452.7 ps at SS. `slack` (setup and hold in
-  both modes at every corner, the `pclk` chains' scan ports on `pclk`), `clocks`, `ir`, `routing`, the
-  bench and gate-level simulation pass (`runs/r51_clean_make.rst`); the record gives the checks that had
-  not ended when this was committed. r49's sign-off had failed on two other slew pins and on clock slew
-  at TT.
+- `ltm_top`: **SIGNOFF FAIL**, 27 checks pass, `electrical` and `levels` fail
+  (`runs/excerpts/r51_ltm_top_signoff.txt`). 7 pins are over the 320 ps slew limit in `func` at every
+  corner: the two loads in `u_apb` of the `apb_psel` input buffer (452.7 ps at SS), the `lane_index`
+  pins of lanes 0 and 3 (346.9 ps) and `wire3475/A` (326.1 ps). `levels` fails because the lane's
+  sign-off fails. Setup +6.5 ps and hold +7.1 ps in both modes at every corner, the `pclk` chains'
+  scan ports on `pclk`, clock slew, IR drop (1.92%), DRC, LVS, the bench, gate-level simulation and
+  mutants pass. r49's sign-off had failed on two other slew pins and on clock slew at TT.
 
 Closed in r50:
 - The sof window: a discard no longer arms a lane that dropped a `sof` after an earlier discard and has
@@ -91,7 +93,8 @@ Open:
   in `flow/lib/cts.tcl`'s placement of those buffers, and a new lane means a new top.
 - The lane's 34 slew pins (r51): its ECO's third round leaves a 79-load scan enable branch over the
   limit at FF. A fourth round on a copy of r50's database left 3 pins.
-- The top's 7 slew pins in `u_apb` (r51): the ECO's fifth and last round began with 4 pins over.
+- The top's 7 slew pins (r51): the ECO's fifth and last round began with 4 pins over, and the `apb_psel`
+  input buffer's net and the lanes' `lane_index` nets are long wires that it does not split.
 - Flat timing (r49, `scripts/own_checks_phys.sh --source flow`): setup -30.7 ps and hold -8.8 ps at SS,
   and flat insertion (683.9 ps) and skew (314.4 ps) at SS. The setup miss is the views' ideal input
   transition below; the hold miss is the scan inputs' budget reference against the late clock of
