@@ -31,9 +31,9 @@ sign-off, and the lane fails it:
   at SS, on the ``apb_psel`` input buffer's net); its setup and hold, with the ports of chains 5 to 7 on
   ``pclk``, pass in both modes at every corner, and so does its IR drop with every
   macro at no less than its specified power.
-* Flat timing has not been run on r51. On r49, before the RTL mends, it missed setup
-  by 30.7 ps and hold by 8.8 ps at SS, with a flat insertion of 683.9 ps and skew of
-  314.4 ps at SS against 595 and 100 ps.
+* Flat timing of r51 misses setup by 20.8 ps at SS (TNS -341.2 ps), and its insertion
+  and skew are 648.4 and 289.9 ps at SS against 595 and 100 ps. Flat hold passes
+  (+5.6 ps at SS, +4.0 ps at FF).
 * The partitions' timing views are optimistic against flat timing. The top's own
   timing on them, and the block's Liberty model, are therefore optimistic at some port
   groups by up to 61.2 ps in r47 (see Hand-off).

@@ -68,12 +68,12 @@ typical only, so every figure with a macro in its path is an estimate.
      - r50
    * - flat setup and hold at SS, both modes
      - no miss
-     - **setup -30.7 ps, hold -8.8 ps**
-     - r49
+     - **setup -20.8 ps**, hold +5.6 ps
+     - r51
    * - flat insertion and skew at SS
      - 595 ps, 100 ps
-     - **683.9 ps, 314.4 ps**
-     - r49
+     - **648.4 ps, 289.9 ps**
+     - r51
    * - throughput, latency
      - 4.25 Gpixel/s, 1,960 cycles
      - 4.2508 Gpixel/s, 1,956 cycles on every lane
@@ -90,8 +90,8 @@ Listed misses
 - 7 pins of the top over the 320 ps slew limit (r51): the two loads in ``u_apb`` of the ``apb_psel``
   input buffer (452.7 ps at SS), the ``lane_index`` pins of lanes 0 and 3 (346.9 ps) and ``wire3475/A``
   (326.1 ps).
-- Flat timing has not been run on r51. In r49 it missed setup by 30.7 ps and hold by 8.8 ps at SS, with
-  insertion and skew of 683.9 and 314.4 ps.
+- Flat timing of r51 misses setup by 20.8 ps at SS (TNS -341.2 ps), with insertion and skew of 648.4
+  and 289.9 ps at SS; flat hold passes.
 - The partitions' Liberty views carry no derates in their setup and hold arcs, no separate minimum
   clock-to-output in the library that sign-off and the hand-off take, the SDC's output load twice, and
   ideal transitions at their inputs. The top timed on them, and the block's model, were optimistic against

@@ -141,6 +141,9 @@ Before and after
      - SIGNOFF FAIL on 2 slew pins and clock slew at TT, ``pclk`` chain ports timed on ``clk``
      - **SIGNOFF FAIL** on 7 slew pins and ``levels``; clock slew passes, ``pclk`` chain ports timed on ``pclk`` with hold
 
-Not run on r51: flat timing (``scripts/own_checks_phys.sh``), the hand-off check, and the project's
-simulation checks on the layout; the make's closing own checks had not ended when this record was
-written.
+The make's own checks then ran on r51's build (``runs/excerpts/r51_own_checks.txt``), and ``make``
+ended with status 1 on them. Refill latency, four-state reset, scan shift through every chain of every
+level, the hold-buffer and SLVT shares and the floorplan checks of all three levels pass. Flat timing
+fails: setup -20.8 ps at SS (TNS -341.2 ps; r49 -30.7 ps), hold passes (+5.6 ps at SS, +4.0 ps at FF;
+r49 -8.8 ps at SS), and insertion and skew are 648.4 and 289.9 ps at SS and 395.8 and 163.0 ps at FF,
+against 595 and 100 ps. The paths of the setup miss were not read. The hand-off check was not run.

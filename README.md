@@ -22,7 +22,8 @@ r50 (`runs/r50_clean_make.rst`), whose partitions it repeats figure for figure. 
 PASS and the lane SIGNOFF FAIL, on IR drop at the specification's SRAM power and on 34 slew pins. The
 top ends SIGNOFF FAIL, 27 checks passing, DRC and LVS among them, on `electrical` (7 slew pins) and on
 `levels`, which fails because the lane's sign-off fails. Figures marked r49 are
-from the top of r49, on the RTL before the mends, and flat timing has not been run on r51.
+from the top of r49, on the RTL before the mends. The make's own checks on r51's build
+(`runs/excerpts/r51_own_checks.txt`) fail on flat setup at SS and on flat insertion and skew.
 
 Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the routed
 databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in its
@@ -30,8 +31,8 @@ path is an estimate. Every figure comes from r50, which r51 repeats at the parti
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +17.8 ps; top +6.5 ps in sign-off (r51), every port budget met; flat **-30.7 ps**, from the top's reset synchronizer through `u_refill` into the grid's filter, where the grid's view assumes an ideal input transition (r49) | r50, r51, r49 |
-| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +4.0 ps at FF, +14.7 ps at SS; top +7.1 ps in sign-off (r51); flat **-8.8 ps at SS** in both modes, from `scan_in[4]` and `scan_in[2]` into `u_status/u_status_ack_sync`, +4.4 ps at FF (r49) | r50, r51, r49 |
+| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +17.8 ps; top +6.5 ps in sign-off (r51), every port budget met; flat **-20.8 ps** at SS, TNS -341.2 ps (r51; r49: -30.7 ps, from the top's reset synchronizer through `u_refill` into the grid's filter, where the grid's view assumes an ideal input transition) | r50, r51, r49 |
+| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +4.0 ps at FF, +14.7 ps at SS; top +7.1 ps in sign-off (r51); flat +5.6 ps at SS and +4.0 ps at FF in both modes (r51; r49: -8.8 ps at SS) | r50, r51, r49 |
 | APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk` since a2c50ad); the top's shift setup and hold at `scan_in[7:5]` and `scan_out[7:5]` pass on `pclk` at every corner (r51) | r50, r51, r49 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
@@ -39,11 +40,11 @@ path is an estimate. Every figure comes from r50, which r51 repeats at the parti
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
 | Clock to partition pins, port skew | at most 225 ps, 290 ps; 47.05 ps | lane port skew 30.2 ps and grid 17.0 ps at SS; top 20.8 ps at SS (r46); lane pins 148.9 to 191.8 ps and grid pin 244.6 to 295.3 ps in flat timing at SS (r49) | r50, r51, r49 |
-| Insertion delay, skew (flat) | at most 595 ps, 100 ps | **683.9 ps and 314.4 ps** at SS, 415.9 ps and 172.9 ps at FF | r49 |
-| Hold buffers | under 10% of cell area | lane 6.69%, grid 2.59%, top 4.68%, block 6.02% | r49 |
+| Insertion delay, skew (flat) | at most 595 ps, 100 ps | **648.4 ps and 289.9 ps** at SS, 395.8 ps and **163.0 ps** at FF (r49: 683.9 / 314.4 ps at SS) | r51 |
+| Hold buffers | under 10% of cell area | lane 7.13%, grid 2.59%, top 4.02%, block 6.25% | r51 |
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner (r51) | r50, r51, r49 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.9% and grid 54.5% at placement; 11.88 um channels; every partition edge pin two tracks (0.096 um) or more from the next | r50, `doc/plan.rst` |
-| SLVT share | at most 25% | lane 0.29%, grid 1.41%, top 2.49%, block 0.73% of cells | r49 |
+| SLVT share | at most 25% | lane 0.43%, grid 1.41%, top 2.28%, block 0.79% of cells | r51 |
 | Routing layers | partitions M1 to M5, top M1 to M7 | lane and grid routed with no marker, DRC and LVS pass; top routed with no marker, DRC and LVS pass (r51) | r50, r51, r49 |
 | Static IR drop, SRAMs at 4.0 / 2.5 / 2.0 mW | 2.5% top, 0.5% each partition | **lane 0.567%** (VDD), with each line buffer at 4.0 mW; grid 0.24%, every RAM at its Liberty 2.99 mW; top 1.92% on VDD and 1.93% on VSS, every macro at no less than its specified power, fed from the bump array (r51) | r50, r51, r49 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines | r50 |
@@ -95,10 +96,10 @@ Open:
   limit at FF. A fourth round on a copy of r50's database left 3 pins.
 - The top's 7 slew pins (r51): the ECO's fifth and last round began with 4 pins over, and the `apb_psel`
   input buffer's net and the lanes' `lane_index` nets are long wires that it does not split.
-- Flat timing (r49, `scripts/own_checks_phys.sh --source flow`): setup -30.7 ps and hold -8.8 ps at SS,
-  and flat insertion (683.9 ps) and skew (314.4 ps) at SS. The setup miss is the views' ideal input
-  transition below; the hold miss is the scan inputs' budget reference against the late clock of
-  `u_status`'s synchronizer.
+- Flat timing (r51, the make's own checks): setup -20.8 ps at SS (TNS -341.2 ps), and flat insertion
+  (648.4 ps) and skew (289.9 ps at SS, 163.0 ps at FF). Flat hold passes (+5.6 ps at SS). The paths of
+  the setup miss were not read in r51; in r49 its worst path ran through the views' ideal input
+  transition below.
 - The partitions' Liberty views carry no derates in their setup and hold arcs and ideal input
   transitions, and sign-off reads no min library for them. The top on them, and so the block's model, is
   optimistic against flat timing by up to 61.2 ps (r47, scan inputs on `clk`, setup at SS); the chip must
