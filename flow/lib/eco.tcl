@@ -178,8 +178,120 @@ if {$level eq "ltm_top"} {
 # of slew between pins a few tens of um apart, where the first pass alone (r32) had not (r35, r37).
 # There the second round does the estimate pass's work on the first round's extracted wires. The top's
 # nets that the repair split or made are still estimated from placement below, with no repair on them.
+# SLEW RULES OF THE LANE AND THE TOP
+# In r51 the lane's ECO ended with 34 pins over the 320 ps limit and the top's with 7, and sign-off's
+# electrical check failed at both. Read on r51's routed databases against placement estimates of the same
+# nets, three kinds of net routed well over their estimates, so that repair judged them on estimates and
+# left them:
+# - Scan enable leaves of 57 to 99 loads, each from a BUFx24, routed to 1.9 times their estimated slew
+#   (median; up to 3.8): net9899 of the lane, 79 loads made by the third round's repair, read 141.5 ps
+#   estimated and 335.0 ps at FF in sign-off. Every net of more than 32 loads in either level bar one is a
+#   scan enable leaf. So repair here holds every net to 32 loads.
+# - Nets left over the limit less the margin on their extracted wires, which repair judged good on its own
+#   estimate and so left: the lane's hold buffer chains in u_prefilter, a BUFx2 into 3 loads 41 um away,
+#   read 71 ps estimated and up to 330.4 ps routed; the top's apb_psel input buffer net, 209 um from a
+#   BUFx6f, 452.7 ps routed; a BUFx16f wire buffer 143 um from the next, 326.1 ps. Each such net is
+#   repaired again on its own with wire segments of at most 60 um, and where it still reads over, its
+#   driver takes the next drive of its ladder (below, after the passes on estimates).
+# - Tie nets, which repair leaves alone as constants: at the top one TIELO and one TIEHI each drive the
+#   lane_index pins of lanes 0 to 3 over 213 um, 351.8 ps at the lane pins. Each tie load more than 20 um
+#   from its tie cell takes a tie cell of its own beside it.
+# The grid's ECO keeps its r51 form: its sign-off passes electrical (worst pin 303.1 ps, a scan enable
+# leaf of 75 loads) and its setup by 0.075 ps, which a changed repair and re-route could lose.
+set slew_rules [expr {$level ne "ltm_grid"}]
+set slew_limit 320.0
+set repair_margin 30
+set max_leaf_loads 32
+set tie_reach 20.0
+set forced_segment 60.0
+
+proc split_far_ties {reach round} {
+  set block [ord::get_db_block]
+  set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
+  set made 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^TIE(HI|LO)x1_} [$master getName]]} {
+      continue
+    }
+    set out ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out $iterm
+      }
+    }
+    if {$out eq "" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$out getAvgXY] ok tx ty
+    foreach load [[$out getNet] getITerms] {
+      if {$load eq $out || ![$load isInputSignal]} {
+        continue
+      }
+      lassign [$load getAvgXY] ok x y
+      if {abs($x - $tx) + abs($y - $ty) <= $limit} {
+        continue
+      }
+      incr made
+      set name eco${round}_tie$made
+      set tie [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$tie findITerm [[$out getMTerm] getName]] connect $net
+      $load disconnect
+      $load connect $net
+      $tie setLocation [expr {int($x)}] [expr {int($y)}]
+      $tie setPlacementStatus PLACED
+      puts [format "6_eco: tie load %s/%s %.1f um from %s takes %s" [[$load getInst] getName] \
+        [[$load getMTerm] getName] [expr {(abs($x - $tx) + abs($y - $ty)) / [$block getDbUnitsPerMicron]}] \
+        [$inst getName] $name]
+    }
+  }
+  return $made
+}
+
+# Signal nets, tie nets left out, with an input pin over the limit less the margin on the parasitics in
+# place, worst first
+proc slow_nets {} {
+  set threshold [expr {$::slew_limit * (100 - $::repair_margin) / 100.0}]
+  set worst [dict create]
+  foreach pin [get_pins -quiet -hierarchical -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $threshold} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1} {
+        continue
+      }
+      set name [get_full_name $net]
+      if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+        dict set worst $name $slew
+      }
+    }
+  }
+  set nets {}
+  dict for {name slew} $worst {
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      continue
+    }
+    lappend nets [list $name $slew]
+  }
+  return [lsort -real -decreasing -index 1 $nets]
+}
+
+proc net_worst_slew {name} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 remove_fillers
+if {$slew_rules} {
+  set_max_fanout $max_leaf_loads [current_design]
+  puts "6_eco: [split_far_ties $tie_reach $round] tie loads took a tie cell of their own"
+}
 repair_design -slew_margin 30 -cap_margin 10
 if {$level ne "ltm_top"} {
   estimate_parasitics -placement
@@ -234,6 +346,45 @@ if {$level eq "ltm_top"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
+# NETS THAT REPAIR LEFT OVER THE LIMIT
+# On the lane and the top (SLEW RULES above): each net still over the limit less the margin is repaired on
+# its own with wire segments of at most 60 um, and a net still over after that takes the next drive of its
+# driver. A driver with no larger drive, a partition's or a port's, is listed and left.
+if {$slew_rules} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set forced 0
+  set upsized 0
+  foreach item [slow_nets] {
+    lassign $item name slew
+    set net [get_nets $name]
+    rsz::repair_net_cmd $net [sta::distance_ui_sta $forced_segment] $repair_margin 10
+    incr forced
+    set after [net_worst_slew $name]
+    set threshold [expr {$slew_limit * (100 - $repair_margin) / 100.0}]
+    if {$after <= $threshold} {
+      puts [format "6_eco: net %s from %.1f to %.1f ps by its own repair" $name $slew $after]
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set next ""
+    if {[llength $driver] == 1} {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      set next [next_drive $master]
+    }
+    if {$next eq ""} {
+      puts [format "6_eco: net %s at %.1f ps after its own repair, driver has no larger drive, left" $name $after]
+      continue
+    }
+    replace_cell $cell $next
+    incr upsized
+    puts [format "6_eco: net %s at %.1f ps after its own repair, driver %s from %s to %s, then %.1f ps" \
+      $name $after [get_full_name $cell] $master $next [net_worst_slew $name]]
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  puts "6_eco: $forced nets over the limit less the margin repaired on their own, $upsized drivers took a larger drive"
+}
+
 # SETUP
 # Threshold swaps to SLVT, larger sizes, and buffering: buffers taken off a critical path or put on one,
 # and a critical pin's load split from the rest. Every net is routed again once anything changed, so none of
@@ -263,6 +414,11 @@ set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "6_eco: worst hold slack %.1f ps with scan_en and test_mode free" $hold_worst]
 if {$hold_worst < $hold_trigger} {
   repair_timing -hold -hold_margin 10 -allow_setup_violations
+  # A hold buffer is one more load on its net, placed beside the register that it delays, and the net was
+  # judged for slew without it. On the lane and the top a slew pass with the same margins follows.
+  if {$slew_rules} {
+    repair_design -slew_margin 30 -cap_margin 10
+  }
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
