@@ -21,9 +21,10 @@ compared and nothing changed during the run; its flow, constraints and RTL are t
 r50 (`runs/r50_clean_make.rst`), whose partitions it repeats figure for figure. The grid ends SIGNOFF
 PASS and the lane SIGNOFF FAIL, on IR drop at the specification's SRAM power and on 34 slew pins. The
 top ends SIGNOFF FAIL, 27 checks passing, DRC and LVS among them, on `electrical` (7 slew pins) and on
-`levels`, which fails because the lane's sign-off fails. Figures marked r49 are
-from the top of r49, on the RTL before the mends. The make's own checks on r51's build
+`levels`, which fails because the lane's sign-off fails. The make's own checks on r51's build
 (`runs/excerpts/r51_own_checks.txt`) fail on flat setup at SS and on flat insertion and skew.
+6964f53 changes the ECO of the lane and the top for their slew misses (`flow/lib/eco.tcl`, Slew rules);
+no run of it is recorded yet, so the figures here are r51's or those of the run named.
 
 Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the routed
 databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in its
@@ -31,22 +32,22 @@ path is an estimate. Every figure comes from r50, which r51 repeats at the parti
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +17.8 ps; top +6.5 ps in sign-off (r51), every port budget met; flat **-20.8 ps** at SS, TNS -341.2 ps (r51; r49: -30.7 ps, from the top's reset synchronizer through `u_refill` into the grid's filter, where the grid's view assumes an ideal input transition) | r50, r51, r49 |
-| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +4.0 ps at FF, +14.7 ps at SS; top +7.1 ps in sign-off (r51); flat +5.6 ps at SS and +4.0 ps at FF in both modes (r51; r49: -8.8 ps at SS) | r50, r51, r49 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk` since a2c50ad); the top's shift setup and hold at `scan_in[7:5]` and `scan_out[7:5]` pass on `pclk` at every corner (r51) | r50, r51, r49 |
+| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +17.8 ps; top +6.5 ps in sign-off (r51), every port budget met; flat **-20.8 ps** at SS, TNS -341.2 ps (r51) | r50, r51 |
+| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +4.0 ps at FF, +14.7 ps at SS; top +7.1 ps in sign-off (r51); flat +5.6 ps at SS and +4.0 ps at FF in both modes (r51) | r50, r51 |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk` since a2c50ad); the top's shift setup and hold at `scan_in[7:5]` and `scan_out[7:5]` pass on `pclk` at every corner (r51) | r50, r51 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
 | Clock to partition pins, port skew | at most 225 ps, 290 ps; 47.05 ps | lane port skew 30.2 ps and grid 17.0 ps at SS; top 20.8 ps at SS (r46); lane pins 148.9 to 191.8 ps and grid pin 244.6 to 295.3 ps in flat timing at SS (r49) | r50, r51, r49 |
-| Insertion delay, skew (flat) | at most 595 ps, 100 ps | **648.4 ps and 289.9 ps** at SS, 395.8 ps and **163.0 ps** at FF (r49: 683.9 / 314.4 ps at SS) | r51 |
+| Insertion delay, skew (flat) | at most 595 ps, 100 ps | **648.4 ps and 289.9 ps** at SS, 395.8 ps and **163.0 ps** at FF | r51 |
 | Hold buffers | under 10% of cell area | lane 7.13%, grid 2.59%, top 4.02%, block 6.25% | r51 |
-| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner (r51) | r50, r51, r49 |
+| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner (r51) | r50, r51 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.9% and grid 54.5% at placement; 11.88 um channels; every partition edge pin two tracks (0.096 um) or more from the next | r50, `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.43%, grid 1.41%, top 2.28%, block 0.79% of cells | r51 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | lane and grid routed with no marker, DRC and LVS pass; top routed with no marker, DRC and LVS pass (r51) | r50, r51, r49 |
-| Static IR drop, SRAMs at 4.0 / 2.5 / 2.0 mW | 2.5% top, 0.5% each partition | **lane 0.567%** (VDD), with each line buffer at 4.0 mW; grid 0.24%, every RAM at its Liberty 2.99 mW; top 1.92% on VDD and 1.93% on VSS, every macro at no less than its specified power, fed from the bump array (r51) | r50, r51, r49 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | lane and grid routed with no marker, DRC and LVS pass; top routed with no marker, DRC and LVS pass (r51) | r50, r51 |
+| Static IR drop, SRAMs at 4.0 / 2.5 / 2.0 mW | 2.5% top, 0.5% each partition | **lane 0.567%** (VDD), with each line buffer at 4.0 mW; grid 0.24%, every RAM at its Liberty 2.99 mW; top 1.92% on VDD and 1.93% on VSS, every macro at no less than its specified power, fed from the bump array (r51) | r50, r51 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines | r50 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,274, grid 18,483, top 32,846 | synthesis |
 | Line and branch coverage | at least 90% | 99.7% of lines, 98.3% of branches (lane sign-off) | r50 |
@@ -55,11 +56,11 @@ path is an estimate. Every figure comes from r50, which r51 repeats at the parti
 
 Each level's verdict in r51 (r50's partitions gave the same):
 - `ltm_grid`: **SIGNOFF PASS**, 28 checks (`runs/excerpts/r51_ltm_grid_signoff.txt`, figures in
-  `runs/signoff.csv`), with r49's figures: setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%. The paths
+  `runs/signoff.csv`): setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%. The paths
   through its RAMs are estimates on typical-only views.
 - `ltm_lane`: **SIGNOFF FAIL**, 26 checks pass, `ir` and `electrical` fail
   (`runs/excerpts/r51_ltm_lane_signoff.txt`). IR drop on VDD is 0.567% against 0.5%, with each line
-  buffer at 4.0 mW (r49: 0.46% at 3.0 mW), the worst at `u_splat/u_accumulator`. 31 `SE` pins of
+  buffer at 4.0 mW, the worst at `u_splat/u_accumulator`. 31 `SE` pins of
   `u_splat/entry` registers are over the 320 ps slew limit at FF (worst 335.0 ps), all on one scan
   enable branch of 79 loads driven by a BUFx24, and 3 hold buffer inputs in `u_prefilter` at SS (worst
   330.4 ps). Setup, hold, clock slew (48.3 ps at TT), DRC, LVS, the bench, gate-level simulation and
@@ -70,36 +71,23 @@ Each level's verdict in r51 (r50's partitions gave the same):
   pins of lanes 0 and 3 (346.9 ps) and `wire3475/A` (326.1 ps). `levels` fails because the lane's
   sign-off fails. Setup +6.5 ps and hold +7.1 ps in both modes at every corner, the `pclk` chains'
   scan ports on `pclk`, clock slew, IR drop (1.92%), DRC, LVS, the bench, gate-level simulation and
-  mutants pass. r49's sign-off had failed on two other slew pins and on clock slew at TT.
-
-Closed in r50:
-- The sof window: a discard no longer arms a lane that dropped a `sof` after an earlier discard and has
-  held none since, and a `sof` that meets the discard is dropped. A lost stripe frame or `rst_n` between
-  two lanes' `sof` transfers now realigns the lanes after at most two discards (`doc/interface.rst`, Sof
-  window).
-- The lanes' pixel ports move no pixel from the fourth `clk` edge after `rst_n` falls, the edge on which
-  the lane's logic is reset (`doc/interface.rst`, Resets).
-- A line without `eol` at x = W-1 sets the long-line flag at that pixel.
-- Flag events before and during `rst_n` reach FLAGS within 20 `pclk` cycles, and the status snapshot
-  stays stable while the `pclk` side loads it.
-- Each of these has a check in the top testbench that fails on the RTL of e4d4690 and passes now
-  (`runs/r50_clean_make.rst`, `doc/testplan.rst`).
-- The shift SDC times the scan ports of chains 5 to 7 on `pclk`, with hold, at SS and FF.
-- IR drop is analysed with every SRAM at no less than its specified power (`doc/integration.rst`, Power).
+  mutants pass.
 
 Open:
 - The lane's IR drop at the specified SRAM power (0.567%, r51). It is local: the accumulator's two RAM
   clock buffers stand on one rail at the row end beside the macro, 1.6 um from the nearest via stack,
   and the rest of the lane drops at most 0.255% (`runs/r51_clean_make.rst`, Lane IR drop). The fix is
   in `flow/lib/cts.tcl`'s placement of those buffers, and a new lane means a new top.
-- The lane's 34 slew pins (r51): its ECO's third round leaves a 79-load scan enable branch over the
-  limit at FF. A fourth round on a copy of r50's database left 3 pins.
-- The top's 7 slew pins (r51): the ECO's fifth and last round began with 4 pins over, and the `apb_psel`
-  input buffer's net and the lanes' `lane_index` nets are long wires that it does not split.
+- The lane's 34 slew pins and the top's 7 (r51). Read against placement estimates
+  (`scripts/slew_estimates.tcl` on r51's databases), the scan enable leaves of up to 99 loads routed at
+  1.86 times their estimated slew (median), the lane's hold buffer chains in `u_prefilter` at up to 4.64
+  times, and the top's two tie nets into the lanes' `lane_index` pins, which repair leaves alone, at
+  351.8 ps. 6964f53 holds every net of the lane and the top to 32 loads in the ECO, gives far tie loads
+  their own tie cells, and repairs each net left over the limit less the margin on its own; it is not
+  yet measured.
 - Flat timing (r51, the make's own checks): setup -20.8 ps at SS (TNS -341.2 ps), and flat insertion
   (648.4 ps) and skew (289.9 ps at SS, 163.0 ps at FF). Flat hold passes (+5.6 ps at SS). The paths of
-  the setup miss were not read in r51; in r49 its worst path ran through the views' ideal input
-  transition below.
+  the setup miss were not read in r51.
 - The partitions' Liberty views carry no derates in their setup and hold arcs and ideal input
   transitions, and sign-off reads no min library for them. The top on them, and so the block's model, is
   optimistic against flat timing by up to 61.2 ps (r47, scan inputs on `clk`, setup at SS); the chip must
@@ -139,7 +127,7 @@ mutant equivalence proofs (`scripts/formal/prove_mutants.py`), and ends with a l
 | `make LEVEL-final` | extraction, final database, netlist, SPEF and GDS of a level, with the clock leaves of port registers later than 95% of the port window after the mean swapped to a faster threshold flavor (`flow/lib/port_trim.tcl`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (for the block also a min library per corner), netlist, SPEF and both SDCs of every level in `build/handoff/` |
 | `make handoff-check` | reads every hand-off view back and times the block's model against flat timing |
-| `make LEVEL-eco` | on the extracted routes of every level, with the SDC read again on them: slew repair (on the partitions in two passes, the second on placement estimates), the nets it split or made timed on placement estimates, setup repair by threshold swaps and sizes (on the partitions also by buffering and load splitting), hold buffers at a 10 ps margin (at the top whenever a path is inside it, and the nets that the slew repair made repaired again), every net routed again, and up to two more rounds (four at the top), each in its own session, while slew misses (at the top, or hold misses) remain; at the top the partitions' masters follow their views' LEF, and a round in which one changed routes every net again |
+| `make LEVEL-eco` | on the extracted routes of every level, with the SDC read again on them: slew repair (on the partitions in two passes, the second on placement estimates), the nets it split or made timed on placement estimates; on the lane and the top also every net held to 32 loads, each tie load more than 20 um from its tie cell given a tie cell of its own, each net still over the slew limit less the 30% margin repaired on its own with wire segments of at most 60 um or its driver given the next drive, and a slew pass after hold repair (`flow/lib/eco.tcl`, Slew rules); setup repair by threshold swaps and sizes (on the partitions also by buffering and load splitting), hold buffers at a 10 ps margin (at the top whenever a path is inside it, and the nets that the slew repair made repaired again), every net routed again, and up to two more rounds on the grid and four on the lane and the top, each in its own session, while slew misses (at the top, or hold misses) remain; at the top the partitions' masters follow their views' LEF, and a round in which one changed routes every net again |
 | `make LEVEL-check-floorplan` | holds the placed level to its floorplan and scan targets |
 | `make -j4 signoff` | every level to GDS and its hand-off views, each level's `signoff run` as soon as its GDS is built (the top's after the partitions'; `SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`), each run's exit status in `build/signoff_status`, then the project's own checks; `THREADS_LEVEL` gives a level its own thread count (r48 used 7, 8 and 10) |
 | `scripts/own_checks_sim.sh` | refill latency, four-state reset and scan shift simulations |
