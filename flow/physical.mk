@@ -18,6 +18,7 @@ VIEWS_ltm_top := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef
   $(foreach corner,SS TT FF,build/$(level)/views/$(level)_$(corner).lib build/$(level)/views/$(level)_$(corner)_min.lib)) \
   flow/lib/views.tcl
 
+# Every stage of the top reads the partitions' views (flow/lib/views.tcl), so each takes them as inputs.
 # A constraint that matches nothing is only a warning in OpenSTA, so each stage's log is searched for those
 # warnings and the stage fails on any. Arguments: level, stage, script, extra environment.
 openroad_stage = $(2) LEVEL=$(1) NETLIST=$(NETLIST_$(1)) SDC=constraints/$(1).func.sdc THREADS=$(or $(THREADS_$(1)),$(PHYSICAL_THREADS)) \
@@ -30,29 +31,29 @@ build/$(1)/1_floorplan.odb: $$(NETLIST_$(1)) $(PHYSICAL_LIB) flow/lib/floorplan.
 	mkdir -p build/$(1)/logs
 	$$(call stage,build/$(1)/1_floorplan.stamp,$$^,$$(call openroad_stage,$(1),,1_floorplan,flow/lib/floorplan.tcl))
 
-build/$(1)/2_pdn.odb: build/$(1)/1_floorplan.odb $(PHYSICAL_LIB) flow/lib/pdn.tcl $(wildcard flow/$(1)/pdn.tcl) \
+build/$(1)/2_pdn.odb: build/$(1)/1_floorplan.odb $$(VIEWS_$(1)) $(PHYSICAL_LIB) flow/lib/pdn.tcl $(wildcard flow/$(1)/pdn.tcl) \
   constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/2_pdn.stamp,$$^,$$(call openroad_stage,$(1),,2_pdn,flow/lib/pdn.tcl))
 
-build/$(1)/3_scan.odb: build/$(1)/2_pdn.odb $(PHYSICAL_LIB) flow/lib/place.tcl $(wildcard flow/$(1)/place.tcl) \
+build/$(1)/3_scan.odb: build/$(1)/2_pdn.odb $$(VIEWS_$(1)) $(PHYSICAL_LIB) flow/lib/place.tcl $(wildcard flow/$(1)/place.tcl) \
   constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/3_scan.stamp,$$^,$$(call openroad_stage,$(1),STAGE=3_scan,3_scan,flow/lib/place.tcl))
 
-build/$(1)/4_place.odb: build/$(1)/3_scan.odb $(PHYSICAL_LIB) flow/lib/place.tcl $(wildcard flow/$(1)/place.tcl) \
+build/$(1)/4_place.odb: build/$(1)/3_scan.odb $$(VIEWS_$(1)) $(PHYSICAL_LIB) flow/lib/place.tcl $(wildcard flow/$(1)/place.tcl) \
   constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/4_place.stamp,$$^,$$(call openroad_stage,$(1),STAGE=4_place,4_place,flow/lib/place.tcl))
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) $(OPENROAD) -gui -no_init -no_splash scripts/layout_picture.tcl \
 	  > build/$(1)/logs/picture.log 2>&1 < /dev/null
 	test -s build/$(1)/reports/4_place.png
 
-build/$(1)/5_cts.odb: build/$(1)/4_place.odb $(CORNER_LIB) flow/lib/cts.tcl flow/$(1)/clock.tcl \
+build/$(1)/5_cts.odb: build/$(1)/4_place.odb $$(VIEWS_$(1)) $(CORNER_LIB) flow/lib/cts.tcl flow/$(1)/clock.tcl \
   constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/5_cts.stamp,$$^,$$(call openroad_stage,$(1),,5_cts,flow/lib/cts.tcl))
 
-build/$(1)/6_grt.odb: build/$(1)/5_cts.odb $(CORNER_LIB) flow/lib/grt.tcl constraints/$(1).func.sdc
+build/$(1)/6_grt.odb: build/$(1)/5_cts.odb $$(VIEWS_$(1)) $(CORNER_LIB) flow/lib/grt.tcl constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/6_grt.stamp,$$^,$$(call openroad_stage,$(1),,6_grt,flow/lib/grt.tcl))
 
-build/$(1)/6_route.odb: build/$(1)/6_grt.odb $(CORNER_LIB) flow/lib/route.tcl flow/lib/fill_route.tcl \
+build/$(1)/6_route.odb: build/$(1)/6_grt.odb $$(VIEWS_$(1)) $(CORNER_LIB) flow/lib/route.tcl flow/lib/fill_route.tcl \
   constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/6_route.stamp,$$^,$$(call openroad_stage,$(1),,6_route,flow/lib/route.tcl))
 
@@ -61,7 +62,7 @@ build/$(1)/6_route.odb: build/$(1)/6_grt.odb $(CORNER_LIB) flow/lib/route.tcl fl
 # estimates (r41, r42). The top has a fourth round (r46), since its third left a hold miss (r45), and a
 # fifth, since its fourth left two pins over the slew limit (r49). The lane has them too, since its third
 # left 34 pins over (r51); the grid's second round left none (r51). A round with nothing left ends at once.
-build/$(1)/6_eco.odb: build/$(1)/6_route.odb $(CORNER_LIB) flow/lib/eco.tcl flow/lib/spef_except.py flow/lib/fill_route.tcl \
+build/$(1)/6_eco.odb: build/$(1)/6_route.odb $$(VIEWS_$(1)) $(CORNER_LIB) flow/lib/eco.tcl flow/lib/spef_except.py flow/lib/fill_route.tcl \
   constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/6_eco.stamp,$$^,$$(call openroad_stage,$(1),ECO_ROUND=1,6_eco,flow/lib/eco.tcl); \
 	  $$(call openroad_stage,$(1),ECO_ROUND=2,6_eco_2,flow/lib/eco.tcl); \
@@ -70,7 +71,7 @@ build/$(1)/6_eco.odb: build/$(1)/6_route.odb $(CORNER_LIB) flow/lib/eco.tcl flow
 	  $$(call openroad_stage,$(1),ECO_ROUND=5,6_eco_5,flow/lib/eco.tcl)))
 
 # The final stage, then a session that trims the clock leaves of late port registers (flow/lib/port_trim.tcl).
-build/$(1)/final.odb: build/$(1)/6_eco.odb $(CORNER_LIB) flow/lib/final.tcl flow/lib/port_trim.tcl \
+build/$(1)/final.odb: build/$(1)/6_eco.odb $$(VIEWS_$(1)) $(CORNER_LIB) flow/lib/final.tcl flow/lib/port_trim.tcl \
   constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/final.stamp,$$^,$$(call openroad_stage,$(1),,final,flow/lib/final.tcl); \
 	  $$(call openroad_stage,$(1),,final_trim,flow/lib/port_trim.tcl))
