@@ -631,3 +631,23 @@ placed standard-cell and macro area up to r12.
      - 0
      - 3,293.3
      - ``r51_clean_make.rst``
+   * - r52
+     - ltm_lane
+     - ``make -j4 signoff`` in a fresh clone of 6964f53 (ECO slew rules) on a copy of r51's build, lock compared, 9 threads: ECO from r51's routed database, two rounds with repair, no pin over the slew limit; sign-off SIGNOFF FAIL on IR drop 0.564% only, ``electrical`` 13 of 13
+     - +15.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 7,595.1
+     - ``r52_slew_rules.rst``
+   * - r52
+     - ltm_grid
+     - the same run (5 threads): ECO again with the rules off, database identical to r51's; SIGNOFF PASS, 28 checks
+     - +0.1
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 3,293.3
+     - ``r52_slew_rules.rst``
