@@ -119,7 +119,13 @@ Top
 The final stage ends at +15.7 / +9.0 ps (r51: +6.5 / +7.1 ps), with no pin over the limit at SS or FF
 in ``build/ltm_top/reports/final.electrical.rpt``, at 64.2% utilization.
 
-The top's sign-off is not recorded at this commit.
+Sign-off (``runs/excerpts/r52_ltm_top_signoff.txt``, 20:57 to 22:10): **SIGNOFF FAIL**, 28 checks pass,
+``levels`` fails because the lane's sign-off fails. ``electrical`` passes 13 of 13: no pin over the
+limit in either mode at SS, TT or FF, the worst ``u_grid/acc2_count[16]`` at 267.1 ps at SS (r51: 7 pins,
+the worst 452.7 ps). Setup +15.7 ps at SS (``u_refill/u_arbiter/bank_address[1]``) and hold +9.0 ps at
+FF in both modes (r51: +6.5 / +7.1), the ``pclk`` chains' scan ports on ``pclk``, clock slew, IR drop
+1.918% VDD and 1.927% VSS, DRC (258 rules), LVS, the bench, gate-level simulation and mutants pass;
+power 195.7 mW at TT. Every check that passed in r51 passes at every level.
 
 Slew on routes against estimates
 ================================
@@ -187,4 +193,5 @@ net from its guides over the kept wires: its first iteration reached 1.5 million
 CI
 ==
 
-Not recorded at this commit.
+``bash .ci/run`` on a fresh clone of 290dedb with an empty HOME and ``CI_CORES=2``, beside the top's
+ECO: 17 passed, 0 failed, in 3,228 s.

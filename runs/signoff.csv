@@ -17,31 +17,31 @@ ltm_grid,wire_length_um,226659
 ltm_lane,bench_latency_cycles,1956
 ltm_lane,bench_latency_spread_cycles,0
 ltm_lane,bench_throughput_gpix_s,4.2508
-ltm_lane,cell_area_um2,7578.13
+ltm_lane,cell_area_um2,7595.1
 ltm_lane,core_area_um2,24890.4
 ltm_lane,die_area_um2,25076.7
 ltm_lane,excepted_endpoints,0
 ltm_lane,exceptions,4
-ltm_lane,hold_slack_ns,0.004028
+ltm_lane,hold_slack_ns,0.005793
 ltm_lane,period_ns,0.941
-ltm_lane,power_mw,34.3729
-ltm_lane,setup_slack_ns,0.017758
+ltm_lane,power_mw,34.3731
+ltm_lane,setup_slack_ns,0.015074
 ltm_lane,synth_cells,43137
 ltm_lane,timed_endpoints,32122
-ltm_lane,wire_length_um,319468
+ltm_lane,wire_length_um,322876
 ltm_top,bench_latency_cycles,1956
 ltm_top,bench_latency_spread_cycles,0
 ltm_top,bench_throughput_gpix_s,4.2508
-ltm_top,cell_area_um2,6489.98
+ltm_top,cell_area_um2,6523.02
 ltm_top,core_area_um2,196909
 ltm_top,die_area_um2,197402
 ltm_top,excepted_endpoints,14428
 ltm_top,exceptions,20
-ltm_top,hold_slack_ns,0.007143
+ltm_top,hold_slack_ns,0.009017
 ltm_top,max_delays_ns,15.941
 ltm_top,period_ns,0.941
-ltm_top,power_mw,195.68
-ltm_top,setup_slack_ns,0.006531
+ltm_top,power_mw,195.673
+ltm_top,setup_slack_ns,0.015697
 ltm_top,synth_cells,32109
 ltm_top,timed_endpoints,33815
-ltm_top,wire_length_um,727261
+ltm_top,wire_length_um,727856

@@ -7,7 +7,7 @@ built in ASAP7 from three levels: the stripe lane `ltm_lane` (hardened once, pla
 partition `ltm_grid` and the top `ltm_top` with the gain banks, the refill crossbar and the APB registers.
 `LUMA_BINS` is 12, so the block holds 36 SRAM macros.
 
-![Block after detailed routing, the ECO stage and the final stage (r49, from a clean checkout)](runs/pictures/ltm_top_final.png)
+![Block after detailed routing, the ECO stage and the final stage (r52)](runs/pictures/ltm_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, integration notes
 in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the design review in
@@ -15,76 +15,73 @@ in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the des
 
 ## Targets and results
 
-The block is not signed off, and this is not a release. The last full run, r51 (record
-`runs/r51_clean_make.rst`), is one `make -j4 signoff` from a fresh clone of d617eb4, with the lock
-compared and nothing changed during the run; its flow, constraints and RTL are those of c823764, as in
-r50 (`runs/r50_clean_make.rst`), whose partitions it repeats figure for figure. The grid ends SIGNOFF
-PASS and the lane SIGNOFF FAIL, on IR drop at the specification's SRAM power and on 34 slew pins. The
-top ends SIGNOFF FAIL, 27 checks passing, DRC and LVS among them, on `electrical` (7 slew pins) and on
-`levels`, which fails because the lane's sign-off fails. The make's own checks on r51's build
-(`runs/excerpts/r51_own_checks.txt`) fail on flat setup at SS and on flat insertion and skew.
-6964f53 changes the ECO of the lane and the top for their slew misses (`flow/lib/eco.tcl`, Slew rules);
-no run of it is recorded yet, so the figures here are r51's or those of the run named.
+The block is not signed off, and this is not a release. The last full run, r52 (record
+`runs/r52_slew_rules.rst`), is one `make -j4 signoff` from a fresh clone of 6964f53 with the lock
+compared and `build/` a copy of r51's build, so that a stage whose declared inputs were unchanged in
+content was kept: every synthesis, the partitions up to detailed routing, the grid's ECO (whose rerun gave
+r51's database byte for byte) and the top's stages from the power grid to detailed routing, which are
+r51's, placed on r51's lane views. The grid ends SIGNOFF PASS. The lane ends SIGNOFF FAIL on IR drop
+alone. The top ends SIGNOFF FAIL on `levels` alone, which fails because the lane's sign-off fails.
+`electrical` passes at every level. 290dedb, after the run, lists the partitions' views as inputs of
+every top stage; the flow, constraints and RTL are otherwise 6964f53's. The make's own checks on r52's
+build (`runs/excerpts/r52_own_checks.txt`) fail on flat setup at SS and on flat insertion and skew.
 
 Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the routed
 databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in its
-path is an estimate. Every figure comes from r50, which r51 repeats at the partitions, unless another run is named.
+path is an estimate. Every figure comes from r52 unless another run is named; r52's grid is r51's database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +17.8 ps; top +6.5 ps in sign-off (r51), every port budget met; flat **-20.8 ps** at SS, TNS -341.2 ps (r51) | r50, r51 |
-| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +4.0 ps at FF, +14.7 ps at SS; top +7.1 ps in sign-off (r51); flat +5.6 ps at SS and +4.0 ps at FF in both modes (r51) | r50, r51 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk` since a2c50ad); the top's shift setup and hold at `scan_in[7:5]` and `scan_out[7:5]` pass on `pclk` at every corner (r51) | r50, r51 |
+| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +15.1 ps; top +15.7 ps in sign-off, every port budget met; flat **-20.8 ps** at SS, TNS -341.2 ps (r51) | r52, r51 |
+| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +5.8 ps at FF, +12.2 ps at SS; top +9.0 ps at FF, +26.9 ps at SS in sign-off; flat +5.6 ps at SS and +4.0 ps at FF in both modes (r51) | r52, r51 |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk` since a2c50ad); the top's shift setup and hold at `scan_in[7:5]` and `scan_out[7:5]` pass on `pclk` at every corner | r52 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
-| Clock to partition pins, port skew | at most 225 ps, 290 ps; 47.05 ps | lane port skew 30.2 ps and grid 17.0 ps at SS; top 20.8 ps at SS (r46); lane pins 148.9 to 191.8 ps and grid pin 244.6 to 295.3 ps in flat timing at SS (r49) | r50, r51, r49 |
+| Clock to partition pins, port skew | at most 225 ps, 290 ps; 47.05 ps | lane port skew 30.2 ps and grid 17.0 ps at SS (r50); top 20.8 ps at SS (r46); lane pins 148.9 to 191.8 ps and grid pin 244.6 to 295.3 ps in flat timing at SS (r49) | r50, r46, r49 |
 | Insertion delay, skew (flat) | at most 595 ps, 100 ps | **648.4 ps and 289.9 ps** at SS, 395.8 ps and **163.0 ps** at FF | r51 |
 | Hold buffers | under 10% of cell area | lane 7.13%, grid 2.59%, top 4.02%, block 6.25% | r51 |
-| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner (r51) | r50, r51 |
+| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner | r52 |
+| Slew, every pin, corner and mode | 320 ps | lane worst 300.0 ps at SS, grid 303.1 ps, top 267.1 ps; no pin over at any level | r52 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.9% and grid 54.5% at placement; 11.88 um channels; every partition edge pin two tracks (0.096 um) or more from the next | r50, `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.43%, grid 1.41%, top 2.28%, block 0.79% of cells | r51 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | lane and grid routed with no marker, DRC and LVS pass; top routed with no marker, DRC and LVS pass (r51) | r50, r51 |
-| Static IR drop, SRAMs at 4.0 / 2.5 / 2.0 mW | 2.5% top, 0.5% each partition | **lane 0.567%** (VDD), with each line buffer at 4.0 mW; grid 0.24%, every RAM at its Liberty 2.99 mW; top 1.92% on VDD and 1.93% on VSS, every macro at no less than its specified power, fed from the bump array (r51) | r50, r51 |
+| Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at every level | r52 |
+| Static IR drop, SRAMs at 4.0 / 2.5 / 2.0 mW | 2.5% top, 0.5% each partition | **lane 0.564%** (VDD), with each line buffer at 4.0 mW; grid 0.24%, every RAM at its Liberty 2.99 mW; top 1.92% on VDD and 1.93% on VSS, every macro at no less than its specified power, fed from the bump array | r52 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines | r50 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,274, grid 18,483, top 32,846 | synthesis |
 | Line and branch coverage | at least 90% | 99.7% of lines, 98.3% of branches (lane sign-off) | r50 |
 
 ## Status
 
-Each level's verdict in r51 (r50's partitions gave the same):
-- `ltm_grid`: **SIGNOFF PASS**, 28 checks (`runs/excerpts/r51_ltm_grid_signoff.txt`, figures in
-  `runs/signoff.csv`): setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%. The paths
-  through its RAMs are estimates on typical-only views.
-- `ltm_lane`: **SIGNOFF FAIL**, 26 checks pass, `ir` and `electrical` fail
-  (`runs/excerpts/r51_ltm_lane_signoff.txt`). IR drop on VDD is 0.567% against 0.5%, with each line
-  buffer at 4.0 mW, the worst at `u_splat/u_accumulator`. 31 `SE` pins of
-  `u_splat/entry` registers are over the 320 ps slew limit at FF (worst 335.0 ps), all on one scan
-  enable branch of 79 loads driven by a BUFx24, and 3 hold buffer inputs in `u_prefilter` at SS (worst
-  330.4 ps). Setup, hold, clock slew (48.3 ps at TT), DRC, LVS, the bench, gate-level simulation and
-  mutants pass.
-- `ltm_top`: **SIGNOFF FAIL**, 27 checks pass, `electrical` and `levels` fail
-  (`runs/excerpts/r51_ltm_top_signoff.txt`). 7 pins are over the 320 ps slew limit in `func` at every
-  corner: the two loads in `u_apb` of the `apb_psel` input buffer (452.7 ps at SS), the `lane_index`
-  pins of lanes 0 and 3 (346.9 ps) and `wire3475/A` (326.1 ps). `levels` fails because the lane's
-  sign-off fails. Setup +6.5 ps and hold +7.1 ps in both modes at every corner, the `pclk` chains'
-  scan ports on `pclk`, clock slew, IR drop (1.92%), DRC, LVS, the bench, gate-level simulation and
-  mutants pass.
+Each level's verdict in r52 (excerpts in `runs/excerpts/r52_*_signoff.txt`, figures in `runs/signoff.csv`):
+- `ltm_grid`: **SIGNOFF PASS**, 28 checks: setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%, from a
+  database identical to r51's. The paths through its RAMs are estimates on typical-only views.
+- `ltm_lane`: **SIGNOFF FAIL**, 27 checks pass, `ir` fails: IR drop on VDD is 0.564% against 0.5%, with
+  each line buffer at 4.0 mW, at the accumulator's RAM clock buffer `u_splat/u_accumulator/clkram_51164`.
+  `electrical` passes 13 of 13 (worst pin `u_prefilter/_6136_/A`, 300.0 ps at SS). Setup +15.1 ps,
+  hold +5.8 ps at FF, clock slew, DRC, LVS, the bench, gate-level simulation and mutants pass.
+- `ltm_top`: **SIGNOFF FAIL**, 28 checks pass, `levels` fails because the lane's sign-off fails.
+  `electrical` passes 13 of 13 (worst pin 267.1 ps at SS). Setup +15.7 ps and hold +9.0 ps in both modes
+  at every corner, the `pclk` chains' scan ports on `pclk`, clock slew, IR drop (1.92%), DRC, LVS, the
+  bench, gate-level simulation and mutants pass; power 195.7 mW at TT.
+
+The ECO's slew rules (`flow/lib/eco.tcl`, Slew rules) hold every pin of the lane and the top to the
+limit (`runs/r52_slew_rules.rst`). The flow has no hand-written ECO or metal patch: every repair is a
+stage of `make`.
 
 Open:
-- The lane's IR drop at the specified SRAM power (0.567%, r51). It is local: the accumulator's two RAM
+- The lane's IR drop at the specified SRAM power (0.564%, r52). It is local: the accumulator's two RAM
   clock buffers stand on one rail at the row end beside the macro, 1.6 um from the nearest via stack,
   and the rest of the lane drops at most 0.255% (`runs/r51_clean_make.rst`, Lane IR drop). The fix is
   in `flow/lib/cts.tcl`'s placement of those buffers, and a new lane means a new top.
-- The lane's 34 slew pins and the top's 7 (r51). Read against placement estimates
-  (`scripts/slew_estimates.tcl` on r51's databases), the scan enable leaves of up to 99 loads routed at
-  1.86 times their estimated slew (median), the lane's hold buffer chains in `u_prefilter` at up to 4.64
-  times, and the top's two tie nets into the lanes' `lane_index` pins, which repair leaves alone, at
-  351.8 ps. 6964f53 holds every net of the lane and the top to 32 loads in the ECO, gives far tie loads
-  their own tie cells, and repairs each net left over the limit less the margin on its own; it is not
-  yet measured.
+- r52 kept the top's stages from the power grid to detailed routing from r51, placed on r51's lane
+  views, since 6964f53's Makefile lists the views as inputs of the top's floorplan only (290dedb lists
+  them for every top stage). A make at 290dedb, on r52's build or an empty one, which would place and
+  route the top on the new lane views, has not been run.
+- The grid's ECO runs without the slew rules, so as to keep its signed-off database: its worst pin is a
+  scan enable leaf of 75 loads at 303.1 ps, 17 ps inside the limit.
 - Flat timing (r51, the make's own checks): setup -20.8 ps at SS (TNS -341.2 ps), and flat insertion
   (648.4 ps) and skew (289.9 ps at SS, 163.0 ps at FF). Flat hold passes (+5.6 ps at SS). The paths of
   the setup miss were not read in r51.
@@ -106,9 +103,9 @@ Open:
   (`doc/testplan.rst`, Mutant survivors).
 - Release 1.0: `make signoff` from a clean checkout at one commit with SIGNOFF PASS at every level.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 3,083 s on 4 cores (`CI_CORES=4`, beside the top's
-flow of r50) on a fresh clone of 773eec2, with an empty HOME. Later commits change only records and
-documents. The figures above come from the runs named in each row.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 3,228 s on 2 cores (`CI_CORES=2`, beside r52's top
+flow) on a fresh clone of 290dedb, with an empty HOME. Later commits change only records and documents.
+The figures above come from the runs named in each row.
 
 ## Building and testing
 
