@@ -13,24 +13,22 @@ M8 and M9 carry its power mesh.
 
 The ports, the stream protocol, the registers and what each reset does are given in
 the interface description. These notes cover what the chip needs around the block as
-built in run r50 (``runs/r50_clean_make.rst``), one ``make signoff`` from a clean
-checkout with the flow, constraints and RTL of c823764, and in r51
-(``runs/r51_clean_make.rst``), the same command from a fresh clone of d617eb4, which
-repeats r50's partitions figure for figure and builds the top to sign-off. The
-partitions' figures are r50's and the top's are r51's where so marked; the others
-come from earlier runs, each named with its run.
+built in run r52 (``runs/r52_slew_rules.rst``), one ``make signoff`` from a fresh
+clone of 6964f53 on a copy of r51's build folder (``runs/r51_clean_make.rst``): the
+grid's database is r51's, the lane's comes from r51's routed database through the
+ECO of 6964f53, and the top's from r51's routed database through the same ECO, on
+the new lane. Other figures come from earlier runs, each named with its run.
 
-The design is not signed off, and there is no release. In r50 the grid passes
-sign-off, and the lane fails it:
+The design is not signed off, and there is no release. In r52 the grid passes
+sign-off; the lane fails it on IR drop alone, and the top on ``levels`` alone, since
+the lane fails:
 
-* The lane's static IR drop on VDD is 0.567% against its 0.5%, with each line buffer
+* The lane's static IR drop on VDD is 0.564% against its 0.5%, with each line buffer
   at the specification's 4.0 mW (see Power).
-* 34 pins of the lane are over the 320 ps slew limit, 31 of them ``SE`` pins on one
-  scan enable branch of 79 loads at FF.
-* The top's r51 sign-off fails ``electrical`` on 7 pins over the slew limit (452.7 ps
-  at SS, on the ``apb_psel`` input buffer's net); its setup and hold, with the ports of chains 5 to 7 on
-  ``pclk``, pass in both modes at every corner, and so does its IR drop with every
-  macro at no less than its specified power.
+* No pin of any level is over the 320 ps slew limit (worst: lane 300.0 ps, grid
+  303.1 ps, top 267.1 ps at SS). The top's setup (+15.7 ps) and hold (+9.0 ps at FF),
+  with the ports of chains 5 to 7 on ``pclk``, pass in both modes at every corner, and
+  so does its IR drop (1.92%) with every macro at no less than its specified power.
 * Flat timing of r51 misses setup by 20.8 ps at SS (TNS -341.2 ps), and its insertion
   and skew are 648.4 and 289.9 ps at SS against 595 and 100 ps. Flat hold passes
   (+5.6 ps at SS, +4.0 ps at FF).
@@ -554,21 +552,20 @@ of the chip grid up to the bumps must be counted outside these figures.
      - 1.92%
      - 1.93%
      - 2.5%
-     - r51
+     - r52
    * - lane
-     - **0.567%**
-     - 0.252%
+     - **0.564%**
+     - 0.251%
      - 0.5%
-     - r50
+     - r52
    * - grid partition
      - 0.242%
      - 0.230%
      - 0.5%
-     - r50
+     - r52
 
-The lane's worst VDD point lies at the accumulator macro (``u_splat/u_accumulator``, at
-114.3, 67.0 um). Its drop was 0.46% in r49, where each line buffer counted with its
-Liberty power alone (3.0 mW).
+The lane's worst VDD point lies at the accumulator macro's RAM clock buffer
+(``u_splat/u_accumulator/clkram_51164``, at 114.3, 67.0 um).
 
 Each SRAM must count in the analysis with no less than the specification's power: 4.0 mW
 per 256x128, 2.5 mW per 256x64 and 2.0 mW per 128x64, 108 mW for the 36 macros at 12

@@ -2,11 +2,11 @@
 Albizia-LTM hand-off notes
 =============================
 
-This is the hand-off of run r50 (``runs/r50_clean_make.rst``), not Release 1.0. r50 is one ``make
-signoff`` from a clean checkout with the flow, constraints and RTL of c823764, the lock compared. The grid
-passes sign-off there and the lane fails it. r50's top flow ended in its ECO when its machine was
-replaced. r51 (``runs/r51_clean_make.rst``), the same command from a fresh clone of d617eb4, repeats the
-partitions figure for figure and fails the top's sign-off on slew, so the block is not signed off.
+This is the hand-off of run r52 (``runs/r52_slew_rules.rst``), not Release 1.0. r52 is one ``make
+signoff`` from a fresh clone of 6964f53, the lock compared, on a copy of r51's build folder
+(``runs/r51_clean_make.rst``), so that stages whose declared inputs were unchanged were kept. The grid
+passes sign-off. The lane fails it on IR drop alone, and the top on ``levels`` alone, because the lane
+fails, so the block is not signed off.
 
 Contents
 ========
@@ -25,17 +25,17 @@ notes, section Hand-off.
      - Flow commit
      - Sign-off
    * - ``ltm_lane``
-     - r50, from its RTL
-     - c823764
-     - SIGNOFF FAIL, 26 checks pass, ``ir`` and ``electrical`` fail (``runs/excerpts/r50_ltm_lane_signoff.txt``)
+     - r52, from r51's routed database through the ECO
+     - 6964f53
+     - SIGNOFF FAIL, 27 checks pass, ``ir`` fails (``runs/excerpts/r52_ltm_lane_signoff.txt``)
    * - ``ltm_grid``
-     - r50, from its RTL
-     - c823764
-     - SIGNOFF PASS, 28 checks (``runs/excerpts/r50_ltm_grid_signoff.txt``)
+     - r51, from its RTL (r52 repeated its ECO byte for byte)
+     - c823764, the same in effect at 6964f53
+     - SIGNOFF PASS, 28 checks (``runs/excerpts/r52_ltm_grid_signoff.txt``)
    * - ``ltm_top``
-     - r51, from its floorplan on the partitions' r51 views
-     - c823764
-     - SIGNOFF FAIL, 27 checks pass, ``electrical`` (7 slew pins) and ``levels`` fail (``runs/excerpts/r51_ltm_top_signoff.txt``)
+     - r52, from r51's routed database (placed on r51's lane views) through the ECO, on the r52 lane
+     - 6964f53
+     - SIGNOFF FAIL, 28 checks pass, ``levels`` fails (``runs/excerpts/r52_ltm_top_signoff.txt``)
 
 Figures
 =======
@@ -52,20 +52,20 @@ typical only, so every figure with a macro in its path is an estimate.
      - Run
    * - setup, each level in sign-off
      - 941 ps at SS
-     - lane +17.8 ps, grid +0.1 ps, top +6.5 ps (r51)
-     - r50
+     - lane +15.1 ps, grid +0.1 ps, top +15.7 ps
+     - r52
    * - hold, each level in sign-off
      - no miss
-     - lane +4.0 ps, grid +3.1 ps at FF, top +7.1 ps (r51)
-     - r50
+     - lane +5.8 ps, grid +3.1 ps, top +9.0 ps at FF
+     - r52
    * - static IR drop, SRAMs at no less than their specified power
      - 2.5% top, 0.5% partitions
-     - **lane 0.567%** VDD, grid 0.242%, top 1.92% (r51)
-     - r50
+     - **lane 0.564%** VDD, grid 0.242%, top 1.92%
+     - r52
    * - slew
      - 320 ps
-     - **lane: 34 pins over**, worst 335.0 ps at FF; grid none; **top: 7 pins over** in r51, worst 452.7 ps at SS
-     - r50
+     - no pin over at any level; worst lane 300.0 ps, grid 303.1 ps, top 267.1 ps at SS
+     - r52
    * - flat setup and hold at SS, both modes
      - no miss
      - **setup -20.8 ps**, hold +5.6 ps
@@ -82,14 +82,10 @@ typical only, so every figure with a macro in its path is an estimate.
 Listed misses
 =============
 
-- The lane's static IR drop on VDD, 0.567% against 0.5%, at the accumulator, with each line buffer at
-  the specified 4.0 mW.
-- 34 pins of the lane over the 320 ps slew limit: 31 ``SE`` pins of ``u_splat/entry`` registers at FF on
-  one scan enable branch of 79 loads driven by a BUFx24, and 3 hold buffer inputs in ``u_prefilter`` at
-  SS.
-- 7 pins of the top over the 320 ps slew limit (r51): the two loads in ``u_apb`` of the ``apb_psel``
-  input buffer (452.7 ps at SS), the ``lane_index`` pins of lanes 0 and 3 (346.9 ps) and ``wire3475/A``
-  (326.1 ps).
+- The lane's static IR drop on VDD, 0.564% against 0.5%, at the accumulator's RAM clock buffer, with
+  each line buffer at the specified 4.0 mW.
+- The top's stages from the power grid to detailed routing are r51's, placed on r51's lane views; only
+  its ECO and later stages ran on the r52 lane.
 - Flat timing of r51 misses setup by 20.8 ps at SS (TNS -341.2 ps), with insertion and skew of 648.4
   and 289.9 ps at SS; flat hold passes.
 - The partitions' Liberty views carry no derates in their setup and hold arcs, no separate minimum
@@ -101,7 +97,7 @@ Listed misses
   of hold on ``scan_in[4]`` in r47, where sign-off passed. With ``scan_en`` held at the port, OpenSTA
   passes no clock through the clock gates, and the port budgets count from a register near the mean of
   the ungated registers. The integration notes say how to time the mode in OpenSTA. The hand-off check
-  was not run on r50.
+  was not run on r52.
 
 What Release 1.0 needs
 ======================

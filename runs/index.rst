@@ -651,3 +651,13 @@ placed standard-cell and macro area up to r12.
      - 0
      - 3,293.3
      - ``r52_slew_rules.rst``
+   * - r52
+     - ltm_top
+     - the same run (13 threads): floorplan on the r52 lane views, the same as r51's, stages to detailed route kept from r51; ECO rounds from -17.8 / -3.3, -12.6 / -30.3, -1.3 / -4.2 and -3.7 / +4.3 ps, leaving 26, 9, 1 and 0 slew pins; final stage +15.7 / +9.0 ps; sign-off SIGNOFF FAIL on ``levels`` alone, ``electrical`` 13 of 13
+     - +15.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 6,523.0
+     - ``r52_slew_rules.rst``
