@@ -29,9 +29,9 @@ the lane fails:
   303.1 ps, top 267.1 ps at SS). The top's setup (+15.7 ps) and hold (+9.0 ps at FF),
   with the ports of chains 5 to 7 on ``pclk``, pass in both modes at every corner, and
   so does its IR drop (1.92%) with every macro at no less than its specified power.
-* Flat timing of r51 misses setup by 20.8 ps at SS (TNS -341.2 ps), and its insertion
-  and skew are 648.4 and 289.9 ps at SS against 595 and 100 ps. Flat hold passes
-  (+5.6 ps at SS, +4.0 ps at FF).
+* Flat timing of r52 misses setup by 40.6 ps at SS (TNS -101.9 ps), and its insertion
+  and skew are 640.6 and 281.9 ps at SS against 595 and 100 ps. Flat hold passes
+  (+18.4 ps at SS, +4.7 ps at FF).
 * The partitions' timing views are optimistic against flat timing. The top's own
   timing on them, and the block's Liberty model, are therefore optimistic at some port
   groups by up to 61.2 ps in r47 (see Hand-off).

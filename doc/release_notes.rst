@@ -68,12 +68,12 @@ typical only, so every figure with a macro in its path is an estimate.
      - r52
    * - flat setup and hold at SS, both modes
      - no miss
-     - **setup -20.8 ps**, hold +5.6 ps
-     - r51
+     - **setup -40.6 ps**, hold +18.4 ps
+     - r52
    * - flat insertion and skew at SS
      - 595 ps, 100 ps
-     - **648.4 ps, 289.9 ps**
-     - r51
+     - **640.6 ps, 281.9 ps**
+     - r52
    * - throughput, latency
      - 4.25 Gpixel/s, 1,960 cycles
      - 4.2508 Gpixel/s, 1,956 cycles on every lane
@@ -86,8 +86,9 @@ Listed misses
   each line buffer at the specified 4.0 mW.
 - The top's stages from the power grid to detailed routing are r51's, placed on r51's lane views; only
   its ECO and later stages ran on the r52 lane.
-- Flat timing of r51 misses setup by 20.8 ps at SS (TNS -341.2 ps), with insertion and skew of 648.4
-  and 289.9 ps at SS; flat hold passes.
+- Flat timing of r52 misses setup by 40.6 ps at SS (TNS -101.9 ps), on a path from the top's reset
+  synchronizer into the grid's filter through a grid input that the grid's view times with an ideal
+  transition, with insertion and skew of 640.6 and 281.9 ps at SS; flat hold passes.
 - The partitions' Liberty views carry no derates in their setup and hold arcs, no separate minimum
   clock-to-output in the library that sign-off and the hand-off take, the SDC's output load twice, and
   ideal transitions at their inputs. The top timed on them, and the block's model, were optimistic against

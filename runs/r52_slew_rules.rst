@@ -190,6 +190,19 @@ on copies of r51's databases (lane round 4, top round 6, grid round 1). The deta
 net from its guides over the kept wires: its first iteration reached 1.5 million markers on the lane and
 0.9 million on the top before the runs were stopped. The rounds route every net again, as before.
 
+Own checks
+==========
+
+The make's own checks at the end of the run (``runs/excerpts/r52_own_checks.txt``): refill latency,
+four-state reset, scan shift through every chain of every level, hold-buffer and SLVT shares and the
+floorplan checks pass; flat timing fails. Flat setup is -40.6 ps at SS with TNS -101.9 ps (r51: -20.8,
+TNS -341.2). Its worst path runs from ``u_clk_reset/stage2`` through ``u_refill`` and the BUFx2 wire
+buffer ``wire9056`` (104.9 ps out, 163.0 ps at the grid pin after the wire) into ``u_grid/input476`` and
+on to ``u_grid/u_filter/write_col[3]``; the grid's view gives that input an ideal transition, so the top's
+sign-off, which meets setup by 15.7 ps, does not see it. Flat hold passes at +18.4 ps (SS) and +4.7 ps
+(FF); insertion and skew are 640.6 and 281.9 ps at SS, 391.0 and 161.3 ps at FF. The make ends with
+status 2.
+
 CI
 ==
 

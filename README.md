@@ -32,8 +32,8 @@ path is an estimate. Every figure comes from r52 unless another run is named; r5
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +15.1 ps; top +15.7 ps in sign-off, every port budget met; flat **-20.8 ps** at SS, TNS -341.2 ps (r51) | r52, r51 |
-| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +5.8 ps at FF, +12.2 ps at SS; top +9.0 ps at FF, +26.9 ps at SS in sign-off; flat +5.6 ps at SS and +4.0 ps at FF in both modes (r51) | r52, r51 |
+| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +15.1 ps; top +15.7 ps in sign-off, every port budget met; flat **-40.6 ps** at SS, TNS -101.9 ps | r52 |
+| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +5.8 ps at FF, +12.2 ps at SS; top +9.0 ps at FF, +26.9 ps at SS in sign-off; flat +18.4 ps at SS and +4.7 ps at FF in both modes | r52 |
 | APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk` since a2c50ad); the top's shift setup and hold at `scan_in[7:5]` and `scan_out[7:5]` pass on `pclk` at every corner | r52 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
@@ -41,12 +41,12 @@ path is an estimate. Every figure comes from r52 unless another run is named; r5
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
 | Clock to partition pins, port skew | at most 225 ps, 290 ps; 47.05 ps | lane port skew 30.2 ps and grid 17.0 ps at SS (r50); top 20.8 ps at SS (r46); lane pins 148.9 to 191.8 ps and grid pin 244.6 to 295.3 ps in flat timing at SS (r49) | r50, r46, r49 |
-| Insertion delay, skew (flat) | at most 595 ps, 100 ps | **648.4 ps and 289.9 ps** at SS, 395.8 ps and **163.0 ps** at FF | r51 |
-| Hold buffers | under 10% of cell area | lane 7.13%, grid 2.59%, top 4.02%, block 6.25% | r51 |
+| Insertion delay, skew (flat) | at most 595 ps, 100 ps | **640.6 ps and 281.9 ps** at SS, 391.0 ps and **161.3 ps** at FF | r52 |
+| Hold buffers | under 10% of cell area | lane 7.11%, grid 2.59%, top 4.03%, block 6.24% | r52 |
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner | r52 |
 | Slew, every pin, corner and mode | 320 ps | lane worst 300.0 ps at SS, grid 303.1 ps, top 267.1 ps; no pin over at any level | r52 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.9% and grid 54.5% at placement; 11.88 um channels; every partition edge pin two tracks (0.096 um) or more from the next | r50, `doc/plan.rst` |
-| SLVT share | at most 25% | lane 0.43%, grid 1.41%, top 2.28%, block 0.79% of cells | r51 |
+| SLVT share | at most 25% | lane 0.42%, grid 1.41%, top 2.18%, block 0.77% of cells | r52 |
 | Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at every level | r52 |
 | Static IR drop, SRAMs at 4.0 / 2.5 / 2.0 mW | 2.5% top, 0.5% each partition | **lane 0.564%** (VDD), with each line buffer at 4.0 mW; grid 0.24%, every RAM at its Liberty 2.99 mW; top 1.92% on VDD and 1.93% on VSS, every macro at no less than its specified power, fed from the bump array | r52 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines | r50 |
@@ -82,9 +82,12 @@ Open:
   route the top on the new lane views, has not been run.
 - The grid's ECO runs without the slew rules, so as to keep its signed-off database: its worst pin is a
   scan enable leaf of 75 loads at 303.1 ps, 17 ps inside the limit.
-- Flat timing (r51, the make's own checks): setup -20.8 ps at SS (TNS -341.2 ps), and flat insertion
-  (648.4 ps) and skew (289.9 ps at SS, 163.0 ps at FF). Flat hold passes (+5.6 ps at SS). The paths of
-  the setup miss were not read in r51.
+- Flat timing (r52, the make's own checks, `runs/excerpts/r52_own_checks.txt`): setup -40.6 ps at SS
+  (TNS -101.9 ps; r51 -20.8 ps, TNS -341.2 ps), and flat insertion (640.6 ps) and skew (281.9 ps at SS,
+  161.3 ps at FF). Flat hold passes (+18.4 ps at SS, +4.7 ps at FF). The worst path runs from the top's
+  reset synchronizer `u_clk_reset/stage2` through `u_refill` and a BUFx2 wire buffer (`wire9056`, 163.0
+  ps at the pin) into the grid's input buffer `u_grid/input476` and `u_grid/u_filter/write_col[3]`, a
+  pin that the grid's view times with an ideal input transition (below).
 - The partitions' Liberty views carry no derates in their setup and hold arcs and ideal input
   transitions, and sign-off reads no min library for them. The top on them, and so the block's model, is
   optimistic against flat timing by up to 61.2 ps (r47, scan inputs on `clk`, setup at SS); the chip must
