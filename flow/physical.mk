@@ -58,10 +58,9 @@ build/$(1)/6_route.odb: build/$(1)/6_grt.odb $$(VIEWS_$(1)) $(CORNER_LIB) flow/l
 	$$(call stage,build/$(1)/6_route.stamp,$$^,$$(call openroad_stage,$(1),,6_route,flow/lib/route.tcl))
 
 # The ECO's later rounds run each in a session of its own, and only while slew misses remain (at the top, or
-# hold misses): each round's re-route can leave a few nets over the limit that its repair had judged on
-# estimates (r41, r42). The top has a fourth round (r46), since its third left a hold miss (r45), and a
-# fifth, since its fourth left two pins over the slew limit (r49). The lane has them too, since its third
-# left 34 pins over (r51); the grid's second round left none (r51). A round with nothing left ends at once.
+# hold misses and slow clock leaves): each round's re-route of every net can leave a few nets over the limit
+# that its repair had judged on estimates, or move a hold path by a few ps. The lane and the top take up to
+# five rounds and the grid three. A round with nothing left ends at once.
 build/$(1)/6_eco.odb: build/$(1)/6_route.odb $$(VIEWS_$(1)) $(CORNER_LIB) flow/lib/eco.tcl flow/lib/spef_except.py flow/lib/fill_route.tcl \
   constraints/$(1).func.sdc
 	$$(call stage,build/$(1)/6_eco.stamp,$$^,$$(call openroad_stage,$(1),ECO_ROUND=1,6_eco,flow/lib/eco.tcl); \

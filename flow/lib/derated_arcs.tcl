@@ -61,9 +61,83 @@ proc port_figures {port_clocks} {
   return $figures
 }
 
+# INPUT TRANSITION AND DERATES OF THE CHECKS
+# write_timing_model times every input from an ideal transition and without the derates, so each setup and
+# hold arc of a partition was one value, held for any transition that the top gave the pin, and the top's
+# SDC derates no check arc. Inside the partition each input enters a buffer whose delay grows with that
+# transition, and the path behind it and the partition's own clock branch take the derates, so a slow net
+# at the top cost setup that only flat timing saw. A partition's setup and hold arcs are therefore tables
+# over the transition at the pin (constrained_pin_transition): the model's value plus the change that the
+# partition's own timing, with its derates, gives at each transition set on its inputs. Setup grows and hold
+# shrinks with the transition, and the top reads both from the transition that it makes.
+set slew_points {0 20 40 80 160 320}
+
+proc slew_tables {lines underated by_slew points} {
+  set index "index_1(\"[join [lmap point $points {format %.5f $point}] {, }]\");"
+  set tabled {}
+  set pin ""
+  set type ""
+  set pending ""
+  set template_done 0
+  foreach line $lines {
+    if {!$template_done && [regexp {^\s*lu_table_template\(} $line]} {
+      lappend tabled "  lu_table_template(input_transition) \{" \
+        "    variable_1 : constrained_pin_transition;" "    $index" "  \}"
+      set template_done 1
+    }
+    regexp {^\s*pin\("(.+)"\)} $line -> pin
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]
+        && [regexp {^(setup|hold)_} $type -> figure]} {
+      set pending [list $edge $figure]
+      lappend tabled "${indent}${edge}_constraint(input_transition) \{"
+      continue
+    }
+    if {$pending ne ""} {
+      if {![regexp {^(\s*)values\("([^",]*)"\);$} $line -> indent value]} {
+        error "derated_arcs: pin $pin $type has no single value after its constraint"
+      }
+      lassign $pending edge figure
+      if {![dict exists $underated $pin $edge $figure]} {
+        error "derated_arcs: pin $pin has a $type arc and no $figure figure"
+      }
+      set values {}
+      foreach point $points {
+        set shift [expr {[dict get $by_slew $point $pin $edge $figure] - [dict get $underated $pin $edge $figure]}]
+        lappend values [format %.5f [expr {$value + $shift}]]
+      }
+      lappend tabled "${indent}$index" "${indent}values(\"[join $values {, }]\");"
+      set pending ""
+      continue
+    }
+    lappend tabled $line
+  }
+  if {!$template_done} {
+    error "derated_arcs: the model has no lu_table_template"
+  }
+  return $tabled
+}
+
 set derated [port_figures $port_clocks]
+if {$level ne "ltm_top"} {
+  set data_inputs {}
+  dict for {pin clock_pin} $port_clocks {
+    if {[get_property [get_ports $pin] direction] eq "input"} {
+      lappend data_inputs [get_ports $pin]
+    }
+  }
+  set by_slew [dict create 0 $derated]
+  foreach point [lrange $slew_points 1 end] {
+    set_input_transition $point $data_inputs
+    dict set by_slew $point [port_figures $port_clocks]
+  }
+  set_input_transition 0 $data_inputs
+}
 unset_timing_derate
 set underated [port_figures $port_clocks]
+if {$level ne "ltm_top"} {
+  set model_lines [slew_tables $model_lines $underated $by_slew $slew_points]
+}
 
 # Each table of delay or constraint values moves by the shift of its pin, timing type and edge.
 proc write_shifted_library {lines path name shifts} {
@@ -89,13 +163,14 @@ proc write_shifted_library {lines path name shifts} {
   close $handle
 }
 
-# A partition's library stays as written. Its min library takes each output's earliest clock-to-output
-# arrival without derates, since the top's SDC derates the partitions' cells: with the single arc from the
-# latest arrival, the top's flow read hold at the grid's gain write outputs about 20 ps better than flat
-# timing did (r47). The earliest arrival is measured with no load on the outputs: write_timing_model builds
-# each output's arc from the arrival under the SDC's 10 fF and adds the top's load again through the
-# driver's table, which put the top's early arrivals about 10 ps late at SS (r45), the larger part of the
-# 15 ps by which the top's flow on the min libraries still read hold better than flat timing (r47).
+# A partition's library keeps its arcs as written, the tables above aside. Its min library takes each output's
+# earliest clock-to-output arrival without derates, since the top's SDC derates the partitions' cells: with
+# the single arc from the latest arrival, the top's flow read hold at the grid's gain write outputs about 20
+# ps better than flat timing did (r47). The earliest arrival is measured with no load on the outputs:
+# write_timing_model builds each output's arc from the arrival under the SDC's 10 fF and adds the top's load
+# again through the driver's table, which put the top's early arrivals about 10 ps late at SS (r45), the
+# larger part of the 15 ps by which the top's flow on the min libraries still read hold better than flat
+# timing (r47).
 if {$level ne "ltm_top"} {
   set_load 0 [all_outputs]
   # OpenSTA keeps each net's reduced parasitics, port load and all, once made, so the parasitics are read
@@ -117,6 +192,7 @@ if {$level ne "ltm_top"} {
       }
     }
   }
+  write_shifted_library $model_lines $model ${level}_$corner {}
   write_shifted_library $model_lines $views/${level}_${corner}_min.lib ${level}_${corner}_min $early
   return
 }

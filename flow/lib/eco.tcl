@@ -179,25 +179,18 @@ if {$level eq "ltm_top"} {
 # There the second round does the estimate pass's work on the first round's extracted wires. The top's
 # nets that the repair split or made are still estimated from placement below, with no repair on them.
 # SLEW RULES OF THE LANE AND THE TOP
-# In r51 the lane's ECO ended with 34 pins over the 320 ps limit and the top's with 7, and sign-off's
-# electrical check failed at both. Read on r51's routed databases against placement estimates of the same
-# nets, three kinds of net routed well over their estimates, so that repair judged them on estimates and
-# left them:
-# - Scan enable leaves of 57 to 99 loads, each from a BUFx24, routed to 1.9 times their estimated slew
-#   (median; up to 3.8): net9899 of the lane, 79 loads made by the third round's repair, read 141.5 ps
-#   estimated and 335.0 ps at FF in sign-off. Every net of more than 32 loads in either level bar one is a
-#   scan enable leaf. So repair here holds every net to 32 loads.
-# - Nets left over the limit less the margin on their extracted wires, which repair judged good on its own
-#   estimate and so left: the lane's hold buffer chains in u_prefilter, a BUFx2 into 3 loads 41 um away,
-#   read 71 ps estimated and up to 330.4 ps routed; the top's apb_psel input buffer net, 209 um from a
-#   BUFx6f, 452.7 ps routed; a BUFx16f wire buffer 143 um from the next, 326.1 ps. Each such net is
-#   repaired again on its own with wire segments of at most 60 um, and where it still reads over, its
-#   driver takes the next drive of its ladder (below, after the passes on estimates).
-# - Tie nets, which repair leaves alone as constants: at the top one TIELO and one TIEHI each drive the
-#   lane_index pins of lanes 0 to 3 over 213 um, 351.8 ps at the lane pins. Each tie load more than 20 um
-#   from its tie cell takes a tie cell of its own beside it.
-# The grid's ECO keeps its r51 form: its sign-off passes electrical (worst pin 303.1 ps, a scan enable
-# leaf of 75 loads) and its setup by 0.075 ps, which a changed repair and re-route could lose.
+# Repair judges the nets that it makes or splits on placement estimates, and three kinds of net route well
+# over their estimates, so repair leaves them over the limit:
+# - Scan enable leaves with many loads, each from a large buffer, route to about twice their estimated slew.
+#   Repair holds every net to 32 loads.
+# - Nets left over the limit less the margin on their extracted wires, such as hold buffer chains into far
+#   loads and long wire buffer spans, which repair judged good on its estimate. Each is repaired again on
+#   its own with wire segments of at most 60 um, and where it still reads over, its driver takes the next
+#   drive of its ladder (below, after the passes on estimates).
+# - Tie nets, which repair leaves alone as constants, reach pins up to 213 um away at the top. Each tie load
+#   more than 20 um from its tie cell takes a tie cell of its own beside it.
+# The grid's ECO keeps the form without these rules, under which its sign-off passes electrical and setup
+# with little margin that a changed repair and re-route could lose.
 set slew_rules [expr {$level ne "ltm_grid"}]
 set slew_limit 320.0
 set repair_margin 30
