@@ -669,11 +669,13 @@ sign-off record.
        M5 (partitions) or M9 (top)
      - ``write_abstract_lef`` on the final database
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - timing model, one corner each, the top's with the SDC's derates
+     - timing model, one corner each, the top's with the SDC's derates, the partitions' with
+       setup and hold arcs over the input transition and with their derates
      - ``write_timing_model`` on the final database and SPEF, once per corner, from the
        functional SDC without driving cells or source latency, and for the top also without
        output load or port delays. The top's tables are then moved by what the derates change
-       at each port (``flow/lib/derated_arcs.tcl``).
+       at each port, and the partitions' setup and hold arcs by what the derates and each
+       input transition change (``flow/lib/derated_arcs.tcl``).
    * - ``ltm_top_SS_min.lib``, ``ltm_top_TT_min.lib``, ``ltm_top_FF_min.lib``
      - the top's model for min analysis, with the earliest derated clock-to-output arrivals,
        read with ``read_liberty -min``
@@ -728,25 +730,28 @@ constant on the SE pins of the scan flops that the port reaches instead of the p
 before the budgets are counted, as the project's flat check does
 (``scripts/flat_timing.tcl``); flat timing done that way meets hold on this path.
 
-The partitions' Liberty views are those of their sign-off (lane r45, grid r47), and
-they have these faults:
+Since 62415b6 the partitions' Liberty views, written from their final databases, have
+setup and hold arcs that are tables over the transition at the pin, from an ideal edge to
+320 ps, and carry the partitions' derates (``flow/lib/derated_arcs.tcl``), so the top
+reads what a slow net in front of a partition input costs inside it. Read with these
+views, r52's top missed setup at SS by 35.2 ps on the path that flat timing of r52
+missed by 40.6 ps, where r52's views had read +23.1 ps on it
+(``runs/excerpts/r52_top_on_mended_views.txt``). The views keep these faults:
 
-* Their setup and hold arcs have no derates. The top's SDC derates their
-  clock-to-output arcs only.
-* Their minimum clock-to-output equals their maximum. Since r47 the top's flow reads a
-  second library per corner with the earliest arcs (``read_liberty -min``); sign-off
-  and the hand-off take the first alone.
+* Their clock pin was characterized with an ideal transition.
+* Their minimum clock-to-output equals their maximum. The top's flow reads a second
+  library per corner with the earliest arcs (``read_liberty -min``); sign-off and the
+  hand-off take the first alone.
 * The SDC's output load is counted twice, once in the arrival and again through the
   arc's load axis (about 10 ps at SS).
-* Their inputs were characterized with ideal transitions, so the setup arcs miss the
-  slew that the top's drivers give at the partition pins.
 
-The top timed on these views is therefore optimistic against flat timing of all
-levels, at the ports that reach into a lane or the grid. The block's own model now
-carries the derates, a min library and outputs without the SDC's load, and it equals
-the top timed on the partitions' views within 0.4 ps on every item that fails, so what
-remains is the partitions' share. With every port 0 ps outside the clock edge at the
-port, the hand-off check of r47 finds these worst differences:
+The hand-off check compares the block's model with flat timing of all levels at every
+port group, with every port 0 ps outside the clock edge at the port. It was last run
+on r47, whose partition views had scalar, underated setup and hold arcs, and it has
+not been run on views with the tables. The block's own model carries the derates, a
+min library and outputs without the SDC's load, and on r47 it equalled the top timed
+on the partitions' views within 0.4 ps on every item that failed, so these worst
+differences of r47 are the partitions' share:
 
 .. list-table::
    :header-rows: 1
@@ -783,8 +788,9 @@ port, the hand-off check of r47 finds these worst differences:
 On the APB ports and the ``pclk`` scan ports, where the partitions' views play no
 part, the model is within 1.4 ps of flat timing, and the maximum clock-to-output of
 every group is within 1.4 ps or pessimistic (r47). On r42 the model was optimistic on
-every port group, by up to 122.4 ps. The chip must time the block flat from the
-handed-over netlists and SPEFs, or add the figures above as margin at those ports.
+every port group, by up to 122.4 ps. Until the check has run on the current views, the
+chip must time the block flat from the handed-over netlists and SPEFs, or add the
+figures above as margin at those ports.
 ``make handoff-check`` fails on these figures (12 failed on r47, as on r46; the three items that compare the partitions' views with the top's sign-off record
 failed too, since the top's r47 sign-off never wrote it).
 Every other check of the three folders passes, including the read-back of every file

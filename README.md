@@ -34,7 +34,7 @@ path is an estimate. Every figure comes from r52 unless another run is named; r5
 |---|---|---|---|
 | Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +15.1 ps; top +15.7 ps in sign-off, every port budget met; flat **-40.6 ps** at SS, TNS -101.9 ps | r52 |
 | Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +5.8 ps at FF, +12.2 ps at SS; top +9.0 ps at FF, +26.9 ps at SS in sign-off; flat +18.4 ps at SS and +4.7 ps at FF in both modes | r52 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk` since a2c50ad); the top's shift setup and hold at `scan_in[7:5]` and `scan_out[7:5]` pass on `pclk` at every corner | r52 |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk`); the top's shift setup and hold at `scan_in[7:5]` and `scan_out[7:5]` pass on `pclk` at every corner | r52 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
 | Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
@@ -76,10 +76,10 @@ Open:
   clock buffers stand on one rail at the row end beside the macro, 1.6 um from the nearest via stack,
   and the rest of the lane drops at most 0.255% (`runs/r51_clean_make.rst`, Lane IR drop). The fix is
   in `flow/lib/cts.tcl`'s placement of those buffers, and a new lane means a new top.
-- r52 kept the top's stages from the power grid to detailed routing from r51, placed on r51's lane
-  views, since 6964f53's Makefile lists the views as inputs of the top's floorplan only (290dedb lists
-  them for every top stage). A make at 290dedb, on r52's build or an empty one, which would place and
-  route the top on the new lane views, has not been run.
+- r52 is not a layout that the flow makes from an empty build: its top was placed and routed on r51's
+  lane views (`runs/r52_slew_rules.rst`). r53, one `make signoff` from a fresh clone of 62415b6 with an
+  empty build, is running: its grid and lane came out byte for byte as r52's and give r52's verdicts
+  (`runs/excerpts/r53_ltm_grid_signoff.txt`, `r53_ltm_lane_signoff.txt`); its top's figures are not in yet.
 - The grid's ECO runs without the slew rules, so as to keep its signed-off database: its worst pin is a
   scan enable leaf of 75 loads at 303.1 ps, 17 ps inside the limit.
 - Flat timing (r52, the make's own checks, `runs/excerpts/r52_own_checks.txt`): setup -40.6 ps at SS
@@ -87,11 +87,13 @@ Open:
   161.3 ps at FF). Flat hold passes (+18.4 ps at SS, +4.7 ps at FF). The worst path runs from the top's
   reset synchronizer `u_clk_reset/stage2` through `u_refill` and a BUFx2 wire buffer (`wire9056`, 163.0
   ps at the pin) into the grid's input buffer `u_grid/input476` and `u_grid/u_filter/write_col[3]`, a
-  pin that the grid's view times with an ideal input transition (below).
-- The partitions' Liberty views carry no derates in their setup and hold arcs and ideal input
-  transitions, and sign-off reads no min library for them. The top on them, and so the block's model, is
-  optimistic against flat timing by up to 61.2 ps (r47, scan inputs on `clk`, setup at SS); the chip must
-  time the block flat.
+  pin that r52's grid view timed with an ideal input transition and without derates. Since 62415b6 the
+  partitions' setup and hold arcs are tables over the input transition with the partitions' derates;
+  read with them, r52's top misses setup by 35.2 ps on that path (`runs/excerpts/r52_top_on_mended_views.txt`).
+- The partitions' views still take their clock pin with an ideal transition, and sign-off reads no min
+  library for them. The hand-off check has not run on views with the tables; on r47's views the block's
+  model was optimistic against flat timing by up to 61.2 ps (scan inputs on `clk`, setup at SS), so the
+  chip must time the block flat.
 - The handed-over shift SDC read in OpenSTA gave -27.5 ps of hold on `scan_in[4]` at SS (r47), where
   sign-off passes: with `scan_en` held at the port, OpenSTA passes no clock through the clock gates.
 - The hand-off check, last run on r47 (`runs/excerpts/r47_handoff_check.txt`), ends with 15 failed: the
@@ -106,8 +108,8 @@ Open:
   (`doc/testplan.rst`, Mutant survivors).
 - Release 1.0: `make signoff` from a clean checkout at one commit with SIGNOFF PASS at every level.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 3,228 s on 2 cores (`CI_CORES=2`, beside r52's top
-flow) on a fresh clone of 290dedb, with an empty HOME. Later commits change only records and documents.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 2,837 s on 2 cores (`CI_CORES=2`, beside r53's top
+flow) on a fresh clone of 72155e0, with an empty HOME. Later commits change only records and documents.
 The figures above come from the runs named in each row.
 
 ## Building and testing
