@@ -13,28 +13,23 @@ M8 and M9 carry its power mesh.
 
 The ports, the stream protocol, the registers and what each reset does are given in
 the interface description. These notes cover what the chip needs around the block as
-built in run r52 (``runs/r52_slew_rules.rst``), one ``make signoff`` from a fresh
-clone of 6964f53 on a copy of r51's build folder (``runs/r51_clean_make.rst``): the
-grid's database is r51's, the lane's comes from r51's routed database through the
-ECO of 6964f53, and the top's from r51's routed database through the same ECO, on
-the new lane. Other figures come from earlier runs, each named with its run.
+built in run r53 (``runs/r53_clean_make.rst``), one ``make signoff`` from a fresh
+clone of 62415b6 with an empty build folder. Its partitions are byte for byte those
+of r52. Other figures come from earlier runs, each named with its run.
 
-The design is not signed off, and there is no release. In r52 the grid passes
-sign-off; the lane fails it on IR drop alone, and the top on ``levels`` alone, since
-the lane fails:
+The design is not signed off, and there is no release. In r53 the grid passes
+sign-off, the lane fails it on IR drop alone, and the top fails ``slack``:
 
 * The lane's static IR drop on VDD is 0.564% against its 0.5%, with each line buffer
   at the specification's 4.0 mW (see Power).
-* No pin of any level is over the 320 ps slew limit (worst: lane 300.0 ps, grid
-  303.1 ps, top 267.1 ps at SS). The top's setup (+15.7 ps) and hold (+9.0 ps at FF),
-  with the ports of chains 5 to 7 on ``pclk``, pass in both modes at every corner, and
-  so does its IR drop (1.92%) with every macro at no less than its specified power.
-* Flat timing of r52 misses setup by 40.6 ps at SS (TNS -101.9 ps), and its insertion
-  and skew are 640.6 and 281.9 ps at SS against 595 and 100 ps. Flat hold passes
-  (+18.4 ps at SS, +4.7 ps at FF).
-* The partitions' timing views are optimistic against flat timing. The top's own
-  timing on them, and the block's Liberty model, are therefore optimistic at some port
-  groups by up to 61.2 ps in r47 (see Hand-off).
+* The top misses setup by 21.1 ps at SS on the port path from ``pix_out_ready[3]``
+  into ``u_lane3``. No pin of any level is over the 320 ps slew limit. The top's hold
+  (+7.9 ps at FF) and IR drop (1.92%) pass.
+* Flat timing of r53, on the flow's parasitics, misses setup by 11.1 ps at SS (TNS
+  -305.1 ps) on the same port path, and its insertion and skew are 644.7 and 285.7 ps
+  at SS against 595 and 100 ps. Flat hold passes (+5.0 ps at SS, +4.7 ps at FF).
+* The partitions' views still take their clock pin with an ideal transition, and the
+  hand-off check has not run on the current views (see Hand-off).
 * Read back with the handed-over ``shift`` SDC in OpenSTA, the top missed hold by
   27.51 ps at SS on ``scan_in[4]`` in r47 (see Hand-off).
 

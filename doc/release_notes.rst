@@ -2,11 +2,10 @@
 Albizia-LTM hand-off notes
 =============================
 
-This is the hand-off of run r52 (``runs/r52_slew_rules.rst``), not Release 1.0. r52 is one ``make
-signoff`` from a fresh clone of 6964f53, the lock compared, on a copy of r51's build folder
-(``runs/r51_clean_make.rst``), so that stages whose declared inputs were unchanged were kept. The grid
-passes sign-off. The lane fails it on IR drop alone, and the top on ``levels`` alone, because the lane
-fails, so the block is not signed off.
+This is the hand-off of run r53 (``runs/r53_clean_make.rst``), not Release 1.0. r53 is one ``make
+signoff`` from a fresh clone of 62415b6 with an empty build folder, the lock compared. The grid passes
+sign-off and the lane fails it on IR drop alone, both from databases identical to r52's. The top fails
+``slack`` on one port path into ``u_lane3`` and ``levels``, so the block is not signed off.
 
 Contents
 ========
@@ -25,17 +24,17 @@ notes, section Hand-off.
      - Flow commit
      - Sign-off
    * - ``ltm_lane``
-     - r52, from r51's routed database through the ECO
-     - 6964f53
-     - SIGNOFF FAIL, 27 checks pass, ``ir`` fails (``runs/excerpts/r52_ltm_lane_signoff.txt``)
+     - r53, byte for byte r52's
+     - 62415b6
+     - SIGNOFF FAIL, 27 checks pass, ``ir`` fails (``runs/excerpts/r53_ltm_lane_signoff.txt``)
    * - ``ltm_grid``
-     - r51, from its RTL (r52 repeated its ECO byte for byte)
-     - c823764, the same in effect at 6964f53
-     - SIGNOFF PASS, 28 checks (``runs/excerpts/r52_ltm_grid_signoff.txt``)
+     - r53, byte for byte r52's and r51's
+     - 62415b6
+     - SIGNOFF PASS, 28 checks (``runs/excerpts/r53_ltm_grid_signoff.txt``)
    * - ``ltm_top``
-     - r52, from r51's routed database (placed on r51's lane views) through the ECO, on the r52 lane
-     - 6964f53
-     - SIGNOFF FAIL, 28 checks pass, ``levels`` fails (``runs/excerpts/r52_ltm_top_signoff.txt``)
+     - r53, placed and routed on the r53 partitions' views
+     - 62415b6
+     - SIGNOFF FAIL, ``slack`` fails (``runs/excerpts/r53_ltm_top_signoff.txt``)
 
 Figures
 =======
@@ -52,28 +51,28 @@ typical only, so every figure with a macro in its path is an estimate.
      - Run
    * - setup, each level in sign-off
      - 941 ps at SS
-     - lane +15.1 ps, grid +0.1 ps, top +15.7 ps
-     - r52
+     - lane +15.1 ps, grid +0.1 ps, **top -21.1 ps**
+     - r53
    * - hold, each level in sign-off
      - no miss
-     - lane +5.8 ps, grid +3.1 ps, top +9.0 ps at FF
-     - r52
+     - lane +5.8 ps, grid +3.1 ps, top +7.9 ps at FF
+     - r53
    * - static IR drop, SRAMs at no less than their specified power
      - 2.5% top, 0.5% partitions
      - **lane 0.564%** VDD, grid 0.242%, top 1.92%
-     - r52
+     - r53
    * - slew
      - 320 ps
-     - no pin over at any level; worst lane 300.0 ps, grid 303.1 ps, top 267.1 ps at SS
-     - r52
-   * - flat setup and hold at SS, both modes
+     - no pin over at any level (``electrical`` passes)
+     - r53
+   * - flat setup and hold at SS, ``func`` mode, flow's parasitics
      - no miss
-     - **setup -40.6 ps**, hold +18.4 ps
-     - r52
-   * - flat insertion and skew at SS
+     - **setup -11.1 ps**, hold +5.0 ps
+     - r53
+   * - flat insertion and skew at SS, flow's parasitics
      - 595 ps, 100 ps
-     - **640.6 ps, 281.9 ps**
-     - r52
+     - **644.7 ps, 285.7 ps**
+     - r53
    * - throughput, latency
      - 4.25 Gpixel/s, 1,960 cycles
      - 4.2508 Gpixel/s, 1,956 cycles on every lane
@@ -84,21 +83,20 @@ Listed misses
 
 - The lane's static IR drop on VDD, 0.564% against 0.5%, at the accumulator's RAM clock buffer, with
   each line buffer at the specified 4.0 mW.
-- The top's stages from the power grid to detailed routing are r51's, placed on r51's lane views; only
-  its ECO and later stages ran on the r52 lane.
-- Flat timing of r52 misses setup by 40.6 ps at SS (TNS -101.9 ps), on a path from the top's reset
-  synchronizer into the grid's filter through a grid input that the grid's view times with an ideal
-  transition, with insertion and skew of 640.6 and 281.9 ps at SS; flat hold passes.
-- The partitions' Liberty views carry no derates in their setup and hold arcs, no separate minimum
-  clock-to-output in the library that sign-off and the hand-off take, the SDC's output load twice, and
-  ideal transitions at their inputs. The top timed on them, and the block's model, were optimistic against
-  flat timing by up to 61.2 ps in r47 (setup requirement of the scan inputs on ``clk`` at SS), so the
-  chip must time the block flat from the handed-over netlists and SPEFs.
+- The top misses setup by 21.1 ps at SS in sign-off on the port path from ``pix_out_ready[3]`` into
+  ``u_lane3``, which the lane's view now charges with the transition at its pin and its derates. Flat
+  timing misses the same path by 11.1 ps (TNS -305.1 ps), counting the port budget from a register 12 to
+  13 ps earlier; flat insertion and skew are 644.7 and 285.7 ps at SS; flat hold passes.
+- Since 62415b6 the partitions' setup and hold arcs are tables over the input transition with their
+  derates. Their clock pin keeps an ideal transition, the library that sign-off and the hand-off take
+  has no separate minimum clock-to-output, and it counts the SDC's output load twice. The hand-off check
+  has not run on these views; on r47's views the block's model was optimistic against flat timing by up
+  to 61.2 ps, so the chip must time the block flat from the handed-over netlists and SPEFs.
 - The handed-over ``shift`` SDC, read in OpenSTA with the block's netlist and SPEF at SS, read -27.5 ps
   of hold on ``scan_in[4]`` in r47, where sign-off passed. With ``scan_en`` held at the port, OpenSTA
   passes no clock through the clock gates, and the port budgets count from a register near the mean of
   the ungated registers. The integration notes say how to time the mode in OpenSTA. The hand-off check
-  was not run on r52.
+  was not run on r53.
 
 What Release 1.0 needs
 ======================

@@ -661,3 +661,33 @@ placed standard-cell and macro area up to r12.
      - 0
      - 6,523.0
      - ``r52_slew_rules.rst``
+   * - r53
+     - ltm_lane
+     - ``make -j4 signoff`` in a fresh clone of 62415b6 (partition views over the input transition) with an empty build, lock compared, 9 threads: every database byte for byte r52's; SIGNOFF FAIL on IR drop 0.564% only
+     - +15.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 7,595.1
+     - ``r53_clean_make.rst``
+   * - r53
+     - ltm_grid
+     - the same run (5 threads): every database byte for byte r52's; SIGNOFF PASS, 28 checks
+     - +0.1
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 3,293.3
+     - ``r53_clean_make.rst``
+   * - r53
+     - ltm_top
+     - the same run (13 threads), placed and routed on the new views: ECO rounds from -7.0 / -3.6, -21.7 / -41.7, -22.3 / +6.0, -24.4 / +4.2 and -21.8 / +6.7 ps; final stage -21.2 / +7.8 ps; sign-off fails ``slack`` at -21.1 ps (``pix_out_ready[3]`` into ``u_lane3``), ``electrical`` 13 of 13; flat setup -11.1 ps on the flow's parasitics
+     - -21.2
+     - -21.5
+     - +7.8
+     - 0
+     - 0
+     - 
+     - ``r53_clean_make.rst``

@@ -15,25 +15,23 @@ in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the des
 
 ## Targets and results
 
-The block is not signed off, and this is not a release. The last full run, r52 (record
-`runs/r52_slew_rules.rst`), is one `make -j4 signoff` from a fresh clone of 6964f53 with the lock
-compared and `build/` a copy of r51's build, so that a stage whose declared inputs were unchanged in
-content was kept: every synthesis, the partitions up to detailed routing, the grid's ECO (whose rerun gave
-r51's database byte for byte) and the top's stages from the power grid to detailed routing, which are
-r51's, placed on r51's lane views. The grid ends SIGNOFF PASS. The lane ends SIGNOFF FAIL on IR drop
-alone. The top ends SIGNOFF FAIL on `levels` alone, which fails because the lane's sign-off fails.
-`electrical` passes at every level. 290dedb, after the run, lists the partitions' views as inputs of
-every top stage; the flow, constraints and RTL are otherwise 6964f53's. The make's own checks on r52's
-build (`runs/excerpts/r52_own_checks.txt`) fail on flat setup at SS and on flat insertion and skew.
+The block is not signed off, and this is not a release. The last full run, r53 (record
+`runs/r53_clean_make.rst`), is one `make -j4 signoff` from a fresh clone of 62415b6 with an empty `build/`
+and the lock compared. The grid ends SIGNOFF PASS and the lane SIGNOFF FAIL on IR drop alone, both from
+databases identical to r52's. The top's sign-off fails `slack`: one port path, `pix_out_ready[3]` into
+`u_lane3`, misses setup by 21.1 ps on the partitions' views, which since 62415b6 count what the transition
+at a partition pin and the partition's own derates cost. `electrical` passes at every level. Flat timing
+on the flow's parasitics misses setup by 11.1 ps on the same path (r52: 40.6 ps); the make's own checks on
+the sign-off parasitics had not ended when this README was written.
 
 Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the routed
 databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in its
-path is an estimate. Every figure comes from r52 unless another run is named; r52's grid is r51's database.
+path is an estimate. Every figure comes from the run named in its row; r53's partitions are r52's databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +15.1 ps; top +15.7 ps in sign-off, every port budget met; flat **-40.6 ps** at SS, TNS -101.9 ps | r52 |
-| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +5.8 ps at FF, +12.2 ps at SS; top +9.0 ps at FF, +26.9 ps at SS in sign-off; flat +18.4 ps at SS and +4.7 ps at FF in both modes | r52 |
+| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +15.1 ps; top **-21.1 ps** in sign-off (`pix_out_ready[3]` into `u_lane3`, 2 endpoints); flat **-11.1 ps** at SS, TNS -305.1 ps, on the flow's parasitics (r52: -40.6 ps) | r53 |
+| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +5.8 ps at FF, +12.2 ps at SS; top +7.9 ps at FF, +17.8 ps at SS in sign-off; flat +5.0 ps at SS and +4.7 ps at FF in the `func` mode on the flow's parasitics | r53 |
 | APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk`); the top's shift setup and hold at `scan_in[7:5]` and `scan_out[7:5]` pass on `pclk` at every corner | r52 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
@@ -41,10 +39,10 @@ path is an estimate. Every figure comes from r52 unless another run is named; r5
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
 | Clock to partition pins, port skew | at most 225 ps, 290 ps; 47.05 ps | lane port skew 30.2 ps and grid 17.0 ps at SS (r50); top 20.8 ps at SS (r46); lane pins 148.9 to 191.8 ps and grid pin 244.6 to 295.3 ps in flat timing at SS (r49) | r50, r46, r49 |
-| Insertion delay, skew (flat) | at most 595 ps, 100 ps | **640.6 ps and 281.9 ps** at SS, 391.0 ps and **161.3 ps** at FF | r52 |
+| Insertion delay, skew (flat) | at most 595 ps, 100 ps | **644.7 ps and 285.7 ps** at SS, 393.6 ps and **162.3 ps** at FF, on the flow's parasitics (r52: 640.6 / 281.9 and 391.0 / 161.3 ps) | r53 |
 | Hold buffers | under 10% of cell area | lane 7.11%, grid 2.59%, top 4.03%, block 6.24% | r52 |
-| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget of the top met in sign-off at every corner | r52 |
-| Slew, every pin, corner and mode | 320 ps | lane worst 300.0 ps at SS, grid 303.1 ps, top 267.1 ps; no pin over at any level | r52 |
+| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; r53's top misses the budget of `pix_out_ready[3]` into `u_lane3` by 21.1 ps at SS in sign-off, every other port budget met | r53 |
+| Slew, every pin, corner and mode | 320 ps | `electrical` passes at every level; lane worst 300.0 ps at SS, grid 303.1 ps (r52 databases) | r53 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.9% and grid 54.5% at placement; 11.88 um channels; every partition edge pin two tracks (0.096 um) or more from the next | r50, `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.42%, grid 1.41%, top 2.18%, block 0.77% of cells | r52 |
 | Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at every level | r52 |
@@ -55,41 +53,38 @@ path is an estimate. Every figure comes from r52 unless another run is named; r5
 
 ## Status
 
-Each level's verdict in r52 (excerpts in `runs/excerpts/r52_*_signoff.txt`, figures in `runs/signoff.csv`):
-- `ltm_grid`: **SIGNOFF PASS**, 28 checks: setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%, from a
-  database identical to r51's. The paths through its RAMs are estimates on typical-only views.
+Each level's verdict in r53 (excerpts in `runs/excerpts/r53_*_signoff.txt`, figures in `runs/signoff.csv`):
+- `ltm_grid`: **SIGNOFF PASS**, 28 checks: setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%. The paths
+  through its RAMs are estimates on typical-only views.
 - `ltm_lane`: **SIGNOFF FAIL**, 27 checks pass, `ir` fails: IR drop on VDD is 0.564% against 0.5%, with
   each line buffer at 4.0 mW, at the accumulator's RAM clock buffer `u_splat/u_accumulator/clkram_51164`.
   `electrical` passes 13 of 13 (worst pin `u_prefilter/_6136_/A`, 300.0 ps at SS). Setup +15.1 ps,
   hold +5.8 ps at FF, clock slew, DRC, LVS, the bench, gate-level simulation and mutants pass.
-- `ltm_top`: **SIGNOFF FAIL**, 28 checks pass, `levels` fails because the lane's sign-off fails.
-  `electrical` passes 13 of 13 (worst pin 267.1 ps at SS). Setup +15.7 ps and hold +9.0 ps in both modes
-  at every corner, the `pclk` chains' scan ports on `pclk`, clock slew, IR drop (1.92%), DRC, LVS, the
-  bench, gate-level simulation and mutants pass; power 195.7 mW at TT.
+- `ltm_top`: **SIGNOFF FAIL**: `slack` fails on setup in the `func` mode at SS, -21.1 ps at
+  `pix_out_ready[3]` into `u_lane3` (2 of 16,681 endpoints), and `levels` must fail too, since the lane
+  fails. `electrical` 13 of 13, hold (+7.9 ps at FF), `corners`, `power`, `macros`, `clocks`, `sdc`, the
+  bench and gate-level simulation pass; the verdict lines of the checks that end later (IR drop, DRC,
+  LVS, mutants) are in the excerpt once written.
 
-The ECO's slew rules (`flow/lib/eco.tcl`, Slew rules) hold every pin of the lane and the top to the
-limit (`runs/r52_slew_rules.rst`). The flow has no hand-written ECO or metal patch: every repair is a
-stage of `make`.
+The flow has no hand-written ECO or metal patch: every repair is a stage of `make`.
 
 Open:
 - The lane's IR drop at the specified SRAM power (0.564%, r52). It is local: the accumulator's two RAM
   clock buffers stand on one rail at the row end beside the macro, 1.6 um from the nearest via stack,
   and the rest of the lane drops at most 0.255% (`runs/r51_clean_make.rst`, Lane IR drop). The fix is
   in `flow/lib/cts.tcl`'s placement of those buffers, and a new lane means a new top.
-- r52 is not a layout that the flow makes from an empty build: its top was placed and routed on r51's
-  lane views (`runs/r52_slew_rules.rst`). r53, one `make signoff` from a fresh clone of 62415b6 with an
-  empty build, is running: its grid and lane came out byte for byte as r52's and give r52's verdicts
-  (`runs/excerpts/r53_ltm_grid_signoff.txt`, `r53_ltm_lane_signoff.txt`); its top's figures are not in yet.
+- The top's port path `pix_out_ready[3]` into `u_lane3` (r53): -21.1 ps in sign-off, -11.1 ps flat. The
+  lane's view now charges its input path with the 77.6 ps edge at the pin and its derates, and the top's
+  ECO sizes and swaps thresholds only; the input buffer is already a BUFx12f in SLVT. A repeater before the
+  lane pin, or a lane budget for `pix_out_ready` that leaves the top its buffer and wire, are not in the
+  flow yet.
 - The grid's ECO runs without the slew rules, so as to keep its signed-off database: its worst pin is a
   scan enable leaf of 75 loads at 303.1 ps, 17 ps inside the limit.
-- Flat timing (r52, the make's own checks, `runs/excerpts/r52_own_checks.txt`): setup -40.6 ps at SS
-  (TNS -101.9 ps; r51 -20.8 ps, TNS -341.2 ps), and flat insertion (640.6 ps) and skew (281.9 ps at SS,
-  161.3 ps at FF). Flat hold passes (+18.4 ps at SS, +4.7 ps at FF). The worst path runs from the top's
-  reset synchronizer `u_clk_reset/stage2` through `u_refill` and a BUFx2 wire buffer (`wire9056`, 163.0
-  ps at the pin) into the grid's input buffer `u_grid/input476` and `u_grid/u_filter/write_col[3]`, a
-  pin that r52's grid view timed with an ideal input transition and without derates. Since 62415b6 the
-  partitions' setup and hold arcs are tables over the input transition with the partitions' derates;
-  read with them, r52's top misses setup by 35.2 ps on that path (`runs/excerpts/r52_top_on_mended_views.txt`).
+- Flat timing (r53, on the flow's parasitics, `runs/r53_clean_make.rst`): setup -11.1 ps at SS (TNS
+  -305.1 ps; r52 -40.6 ps, r51 -20.8 ps), on the port path above. The r52 path into the grid's
+  `gain_wr_ready` is repaired, since the top's flow reads its cost from the views. Flat insertion (644.7
+  ps) and skew (285.7 ps at SS, 162.3 ps at FF) miss their limits and are 1 to 4 ps worse than r52's.
+  Flat hold passes (+5.0 ps at SS, +4.7 ps at FF).
 - The partitions' views still take their clock pin with an ideal transition, and sign-off reads no min
   library for them. The hand-off check has not run on views with the tables; on r47's views the block's
   model was optimistic against flat timing by up to 61.2 ps (scan inputs on `clk`, setup at SS), so the
