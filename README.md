@@ -7,7 +7,7 @@ built in ASAP7 from three levels: the stripe lane `ltm_lane` (hardened once, pla
 partition `ltm_grid` and the top `ltm_top` with the gain banks, the refill crossbar and the APB registers.
 `LUMA_BINS` is 12, so the block holds 36 SRAM macros.
 
-![Block after detailed routing, the ECO stage and the final stage (r52)](runs/pictures/ltm_top_final.png)
+![Block after detailed routing, the ECO stage and the final stage (r53)](runs/pictures/ltm_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, integration notes
 in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the design review in
