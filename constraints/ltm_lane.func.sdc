@@ -36,7 +36,12 @@ set_output_delay {*}$outside -min 0 [get_ports pix_in_ready]
 set pixel_out [get_ports {pix_out_valid pix_out_data[*] pix_out_sof pix_out_eol}]
 set_output_delay {*}$outside -max 578 $pixel_out
 set_output_delay {*}$outside -min 0 $pixel_out
-set_input_delay {*}$outside -max 436 [get_ports pix_out_ready]
+# pix_out_ready comes from the top's east port through the port buffer and about 100 um of wire across the
+# east column, a route that the top's repair can size but not shorten. The top keeps 120 ps on top of the
+# port's 376 ps for that route, the edge it brings to the pin and the lane registers' offset from the
+# top's mean. The lane's own path from the pin (the skid buffer's pop, the in-flight count and every output
+# register's select) has the rest.
+set_input_delay {*}$outside -max 496 [get_ports pix_out_ready]
 set_input_delay {*}$outside -min 0 [get_ports pix_out_ready]
 
 # REFILL

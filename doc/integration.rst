@@ -320,7 +320,7 @@ and 5 ns in the ``shift`` mode, with minimum delays of 0. The lane's
 ``refill_rsp_*``, ``cfg_*``, ``lane_index`` and ``rst_n`` inputs are held from -10 ps,
 because the top's flops that drive them may be clocked before the lane's mean. The
 lane's pixel ports face the top's ports and get 400 ps in and 542 ps out on
-``pix_in_*`` and ``pix_in_ready``, and 578 ps out and 436 ps in on ``pix_out_*`` and
+``pix_in_*`` and ``pix_in_ready``, and 578 ps out and 496 ps in on ``pix_out_*`` and
 ``pix_out_ready``.
 
 Flat timing across the partition pins, from the hand-off check of r47, gives the

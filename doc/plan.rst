@@ -649,7 +649,13 @@ arrival, the partition SDCs set an output delay of 663 ps and an input delay of
 The lane's pixel ports face the top's ports, whose budgets are 376 ps in and 518 ps
 out. The top's wire from the west edge gets 24 ps, so the lane has 400 ps on
 ``pix_in_*`` and 542 ps on ``pix_in_ready``. The wire across the east column gets 60
-ps, so the lane has 578 ps on ``pix_out_*`` and 436 ps on ``pix_out_ready``.
+ps on the way out, so the lane has 578 ps on ``pix_out_*``. On the way in,
+``pix_out_ready`` gets 120 ps in the top, so the lane has 496 ps on it. That share
+carries the port buffer, about 100 um of wire across the east column, the edge that
+wire brings to the lane's pin and the lane registers' clock offset from the top's
+mean: a route that the top's repair can size but not shorten. The lane's own path
+from the pin (the skid buffer's pop, the in-flight count and every output register's
+select) is short logic that the lane's repair speeds up at little cost.
 
 The minimum input and output delays are 0 against the mean arrival, except on the
 lanes' ``refill_rsp_*``, ``cfg_*``, ``lane_index`` and ``rst_n`` inputs, which are

@@ -35,7 +35,7 @@ load_ff = 10.0
 [[timing.port]]
 name = "pix_out_ready"
 modes = ["func"]
-input_ns = [0.0, 0.436]
+input_ns = [0.0, 0.496]
 
 [[timing.port]]
 name = "pix_out_*"

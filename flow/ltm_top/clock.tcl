@@ -210,12 +210,46 @@ repair_clock_nets -max_wire_length 135
 estimate_parasitics -placement
 
 # LONG LEAVES
-# A few leaves reach registers over 100 um from their buffer, such as those of u_config's geometry gate,
+# A few leaves reach registers over 40 um from their buffer, such as those of u_config's geometry gate,
 # whose registers stand beside the lanes' configuration pins. Their far sinks reached 248 ps of clock slew
-# at TT against 60 ps (r32). Registers over 40 um from their leaf's buffer get a buffer of their own at
-# their centre.
+# at TT against 60 ps (r32). Registers over 40 um from their leaf's buffer get a BUFx4 of their own at
+# their centre. Hung on the leaf's net, that buffer is one level more than their leaf mates have, and its
+# registers were the latest own sinks, up to 88 ps after the own registers' mean at SS on placement
+# estimates, which sets the block's insertion and skew. So the far buffer is also tried on the net that
+# feeds the leaf's buffer, where it takes the leaf buffer's place in the far registers' path, and it stays
+# on the feed whose far registers arrive nearer their leaf mates at SS, within the 90 ps load slew bound of
+# the gate moves below.
 set far_limit [expr {40 * $dbu}]
-set long_leaves 0
+set far_slew_limit 90.0
+set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+proc mean_arrival_ss {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    if {[dict exists $arrivals clk SS]} {
+      set total [expr {$total + [sta::time_sta_ui [dict get $arrivals clk SS]]}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $total / $count : 0.0}]
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+set long_leaves {}
 foreach net [$block getNets] {
   if {![string match clknet* [$net getName]]} {
     continue
@@ -231,6 +265,7 @@ foreach net [$block getNets] {
   }
   lassign [$driver getAvgXY] found driver_x driver_y
   set far {}
+  set mates {}
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm [$net getITerms] {
@@ -239,21 +274,65 @@ foreach net [$block getNets] {
     }
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
-      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend far $iterm
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
+    } else {
+      lappend mates "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
   if {[llength $far] == 0} {
     continue
   }
-  set center [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far -location $center -buffer_name clk_far \
-    -net_name clk_far_net
-  incr long_leaves
+  set index [llength $long_leaves]
+  set far_net [odb::dbNet_create $block clk_far_net_$index]
+  set buffer [odb::dbInst_create $block $far_master clk_far_$index]
+  $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  set far_pins {}
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+    lappend far_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set leaf_buffer [$driver getInst]
+  set feed NULL
+  if {[string match BUF* [[$leaf_buffer getMaster] getName]] && ![regexp {^clk_} [$leaf_buffer getName]]} {
+    set feed [[$leaf_buffer findITerm A] getNet]
+  }
+  lappend long_leaves [list $net $feed $buffer $far_pins $mates]
 }
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "top: $long_leaves clock leaves with far registers given a buffer at them"
+
+# Each far buffer on its leaf's net, then on the feed, one at a time
+set on_feed 0
+foreach leaf $long_leaves {
+  lassign $leaf net feed buffer far_pins mates
+  if {$feed eq "NULL" || [llength $mates] == 0} {
+    continue
+  }
+  set target [mean_arrival_ss $mates]
+  set leaf_error [expr {abs([mean_arrival_ss $far_pins] - $target)}]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $feed
+  estimate_parasitics -placement
+  set feed_error [expr {abs([mean_arrival_ss $far_pins] - $target)}]
+  set feed_slew [worst_load_slew $feed]
+  if {$feed_error < $leaf_error && $feed_slew <= $far_slew_limit} {
+    incr on_feed
+    puts [format "top: far registers of %s on its feed %s, %.1f ps from their leaf mates at SS, not %.1f" \
+      [$net getName] [$feed getName] $feed_error $leaf_error]
+  } else {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+  }
+}
+puts "top: [llength $long_leaves] clock leaves with far registers given a buffer at them, $on_feed of them on the leaf's feed"
 
 # GATED BRANCHES
 # The tree builder gives each gated branch its own subtree below the gate and counts the gate as a leaf, so
@@ -268,18 +347,7 @@ puts "top: $long_leaves clock leaves with far registers given a buffer at them"
 # estimates, 1.5 times the 60 ps that sign-off allows a register's clock pin at TT. Without that bound, on
 # the taller spine of the frozen outline, 84 moves hung 31 of u_config's gates on one BUFx8 whose net spans
 # 68 x 61 um, and its gates' clock pins read 506 ps of slew in sign-off, with port skew 93.7 ps at SS (r40).
-set gate_move_slew_limit 90.0
-proc worst_load_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-    set worst [expr {max($worst, $slew)}]
-  }
-  return $worst
-}
+set gate_move_slew_limit $far_slew_limit
 
 proc gated_registers {net} {
   set sinks {}
@@ -300,20 +368,6 @@ proc gated_registers {net} {
     }
   }
   return $sinks
-}
-
-proc mean_arrival_ss {pins} {
-  sta::worst_slack_cmd max
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-    if {[dict exists $arrivals clk SS]} {
-      set total [expr {$total + [sta::time_sta_ui [dict get $arrivals clk SS]]}]
-      incr count
-    }
-  }
-  return [expr {$count > 0 ? $total / $count : 0.0}]
 }
 
 set_propagated_clock [all_clocks]
@@ -393,6 +447,101 @@ while {[llength $vacated] > 0} {
 estimate_parasitics -placement
 puts [format "top: %d gate moves up the own tree, %d refused by the slew bound, %d buffers left without load removed, own mean %.1f ps at SS" \
   $lifted $bounded $removed $own_mean]
+
+# LATE REGISTERS
+# The own registers that arrive last set the block's insertion delay and skew: after the moves above, on
+# placement estimates, registers of a crossbar slot arrived 58 ps after the own registers' mean at SS,
+# behind an own-tree buffer whose 14 loads saw 99 ps of slew and a gated subtree of three levels. While the
+# latest own register arrives more than 40 ps after that mean, the buffer on its clock path whose loads see
+# the most slew takes the next drive of the tree's ladder, and keeps it only if that register then arrives
+# earlier; at most 12 times. The trunk, the branches and the delay buffers are left alone.
+set late_limit 40.0
+set tree_ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc latest_own_register {} {
+  sta::worst_slack_cmd max
+  set latest {"" -inf}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $::partition_masters} {
+      continue
+    }
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $arrivals clk SS]} {
+      set arrival [sta::time_sta_ui [dict get $arrivals clk SS]]
+      if {$arrival > [lindex $latest 1]} {
+        set latest [list [get_full_name $pin] $arrival]
+      }
+    }
+  }
+  return $latest
+}
+
+# Buffers of the own tree on the clock path of a register pin, leaf first, through clock gates
+proc own_path_buffers {pin} {
+  set buffers {}
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [regexp {^clk_(trunk|branch|pin|delay|bank)} [$driver getName]]} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend buffers $driver
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $buffers
+}
+
+set own_mean_now [mean_clock_arrival clk SS]
+set upsized 0
+lassign [latest_own_register] latest_pin latest_arrival
+set late_start [expr {$latest_arrival - $own_mean_now}]
+while {$upsized < 12 && $latest_arrival - $own_mean_now > $late_limit} {
+  set best NULL
+  set best_slew -1.0
+  foreach buffer [own_path_buffers $latest_pin] {
+    set step [lsearch -exact $tree_ladder [[$buffer getMaster] getName]]
+    if {$step < 0 || $step + 1 >= [llength $tree_ladder]} {
+      continue
+    }
+    set slew [worst_load_slew [[$buffer findITerm Y] getNet]]
+    if {$slew > $best_slew} {
+      set best $buffer
+      set best_slew $slew
+    }
+  }
+  if {$best eq "NULL"} {
+    break
+  }
+  set old_master [$best getMaster]
+  set next [lindex $tree_ladder [expr {[lsearch -exact $tree_ladder [$old_master getName]] + 1}]]
+  $best swapMaster [[ord::get_db] findMaster $next]
+  estimate_parasitics -placement
+  lassign [latest_own_register] new_pin new_arrival
+  set own_mean_now [mean_clock_arrival clk SS]
+  if {$new_arrival >= $latest_arrival - 0.5} {
+    $best swapMaster $old_master
+    estimate_parasitics -placement
+    break
+  }
+  puts [format "top: %s from %s to %s, latest own register %s at %.1f ps, was %.1f ps" [$best getName] \
+    [$old_master getName] $next $new_pin $new_arrival $latest_arrival]
+  set latest_pin $new_pin
+  set latest_arrival $new_arrival
+  incr upsized
+}
+puts [format "top: %d own tree buffers took a larger drive, latest own register %.1f ps after the mean at SS, was %.1f" \
+  $upsized [expr {$latest_arrival - $own_mean_now}] $late_start]
 
 # BALANCE
 # Called once the RAMs hang on the own tree. A partition's registers see its pin arrival plus the insertion
