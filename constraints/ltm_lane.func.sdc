@@ -26,8 +26,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # PIXEL INPUT
+# The pixel inputs come from the top's west ports through the port buffer and about 12 um of wire. The top
+# keeps 60 ps on top of the port's 376 ps for that route and the lane registers' offset from the top's mean.
 set pixel_in [get_ports {pix_in_valid pix_in_data[*] pix_in_sof pix_in_eol}]
-set_input_delay {*}$outside -max 400 $pixel_in
+set_input_delay {*}$outside -max 436 $pixel_in
 set_input_delay {*}$outside -min 0 $pixel_in
 set_output_delay {*}$outside -max 542 [get_ports pix_in_ready]
 set_output_delay {*}$outside -min 0 [get_ports pix_in_ready]

@@ -319,7 +319,7 @@ clock arrival: 400 ps of input delay and 663 ps of output delay in the ``func`` 
 and 5 ns in the ``shift`` mode, with minimum delays of 0. The lane's
 ``refill_rsp_*``, ``cfg_*``, ``lane_index`` and ``rst_n`` inputs are held from -10 ps,
 because the top's flops that drive them may be clocked before the lane's mean. The
-lane's pixel ports face the top's ports and get 400 ps in and 542 ps out on
+lane's pixel ports face the top's ports and get 436 ps in and 542 ps out on
 ``pix_in_*`` and ``pix_in_ready``, and 578 ps out and 496 ps in on ``pix_out_*`` and
 ``pix_out_ready``.
 

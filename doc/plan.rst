@@ -647,8 +647,9 @@ arrival, the partition SDCs set an output delay of 663 ps and an input delay of
   uncertainty
 
 The lane's pixel ports face the top's ports, whose budgets are 376 ps in and 518 ps
-out. The top's wire from the west edge gets 24 ps, so the lane has 400 ps on
-``pix_in_*`` and 542 ps on ``pix_in_ready``. The wire across the east column gets 60
+out. The top's port buffer and wire from the west edge get 60 ps on the way in and
+24 ps on the way out, so the lane has 436 ps on ``pix_in_*`` and 542 ps on
+``pix_in_ready``. The wire across the east column gets 60
 ps on the way out, so the lane has 578 ps on ``pix_out_*``. On the way in,
 ``pix_out_ready`` gets 120 ps in the top, so the lane has 496 ps on it. That share
 carries the port buffer, about 100 um of wire across the east column, the edge that

@@ -33,6 +33,11 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
+name = "pix_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.436]
+
+[[timing.port]]
 name = "pix_out_ready"
 modes = ["func"]
 input_ns = [0.0, 0.496]

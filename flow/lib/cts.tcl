@@ -82,10 +82,61 @@ proc input_net {inst} {
 
 # Each RAM gets a buffer of its own beside its clock pin, fed from the net above the nearest leaf, so that
 # it sees about the leaf flops' arrival without a long leaf wire.
+# A level that sets ram_buffers_on_straps puts each RAM's clock buffers under the nearest VDD strap outside
+# the RAM, each on a rail of its own. At the row end beside the lane's accumulator, 1.6 um from the nearest
+# via stack, its two clock buffers shared one rail and set the lane's IR drop (0.56 to 0.57%, against at most
+# 0.26% elsewhere in the lane).
+proc vdd_strap_xs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set xs {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] >= [$box getDY]} {
+        continue
+      }
+      lappend xs [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  return $xs
+}
+
+proc strap_place {x y west ram xs} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$ram getBBox]
+  set best $x
+  set best_distance inf
+  foreach entry $xs {
+    lassign $entry strap low high
+    set clear [expr {($west ? $strap <= $x : $strap >= $x) && $y >= $low + 0.6 && $y <= $high - 0.6}]
+    if {$clear && abs($strap - $x) < $best_distance} {
+      set best $strap
+      set best_distance [expr {abs($strap - $x)}]
+    }
+  }
+  # A rail pair is 0.54 um: a RAM's second clock buffer goes one rail pair up or down.
+  set key [$ram getName]
+  set count [expr {[dict exists $::strap_buffers $key] ? [dict get $::strap_buffers $key] : 0}]
+  dict set ::strap_buffers $key [expr {$count + 1}]
+  set step [expr {$y + 0.54 * ($count + 1) < [$box yMax] / double($dbu) ? 0.54 : -0.54}]
+  # The buffer's middle on the strap
+  set half [expr {[[[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] getWidth] / 2.0 / $dbu}]
+  return [list [expr {$best - $half}] [expr {$y + $step * $count}]]
+}
+
 proc hang_ram_clocks {ram_clock_pins} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set hung 0
+  set ::strap_buffers {}
+  set strap_xs {}
+  if {[info exists ::ram_buffers_on_straps] && $::ram_buffers_on_straps} {
+    set strap_xs [vdd_strap_xs]
+    if {[llength $strap_xs] == 0} {
+      error "cts: no VDD strap on M5 for the RAM clock buffers"
+    }
+  }
   foreach entry $ram_clock_pins {
     lassign $entry iterm name
     set root [$block findNet $name]
@@ -114,14 +165,19 @@ proc hang_ram_clocks {ram_clock_pins} {
     }
     $iterm connect $feed
     set outside [expr {2 * $dbu}]
-    if {$pin_x - [$ram_box xMin] < [$ram_box xMax] - $pin_x} {
+    set west [expr {$pin_x - [$ram_box xMin] < [$ram_box xMax] - $pin_x}]
+    if {$west} {
       set x [expr {([$ram_box xMin] - $outside) / double($dbu)}]
     } else {
       set x [expr {([$ram_box xMax] + $outside) / double($dbu)}]
     }
+    set y [expr {$pin_y / double($dbu)}]
+    if {[info exists ::ram_buffers_on_straps] && $::ram_buffers_on_straps} {
+      lassign [strap_place $x $y $west [$iterm getInst] $strap_xs] x y
+    }
     set ram_name [[$iterm getInst] getName]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list $ram_name/[[$iterm getMTerm] getName]] \
-      -location [list $x [expr {$pin_y / double($dbu)}]] -buffer_name clkram_$hung -net_name clkram_net_$hung
+      -location [list $x $y] -buffer_name clkram_$hung -net_name clkram_net_$hung
     incr hung
   }
   return $hung

@@ -97,7 +97,14 @@ if {$round >= 2} {
     set clock_leaves_open [llength [slow_clock_leaves]]
     puts "6_eco: round [expr {$round - 1}] left $clock_leaves_open clock nets over $clock_leaf_limit ps at their registers"
   }
-  if {$slew_pins == 0 && !$hold_open && !$clock_leaves_open && $partition_master_swaps == 0} {
+  # On the lane and the top a round also runs while a pin drives more than its capacitance limit: the re-route
+  # of the round before can lengthen a net that repair left at its limit.
+  set cap_pins 0
+  if {$level ne "ltm_grid"} {
+    set cap_pins [sta::max_capacitance_violation_count]
+    puts "6_eco: round [expr {$round - 1}] left $cap_pins pins over their capacitance limit"
+  }
+  if {$slew_pins == 0 && $cap_pins == 0 && !$hold_open && !$clock_leaves_open && $partition_master_swaps == 0} {
     exit
   }
 }
@@ -364,6 +371,23 @@ if {$slew_rules} {
       set cell [get_cells -of_objects $driver]
       set master [get_property $cell ref_name]
       set next [next_drive $master]
+    }
+    if {$next eq "" && [llength $driver] == 1 &&
+        ![[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
+      # A gate with no larger drive, such as an AOI21x1, hands its loads to a buffer beside it: in the lane
+      # such a net, left at 225 ps, routed to 24.7 fF against its driver's 23.0 fF limit.
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      lassign [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [lmap pin $loads {get_full_name $pin}] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco${round}_drive \
+        -net_name eco${round}_drive_net
+      est::estimate_parasitic_net [get_nets $name]
+      est::estimate_parasitic_net [get_nets -of_objects [lindex $loads 0]]
+      incr upsized
+      puts [format "6_eco: net %s at %.1f ps after its own repair, driver %s has no larger drive, a BUFx4f takes its loads, then %.1f ps" \
+        $name $after [get_full_name $cell] [net_worst_slew $name]]
+      continue
     }
     if {$next eq ""} {
       puts [format "6_eco: net %s at %.1f ps after its own repair, driver has no larger drive, left" $name $after]

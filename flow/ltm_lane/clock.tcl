@@ -2,6 +2,8 @@
 # The tree is estimated and built on M5. The partition may spend 290 ps from its clk pin to the latest sink.
 set hold_margin 10
 set_wire_rc -clock -layer M5
+# The RAMs' clock buffers stand under a VDD strap, each on a rail of its own (flow/lib/cts.tcl).
+set ram_buffers_on_straps 1
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # ZONES
