@@ -90,14 +90,26 @@ $(eval $(call signoff_level,ltm_lane,ltm_lane-final))
 $(eval $(call signoff_level,ltm_grid,ltm_grid-final))
 $(eval $(call signoff_level,ltm_top,ltm_top-final signoff-ltm_lane signoff-ltm_grid))
 
+# The make ends with a summary: each level's verdict line, then the own checks'. It exits 0 when every level
+# ends SIGNOFF PASS or OPEN and the own checks PASS or OPEN (every failure a listed miss of signoff/pending);
+# only SIGNOFF PASS at every level and PASS of the own checks sign the block off.
 signoff: synth
-	status=0; \
-	$(MAKE) signoff-levels handoff || status=1; \
+	status=0; handoff=PASS; sim=PASS; \
+	$(MAKE) signoff-levels handoff || { status=1; handoff=FAIL; }; \
 	for level in $(LEVELS); do \
 	  rc=$$(cat build/signoff_status/$$level.rc 2>/dev/null || echo missing); \
 	  echo "signoff $$level: exit $$rc"; \
 	  [ "$$rc" = 0 ] || status=1; \
 	done; \
-	scripts/own_checks_sim.sh || status=1; \
+	scripts/own_checks_sim.sh || { status=1; sim=FAIL; }; \
 	scripts/own_checks_phys.sh || status=1; \
+	echo "=== make signoff"; \
+	for level in $(LEVELS); do \
+	  verdict=$$(grep -h "^SIGNOFF" build/signoff_status/$$level.log 2>/dev/null | tail -1); \
+	  echo "$$level: $${verdict:-no verdict}"; \
+	done; \
+	echo "layouts, views and hand-off: $$handoff"; \
+	echo "own simulation checks: $$sim"; \
+	echo "own physical checks: $$(tail -1 build/flat/final/own_checks_phys.rpt 2>/dev/null || echo no verdict)"; \
+	grep -h "^OPEN " build/flat/final/summary.rpt 2>/dev/null || true; \
 	exit $$status

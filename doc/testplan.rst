@@ -936,7 +936,13 @@ Physical checks
 
 ``scripts/own_checks_phys.sh`` runs the checks that ``signoff`` does not make, on the
 sign-off runs' netlists and parasitics when every level has them, else on the flow's
-``final.v`` and ``final.spef``. Anything missing fails.
+``final.v`` and ``final.spef``. Anything missing fails. Each check's line in its report
+reads PASS, OPEN (it exited 0 and its last line ends in OPEN, every failure a listed
+miss) or FAIL, and the report ends with ``OWN PHYSICAL CHECKS PASS``, ``OPEN`` or
+``FAIL``; the script exits with 1 on FAIL only. ``make signoff`` ends with a summary of
+each level's verdict line, the own checks' verdicts and every listed miss with its
+figure, and exits 0 only when every level ends SIGNOFF PASS or OPEN and the own checks
+PASS or OPEN. Only PASS everywhere signs the block off.
 
 * ``scripts/flat_timing.sh`` (with ``flat_timing.tcl`` and ``flat_timing.py``) links
   ``ltm_top`` flat in ``sta`` with the partitions' netlists, one session per mode and
@@ -957,6 +963,21 @@ sign-off runs' netlists and parasitics when every level has them, else on the fl
 * ``scripts/clock_insertion.tcl`` takes, in the functional sessions, the latest derated
   arrival at every ``clk`` flop and SRAM clock pin and the earliest, and fails above
   595 ps of insertion or 100 ps of skew, or on a sink that ``clk`` does not reach.
+* Each failure of a session is written as ``FAIL ITEM: message``, where the item names
+  what failed: ``MODE_CORNER_setup``, ``_hold`` or ``_inputs`` (a link, annotation,
+  constraint or untimed-path problem) in the timing report, ``CORNER_insertion``,
+  ``_skew`` or ``_sinks`` in the clock report; each report ends with its own RESULT
+  line. ``scripts/flat_summary.py`` then reads every session's status, log, reports and
+  figures. A session whose report has no RESULT line ended before its result (a crash
+  or the time-out) and fails as such; a status that disagrees with the reports, an
+  unexpected message in the log, a missing figure or an unparsed FAIL line fails too.
+  Each table row takes its verdict from its own items, so a clock-tree miss no longer
+  marks the timing row of the same session. A setup, hold, insertion or skew failure
+  whose item a row of ``signoff/pending`` lists (``flat:CHECK:ITEM``, ITEM may hold
+  ``*``) is printed as OPEN with its figure and the row's reason; a session that can't
+  run is never listed. The last line is ``FLAT TIMING PASS``, ``OPEN`` or ``FAIL``,
+  and only FAIL exits with 1, as sign-off treats its own pending list. A listed row
+  under which nothing failed is named in a NOTE line, to be taken out.
 * ``scripts/hold_buffers.py`` gives hold-buffer area (the ``hold*`` cells of the
   repairs) against standard-cell area per level and for the block, limit 10%, and the
   SLVT share by count and area, limit 25%.
@@ -967,4 +988,9 @@ the lane's SPEF (four unannotated drivers), the grid's netlist left out, an SDC 
 that ``sta`` rejects, 4,000 extra hold buffers in a copy of the grid database (10.36%)
 and 8,000 SLVT buffers (27.17% of cells), and a missing database. The shift mode's
 SDC guard was seen to fail on the ``func`` SDC given in its place (r47); the
-``scan_en`` load guard was not tried on a bad netlist.
+``scan_en`` load guard was not tried on a bad netlist. ``tests/test_flat_summary.py``
+runs the summary on copies of ``tests/cases/flat_summary`` (four passing sessions)
+with a skew miss listed and unlisted, a report cut before its RESULT line, a status
+that disagrees with the reports, an unexpected warning, missing figures, a FAIL line
+without an item, a listed setup miss, a listed row that nothing fails under and
+rows that can't be read or that list a session item; each bad input fails.

@@ -3,7 +3,6 @@
 set insertion_limit 595.0
 set skew_limit 100.0
 
-set insertion_failures {}
 set insertion_report $::env(FLAT_INSERTION_REPORT)
 if {$mode ne "func"} {
   error "the clock tree is measured in the func mode, not in $mode"
@@ -34,7 +33,7 @@ dict for {name pin} $sinks {
 }
 set flop_count [expr {[dict size $sinks] - $macro_count}]
 if {$flop_count == 0 || $macro_count == 0} {
-  lappend insertion_failures "$flop_count flop and $macro_count macro clock pins found"
+  lappend insertion_failures [list ${corner}_sinks "$flop_count flop and $macro_count macro clock pins found"]
 }
 
 # ARRIVALS
@@ -52,7 +51,7 @@ while {[$pins has_next]} {
 }
 $pins finish
 if {![llength $port_loads]} {
-  lappend insertion_failures "nothing on the clk port net"
+  lappend insertion_failures [list ${corner}_sinks "nothing on the clk port net"]
   set port_loads {{0 0}}
 }
 set arrivals {}
@@ -73,7 +72,7 @@ dict for {name pin} $sinks {
   lappend arrivals [list $late $early $group $name]
 }
 if {[llength $unreached]} {
-  lappend insertion_failures "[llength $unreached] clock pins not reached by clk, first [lindex $unreached 0]"
+  lappend insertion_failures [list ${corner}_sinks "[llength $unreached] clock pins not reached by clk, first [lindex $unreached 0]"]
 }
 
 # FIGURES
@@ -86,10 +85,11 @@ proc extremes {rows} {
 lassign [extremes $arrivals] insertion earliest latest_row earliest_row
 set skew [expr {$insertion - $earliest}]
 if {$insertion > $insertion_limit} {
-  lappend insertion_failures [format "insertion delay %.1f ps, at most %.0f ps allowed" $insertion $insertion_limit]
+  lappend insertion_failures [list ${corner}_insertion \
+    [format "insertion delay %.1f ps, at most %.0f ps allowed" $insertion $insertion_limit]]
 }
 if {$skew > $skew_limit} {
-  lappend insertion_failures [format "skew %.1f ps, at most %.0f ps allowed" $skew $skew_limit]
+  lappend insertion_failures [list ${corner}_skew [format "skew %.1f ps, at most %.0f ps allowed" $skew $skew_limit]]
 }
 
 set handle [open $insertion_report w]
@@ -109,7 +109,7 @@ puts $handle [format "%-12s %6s %11s %11s %9s %11s %11s" group sinks latest_ps e
 foreach group {u_lane0 u_lane1 u_lane2 u_lane3 u_grid top gain_banks} {
   set rows [lsearch -all -inline -index 2 $arrivals $group]
   if {![llength $rows]} {
-    lappend insertion_failures "no clock sinks in $group"
+    lappend insertion_failures [list ${corner}_sinks "no clock sinks in $group"]
     continue
   }
   lassign [extremes $rows] late early
@@ -121,7 +121,7 @@ foreach group {u_lane0 u_lane1 u_lane2 u_lane3 u_grid top gain_banks} {
       lappend entry [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
     }
     if {![llength $entry]} {
-      lappend insertion_failures "no cell on the clk pin of $group"
+      lappend insertion_failures [list ${corner}_sinks "no cell on the clk pin of $group"]
     } else {
       set pin_late [format %.1f [tcl::mathfunc::max {*}[lmap row $entry {lindex $row 0}]]]
       set pin_early [format %.1f [tcl::mathfunc::min {*}[lmap row $entry {lindex $row 1}]]]
@@ -155,17 +155,17 @@ foreach {title row side} [list "LATEST CLOCK PATH" $latest_row min "EARLIEST CLO
     -format full_clock_expanded -fields {slew cap} -digits 1 >> $insertion_report
 }
 
-set handle [open $insertion_report a]
-puts $handle ""
-foreach failure $insertion_failures {
-  puts $handle "FAIL $failure"
-}
-puts $handle [expr {[llength $insertion_failures] ? "RESULT FAIL" : "RESULT PASS"}]
-close $handle
-
 set handle [open $::env(FLAT_INSERTION_FIGURES) w]
 puts $handle [format "%s %.1f %.1f %.1f" $corner $insertion $earliest $skew]
 close $handle
+
+# The RESULT line is the report's last.
+set handle [open $insertion_report a]
+puts $handle ""
 foreach failure $insertion_failures {
-  lappend failures "insertion: $failure"
+  lassign $failure item message
+  puts $handle "FAIL $item: $message"
+  puts "FAIL $item: $message"
 }
+puts $handle [expr {[llength $insertion_failures] ? "RESULT FAIL" : "RESULT PASS"}]
+close $handle

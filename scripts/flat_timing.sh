@@ -14,7 +14,8 @@ options:
   --checks LIST      timing, insertion or both (default $checks); insertion runs in the func sessions
   --jobs N           sessions side by side (default $jobs)
 In a pattern, {level} stands for ltm_lane, ltm_grid or ltm_top, {corner} for SS or FF and {mode} for the
-mode.
+mode. The last line is FLAT TIMING PASS, OPEN (every failure is a listed miss of signoff/pending, keyed
+flat:CHECK:ITEM) or FAIL, and the exit status is 1 on FAIL (scripts/flat_summary.py).
 EOF
 }
 
@@ -152,65 +153,8 @@ for mode in "${modes[@]}"; do
 done
 wait
 
-# LOGS
-# Errors stop a session. Warnings fail it too, except the black boxes of taps, decaps and fillers, which the
-# session counts itself.
-failed=0
-for log in "$out"/flat_*.log; do
-  status=$(cat "${log%.log}.status" 2>/dev/null || echo missing)
-  unexpected=$(grep -E "^(Error|Warning)" "$log" | grep -vE "^Warning 198: .*module (TAPCELL|DECAPx[0-9]+|FILLER|FILLERxp5)_ASAP7_75t_[A-Z]+ not found")
-  if [ "$status" != 0 ]; then
-    echo "FAIL $log: session ended with status $status"
-    grep -E "^(FAIL|Error)" "$log" | head -20
-    failed=1
-  fi
-  if [ -n "$unexpected" ]; then
-    echo "FAIL $log: unexpected messages"
-    echo "$unexpected" | head -20
-    failed=1
-  fi
-done
-
-# SUMMARY
-summary=$out/summary.rpt
-{
-  echo "Flat timing of ltm_top with the partitions' netlists and parasitics ($label)"
-  echo
-  echo "| mode  | corner | setup WNS ps | setup TNS ps | hold WNS ps | hold TNS ps | result |"
-  echo "|-------|--------|--------------|--------------|-------------|-------------|--------|"
-  for mode in "${modes[@]}"; do
-    for corner in "${corners[@]}"; do
-      [[ $checks == *timing* ]] || continue
-      figures=$out/flat_${mode}_$corner.figures
-      result=FAIL
-      [ "$(cat "$out/flat_${mode}_$corner.status" 2>/dev/null)" = 0 ] && result=PASS
-      if [ -s "$figures" ]; then
-        read -r _ _ setup_wns setup_tns hold_wns hold_tns < "$figures"
-        printf "| %-5s | %-6s | %12s | %12s | %11s | %11s | %-6s |\n" $mode $corner $setup_wns $setup_tns \
-          $hold_wns $hold_tns $result
-      else
-        printf "| %-5s | %-6s | %12s | %12s | %11s | %11s | %-6s |\n" $mode $corner - - - - "FAIL (no figures)"
-        failed=1
-      fi
-    done
-  done
-  if [[ $checks == *insertion* ]]; then
-    echo
-    echo "| corner | insertion ps | earliest ps | skew ps | limits ps | result |"
-    echo "|--------|--------------|-------------|---------|-----------|--------|"
-    for corner in "${corners[@]}"; do
-      figures=$out/insertion_$corner.figures
-      result=$(grep -h "^RESULT" "$out/insertion_$corner.rpt" 2>/dev/null | cut -d' ' -f2)
-      if [ -s "$figures" ]; then
-        read -r _ insertion earliest skew < "$figures"
-        printf "| %-6s | %12s | %11s | %7s | %9s | %-6s |\n" $corner $insertion $earliest $skew "595, 100" \
-          "${result:-FAIL}"
-      else
-        printf "| %-6s | %12s | %11s | %7s | %9s | %-6s |\n" $corner - - - "595, 100" "FAIL (no figures)"
-        failed=1
-      fi
-    done
-  fi
-} > "$summary"
-cat "$summary"
-exit $failed
+# VERDICT
+# scripts/flat_summary.py reads each session's status, log, reports and figures, tells a listed miss of
+# signoff/pending from a new failure, and writes the summary with its verdict.
+python3 scripts/flat_summary.py --out "$out" --modes "$1" --corners "$2" --checks "$checks" --label "$label" \
+  --pending signoff/pending

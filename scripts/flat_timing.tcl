@@ -2,7 +2,14 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set base $::env(FLAT_REPORT)
 set checks $::env(FLAT_CHECKS)
+# Each failure is an item and a message. The items name what failed, so that the summary can tell a listed
+# miss from a new one: MODE_CORNER_inputs, MODE_CORNER_setup and MODE_CORNER_hold here, CORNER_insertion,
+# CORNER_skew and CORNER_sinks in scripts/clock_insertion.tcl.
+set session ${mode}_$corner
 set failures {}
+proc add_failure {item message} {
+  lappend ::failures [list $item $message]
+}
 
 # LIBRARIES
 # One corner per session. The platform's own suppression of warning 1212 is kept.
@@ -53,10 +60,10 @@ foreach cell [get_cells *] {
   }
 }
 if {[llength $unlinked]} {
-  lappend failures "[llength $unlinked] cells without a model, first [lindex $unlinked 0]"
+  add_failure ${session}_inputs "[llength $unlinked] cells without a model, first [lindex $unlinked 0]"
 }
 if {[llength $partitions] != 10} {
-  lappend failures "[expr {[llength $partitions] / 2}] partition instances found, 5 wanted"
+  add_failure ${session}_inputs "[expr {[llength $partitions] / 2}] partition instances found, 5 wanted"
 }
 
 # PARASITICS
@@ -105,7 +112,7 @@ foreach line $lines {
   } elseif {[regexp {^ (\S.*)$} $line -> name] && $section eq "unannotated"} {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} {
-      lappend failures "unannotated driver $name not found"
+      add_failure ${session}_inputs "unannotated driver $name not found"
       continue
     }
     if {[open_driver $pin]} {
@@ -116,17 +123,17 @@ foreach line $lines {
   } elseif {[regexp {^ (\S.*)$} $line -> name] && $section eq "partial"} {
     lappend partial $name
   } elseif {[string trim $line] ne "" && !([regexp {^  \S} $line] && $section eq "partial")} {
-    lappend failures "unparsed annotation line '$line'"
+    add_failure ${session}_inputs "unparsed annotation line '$line'"
   }
 }
 if {$found_counts != 2} {
-  lappend failures "annotation report incomplete"
+  add_failure ${session}_inputs "annotation report incomplete"
 }
 if {[llength $unannotated]} {
-  lappend failures "[llength $unannotated] unannotated drivers, first [lindex $unannotated 0]"
+  add_failure ${session}_inputs "[llength $unannotated] unannotated drivers, first [lindex $unannotated 0]"
 }
 if {[llength $partial]} {
-  lappend failures "[llength $partial] partially unannotated drivers, first [lindex $partial 0]"
+  add_failure ${session}_inputs "[llength $partial] partially unannotated drivers, first [lindex $partial 0]"
 }
 
 # CONSTRAINTS
@@ -266,7 +273,7 @@ if {"timing" in $checks} {
     }
   }
   if {[llength $setup_problems]} {
-    lappend failures "check_setup: [llength $setup_problems] problems, first [string trim [lindex $setup_problems 0]]"
+    add_failure ${session}_inputs "check_setup: [llength $setup_problems] problems, first [string trim [lindex $setup_problems 0]]"
   }
 
   puts "timing setup and hold"
@@ -275,9 +282,9 @@ if {"timing" in $checks} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
     if {![string is double -strict $worst] || abs($worst) > 1e6} {
-      lappend failures "no $name path was timed"
+      add_failure ${session}_inputs "no $name path was timed"
     } elseif {$worst < 0} {
-      lappend failures [format "%s slack %.1f ps, total %.1f ps" $name $worst $total]
+      add_failure ${session}_$name [format "%s slack %.1f ps, total %.1f ps" $name $worst $total]
     }
     lappend figures $worst $total
     set handle [open $report a]
@@ -309,18 +316,23 @@ if {"timing" in $checks} {
   close $handle
 }
 
+set insertion_failures {}
 if {"insertion" in $checks} {
   source scripts/clock_insertion.tcl
 }
 
 # RESULT
+# The report's RESULT line is its last, and the summary takes a report without one as a session that ended
+# before its result. The insertion report has a RESULT line of its own. The session ends with status 1 when
+# either part failed.
 set handle [open $report a]
 puts $handle ""
 foreach failure $failures {
-  puts $handle "FAIL $failure"
-  puts "FAIL $failure"
+  lassign $failure item message
+  puts $handle "FAIL $item: $message"
+  puts "FAIL $item: $message"
 }
 puts $handle [expr {[llength $failures] ? "RESULT FAIL" : "RESULT PASS"}]
 close $handle
 puts "$report: [expr {[llength $failures] ? "FAIL" : "PASS"}]"
-exit [expr {[llength $failures] ? 1 : 0}]
+exit [expr {[llength $failures] || [llength $insertion_failures] ? 1 : 0}]

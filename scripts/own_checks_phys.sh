@@ -48,15 +48,25 @@ else
 fi
 echo "inputs from the $source outputs: ${inputs[*]} $database"
 
+# A check passes with exit 0, is OPEN with exit 0 and a last line that ends in OPEN (every failure a listed
+# miss of signoff/pending), and fails otherwise.
+logs=build/flat/own_checks
+rm -rf "$logs"
+mkdir -p "$logs"
 results=()
 run() {
   local name=$1
   shift
   echo "=== $name"
-  if "$@"; then
-    results+=("PASS $name")
-  else
+  local log=$logs/${name//[^a-z0-9]/_}.log
+  "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  if [ "$status" != 0 ]; then
     results+=("FAIL $name")
+  elif [[ $(grep -v '^\s*$' "$log" | tail -1) == *" OPEN" ]]; then
+    results+=("OPEN $name")
+  else
+    results+=("PASS $name")
   fi
 }
 
@@ -78,6 +88,10 @@ done
   echo
   cat $out/summary.rpt 2>/dev/null || echo "no flat timing summary"
 } > $out/own_checks_phys.rpt
+verdict=PASS
+printf '%s\n' "${results[@]}" | grep -q "^OPEN" && verdict=OPEN
+printf '%s\n' "${results[@]}" | grep -q "^FAIL" && verdict=FAIL
+echo "OWN PHYSICAL CHECKS $verdict" >> $out/own_checks_phys.rpt
 echo
 cat $out/own_checks_phys.rpt
-! printf '%s\n' "${results[@]}" | grep -q "^FAIL"
+[ $verdict != FAIL ]
