@@ -691,3 +691,13 @@ placed standard-cell and macro area up to r12.
      - 0
      - 
      - ``r53_clean_make.rst``
+   * - r54
+     - ltm_lane, ltm_top
+     - development runs of the lane's port budgets (536 and 496 ps on ``pix_out_ready``, 436 ps on ``pix_in_*``), the top's latest own clock sinks and the lane's RAM clock buffers under the VDD straps; not a run of record (lane at 496 ps: SIGNOFF FAIL on IR 0.569% and one capacitance pin, setup +6.2 ps, hold +8.0 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r54_port_budgets_and_tree.rst``

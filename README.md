@@ -15,14 +15,24 @@ in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the des
 
 ## Targets and results
 
-The block is not signed off, and this is not a release. The last full run, r53 (record
-`runs/r53_clean_make.rst`), is one `make -j4 signoff` from a fresh clone of 62415b6 with an empty `build/`
-and the lock compared. The grid ends SIGNOFF PASS and the lane SIGNOFF FAIL on IR drop alone, both from
-databases identical to r52's. The top's sign-off fails `slack`: one port path, `pix_out_ready[3]` into
-`u_lane3`, misses setup by 21.1 ps on the partitions' views, which since 62415b6 count what the transition
-at a partition pin and the partition's own derates cost. `electrical` passes at every level. Flat timing
-on the flow's parasitics misses setup by 11.1 ps on the same path (r52: 40.6 ps); the make's own checks on
-the sign-off parasitics had not ended when this README was written.
+The block is not signed off, and this is not a release. The last full run on record is r53
+(`runs/r53_clean_make.rst`): one `make -j4 signoff` from a fresh clone of 62415b6 with an empty `build/`
+and the lock compared. The grid ends SIGNOFF PASS, the lane SIGNOFF FAIL on IR drop alone, and the top
+SIGNOFF FAIL on `slack`: one port path, `pix_out_ready[3]` into `u_lane3`, misses setup by 21.1 ps on the
+partitions' views. `electrical` passes at every level. Flat timing on the flow's parasitics misses setup
+by 11.1 ps on the same path, and flat skew misses its limit at SS and FF.
+
+Since r53, 0c284bb and ce69fb4 changed the layout: the lane's input budgets for `pix_out_ready` (496 ps)
+and `pix_in_*` (436 ps), the top's clock tree for its latest own registers, the lane's RAM clock buffers
+(under the VDD straps) and the ECO's rounds on capacitance misses. Their development runs are in
+`runs/r54_port_budgets_and_tree.rst`; no run of record of that layout is in this repository yet, so the
+figures below are r53's and earlier runs'.
+
+`make signoff` ends with a summary of every level's verdict line and of the project's own checks, and
+exits 0 only when every level ends SIGNOFF PASS or OPEN and the own checks PASS or OPEN. An own check is
+OPEN when each of its failures is a listed miss of `signoff/pending` (`flat:CHECK:ITEM`, with the miss's
+figure in the row); the miss is still measured and printed with its figure at every run, and only PASS
+everywhere signs the block off. The listed misses are the flat clock skew at SS and at FF.
 
 Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the routed
 databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in its
@@ -30,7 +40,7 @@ path is an estimate. Every figure comes from the run named in its row; r53's par
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +15.1 ps; top **-21.1 ps** in sign-off (`pix_out_ready[3]` into `u_lane3`, 2 endpoints); flat **-11.1 ps** at SS, TNS -305.1 ps, on the flow's parasitics (r52: -40.6 ps) | r53 |
+| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +15.1 ps; top **-21.1 ps** in sign-off (`pix_out_ready[3]` into `u_lane3`, 2 endpoints); flat **-11.1 ps** at SS, TNS -305.1 ps, on the flow's parasitics | r53 |
 | Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +5.8 ps at FF, +12.2 ps at SS; top +7.9 ps at FF, +17.8 ps at SS in sign-off; flat +5.0 ps at SS and +4.7 ps at FF in the `func` mode on the flow's parasitics | r53 |
 | APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk`); the top's shift setup and hold at `scan_in[7:5]` and `scan_out[7:5]` pass on `pclk` at every corner | r52 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
@@ -39,7 +49,7 @@ path is an estimate. Every figure comes from the run named in its row; r53's par
 | Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
 | Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
 | Clock to partition pins, port skew | at most 225 ps, 290 ps; 47.05 ps | lane port skew 30.2 ps and grid 17.0 ps at SS (r50); top 20.8 ps at SS (r46); lane pins 148.9 to 191.8 ps and grid pin 244.6 to 295.3 ps in flat timing at SS (r49) | r50, r46, r49 |
-| Insertion delay, skew (flat) | at most 595 ps, 100 ps | **644.7 ps and 285.7 ps** at SS, 393.6 ps and **162.3 ps** at FF, on the flow's parasitics (r52: 640.6 / 281.9 and 391.0 / 161.3 ps) | r53 |
+| Insertion delay, skew (flat) | at most 595 ps, 100 ps | **644.7 ps and 285.7 ps** at SS, 393.6 ps and **162.3 ps** at FF, on the flow's parasitics; the skew at SS and FF is a listed miss (`signoff/pending`) | r53 |
 | Hold buffers | under 10% of cell area | lane 7.11%, grid 2.59%, top 4.03%, block 6.24% | r52 |
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; r53's top misses the budget of `pix_out_ready[3]` into `u_lane3` by 21.1 ps at SS in sign-off, every other port budget met | r53 |
 | Slew, every pin, corner and mode | 320 ps | `electrical` passes at every level; lane worst 300.0 ps at SS, grid 303.1 ps (r52 databases) | r53 |
@@ -62,29 +72,28 @@ Each level's verdict in r53 (excerpts in `runs/excerpts/r53_*_signoff.txt`, figu
   hold +5.8 ps at FF, clock slew, DRC, LVS, the bench, gate-level simulation and mutants pass.
 - `ltm_top`: **SIGNOFF FAIL**: `slack` fails on setup in the `func` mode at SS, -21.1 ps at
   `pix_out_ready[3]` into `u_lane3` (2 of 16,681 endpoints), and `levels` must fail too, since the lane
-  fails. `electrical` 13 of 13, hold (+7.9 ps at FF), `corners`, `power`, `macros`, `clocks`, `sdc`, the
-  bench and gate-level simulation pass; the verdict lines of the checks that end later (IR drop, DRC,
-  LVS, mutants) are in the excerpt once written.
+  fails. `electrical` 13 of 13, hold (+7.9 ps at FF), `corners`, `power`, `macros`, `clocks`, `sdc`,
+  `gatesim`, `ir` and `routing` pass. The verdict lines of r53's top DRC, LVS, mutants and `levels`
+  checks are not on record: the excerpt was taken before they were written.
 
 The flow has no hand-written ECO or metal patch: every repair is a stage of `make`.
 
 Open:
-- The lane's IR drop at the specified SRAM power (0.564%, r52). It is local: the accumulator's two RAM
-  clock buffers stand on one rail at the row end beside the macro, 1.6 um from the nearest via stack,
-  and the rest of the lane drops at most 0.255% (`runs/r51_clean_make.rst`, Lane IR drop). The fix is
-  in `flow/lib/cts.tcl`'s placement of those buffers, and a new lane means a new top.
-- The top's port path `pix_out_ready[3]` into `u_lane3` (r53): -21.1 ps in sign-off, -11.1 ps flat. The
-  lane's view now charges its input path with the 77.6 ps edge at the pin and its derates, and the top's
-  ECO sizes and swaps thresholds only; the input buffer is already a BUFx12f in SLVT. A repeater before the
-  lane pin, or a lane budget for `pix_out_ready` that leaves the top its buffer and wire, are not in the
-  flow yet.
+- The lane's IR drop at the specified SRAM power (0.564%, r53). It is local: the accumulator's two RAM
+  clock buffers stood on one rail at the row end beside the macro, 1.6 um from the nearest via stack, and
+  the rest of the lane drops at most 0.255% (`runs/r51_clean_make.rst`, Lane IR drop). Since ce69fb4,
+  `flow/lib/cts.tcl` puts the lane's RAM clock buffers under the nearest VDD strap; no sign-off of that
+  lane is on record.
+- The top's port path `pix_out_ready[3]` into `u_lane3`: -21.1 ps in sign-off and -11.1 ps flat (r53).
+  Since 0c284bb the lane's SDC gives that input 496 ps and leaves the top 120 ps for its port buffer and
+  wire; no sign-off of that layout is on record.
 - The grid's ECO runs without the slew rules, so as to keep its signed-off database: its worst pin is a
   scan enable leaf of 75 loads at 303.1 ps, 17 ps inside the limit.
 - Flat timing (r53, on the flow's parasitics, `runs/r53_clean_make.rst`): setup -11.1 ps at SS (TNS
-  -305.1 ps; r52 -40.6 ps, r51 -20.8 ps), on the port path above. The r52 path into the grid's
-  `gain_wr_ready` is repaired, since the top's flow reads its cost from the views. Flat insertion (644.7
-  ps) and skew (285.7 ps at SS, 162.3 ps at FF) miss their limits and are 1 to 4 ps worse than r52's.
-  Flat hold passes (+5.0 ps at SS, +4.7 ps at FF).
+  -305.1 ps) on the port path above; hold passes (+5.0 ps at SS, +4.7 ps at FF). Flat insertion misses
+  at SS (644.7 ps against 595 ps), and flat skew at SS and FF (285.7 and 162.3 ps against 100 ps). The
+  skew at both corners is listed in `signoff/pending`; a flat setup or insertion miss is not listed, so
+  it fails the make.
 - The partitions' views still take their clock pin with an ideal transition, and sign-off reads no min
   library for them. The hand-off check has not run on views with the tables; on r47's views the block's
   model was optimistic against flat timing by up to 61.2 ps (scan inputs on `clk`, setup at SS), so the
@@ -104,8 +113,8 @@ Open:
 - Release 1.0: `make signoff` from a clean checkout at one commit with SIGNOFF PASS at every level.
 
 CI (`bash .ci/run`) ended 17 passed, 0 failed in 2,837 s on 2 cores (`CI_CORES=2`, beside r53's top
-flow) on a fresh clone of 72155e0, with an empty HOME. Later commits change only records and documents.
-The figures above come from the runs named in each row.
+flow) on a fresh clone of 72155e0, with an empty HOME. The figures above come from the runs named in
+each row.
 
 ## Building and testing
 
@@ -126,9 +135,9 @@ mutant equivalence proofs (`scripts/formal/prove_mutants.py`), and ends with a l
 | `make handoff-check` | reads every hand-off view back and times the block's model against flat timing |
 | `make LEVEL-eco` | on the extracted routes of every level, with the SDC read again on them: slew repair (on the partitions in two passes, the second on placement estimates), the nets it split or made timed on placement estimates; on the lane and the top also every net held to 32 loads, each tie load more than 20 um from its tie cell given a tie cell of its own, each net still over the slew limit less the 30% margin repaired on its own with wire segments of at most 60 um or its driver given the next drive, and a slew pass after hold repair (`flow/lib/eco.tcl`, Slew rules); setup repair by threshold swaps and sizes (on the partitions also by buffering and load splitting), hold buffers at a 10 ps margin (at the top whenever a path is inside it, and the nets that the slew repair made repaired again), every net routed again, and up to two more rounds on the grid and four on the lane and the top, each in its own session, while slew misses (at the top, or hold misses) remain; at the top the partitions' masters follow their views' LEF, and a round in which one changed routes every net again |
 | `make LEVEL-check-floorplan` | holds the placed level to its floorplan and scan targets |
-| `make -j4 signoff` | every level to GDS and its hand-off views, each level's `signoff run` as soon as its GDS is built (the top's after the partitions'; `SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`), each run's exit status in `build/signoff_status`, then the project's own checks; `THREADS_LEVEL` gives a level its own thread count (r48 used 7, 8 and 10) |
+| `make -j4 signoff` | every level to GDS and its hand-off views, each level's `signoff run` as soon as its GDS is built (the top's after the partitions'; `SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`), each run's exit status in `build/signoff_status`, then the project's own checks and a summary of every verdict and listed miss; exit 0 when every level ends PASS or OPEN and the own checks PASS or OPEN; `THREADS_LEVEL` gives a level its own thread count (r53 used 9, 5 and 13) |
 | `scripts/own_checks_sim.sh` | refill latency, four-state reset and scan shift simulations |
-| `scripts/own_checks_phys.sh` | flat timing across the levels, insertion and skew, hold buffers, SLVT share |
+| `scripts/own_checks_phys.sh` | flat timing across the levels, insertion and skew, hold buffers, SLVT share; a failure listed in `signoff/pending` as `flat:CHECK:ITEM` is OPEN (`scripts/flat_summary.py`) |
 | `python3 scripts/formal/prove_mutants.py` | equivalence proofs of mutant survivors against the RTL |
 | `python3 scripts/coverage.py` | line and branch coverage of the RTL from every bench run, bar 90% |
 | `python3 tests/gen_expected.py` | regenerates the testbench's expected data from the model |
