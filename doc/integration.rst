@@ -18,7 +18,8 @@ clone of 62415b6 with an empty build folder. Its partitions are byte for byte th
 of r52. Other figures come from earlier runs, each named with its run. Commits 0c284bb
 and ce69fb4 changed the lane's input budgets (``pix_out_ready`` 496 ps, ``pix_in_*``
 436 ps), the top's clock tree and the lane's RAM clock buffers after r53; no run of
-record of that layout is in the repository yet, so these notes stay r53's.
+record of the whole block on that layout is in the repository yet (r55's partitions pass
+sign-off, its top had not ended), so these notes stay r53's.
 
 The design is not signed off, and there is no release. In r53 the grid passes
 sign-off, the lane fails it on IR drop alone, and the top fails ``slack``:

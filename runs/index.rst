@@ -701,3 +701,23 @@ placed standard-cell and macro area up to r12.
      - 
      - 
      - ``r54_port_budgets_and_tree.rst``
+   * - r55
+     - ltm_lane
+     - ``make -j4 signoff`` in a fresh clone of 88c65cf (ce69fb4's layout) with an empty build, lock compared, 9 threads: SIGNOFF PASS, 28 checks; IR drop 0.256%
+     - +8.2
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 7,605.0
+     - ``r55_clean_make.rst``
+   * - r55
+     - ltm_grid
+     - the same run (5 threads): SIGNOFF PASS, 28 checks, every recorded figure r53's
+     - +0.1
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 3,293.3
+     - ``r55_clean_make.rst``

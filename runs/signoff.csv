@@ -17,18 +17,18 @@ ltm_grid,wire_length_um,226659
 ltm_lane,bench_latency_cycles,1956
 ltm_lane,bench_latency_spread_cycles,0
 ltm_lane,bench_throughput_gpix_s,4.2508
-ltm_lane,cell_area_um2,7595.1
+ltm_lane,cell_area_um2,7605.03
 ltm_lane,core_area_um2,24890.4
 ltm_lane,die_area_um2,25076.7
 ltm_lane,excepted_endpoints,0
 ltm_lane,exceptions,4
-ltm_lane,hold_slack_ns,0.005793
+ltm_lane,hold_slack_ns,0.003171
 ltm_lane,period_ns,0.941
-ltm_lane,power_mw,34.3731
-ltm_lane,setup_slack_ns,0.015074
+ltm_lane,power_mw,34.3794
+ltm_lane,setup_slack_ns,0.008215
 ltm_lane,synth_cells,43137
 ltm_lane,timed_endpoints,32122
-ltm_lane,wire_length_um,322876
+ltm_lane,wire_length_um,323690
 ltm_top,bench_latency_cycles,1956
 ltm_top,bench_latency_spread_cycles,0
 ltm_top,bench_throughput_gpix_s,4.2508

@@ -15,18 +15,15 @@ in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the des
 
 ## Targets and results
 
-The block is not signed off, and this is not a release. The last full run on record is r53
-(`runs/r53_clean_make.rst`): one `make -j4 signoff` from a fresh clone of 62415b6 with an empty `build/`
-and the lock compared. The grid ends SIGNOFF PASS, the lane SIGNOFF FAIL on IR drop alone, and the top
-SIGNOFF FAIL on `slack`: one port path, `pix_out_ready[3]` into `u_lane3`, misses setup by 21.1 ps on the
-partitions' views. `electrical` passes at every level. Flat timing on the flow's parasitics misses setup
-by 11.1 ps on the same path, and flat skew misses its limit at SS and FF.
-
-Since r53, 0c284bb and ce69fb4 changed the layout: the lane's input budgets for `pix_out_ready` (496 ps)
-and `pix_in_*` (436 ps), the top's clock tree for its latest own registers, the lane's RAM clock buffers
-(under the VDD straps) and the ECO's rounds on capacitance misses. Their development runs are in
-`runs/r54_port_budgets_and_tree.rst`; no run of record of that layout is in this repository yet, so the
-figures below are r53's and earlier runs'.
+The block is not signed off, and this is not a release. r55 (record `runs/r55_clean_make.rst`) is one
+`make -j4 signoff` from a fresh clone of 88c65cf with an empty `build/` and the lock compared; it holds
+the layout of ce69fb4 (the lane's input budgets for `pix_out_ready`, 496 ps, and `pix_in_*`, 436 ps, the
+top's clock tree for its latest own registers, the lane's RAM clock buffers under the VDD straps and the
+ECO's rounds on capacitance misses). In r55 the grid and the lane end **SIGNOFF PASS**, the lane's IR
+drop now 0.256%. r55's top had not ended its flow when this README was written, so the top's figures
+below are still r53's, a top built on r53's lane (`runs/r53_clean_make.rst`): SIGNOFF FAIL on `slack`,
+-21.1 ps at `pix_out_ready[3]` into `u_lane3`, and flat timing on the flow's parasitics -11.1 ps on the
+same path, with flat skew over its limit at SS and FF. r55's top began its ECO at +0.7 ps setup.
 
 `make signoff` ends with a summary of every level's verdict line and of the project's own checks, and
 exits 0 only when every level ends SIGNOFF PASS or OPEN and the own checks PASS or OPEN. An own check is
@@ -36,12 +33,12 @@ everywhere signs the block off. The listed misses are the flat clock skew at SS 
 
 Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the routed
 databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in its
-path is an estimate. Every figure comes from the run named in its row; r53's partitions are r52's databases.
+path is an estimate. Every figure comes from the run named in its row; r53's partitions are r52's databases, and r55's grid is r53's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +0.1 ps; lane +15.1 ps; top **-21.1 ps** in sign-off (`pix_out_ready[3]` into `u_lane3`, 2 endpoints); flat **-11.1 ps** at SS, TNS -305.1 ps, on the flow's parasitics | r53 |
-| Hold, every corner and mode | no miss | grid +3.1 ps at FF; lane +5.8 ps at FF, +12.2 ps at SS; top +7.9 ps at FF, +17.8 ps at SS in sign-off; flat +5.0 ps at SS and +4.7 ps at FF in the `func` mode on the flow's parasitics | r53 |
+| Main clock, setup | 941 ps at SS | grid +0.1 ps, lane +8.2 ps in sign-off (r55); top **-21.1 ps** in sign-off (`pix_out_ready[3]` into `u_lane3`, 2 endpoints) and flat **-11.1 ps** at SS, TNS -305.1 ps, on the flow's parasitics (r53) | r55, r53 |
+| Hold, every corner and mode | no miss | grid +3.1 ps at FF, lane +3.2 ps at FF and +18.6 ps at SS (r55); top +7.9 ps at FF, +17.8 ps at SS in sign-off; flat +5.0 ps at SS and +4.7 ps at FF in the `func` mode on the flow's parasitics | r55, r53 |
 | APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk`); the top's shift setup and hold at `scan_in[7:5]` and `scan_out[7:5]` pass on `pclk` at every corner | r52 |
 | Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
 | Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
@@ -52,41 +49,38 @@ path is an estimate. Every figure comes from the run named in its row; r53's par
 | Insertion delay, skew (flat) | at most 595 ps, 100 ps | **644.7 ps and 285.7 ps** at SS, 393.6 ps and **162.3 ps** at FF, on the flow's parasitics; the skew at SS and FF is a listed miss (`signoff/pending`) | r53 |
 | Hold buffers | under 10% of cell area | lane 7.11%, grid 2.59%, top 4.03%, block 6.24% | r52 |
 | Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; r53's top misses the budget of `pix_out_ready[3]` into `u_lane3` by 21.1 ps at SS in sign-off, every other port budget met | r53 |
-| Slew, every pin, corner and mode | 320 ps | `electrical` passes at every level; lane worst 300.0 ps at SS, grid 303.1 ps (r52 databases) | r53 |
+| Slew, every pin, corner and mode | 320 ps | `electrical` passes at every level; lane worst 300 ps at SS and grid 303.1 ps (r55), top in r53 | r55, r53 |
 | Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.9% and grid 54.5% at placement; 11.88 um channels; every partition edge pin two tracks (0.096 um) or more from the next | r50, `doc/plan.rst` |
 | SLVT share | at most 25% | lane 0.42%, grid 1.41%, top 2.18%, block 0.77% of cells | r52 |
 | Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at every level | r52 |
-| Static IR drop, SRAMs at 4.0 / 2.5 / 2.0 mW | 2.5% top, 0.5% each partition | **lane 0.564%** (VDD), with each line buffer at 4.0 mW; grid 0.24%, every RAM at its Liberty 2.99 mW; top 1.92% on VDD and 1.93% on VSS, every macro at no less than its specified power, fed from the bump array | r52 |
+| Static IR drop, SRAMs at 4.0 / 2.5 / 2.0 mW | 2.5% top, 0.5% each partition | lane 0.256% on VDD (r55), with each line buffer at 4.0 mW; grid 0.24%, every RAM at its Liberty 2.99 mW; top 1.92% on VDD and 1.93% on VSS, every macro at no less than its specified power, fed from the bump array | r55, r52 |
 | Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines | r50 |
 | Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,274, grid 18,483, top 32,846 | synthesis |
 | Line and branch coverage | at least 90% | 99.7% of lines, 98.3% of branches (lane sign-off) | r50 |
 
 ## Status
 
-Each level's verdict in r53 (excerpts in `runs/excerpts/r53_*_signoff.txt`, figures in `runs/signoff.csv`):
-- `ltm_grid`: **SIGNOFF PASS**, 28 checks: setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%. The paths
-  through its RAMs are estimates on typical-only views.
-- `ltm_lane`: **SIGNOFF FAIL**, 27 checks pass, `ir` fails: IR drop on VDD is 0.564% against 0.5%, with
-  each line buffer at 4.0 mW, at the accumulator's RAM clock buffer `u_splat/u_accumulator/clkram_51164`.
-  `electrical` passes 13 of 13 (worst pin `u_prefilter/_6136_/A`, 300.0 ps at SS). Setup +15.1 ps,
-  hold +5.8 ps at FF, clock slew, DRC, LVS, the bench, gate-level simulation and mutants pass.
-- `ltm_top`: **SIGNOFF FAIL**: `slack` fails on setup in the `func` mode at SS, -21.1 ps at
-  `pix_out_ready[3]` into `u_lane3` (2 of 16,681 endpoints), and `levels` must fail too, since the lane
-  fails. `electrical` 13 of 13, hold (+7.9 ps at FF), `corners`, `power`, `macros`, `clocks`, `sdc`,
-  `gatesim`, `ir` and `routing` pass. The verdict lines of r53's top DRC, LVS, mutants and `levels`
-  checks are not on record: the excerpt was taken before they were written.
+Each partition's verdict in r55 (excerpts in `runs/excerpts/r55_*_signoff.txt`, figures in
+`runs/signoff.csv`):
+- `ltm_grid`: **SIGNOFF PASS**, 28 checks: setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%, every
+  recorded figure r53's. The paths through its RAMs are estimates on typical-only views.
+- `ltm_lane`: **SIGNOFF PASS**, 28 checks: setup +8.2 ps at SS, hold +3.2 ps at FF, IR drop 0.256% on
+  VDD with each line buffer at 4.0 mW, `electrical` 13 of 13 (worst slew `u_prefilter/wire774/A`, 300 ps
+  at SS), DRC, LVS, the bench, gate-level simulation and mutants pass.
+
+The top's verdict on record is r53's, on r53's lane: **SIGNOFF FAIL** on `slack`, -21.1 ps at SS at
+`pix_out_ready[3]` into `u_lane3` (2 of 16,681 endpoints), and on `levels`, since r53's lane failed.
+`electrical` 13 of 13, hold (+7.9 ps at FF), `corners`, `power`, `macros`, `clocks`, `sdc`, `gatesim`,
+`ir` and `routing` passed. The verdict lines of r53's top DRC, LVS, mutants and `levels` checks are not
+on record: the excerpt was taken before they were written.
 
 The flow has no hand-written ECO or metal patch: every repair is a stage of `make`.
 
 Open:
-- The lane's IR drop at the specified SRAM power (0.564%, r53). It is local: the accumulator's two RAM
-  clock buffers stood on one rail at the row end beside the macro, 1.6 um from the nearest via stack, and
-  the rest of the lane drops at most 0.255% (`runs/r51_clean_make.rst`, Lane IR drop). Since ce69fb4,
-  `flow/lib/cts.tcl` puts the lane's RAM clock buffers under the nearest VDD strap; no sign-off of that
-  lane is on record.
-- The top's port path `pix_out_ready[3]` into `u_lane3`: -21.1 ps in sign-off and -11.1 ps flat (r53).
-  Since 0c284bb the lane's SDC gives that input 496 ps and leaves the top 120 ps for its port buffer and
-  wire; no sign-off of that layout is on record.
+- The top on r55's lane: its flow, sign-off and the make's own checks had not ended when this README was
+  written. r53's top missed setup by 21.1 ps in sign-off and 11.1 ps flat on `pix_out_ready[3]` into
+  `u_lane3`; since 0c284bb the lane's SDC gives that input 496 ps and leaves the top 120 ps for its port
+  buffer and wire, and r55's top began its ECO at +0.7 ps.
 - The grid's ECO runs without the slew rules, so as to keep its signed-off database: its worst pin is a
   scan enable leaf of 75 loads at 303.1 ps, 17 ps inside the limit.
 - Flat timing (r53, on the flow's parasitics, `runs/r53_clean_make.rst`): setup -11.1 ps at SS (TNS
@@ -112,8 +106,9 @@ Open:
   (`doc/testplan.rst`, Mutant survivors).
 - Release 1.0: `make signoff` from a clean checkout at one commit with SIGNOFF PASS at every level.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 2,837 s on 2 cores (`CI_CORES=2`, beside r53's top
-flow) on a fresh clone of 72155e0, with an empty HOME. The figures above come from the runs named in
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 3,232 s on 2 cores (`CI_CORES=2`, beside r55's
+partitions) on a fresh clone of 822b2c9, with an empty HOME; later commits change records and documents
+only. The figures above come from the runs named in
 each row.
 
 ## Building and testing
