@@ -48,4 +48,6 @@ The top's flow began at 19:05 on the partitions' final views: floorplan 19:11, p
 clock tree 19:47, global route 19:56 (-58.0 ps, read against a reference register chosen before
 parasitics, see r54), detailed route 20:43. ECO round 1 began at +0.7 ps setup and -4.3 ps hold
 on the extracted routes and ran until 22:05 (82 minutes); it left 9 slew pins, no capacitance pin, no
-clock net over 85 ps and a hold miss of -41.4 ps. Round 2 began at +11.3 ps setup and -41.4 ps hold.
+clock net over 85 ps and a hold miss of -41.4 ps. Round 2 began at +11.3 ps setup and -41.4 ps hold
+and ended at about 23:05 with 10 slew pins, no capacitance pin and -0.7 ps hold. Round 3 began at
++21.2 ps setup and -0.7 ps hold.
