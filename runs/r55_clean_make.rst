@@ -50,4 +50,6 @@ parasitics, see r54), detailed route 20:43. ECO round 1 began at +0.7 ps setup a
 on the extracted routes and ran until 22:05 (82 minutes); it left 9 slew pins, no capacitance pin, no
 clock net over 85 ps and a hold miss of -41.4 ps. Round 2 began at +11.3 ps setup and -41.4 ps hold
 and ended at about 23:05 with 10 slew pins, no capacitance pin and -0.7 ps hold. Round 3 began at
-+21.2 ps setup and -0.7 ps hold.
++21.2 ps setup and -0.7 ps hold and left no slew or capacitance pin and +5.8 ps hold; round 4 ended at
+once. The final stage ended at 00:03 with +13.6 ps setup and +5.8 ps hold on the flow's parasitics.
+The top's sign-off and the make's own checks were still to run when this record was last written.
