@@ -53,3 +53,12 @@ and ended at about 23:05 with 10 slew pins, no capacitance pin and -0.7 ps hold.
 +21.2 ps setup and -0.7 ps hold and left no slew or capacitance pin and +5.8 ps hold; round 4 ended at
 once. The final stage ended at 00:03 with +13.6 ps setup and +5.8 ps hold on the flow's parasitics.
 The top's sign-off and the make's own checks were still to run when this record was last written.
+
+Flat timing on the flow's parasitics
+====================================
+
+``scripts/flat_timing.sh`` on r55's flow outputs (``build/{level}/final.v`` and ``final.spef``, label
+``flowcopy``, func at SS and FF), beside the make, ended FLAT TIMING OPEN, exit 0
+(``runs/excerpts/r55_flat_flowcopy.txt``): setup +8.2 ps at SS and +179.7 ps at FF, hold +8.4 ps at SS
+and +3.2 ps at FF, all PASS; insertion 586.5 ps at SS (limit 595 ps) and 368.3 ps at FF, both met; skew
+224.3 ps at SS and 138.1 ps at FF against 100 ps, the two listed misses, OPEN.
