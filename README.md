@@ -83,11 +83,10 @@ Open:
   buffer and wire, and r55's top began its ECO at +0.7 ps.
 - The grid's ECO runs without the slew rules, so as to keep its signed-off database: its worst pin is a
   scan enable leaf of 75 loads at 303.1 ps, 17 ps inside the limit.
-- Flat timing (r53, on the flow's parasitics, `runs/r53_clean_make.rst`): setup -11.1 ps at SS (TNS
-  -305.1 ps) on the port path above; hold passes (+5.0 ps at SS, +4.7 ps at FF). Flat insertion misses
-  at SS (644.7 ps against 595 ps), and flat skew at SS and FF (285.7 and 162.3 ps against 100 ps). The
-  skew at both corners is listed in `signoff/pending`; a flat setup or insertion miss is not listed, so
-  it fails the make.
+- Flat timing of r55 on the flow's parasitics (`runs/excerpts/r55_flat_flowcopy.txt`): setup +8.2 ps
+  at SS, hold +3.2 ps at FF, insertion 586.5 ps at SS (limit 595 ps) pass; flat skew misses 100 ps at
+  224.3 ps (SS) and 138.1 ps (FF), listed in `signoff/pending`, so the check ends FLAT TIMING OPEN. The
+  make's own run of it on the sign-off parasitics had not ended.
 - The partitions' views still take their clock pin with an ideal transition, and sign-off reads no min
   library for them. The hand-off check has not run on views with the tables; on r47's views the block's
   model was optimistic against flat timing by up to 61.2 ps (scan inputs on `clk`, setup at SS), so the
