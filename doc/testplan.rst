@@ -227,9 +227,9 @@ The script was seen to fail on each mutant that "Mutant survivors" lists as caug
 by a partition testbench, on a ``PATH`` without Verilator (``FAIL
 partition_benches: missing tool: verilator``), on an RTL folder that does not exist,
 and on the older Verilator 5.032 in ``/usr/bin``, which cannot parse the
-scoreboard. It also caught a fault of the testbenches. Verilator's ``$finish``
-returns to its caller, so a passing run went on to print ``BENCH FAIL (0 errors)``
-and reach the ``$fatal`` after it. ``finish_run`` now returns after ``$finish``.
+scoreboard. Verilator's ``$finish`` returns to its caller, so ``finish_run``
+returns after ``$finish``; without that a passing run would go on to print
+``BENCH FAIL (0 errors)`` and reach the ``$fatal`` after it.
 
 Scripts
 =======
@@ -384,15 +384,11 @@ The script was seen to fail on each kind of bad input:
 * the first coverage build, before the bench fix below: every run failed, and the
   script stopped with exit 1 and named each run.
 
-That first build found a race in the bench. The APB tasks drove the slave's inputs
-and read its outputs right after the rising ``pclk`` edge, on which the slave's
-flops also sample and update. With coverage compiled into ``ltm_top_apb`` Verilator
-ordered the slave's flops first, every read returned 0 and every run failed. The
-tasks now drive on the falling edge and take the slave's outputs as they stood on
-the falling edge before the completing rising edge. Without coverage, every run
-gives the same results before and after the change (the commit run still reports a
-copy within 22 ``pclk`` cycles and one interrupted commit old, four new), and frames
-complete 2 to 13 cycles later.
+The APB tasks drive the slave's inputs on the falling ``pclk`` edge and take its
+outputs as they stood on the falling edge before the completing rising edge. Driven
+and read right after the rising edge, on which the slave's flops also sample and
+update, they race: with coverage compiled into ``ltm_top_apb`` Verilator orders the
+slave's flops first and every read returns 0.
 
 What is not covered
 ===================
@@ -549,12 +545,9 @@ passes all three runs. Where we take a mutant to be equivalent we tried to prove
        another form of it or comes from an earlier RTL. The top's mutants were not
        rerun.
 
-With the two runs added, the order in which ``signoff`` tries the runs put
-``sof_skew`` before ``blur``. Mutants that stop the grid update then left
-``sof_skew`` waiting at its general limit of 400,000 cycles and ran out of their
-CPU time. They counted as caught, but the grid's mutants took 820 s against 314 s
-before, on a loaded machine. ``sof_skew`` now waits at most 100,000 cycles at each
-step and fails those mutants itself, and the grid's mutants took 339 s.
+``signoff`` tries ``sof_skew`` before ``blur``. So that a mutant which stops the
+grid update fails in ``sof_skew`` rather than running out of CPU time at the general
+limit of 400,000 cycles, ``sof_skew`` waits at most 100,000 cycles at each step.
 
 Word-in-bank difference
 -----------------------
@@ -873,14 +866,14 @@ Each run ends with APB reads of STATUS and ID.
      - not watched, because it carries pipeline contents that no reset clears and
        means nothing while ``pix_out_valid`` is low
 
-Icarus 13 could not elaborate the first RTL: where a loop's genvar appeared in the
-enable expression of a clock gate instance, it rejected the same genvar as an array
-index later in the loop (312 errors). Each such enable is now a net of its own inside
-the loop. With the design elaborated, the check found ``pix_out_sof`` and
-``pix_out_eol`` unknown on all lanes after reset, because the lane's output register
-loaded both flags with the pixel and had no reset. Both flags are now reset, and the
-check passes in all three release orders, with ``pix_in_ready`` rising 285 cycles
-after ``rst_n`` is released. The three runs take about 40 s.
+Icarus 13 rejects a loop's genvar as an array index when the same genvar appears
+in the enable expression of a clock gate instance earlier in the loop, so each such
+enable is a net of its own inside the loop. The check was seen to fail on an RTL
+whose lane output register loaded ``pix_out_sof`` and ``pix_out_eol`` with the pixel
+and had no reset: both flags were unknown on all lanes after reset. On the current
+RTL, which resets them, the check passes in all three release orders,
+with ``pix_in_ready`` rising 285 cycles after ``rst_n`` is released. The three runs
+take about 40 s.
 
 Scan shift
 ----------
@@ -925,11 +918,10 @@ netlists.
      - 5 on ``clk`` (932), 3 on ``pclk`` (738)
      - pass, 1,132 shift cycles, partitions as empty boxes
 
-The first netlists failed at the ports. Each ``scan_out`` bit was driven by its chain
-and also by a ``BUFx2`` fed from the ``TIELO`` that ties ``scan_out`` in the RTL,
-because stitching took the port off the tie's net but left the buffer, and that net
-kept the port bit's name. Stitching now removes the dead buffer and tie with their
-net. CI runs the check on the placed lane.
+Stitching takes each ``scan_out`` bit off the ``TIELO`` that ties it in the RTL and
+removes the tie's buffer and the tie with their net, so that each bit has one driver,
+its chain. The check was seen to fail on netlists that kept that buffer, where each
+``scan_out`` bit had two drivers. CI runs the check on the placed lane.
 
 Physical checks
 ---------------
@@ -971,8 +963,8 @@ PASS or OPEN. Only PASS everywhere signs the block off.
   figures. A session whose report has no RESULT line ended before its result (a crash
   or the time-out) and fails as such; a status that disagrees with the reports, an
   unexpected message in the log, a missing figure or an unparsed FAIL line fails too.
-  Each table row takes its verdict from its own items, so a clock-tree miss no longer
-  marks the timing row of the same session. A setup, hold, insertion or skew failure
+  Each table row takes its verdict from its own items, so a clock-tree miss does not
+  mark the timing row of the same session. A setup, hold, insertion or skew failure
   whose item a row of ``signoff/pending`` lists (``flat:CHECK:ITEM``, ITEM may hold
   ``*``) is printed as OPEN with its figure and the row's reason; a session that can't
   run is never listed. The last line is ``FLAT TIMING PASS``, ``OPEN`` or ``FAIL``,
