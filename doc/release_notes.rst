@@ -87,7 +87,7 @@ Listed misses
   ``u_lane3``, which the lane's view now charges with the transition at its pin and its derates. Flat
   timing misses the same path by 11.1 ps (TNS -305.1 ps), counting the port budget from a register 12 to
   13 ps earlier; flat insertion and skew are 644.7 and 285.7 ps at SS; flat hold passes.
-- The flat clock skew at SS and FF is listed in ``signoff/pending`` (``flat:insertion:SS_skew`` and
+- The flat clock skew at SS and FF is listed in ``signoff/pending`` (``flat.insertion.SS_skew`` and
   ``FF_skew``), so the make's own checks end OPEN on it and print its figure at every run; any other own
   check failure fails ``make signoff``.
 - Since 62415b6 the partitions' setup and hold arcs are tables over the input transition with their

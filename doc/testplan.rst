@@ -965,7 +965,7 @@ PASS or OPEN. Only PASS everywhere signs the block off.
   unexpected message in the log, a missing figure or an unparsed FAIL line fails too.
   Each table row takes its verdict from its own items, so a clock-tree miss does not
   mark the timing row of the same session. A setup, hold, insertion or skew failure
-  whose item a row of ``signoff/pending`` lists (``flat:CHECK:ITEM``, ITEM may hold
+  whose item a row of ``signoff/pending`` lists (``flat.CHECK.ITEM``, ITEM may hold
   ``*``) is printed as OPEN with its figure and the row's reason; a session that can't
   run is never listed. The last line is ``FLAT TIMING PASS``, ``OPEN`` or ``FAIL``,
   and only FAIL exits with 1, as sign-off treats its own pending list. A listed row

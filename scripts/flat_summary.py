@@ -12,11 +12,12 @@ and this script adds MODE_CORNER_session and MODE_CORNER_log (check timing) for 
 its result or wrote unexpected messages, and CORNER_session (check insertion) for a clock report without
 its result.
 
-A setup, hold, insertion or skew failure whose item a row of signoff/pending lists, keyed flat:CHECK:ITEM
+A setup, hold, insertion or skew failure whose item a row of signoff/pending lists, keyed flat.CHECK.ITEM
 (ITEM may hold *), is a listed miss: it is printed as OPEN with its figure and the row's reason. Any other
 failure is a FAIL: a session that can't run or can't be read is never listed. The verdict
 is the last line, FLAT TIMING PASS, OPEN or FAIL, and the exit status is 1 on FAIL only. A listed row under
-which nothing failed is named, so that it can be taken out; rows with other keys are sign-off's own.
+which nothing failed is named, so that it can be taken out. The key has no colon, since sign-off reads
+NAME:CHECK:ITEM as its own, and a row keyed flat: is a failure; rows with other keys are sign-off's.
 """
 import argparse
 import fnmatch
@@ -45,7 +46,7 @@ class Failure:
 
 
 def read_pending(path):
-    # (check, pattern, reason) of every flat:CHECK:ITEM row; a row that can't be read is a failure.
+    # (check, pattern, reason) of every flat.CHECK.ITEM row; a row that can't be read is a failure.
     rows = []
     problems = []
     if not path.exists():
@@ -54,11 +55,15 @@ def read_pending(path):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         fields = line.split(None, 1)
-        if not fields[0].startswith("flat:"):
+        if fields[0].startswith("flat:"):
+            problems.append(f"{path}:{number}: {fields[0]} is keyed with colons, which sign-off reads as its own; "
+                            "flat.CHECK.ITEM wanted")
             continue
-        parts = fields[0].split(":")
+        if not fields[0].startswith("flat."):
+            continue
+        parts = fields[0].split(".", 2)
         if len(parts) != 3 or parts[1] not in CHECKS or not parts[2] or len(fields) < 2:
-            problems.append(f"{path}:{number}: unparsed row '{line.strip()}', flat:CHECK:ITEM and a reason wanted")
+            problems.append(f"{path}:{number}: unparsed row '{line.strip()}', flat.CHECK.ITEM and a reason wanted")
             continue
         if "*" not in parts[2] and not LISTABLE.search(parts[2]):
             problems.append(f"{path}:{number}: {fields[0]} is not a setup, hold, insertion or skew item")
@@ -233,10 +238,10 @@ def main():
             continue
         if any(check == kind and fnmatch.fnmatchcase(item, pattern) and LISTABLE.search(item)
                for kind, item in measured):
-            lines.append(f"NOTE {where}: flat:{check}:{pattern} is listed but nothing under it failed; "
+            lines.append(f"NOTE {where}: flat.{check}.{pattern} is listed but nothing under it failed; "
                          "the row is to be taken out")
         else:
-            lines.append(f"NOTE {where}: flat:{check}:{pattern} was not measured in this run")
+            lines.append(f"NOTE {where}: flat.{check}.{pattern} was not measured in this run")
     final = verdict(failures)
     lines.append(f"FLAT TIMING {final}")
     text = "\n".join(lines) + "\n"

@@ -15,7 +15,7 @@ options:
   --jobs N           sessions side by side (default $jobs)
 In a pattern, {level} stands for ltm_lane, ltm_grid or ltm_top, {corner} for SS or FF and {mode} for the
 mode. The last line is FLAT TIMING PASS, OPEN (every failure is a listed miss of signoff/pending, keyed
-flat:CHECK:ITEM) or FAIL, and the exit status is 1 on FAIL (scripts/flat_summary.py).
+flat.CHECK.ITEM) or FAIL, and the exit status is 1 on FAIL (scripts/flat_summary.py).
 EOF
 }
 

@@ -61,7 +61,7 @@ def test_unlisted_skew_fails_its_row_only(tmp_path):
 def test_listed_skew_is_open(tmp_path):
     out = folder(tmp_path)
     skew_miss(out)
-    result, lines = summary(out, "flat:insertion:FF_skew  the tree is not balanced across levels\n")
+    result, lines = summary(out, "flat.insertion.FF_skew  the tree is not balanced across levels\n")
     assert result.returncode == 0, result.stdout
     assert lines[-1] == "FLAT TIMING OPEN"
     assert row(lines, "| FF     |").endswith("| OPEN   |")
@@ -72,7 +72,7 @@ def test_listing_one_corner_leaves_the_other(tmp_path):
     out = folder(tmp_path)
     skew_miss(out, "FF")
     skew_miss(out, "SS", "224.3")
-    result, lines = summary(out, "flat:insertion:FF_skew  listed\n")
+    result, lines = summary(out, "flat.insertion.FF_skew  listed\n")
     assert result.returncode == 1
     assert "FAIL SS_skew: skew 224.3 ps, at most 100 ps allowed" in lines
 
@@ -84,7 +84,7 @@ def test_session_without_result_fails_even_when_listed(tmp_path):
     (out / "flat_func_SS.status").write_text("1\n")
     with open(out / "flat_func_SS.log", "a") as handle:
         handle.write("Error: flat_timing.tcl, 12 cannot open file.\n")
-    result, lines = summary(out, "flat:timing:func_SS_*  listed\n")
+    result, lines = summary(out, "flat.timing.func_SS_*  listed\n")
     assert result.returncode == 1
     assert lines[-1] == "FLAT TIMING FAIL"
     assert any(line.startswith("FAIL func_SS_session:") and "status 1 before its result" in line for line in lines)
@@ -120,7 +120,7 @@ def test_unknown_item_fails(tmp_path):
     report = out / "flat_func_FF.rpt"
     report.write_text(report.read_text().replace("RESULT PASS", "FAIL setup slack -3.0 ps\nRESULT FAIL"))
     (out / "flat_func_FF.status").write_text("1\n")
-    result, lines = summary(out, "flat:timing:*  listed\n")
+    result, lines = summary(out, "flat.timing.*  listed\n")
     assert result.returncode == 1
     assert any("unparsed line 'FAIL setup slack -3.0 ps'" in line for line in lines)
 
@@ -132,20 +132,21 @@ def test_listed_setup_miss_is_open(tmp_path):
         "RESULT PASS", "FAIL func_SS_setup: setup slack -11.1 ps, total -305.1 ps\nRESULT FAIL"))
     (out / "flat_func_SS.figures").write_text("func SS -11.1 -305.1 5.0 0.0\n")
     (out / "flat_func_SS.status").write_text("1\n")
-    result, lines = summary(out, "flat:timing:func_SS_setup  port path into u_lane3\n")
+    result, lines = summary(out, "flat.timing.func_SS_setup  port path into u_lane3\n")
     assert result.returncode == 0, result.stdout
     assert row(lines, "| func  | SS").endswith("| OPEN   |")
 
 
 def test_row_with_nothing_failing_is_named(tmp_path):
-    result, lines = summary(folder(tmp_path), "flat:insertion:SS_skew  listed\nltm_top:ir  sign-off's own row\n")
+    result, lines = summary(folder(tmp_path), "flat.insertion.SS_skew  listed\nltm_top:ir  sign-off's own row\n")
     assert result.returncode == 0
     assert lines[-1] == "FLAT TIMING PASS"
-    assert any(line.startswith("NOTE") and "flat:insertion:SS_skew is listed but nothing" in line for line in lines)
+    assert any(line.startswith("NOTE") and "flat.insertion.SS_skew is listed but nothing" in line for line in lines)
 
 
 def test_unparsed_or_session_rows_fail(tmp_path):
-    for pending in ("flat:clock:SS_skew  listed\n", "flat:insertion:SS_skew\n", "flat:timing:func_SS_session  x\n"):
+    for pending in ("flat.clock.SS_skew  listed\n", "flat.insertion.SS_skew\n", "flat.timing.func_SS_session  x\n",
+                    "flat:insertion:SS_skew  keyed as sign-off's own\n"):
         result, lines = summary(folder(tmp_path / pending.split()[0].replace(":", "_")), pending)
         assert result.returncode == 1, pending
         assert lines[-1] == "FLAT TIMING FAIL"

@@ -27,7 +27,7 @@ same path, with flat skew over its limit at SS and FF. r55's top began its ECO a
 
 `make signoff` ends with a summary of every level's verdict line and of the project's own checks, and
 exits 0 only when every level ends SIGNOFF PASS or OPEN and the own checks PASS or OPEN. An own check is
-OPEN when each of its failures is a listed miss of `signoff/pending` (`flat:CHECK:ITEM`, with the miss's
+OPEN when each of its failures is a listed miss of `signoff/pending` (`flat.CHECK.ITEM`, with the miss's
 figure in the row); the miss is still measured and printed with its figure at every run, and only PASS
 everywhere signs the block off. The listed misses are the flat clock skew at SS and at FF.
 
@@ -131,7 +131,7 @@ mutant equivalence proofs (`scripts/formal/prove_mutants.py`), and ends with a l
 | `make LEVEL-check-floorplan` | holds the placed level to its floorplan and scan targets |
 | `make -j4 signoff` | every level to GDS and its hand-off views, each level's `signoff run` as soon as its GDS is built (the top's after the partitions'; `SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`), each run's exit status in `build/signoff_status`, then the project's own checks and a summary of every verdict and listed miss; exit 0 when every level ends PASS or OPEN and the own checks PASS or OPEN; `THREADS_LEVEL` gives a level its own thread count (r53 used 9, 5 and 13) |
 | `scripts/own_checks_sim.sh` | refill latency, four-state reset and scan shift simulations |
-| `scripts/own_checks_phys.sh` | flat timing across the levels, insertion and skew, hold buffers, SLVT share; a failure listed in `signoff/pending` as `flat:CHECK:ITEM` is OPEN (`scripts/flat_summary.py`) |
+| `scripts/own_checks_phys.sh` | flat timing across the levels, insertion and skew, hold buffers, SLVT share; a failure listed in `signoff/pending` as `flat.CHECK.ITEM` is OPEN (`scripts/flat_summary.py`) |
 | `python3 scripts/formal/prove_mutants.py` | equivalence proofs of mutant survivors against the RTL |
 | `python3 scripts/coverage.py` | line and branch coverage of the RTL from every bench run, bar 90% |
 | `python3 tests/gen_expected.py` | regenerates the testbench's expected data from the model |
