@@ -562,18 +562,18 @@ at most six levels and never from the trunk's buffers; a long-leaf buffer counts
 level (``runs/r38_top_gated_branches.rst``). The own tree's root buffers stand beside the
 hub, so that the hub's net stays short of the repeater length (r40). A gate move is kept
 only while every load of the net it joins stays within 90 ps of slew at SS on placement
-estimates, 1.5 times the 60 ps that sign-off allows a register's clock pin at TT. Without
-that bound the moves hung 31 clock gates on one BUFx8 in r40 and broke the slew limit;
-with it, 2 moves are kept and 10 refused, and hold repair after the tree needs 3,331
-buffers instead of 8,314 (``runs/r41_eco_split_nets.rst``).
+estimates, 1.5 times the 60 ps that sign-off allows a register's clock pin at TT. Unbounded
+moves hang 31 clock gates on one BUFx8 and break the slew limit (r40). With the bound, 2
+moves are kept and 10 refused, and hold repair after the tree needs 3,331 buffers against
+8,314 (``runs/r41_eco_split_nets.rst``).
 
 In a partition the tree builder puts each clock gate at a leaf of the root's tree
 and builds the gated subtree below it. The deepest gated subtree (``clk_pipe`` in the
 lane, 1,567 registers) then sets the insertion of every register, and the builder
-delays the ungated branches by up to eight buffers to match. Up to r28 the lane's
-tree was therefore about 320 ps at placement, 30 ps over its maximum, for any sink
-cluster size we tried. Since r39 the lane's gates of more than 500 registers hang on
-the root ahead of its zone buffers (see "Lane tree by zones").
+delays the ungated branches by up to eight buffers to match. Built that way, the lane's
+tree is about 320 ps at placement, 30 ps over its maximum, at every sink cluster size
+tried (r28). The lane's gates of more than 500 registers therefore hang on the root
+ahead of its zone buffers (see "Lane tree by zones").
 
 A macro clock pin may arrive at most 15 ps before the flops that launch its inputs.
 With the macros' 50 ps hold (55 ps with the 10% derate of a typical-only view) and
@@ -588,13 +588,13 @@ from our own script on that flat timing, at SS and FF.
 Lane tree by zones
 ------------------
 
-On the frozen outline the lane's register tree had nets from the second controller
-channel to the east zone that arrived up to 97 ps later on the global routes than on
-the tree builder's estimate, and the prefilter's gated tree (``clk_step``, 511
-registers in three zones) up to 87 ps, so the registers' spread at SS went from 82
-ps on the estimate to 163 ps on the global routes. Hold at global route then opened
-to -98 ps before repair, and setup after repair to -180 ps, led by hold buffers on
-the pixel inputs (r39 trials). The tree is therefore split by zones before it is built:
+Built as one tree on the frozen outline, the lane's register tree has nets from the
+second controller channel to the east zone that arrive up to 97 ps later on the global
+routes than on the tree builder's estimate, and the prefilter's gated tree (``clk_step``,
+511 registers in three zones) up to 87 ps, so the registers' spread at SS is 82 ps on
+the estimate and 163 ps on the global routes. Hold at global route then opens to
+-98 ps before repair, and setup after repair to -180 ps, led by hold buffers on the
+pixel inputs (r39 trials). The tree is therefore split by zones before it is built:
 
 * The root's sinks in each zone go to a zone buffer of their own (BUFx16f, which the
   tree builder does not take for one of its buffers and so treats like a gate) in
@@ -610,15 +610,16 @@ the pixel inputs (r39 trials). The tree is therefore split by zones before it is
   beside a gate.
 * Once the tree is built, a gate moved into a strip is fed from above the delay
   buffers that the tree builder put directly ahead of it. The builder balances it on
-  its estimate, and on the routes the prefilter's registers stood 58 ps from the port
-  registers' mean against a window of 47.05 ps (r41); past one delay buffer they
-  stand within it, and the latest port register, in zone 5, at 47.3 ps (trial L2).
+  its estimate, which on the routes leaves the prefilter's registers 58 ps from the
+  port registers' mean against a window of 47.05 ps (r41). Fed past one delay buffer,
+  they stand within it, and the latest port register, in zone 5, at 47.3 ps (trial L2).
 * After the ECO, the final stage trims late port registers: any register on a port
   path whose clock arrives more than 95% of the port window (44.70 ps) after the
   registers' mean, on the extracted routes at SS or FF, has its leaf clock buffer
   swapped to the next faster threshold flavor, which keeps its footprint and wires.
-  On the lane five leaves went from LVT to SLVT (four in zone 5, one in zone 3),
-  and the lane's port skew went from 47.16 to 43.00 ps at SS in sign-off (r45).
+  On the lane the trim swaps five leaves from LVT to SLVT (four in zone 5, one in
+  zone 3), and the port skew at SS in sign-off is 43.00 ps against 47.16 ps
+  untrimmed (r45).
   Early registers are not trimmed, and a leaf already on SLVT stays as it is.
 
 With the zones the registers' mean arrival at SS on the global routes is 597 ps from
@@ -626,9 +627,9 @@ the ``clk`` port of the lane's own constraints (225 ps of source latency include
 against 611 ps without them, their spread from the 1st to the 99th percentile is 83
 ps against 163 ps, and the lane ends global route at +22.5 ps with hold at +8.5 ps
 (r39). Splitting every gated net with sinks on both sides of a wall, the accumulator
-included, added 187 delay buffers and needed more hold buffers than repair allows
-(RSZ-0060). Buffering only the other zones of a gate left its own zone 40 ps late on
-the global routes, and without the root gates the mean arrival was 639 ps, with two
+included, adds 187 delay buffers and needs more hold buffers than repair allows
+(RSZ-0060). Buffering only the other zones of a gate leaves its own zone 40 ps late on
+the global routes, and without the root gates the mean arrival is 639 ps, with two
 line buffers hung beside the moved gate 180 ps before the registers. All are in the
 r39 record.
 
@@ -735,15 +736,15 @@ All flops are scan flops. Chains hold at most 1,500 flops, never mix ``clk`` and
 clock gate share the chain rules of their root clock. The chains are stitched by
 location after placement, and in the RTL the ``scan_out`` ports are tied to 0.
 At every level the flop nearest a chain's ``scan_out`` pin becomes its last flop,
-so that the functional path from that flop to the pin is short; the lane has done
-so since r39, after its ``scan_out[0]`` had missed its 663 ps budget by 114 ps from
-a last flop far from the pin (r28). At the top, whose port registers are only its
+so that the functional path from that flop to the pin is short. A last flop far from
+the pin makes the lane's ``scan_out[0]`` miss its 663 ps budget by 114 ps (r28). At
+the top, whose port registers are only its
 chains' first and last flops, both ends are flops behind no clock gate: the flop
 nearest ``scan_in`` starts the chain and the one nearest ``scan_out`` ends it, and a
 chain that lies wholly among gated flops takes two ungated flops of its clock root from
-a neighbouring chain. In r42 chains 3 and 4 started and ended on ``u_config``'s gated
-curve registers, 95 ps after the port registers' mean at SS (r43). Every level's ports
-get BUFx6f port buffers.
+a neighbouring chain. Chains that start and end on ``u_config``'s gated curve
+registers put those ends 95 ps after the port registers' mean at SS (r42, r43).
+Every level's ports get BUFx6f port buffers.
 
 .. list-table::
    :header-rows: 1
@@ -825,13 +826,13 @@ rule, and prints the derivation. The width then follows from the cell and macro
 area at 52% utilization. On the first synthesis it counted 322 nets, which gives
 12.49 um of strip and a lane of 96.66 um.
 
-Up to r28 the lane took the derived outline, 224.802 x 105.840 um, which left 159
-overflows at global route and 14 router markers in the south strip beside the third
-line buffer. Since r39 it takes the outline frozen at RTL freeze, 241.866 x 103.680
-um, and the derivation is only reported beside it (105.840 um on the frozen
-netlist). The extra 17 um of width go to the east zone, and placement and global
-route end with no overflow (``runs/r39_lane_zones.rst``). The top's outline, which
-follows the lane's, is then its frozen 351.162 x 562.140 um.
+The lane takes the outline frozen at RTL freeze, 241.866 x 103.680 um, and the
+derivation is only reported beside it (105.840 um on the frozen netlist). The derived
+outline, 224.802 x 105.840 um, left 159 overflows at global route and 14 router
+markers in the south strip beside the third line buffer (r28). The extra 17 um of
+width go to the east zone, and placement and global route end with no overflow
+(``runs/r39_lane_zones.rst``). The top's outline, which follows the lane's, is its
+frozen 351.162 x 562.140 um.
 
 The walls divide the lane into four clock zones: west of the first line buffer,
 the two controller channels, and the rest east of the last line buffer (the
@@ -969,8 +970,8 @@ plan at every B, so the rule picks the smallest total, and B is 12.
 Area is the standard-cell area before scan insertion. The six instances add up to
 241,555 cells at 12 bins, 258,431 at 16 and 276,551 at 20. The lane and the top come
 out at more than twice their plan. Without buffers and ties the top holds 34,621 cells,
-just inside 1.5 times its cell setting of 24,000. At 16 bins the lane needed 262 x 97 um at 52%, against 185 x 100 um planned,
-so the outline will be recomputed from these sizes before RTL freeze. The lane
+just inside 1.5 times its cell setting of 24,000. At 16 bins the lane needs 262 x 97 um at 52%, against 185 x 100 um planned,
+so the outline is measured from the frozen RTL (see "RTL freeze"). The lane
 holds 7,522 flops in six chains of at most 1,254.
 
 The lane depth D is 20 cycles, a latency of 1,060 cycles at W = 1,040 and 1,956 at
@@ -980,10 +981,9 @@ cycles at 12 bins and 24,862 at 20 in the simulation of the grid partition alone
 RTL freeze
 ==========
 
-The RTL is frozen at the commit that adds this section. The last changes before it came from the first
-runs to GDS (runs r13 to r19): the lane's output flags ``pix_out_sof`` and ``pix_out_eol`` are reset,
-so that no control output is unknown after reset, and the clock-gate enables inside generate loops are
-named nets, so that Icarus Verilog elaborates the design. A later RTL change needs a reason from a
+The RTL is frozen at the commit that adds this section. The lane's output flags ``pix_out_sof`` and
+``pix_out_eol`` are reset, so that no control output is unknown after reset, and the clock-gate enables
+inside generate loops are named nets, so that Icarus Verilog elaborates the design. A later RTL change needs a reason from a
 report, a review or a failing test, given in its commit and in ``runs/``.
 
 The outline below is measured from the frozen RTL: each partition at 52% utilization with its macros,
@@ -1117,16 +1117,15 @@ At 2.7 um the lane is only 0.2 mV inside its 0.5%, at the two clock buffers of t
 accumulator RAM, which sit side by side, and at 1.8 um its worst VDD cell is at the
 end of a row beside the accumulator's halo, where only the rails reach it.
 
-The via stacks from the rails to each strap take M3 and M4 tracks along the whole
-strap, and the lane's routing did not stand the closer pitches. On the lane's
-placed and clock-tree database, global routing missed setup by 116 ps at 5.4 um,
-by 490 ps at 2.7 um and by 1,020 ps at 1.8 um, with the clock skew at 457 to 662 ps,
-although no gcell overflowed. The lane therefore kept 5.4 um and missed its 0.5%
-(0.97% in r17, 0.98% in r28), and the grid partition, whose routing was clean at 2.7
-um, took 2.7 um. On its frozen outline (since r39) the lane routes globally with no
+Both partitions take 2.7 um. At 5.4 um the lane misses its 0.5% (0.97% in r17,
+0.98% in r28). The via stacks from the rails to each strap take M3 and M4 tracks
+along the whole strap, which the lane's derived outline does not stand. On its placed
+and clock-tree database, global routing missed setup by 116 ps at 5.4 um, by 490 ps
+at 2.7 um and by 1,020 ps at 1.8 um, with the clock skew at 457 to 662 ps, although
+no gcell overflowed (r23). On its frozen outline the lane routes globally with no
 overflow at 2.7 um, with setup at global route no worse than at 5.4 um (-179.5
-against -206.8 ps in the r39 trials before the tree was built by zones), so both
-partitions now take 2.7 um.
+against -206.8 ps in the r39 trials without the zone tree). The grid partition's
+routing is clean at 2.7 um.
 
 Top mesh
 --------
@@ -1137,7 +1136,7 @@ grid partition's 43.6 mA thus entered on 14 pins at y = 440.1 um and ran 5.4 um
 along each 0.12 um pin to the nearest M6 strap. That gave 8.52% (VDD) and 8.27%
 (VSS), although the mesh was fed along the whole length of its 16 M9 pins.
 
-The top now crosses every partition's pins with M6 every 10.8 um, and adds three
+The top crosses every partition's pins with M6 every 10.8 um, and adds three
 pairs of wide M6 straps centred on the middle of the pins. A 0.544 um strap gets a
 16-cut V5 array on each pin, where a 0.288 um strap gets two bar cuts. M7 at 10.8 um
 carries the current up from the M6 straps, and M8 spreads it over the M9 straps,
@@ -1201,10 +1200,10 @@ The chip must place its power bumps over the block as follows:
   grid partition's middle
 
 Every bump centre then falls midway between a VSS and a VDD M9 strap, so each pad
-covers three 1.7 um straps of its own net. Up to r32 the M9 straps were 4.4 um wide
-on a 10.8 um pitch, which broke the deck's 2 um maximum width (M9.W.5) on every
-strap, and the pads covered 6.5 um of strap. The IR figures below were measured
-with those straps. The rows straddle the grid partition's
+covers three 1.7 um straps of its own net. The M9 straps stay under the deck's 2 um
+maximum width (M9.W.5), which 4.4 um straps break on every strap (r32). The IR
+figures below were measured with 4.4 um M9 straps on a 10.8 um pitch, with the pads
+covering 6.5 um of strap. The rows straddle the grid partition's
 middle by 27 um on either side, and the column at x = 302.32 um runs over its
 centre. signoff takes the bumps as 24 feed points each, on a 2 um grid over the
 part of the bump's own M9 straps under its pad (``scripts/ir_bumps.py``). With 8
@@ -1256,8 +1255,7 @@ its pins as ideal sources, so the drop at a partition's cells is the sum of the 
      - in the top
      - 1.1% / 1.1%
 
-The top's figures come from the r20 database with the lanes' pins at 1.8 um and the
-grid partition's at 2.7 um, and are estimates until the top is rebuilt on the new
-partitions. The lanes' own figure is r17's at 5.4 um; since r39 they have 2.7 um
-straps, and their sign-off gives the new figure. In r32 the deck passed the 16-cut V5 arrays under the wide M6 straps and
-flagged every 4.4 um M9 strap (M9.W.5), so M9 now has 1.7 um straps on a 5.4 um pitch.
+The top's figures are estimates from the r20 database with the lanes' pins at 1.8 um
+and the grid partition's at 2.7 um. The lanes' own figure is r17's at 5.4 um. The
+lanes' figure at their 2.7 um straps comes from their sign-off. The deck passes the
+16-cut V5 arrays under the wide M6 straps (r32).
