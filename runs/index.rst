@@ -703,7 +703,7 @@ placed standard-cell and macro area up to r12.
      - ``r54_port_budgets_and_tree.rst``
    * - r55
      - ltm_lane
-     - ``make -j4 signoff`` in a fresh clone of 88c65cf (ce69fb4's layout) with an empty build, lock compared, 9 threads: SIGNOFF PASS, 28 checks; IR drop 0.256%
+     - ``make -j4 signoff`` from an empty build, layouts at 88c65cf (ce69fb4's layout), ended at 509183f, lock compared, 9 threads: SIGNOFF PASS, 28 checks; IR drop 0.256%
      - +8.2
      - 0
      - +3.2
@@ -713,11 +713,31 @@ placed standard-cell and macro area up to r12.
      - ``r55_clean_make.rst``
    * - r55
      - ltm_grid
-     - the same run (5 threads): SIGNOFF PASS, 28 checks, every recorded figure r53's
+     - the same run (5 threads): SIGNOFF PASS, 28 checks
      - +0.1
      - 0
      - +3.1
      - 0
      - 0
      - 3,293.3
+     - ``r55_clean_make.rst``
+   * - r55
+     - ltm_top
+     - the same run (13 threads): SIGNOFF PASS, 29 checks, ``levels`` included; IR drop 1.927%
+     - +13.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 6,540.8
+     - ``r55_clean_make.rst``
+   * - r55
+     - block, flat
+     - the same run, own checks on the sign-off parasitics: FLAT TIMING OPEN (insertion 586.5 ps, skew 224.3 ps at SS and 138.1 ps at FF, listed); ``make signoff`` exit 0
+     - +8.2
+     - 0
+     - +3.2
+     - 
+     - 
+     - 
      - ``r55_clean_make.rst``

@@ -32,16 +32,16 @@ ltm_lane,wire_length_um,323690
 ltm_top,bench_latency_cycles,1956
 ltm_top,bench_latency_spread_cycles,0
 ltm_top,bench_throughput_gpix_s,4.2508
-ltm_top,cell_area_um2,6523.02
+ltm_top,cell_area_um2,6540.79
 ltm_top,core_area_um2,196909
 ltm_top,die_area_um2,197402
 ltm_top,excepted_endpoints,14428
 ltm_top,exceptions,20
-ltm_top,hold_slack_ns,0.009017
+ltm_top,hold_slack_ns,0.005819
 ltm_top,max_delays_ns,15.941
 ltm_top,period_ns,0.941
-ltm_top,power_mw,195.673
-ltm_top,setup_slack_ns,0.015697
+ltm_top,power_mw,195.721
+ltm_top,setup_slack_ns,0.013567
 ltm_top,synth_cells,32109
 ltm_top,timed_endpoints,33815
-ltm_top,wire_length_um,727856
+ltm_top,wire_length_um,727877

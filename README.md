@@ -7,7 +7,7 @@ built in ASAP7 from three levels: the stripe lane `ltm_lane` (hardened once, pla
 partition `ltm_grid` and the top `ltm_top` with the gain banks, the refill crossbar and the APB registers.
 `LUMA_BINS` is 12, so the block holds 36 SRAM macros.
 
-![Block after detailed routing, the ECO stage and the final stage (r53)](runs/pictures/ltm_top_final.png)
+![Block after detailed routing, the ECO stage and the final stage (r55)](runs/pictures/ltm_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, integration notes
 in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the design review in
@@ -15,100 +15,83 @@ in `doc/integration.rst`, the hand-off notes in `doc/release_notes.rst`, the des
 
 ## Targets and results
 
-The block is not signed off, and this is not a release. r55 (record `runs/r55_clean_make.rst`) is one
-`make -j4 signoff` from a fresh clone of 88c65cf with an empty `build/` and the lock compared; it holds
-the layout of ce69fb4 (the lane's input budgets for `pix_out_ready`, 496 ps, and `pix_in_*`, 436 ps, the
-top's clock tree for its latest own registers, the lane's RAM clock buffers under the VDD straps and the
-ECO's rounds on capacitance misses). In r55 the grid and the lane end **SIGNOFF PASS**, the lane's IR
-drop now 0.256%. r55's top had not ended its flow when this README was written, so the top's figures
-below are still r53's, a top built on r53's lane (`runs/r53_clean_make.rst`): SIGNOFF FAIL on `slack`,
--21.1 ps at `pix_out_ready[3]` into `u_lane3`, and flat timing on the flow's parasitics -11.1 ps on the
-same path, with flat skew over its limit at SS and FF. r55's top began its ECO at +0.7 ps setup.
+Every figure below comes from r55 (record `runs/r55_clean_make.rst`). The layouts of r55 were built by
+`make -j4 signoff` from a fresh clone of 88c65cf with an empty `build/`. The same command then ran to its
+end at 509183f in that build, where every layout stage was up to date, so it wrote the hand-off views
+again and ran every level's sign-off, the own checks and the summary. 509183f differs from 88c65cf only
+in the flat check's pending keys, tests and documents. Later commits change documents and records only.
 
-`make signoff` ends with a summary of every level's verdict line and of the project's own checks, and
-exits 0 only when every level ends SIGNOFF PASS or OPEN and the own checks PASS or OPEN. An own check is
-OPEN when each of its failures is a listed miss of `signoff/pending` (`flat.CHECK.ITEM`, with the miss's
-figure in the row); the miss is still measured and printed with its figure at every run, and only PASS
-everywhere signs the block off. The listed misses are the flat clock skew at SS and at FF.
+r55 ends with **SIGNOFF PASS** at all three levels. The own checks end **OPEN**, because the flat clock
+skew misses its 100 ps at SS and FF, a listed miss of `signoff/pending`. `make signoff` therefore exits
+0, but the block is not signed off and this is not a release.
 
-Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on extracted parasitics of the routed
-databases unless said otherwise. The SRAM views are typical only, so every figure with a macro in its
-path is an estimate. Every figure comes from the run named in its row; r53's partitions are r52's databases, and r55's grid is r53's.
+Timing is at SS with 5% OCV and 28 ps setup uncertainty, 941 ps, on the sign-off runs' extracted
+parasitics. The SRAM views are typical only, so every figure with a macro in its path is an estimate.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Main clock, setup | 941 ps at SS | grid +0.1 ps, lane +8.2 ps in sign-off (r55); top **-21.1 ps** in sign-off (`pix_out_ready[3]` into `u_lane3`, 2 endpoints) and flat **-11.1 ps** at SS, TNS -305.1 ps, on the flow's parasitics (r53) | r55, r53 |
-| Hold, every corner and mode | no miss | grid +3.1 ps at FF, lane +3.2 ps at FF and +18.6 ps at SS (r55); top +7.9 ps at FF, +17.8 ps at SS in sign-off; flat +5.0 ps at SS and +4.7 ps at FF in the `func` mode on the flow's parasitics | r55, r53 |
-| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed in sign-off at every level, each scan port against the clock of its chain (the `pclk` chains 5 to 7 on `pclk`); the top's shift setup and hold at `scan_in[7:5]` and `scan_out[7:5]` pass on `pclk` at every corner | r52 |
-| Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s | `+test=workload` |
-| Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 | `+test=workload` |
-| Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame | `scripts/refill_latency.py` |
-| Grid update | within 32,768 cycles | 17,226 cycles at 12 bins (grid alone) | r06 record |
-| Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins | `python3 model/fifo_bound.py` |
-| Clock to partition pins, port skew | at most 225 ps, 290 ps; 47.05 ps | lane port skew 30.2 ps and grid 17.0 ps at SS (r50); top 20.8 ps at SS (r46); lane pins 148.9 to 191.8 ps and grid pin 244.6 to 295.3 ps in flat timing at SS (r49) | r50, r46, r49 |
-| Insertion delay, skew (flat) | at most 595 ps, 100 ps | **644.7 ps and 285.7 ps** at SS, 393.6 ps and **162.3 ps** at FF, on the flow's parasitics; the skew at SS and FF is a listed miss (`signoff/pending`) | r53 |
-| Hold buffers | under 10% of cell area | lane 7.11%, grid 2.59%, top 4.03%, block 6.24% | r52 |
-| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; r53's top misses the budget of `pix_out_ready[3]` into `u_lane3` by 21.1 ps at SS in sign-off, every other port budget met | r53 |
-| Slew, every pin, corner and mode | 320 ps | `electrical` passes at every level; lane worst 300 ps at SS and grid 303.1 ps (r55), top in r53 | r55, r53 |
-| Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.9% and grid 54.5% at placement; 11.88 um channels; every partition edge pin two tracks (0.096 um) or more from the next | r50, `doc/plan.rst` |
-| SLVT share | at most 25% | lane 0.42%, grid 1.41%, top 2.18%, block 0.77% of cells | r52 |
-| Routing layers | partitions M1 to M5, top M1 to M7 | every level routed with no marker; DRC and LVS pass at every level | r52 |
-| Static IR drop, SRAMs at 4.0 / 2.5 / 2.0 mW | 2.5% top, 0.5% each partition | lane 0.256% on VDD (r55), with each line buffer at 4.0 mW; grid 0.24%, every RAM at its Liberty 2.99 mW; top 1.92% on VDD and 1.93% on VSS, every macro at no less than its specified power, fed from the bump array | r55, r52 |
-| Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines | r50 |
-| Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,274, grid 18,483, top 32,846 | synthesis |
-| Line and branch coverage | at least 90% | 99.7% of lines, 98.3% of branches (lane sign-off) | r50 |
+| Target | Limit | Measured (r55) |
+|---|---|---|
+| Main clock, setup | 941 ps at SS | sign-off: lane +8.2 ps, grid +0.1 ps, top +13.6 ps; flat +8.2 ps |
+| Hold, every corner and mode | no miss | sign-off at FF: lane +3.2 ps, grid +3.1 ps, top +5.8 ps; flat +8.4 ps at SS and +3.2 ps at FF, both modes |
+| APB clock, scan shift | 200 MHz asynchronous, 100 MHz | both modes timed at every level and corner in sign-off, 36 of 36 slack items pass at each level; `pclk` port registers within 75.3 ps of their mean at SS |
+| Throughput | at least 4.25 Gpixel/s | 4.2508 Gpixel/s (`+test=workload`, sign-off goals) |
+| Pixel latency, fixed and equal on all lanes | at most 1,960 cycles, spread 0 | 1,956 cycles, spread 0 |
+| Grid refill, uncontended | at most 6 cycles | 5 cycles on all 712 uncontended refills of the workload frame (`scripts/refill_latency.py`) |
+| Grid update | within 32,768 cycles | 17,000 to 17,048 cycles in the grid's partition testbench at 509183f |
+| Eviction FIFO | no overflow | peak 21 of 24 entries at 12 bins (`python3 model/fifo_bound.py`) |
+| Port skew at port registers | 47.05 ps (`clk`), 250 ps (`pclk`) | lane 35.9 ps (FF), grid 17.0 ps (SS), top 12.1 ps on `clk` and 75.3 ps on `pclk` (SS) |
+| Clock to partition pins (plan) | 225 ps | lane pins 145.4 to 188.2 ps at SS; grid pin 245.8 to **296.6 ps**, over the plan's budget (flat) |
+| Insertion delay, skew (flat) | at most 595 ps, 100 ps | 586.5 ps and **224.3 ps** at SS, 368.3 ps and **138.1 ps** at FF; the skew is a listed miss |
+| Hold buffers | under 10% of cell area | lane 7.13%, grid 2.59%, top 4.36%, block 6.31% |
+| Pixel and APB port budgets | 376 / 518 ps, 50% of pclk | in the SDC; every port budget met at every corner in both modes in the top's sign-off |
+| Slew, every pin, corner and mode | 320 ps | `electrical` 13 of 13 at every level; worst pins: lane 300.0 ps, grid 303.1 ps, top 313.5 ps |
+| Partition utilization, channels | 52% at RTL freeze, 12 um | lane 50.9% and grid 54.5% placed; 11.88 um channels (`doc/plan.rst`); every partition edge pin 0.096 um or more from the next; floorplan check passes at every level |
+| SLVT share | at most 25% | lane 0.48%, grid 1.41%, top 2.09%, block 0.80% of cells |
+| Routing layers, DRC, LVS | partitions M1 to M5, top M1 to M7 | every level routed with no router violation and no net above its top layer; DRC passes on the windows the deck ran (lane 55 of 275, grid 37 of 184, top 411 of 2,052); LVS passes at every level |
+| Static IR drop, SRAMs at 4.0 / 2.5 / 2.0 mW | 2.5% top, 0.5% each partition | lane 0.256% (VDD), grid 0.242%, top 1.927% (VSS), every macro at no less than its specified power |
+| Die area goal, frozen outline | lane 241.866 x 103.680 um, block 351.162 x 562.140 um | lane 25,077 um2 and top 197,402 um2, both their frozen outlines |
+| Cells at synthesis | plan 22,000 / 18,000 / 12,000 | lane 43,274, grid 18,483, top 32,846 |
+| Line and branch coverage | at least 90% | lane 99.7% / 98.3%, grid 99.0% / 97.6%, top 99.7% / 98.8% |
 
 ## Status
 
-Each partition's verdict in r55 (excerpts in `runs/excerpts/r55_*_signoff.txt`, figures in
-`runs/signoff.csv`):
-- `ltm_grid`: **SIGNOFF PASS**, 28 checks: setup +0.075 ps, hold +3.1 ps at FF, IR drop 0.24%, every
-  recorded figure r53's. The paths through its RAMs are estimates on typical-only views.
-- `ltm_lane`: **SIGNOFF PASS**, 28 checks: setup +8.2 ps at SS, hold +3.2 ps at FF, IR drop 0.256% on
-  VDD with each line buffer at 4.0 mW, `electrical` 13 of 13 (worst slew `u_prefilter/wire774/A`, 300 ps
-  at SS), DRC, LVS, the bench, gate-level simulation and mutants pass.
+Sign-off verdicts of r55 (excerpts in `runs/excerpts/r55_*_signoff.txt`, figures in `runs/signoff.csv`):
+- `ltm_lane`: **SIGNOFF PASS**, 28 checks.
+- `ltm_grid`: **SIGNOFF PASS**, 28 checks.
+- `ltm_top`: **SIGNOFF PASS**, 29 checks, `levels` included. The worst setup path at SS runs from
+  `u_clk_reset/stage2` into `u_grid/gain_wr_ready`. The port path from `pix_out_ready[3]` into `u_lane3`
+  is the worst at FF, at +209.5 ps.
 
-The top's verdict on record is r53's, on r53's lane: **SIGNOFF FAIL** on `slack`, -21.1 ps at SS at
-`pix_out_ready[3]` into `u_lane3` (2 of 16,681 endpoints), and on `levels`, since r53's lane failed.
-`electrical` 13 of 13, hold (+7.9 ps at FF), `corners`, `power`, `macros`, `clocks`, `sdc`, `gatesim`,
-`ir` and `routing` passed. The verdict lines of r53's top DRC, LVS, mutants and `levels` checks are not
-on record: the excerpt was taken before they were written.
+The own checks of `make signoff` (`runs/excerpts/r55_own_checks.txt`): refill latency, four-state reset and
+scan shift through every chain of every level PASS. Flat timing ends FLAT TIMING OPEN, with setup, hold
+and insertion met and the skew at SS and FF a listed miss. Hold buffers, SLVT share and the floorplan check of every level PASS. The make ends OWN PHYSICAL CHECKS OPEN and
+exits 0.
 
 The flow has no hand-written ECO or metal patch: every repair is a stage of `make`.
 
 Open:
-- The top on r55's lane: its flow, sign-off and the make's own checks had not ended when this README was
-  written. r53's top missed setup by 21.1 ps in sign-off and 11.1 ps flat on `pix_out_ready[3]` into
-  `u_lane3`; since 0c284bb the lane's SDC gives that input 496 ps and leaves the top 120 ps for its port
-  buffer and wire, and r55's top began its ECO at +0.7 ps.
-- The grid's ECO runs without the slew rules, so as to keep its signed-off database: its worst pin is a
+- Flat clock skew, 224.3 ps at SS and 138.1 ps at FF against 100 ps (listed in `signoff/pending`). The
+  grid's RAM clock pins are the earliest sinks (362.3 ps at SS), the top's crossbar registers the latest
+  (586.5 ps), and the grid's clock pin sees up to 296.6 ps from the port against the plan's 225 ps.
+- The grid's ECO runs without the slew rules, so as to keep its signed-off database. Its worst pin is a
   scan enable leaf of 75 loads at 303.1 ps, 17 ps inside the limit.
-- Flat timing of r55 on the flow's parasitics (`runs/excerpts/r55_flat_flowcopy.txt`): setup +8.2 ps
-  at SS, hold +3.2 ps at FF, insertion 586.5 ps at SS (limit 595 ps) pass; flat skew misses 100 ps at
-  224.3 ps (SS) and 138.1 ps (FF), listed in `signoff/pending`, so the check ends FLAT TIMING OPEN. The
-  make's own run of it on the sign-off parasitics had not ended.
-- The partitions' views still take their clock pin with an ideal transition, and sign-off reads no min
-  library for them. The hand-off check has not run on views with the tables; on r47's views the block's
-  model was optimistic against flat timing by up to 61.2 ps (scan inputs on `clk`, setup at SS), so the
-  chip must time the block flat.
-- The handed-over shift SDC read in OpenSTA gave -27.5 ps of hold on `scan_in[4]` at SS (r47), where
-  sign-off passes: with `scan_en` held at the port, OpenSTA passes no clock through the clock gates.
-- The hand-off check, last run on r47 (`runs/excerpts/r47_handoff_check.txt`), ends with 15 failed: the
-  12 model items and 3 items that compare the partitions' views with the top's sign-off record.
-- The top testbench's twelve runs take 47 s in all (at 75be702 on 4 cores), over the 40 s of
-  `doc/testplan.rst`.
-- The lane's mutants check lists four survivors (r50). Two of them, global curve point 44's write stuck at
-  1 and `u_input`'s reset state turned from CLEAR into IDLE, fail all three runs of the lane's partition
-  testbench when written into a copy of the current RTL (`scripts/partition_benches.sh --rtl`), but the
-  mutants check does not run that testbench. The start flag's reset value in `u_vertex` is proved
-  equivalent, and the reset term of `u_prefilter`'s write half 1 clock gate is undecided
-  (`doc/testplan.rst`, Mutant survivors).
-- Release 1.0: `make signoff` from a clean checkout at one commit with SIGNOFF PASS at every level.
+- Hand-off check (`make handoff-check`, `runs/excerpts/r55_handoff_check.txt`): 78 passed, 5 failed.
+  The block's model is optimistic against flat timing in its minimum clock-to-output at the pixel outputs
+  (22.5 ps at SS) and the `clk` scan outputs (27.1 ps), and in its setup requirement at the `clk` scan
+  inputs (5.4 ps). The partitions' views take their clock pin with an ideal transition, and sign-off
+  reads no min library for them. The chip must time the block flat or add these figures as margin.
+- The handed-over `shift` SDC read in OpenSTA gives -45.6 ps of hold at SS, as the project SDC does
+  there, where sign-off passes: with `scan_en` held at the port, OpenSTA passes no clock through the
+  clock gates.
+- The testbench runs take 52 to 58 s in all in r55's sign-offs, over the 40 s of `doc/testplan.rst`.
+- Mutant survivors (r55): lane 4, grid 2, top 2. `doc/testplan.rst`, Mutant survivors, gives what each
+  partition testbench and proof shows. The mutants check does not run the partition testbenches. The
+  reset term of `u_prefilter`'s write half 1 clock gate is undecided, and the top's survivor in
+  `u_refill.u_arbiter.eligible` (`first[1]` inverted) has not been analysed.
+- Release 1.0: SIGNOFF PASS at every level and every own check PASS in one `make signoff` from a clean
+  checkout, with no row left in `signoff/pending`.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 3,232 s on 2 cores (`CI_CORES=2`, beside r55's
-partitions) on a fresh clone of 822b2c9, with an empty HOME; later commits change records and documents
-only. The figures above come from the runs named in
-each row.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 3,076 s on 2 cores (`CI_CORES=2`) on a fresh clone of
+a6c8887 with an empty HOME. Later commits change records and documents only.
 
 ## Building and testing
 
@@ -129,7 +112,7 @@ mutant equivalence proofs (`scripts/formal/prove_mutants.py`), and ends with a l
 | `make handoff-check` | reads every hand-off view back and times the block's model against flat timing |
 | `make LEVEL-eco` | on the extracted routes of every level, with the SDC read again on them: slew repair (on the partitions in two passes, the second on placement estimates), the nets it split or made timed on placement estimates; on the lane and the top also every net held to 32 loads, each tie load more than 20 um from its tie cell given a tie cell of its own, each net still over the slew limit less the 30% margin repaired on its own with wire segments of at most 60 um or its driver given the next drive, and a slew pass after hold repair (`flow/lib/eco.tcl`, Slew rules); setup repair by threshold swaps and sizes (on the partitions also by buffering and load splitting), hold buffers at a 10 ps margin (at the top whenever a path is inside it, and the nets that the slew repair made repaired again), every net routed again, and up to two more rounds on the grid and four on the lane and the top, each in its own session, while slew misses (at the top, or hold misses) remain; at the top the partitions' masters follow their views' LEF, and a round in which one changed routes every net again |
 | `make LEVEL-check-floorplan` | holds the placed level to its floorplan and scan targets |
-| `make -j4 signoff` | every level to GDS and its hand-off views, each level's `signoff run` as soon as its GDS is built (the top's after the partitions'; `SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`), each run's exit status in `build/signoff_status`, then the project's own checks and a summary of every verdict and listed miss; exit 0 when every level ends PASS or OPEN and the own checks PASS or OPEN; `THREADS_LEVEL` gives a level its own thread count (r53 used 9, 5 and 13) |
+| `make -j4 signoff` | every level to GDS and its hand-off views, each level's `signoff run` as soon as its GDS is built (the top's after the partitions'; `SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`), each run's exit status in `build/signoff_status`, then the project's own checks and a summary of every verdict and listed miss; exit 0 when every level ends PASS or OPEN and the own checks PASS or OPEN; `THREADS_LEVEL` gives a level its own thread count (r55 used 9, 5 and 13) |
 | `scripts/own_checks_sim.sh` | refill latency, four-state reset and scan shift simulations |
 | `scripts/own_checks_phys.sh` | flat timing across the levels, insertion and skew, hold buffers, SLVT share; a failure listed in `signoff/pending` as `flat.CHECK.ITEM` is OPEN (`scripts/flat_summary.py`) |
 | `python3 scripts/formal/prove_mutants.py` | equivalence proofs of mutant survivors against the RTL |
