@@ -22,10 +22,10 @@ Testbench runs
 ==============
 
 Each run is selected with ``+test=NAME``. All runs together must finish in 40 s.
-They do not at present. In ``signoff run signoff/ltm_top.toml -j 4 --only
-lock,design,bench`` at 75be702, beside a layout run, the twelve runs took 47 s in all.
-In the same check at 721b7ee on two cores, at a load average of about 12, they took
-54 s and 699 us of simulated time. The longest were ``commit`` (14.8 s, 192 us),
+They do not at present. In the top's sign-off of r55 (``-j 12``) the twelve runs took
+56 s in all. In ``signoff run signoff/ltm_top.toml --only lock,design,bench`` at
+721b7ee on two cores, at a load average of about 12, they took 54 s and 699 us of
+simulated time. The longest were ``commit`` (14.8 s, 192 us),
 ``resets`` (6.0 s, 76 us), ``stream`` (5.2 s, 72 us) and ``sof_skew`` (4.1 s, 60 us).
 
 .. list-table::
