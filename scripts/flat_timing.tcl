@@ -144,8 +144,7 @@ set ::clock_tree_built 1
 # With SE held at 1, OpenSTA passes no clock through a clock gate (ICG) and times nothing behind it. In the
 # shift mode the scan_en constant therefore goes on the SE pins of the scan flops that the port reaches, in
 # place of the port, and before the SDC counts its port budgets: the mean arrival that they start from then
-# takes in the registers behind the gates, as in the func mode. (Until r46 the constant moved after the
-# budgets, which then counted from 961 of the top's 4,673 clk registers.) The gates' SE pins are endpoints
+# takes in the registers behind the gates, as in the func mode. The gates' SE pins are endpoints
 # without a clock, and the flops' D pins capture nothing while SE is 1; the constraint check below leaves
 # both aside and counts them.
 set gate_enables {}
