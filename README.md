@@ -90,8 +90,8 @@ Open:
 - Release 1.0: SIGNOFF PASS at every level and every own check PASS in one `make signoff` from a clean
   checkout, with no row left in `signoff/pending`.
 
-CI (`bash .ci/run`) ended 17 passed, 0 failed in 3,076 s on 2 cores (`CI_CORES=2`) on a fresh clone of
-a6c8887 with an empty HOME. Later commits change records and documents only.
+CI (`bash .ci/run`) ended 17 passed, 0 failed in 2,012 s on 8 cores (`CI_CORES=8`) on a fresh clone of
+141c47c with an empty HOME. Later commits change documents and one comment only.
 
 ## Building and testing
 
